@@ -1,0 +1,363 @@
+Specification of the EIS warp engine
+=====================================
+
+The warp engine removes hand shake and rolling-shutter skew from a camera
+stream. It reads a source frame from memory, maps every output sample through
+a projective matrix that is blended per output row, filters the source with a
+separable 4x4 bicubic kernel and writes the output frame back to memory. The
+SoC has two engines, one per camera stream, and both carry the same block,
+``eis_warp``, hardened once in ASAP7 at 1.06 GHz (943.4 ps) at the SS corner.
+
+The engine produces one 10-bit sample per core cycle at its peak. A 4K60
+4:2:0 stream needs 0.70 samples per cycle, and the sustained workload (one
+128 by 256 luma strip at 5 degrees of rotation) must hold 0.85.
+
+The ports and registers are specified in the interface specification. This
+document covers the data flow, the number formats and the arithmetic, which
+the reference model follows bit for bit, and the floorplan and clocking.
+
+Data flow
+---------
+
+A frame is up to three passes, in the order luma (Y), Cb, Cr, each enabled
+by a bit of ``FRAME_CFG``. Each pass is cut into vertical output strips 128
+samples wide (the last one may be narrower), and each strip is produced row
+by row, left to right. For output row ``v`` of strip ``s`` the row setup
+reads the two matrix strips that bracket the row from the matrix table,
+blends them, and computes the start values of the row and its footprint. The
+coordinate generator steps through the row and computes the source position
+of every output sample. The window address stage turns a position into tap
+rows, tap columns and fractions, checks that the rows are in the line cache,
+and issues eight word reads. The bank grant drives the sixteen cache macros,
+the line cache captures and selects the words, the weight generator turns the
+fractions into bicubic weights, and the resampler filters horizontally per
+row and then vertically. The output packer gathers samples into 128-bit beats
+and writes each row segment of a strip as one AXI burst, split at 4 KB.
+
+The fill unit runs ahead of the resampler. For every source row that the
+strip needs it fetches a segment of 192 samples over the AXI read port,
+repacks the P010 beats into cache words of six samples, and writes them into
+the line cache between window reads.
+
+Units
+~~~~~
+
+=================  ===========  ====================================================================
+Unit               Clock        Function
+=================  ===========  ====================================================================
+``ring_node``      ring         Register ring node: takes its packets, forwards all packets, answers.
+``cfg_regs``       ring, core   Frame registers and the matrix staging word, and their crossings.
+``matrix_table``   core         The 64x256 table macro. Row-setup reads against ring writes.
+``row_setup``      core         Blend, row start values, footprint (first row, left edge).
+``coord_gen``      core         X, Y, W accumulators, reciprocal of W, X/W and Y/W.
+``window_addr``    core         Tap rows and columns, window clamps, residency, eight bank requests.
+``bank_grant``     core         One-cycle grant of eight reads and the fill head, macro pins.
+``replay_buffer``  core         Four-entry buffer of the samples in flight, replayed after a refusal.
+``line_cache``     core         Sixteen 256x64 macros, capture registers, word and tap select.
+``fill_unit``      core         Source row scheduler, AXI read master, P010 repack, write queues.
+``weight_gen``     core         Keys bicubic weights from the fractions.
+``resampler``      core         Horizontal 4-tap filter per row, vertical 4-tap filter, rounding.
+``out_pack``       core         Output beats, write strobes, AXI write master.
+``frame_ctrl``     core         Passes, strips and rows, ``frame_start``, ``frame_done``, status.
+=================  ===========  ====================================================================
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper:
+``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``sync_bit`` and
+``reset_sync``.
+
+Number formats
+--------------
+
+Matrix coefficients
+~~~~~~~~~~~~~~~~~~~
+
+A matrix strip holds eight 32-bit two's-complement coefficients ``a`` to
+``h``. Output sample ``(u, v)`` of the luma plane maps to the homogeneous
+source position
+
+.. code-block:: text
+
+   X = a*u + b*v + c
+   Y = d*u + e*v + f
+   W = g*u + h*v + 1
+
+and the source position is ``(X/W, Y/W)``, in luma samples.
+
+===========  ========  ======================  ==============================
+Coefficient  Bits      Value                   Range
+===========  ========  ======================  ==============================
+a b d e      31:0      integer / 2^28          -8 to +8
+c f          31:0      integer / 2^18          -8192 to +8192 samples
+g h          31:0      integer / 2^40          -2^-9 to +2^-9 per sample
+===========  ========  ======================  ==============================
+
+In a table word (256 bits) coefficient ``k`` of ``a, b, c, d, e, f, g, h``
+lies in bits ``32k+31`` to ``32k``. Word ``buffer*32 + strip`` holds matrix
+strip ``strip`` (0 to 31) of table buffer ``buffer`` (0 or 1).
+
+Row blend
+~~~~~~~~~
+
+The 32 matrix strips are spread evenly over the luma frame height. The
+register ``STRIP_STEP`` holds strips per luma row as an unsigned number with
+24 fraction bits (for 2160 rows and 32 strips it is ``round(2^24*32/2160)``,
+and matrix strip ``k`` applies exactly at luma row ``k/STRIP_STEP``). For
+output row ``v`` of a pass, with ``vl = v`` in luma and ``vl = 2v`` in
+chroma:
+
+.. code-block:: text
+
+   p = vl * STRIP_STEP                      (unsigned)
+   k = p >> 24
+   t = (p >> 14) & 1023                     (blend factor, 10 bits)
+   if k >= 31: m = H[31] for each coefficient
+   else:       m = H[k] + ((t * (H[k+1] - H[k])) >> 10)     (arithmetic shift)
+
+The blended coefficients are 34-bit signed values, kept at full width.
+
+Chroma passes reuse the luma matrices. After the blend the row setup scales
+the translation and perspective terms for the half-size chroma plane:
+``c' = c >> 1``, ``f' = f >> 1`` (arithmetic shift), ``g' = 2g``,
+``h' = 2h``. The other terms are unchanged.
+
+Row start values
+~~~~~~~~~~~~~~~~
+
+Strip ``s`` starts at output column ``u0 = 128*s`` and has
+``n = min(128, OUT_WIDTH_pass - u0)`` samples per row. For output row ``v``:
+
+.. code-block:: text
+
+   X0 = a*u0 + b*v + (c << 10)        (units 2^-28)
+   Y0 = d*u0 + e*v + (f << 10)        (units 2^-28)
+   W0 = g*u0 + h*v + 2^40             (units 2^-40)
+
+These are 48-bit signed values. The coordinate generator adds ``a``, ``d``
+and ``g`` once per sample, so sample ``i`` of the row has
+``X = X0 + i*a`` exactly, and so on.
+
+Reciprocal and source position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``1/W`` comes from a seed table and one Newton step. For each sample:
+
+.. code-block:: text
+
+   if W < 2^36:       Wc = 2^36,     matrix flag      (W below 1/16, or not positive)
+   elif W >= 2^43:    Wc = 2^43 - 1, matrix flag      (W of 8 or more)
+   else:              Wc = W
+   L   = index of the leading one of Wc               (36 to 42)
+   M   = Wc << (47 - L)                               (bit 47 set)
+   i   = (M >> 39) & 255                              (seed index)
+   r0  = ((2^22 // (513 + 2*i)) + 1) >> 1             (12 bits, 1/m in units 2^-12)
+   m24 = M >> 24                                      (m in units 2^-23)
+   t   = 2^36 - m24*r0
+   r1  = (r0 * t) >> 23                               (1/m in units 2^-24)
+   Xs  = X >> 18                                      (units 2^-10, arithmetic shift)
+   Ys  = Y >> 18
+   x   = (Xs * r1) >> (L - 12)                        (units 2^-6, arithmetic shift)
+   y   = (Ys * r1) >> (L - 12)
+
+``x`` and ``y`` are then saturated to 20-bit signed values (``-2^19`` to
+``2^19 - 1``, that is -8192 to +8191.98 samples); saturation sets the matrix
+flag. The result has six fraction bits.
+
+The seed is exact to the nearest 2^-12 at the middle of its interval of
+``m``, so its relative error is at most 2^-9 + 2^-13. One Newton step squares
+it, to at most 2^-17.7, and the truncations add at most 2^-22. At a source
+position 4096 samples from the origin the error is therefore below 0.02
+samples, under a third of the 1/64-sample grid of the fractions.
+
+Taps and fractions
+~~~~~~~~~~~~~~~~~~
+
+The first tap column is ``c0 = (x >> 6) - 1`` and the horizontal fraction
+``fx = x & 63``; the first tap row is ``r0 = (y >> 6) - 1`` and
+``fy = y & 63``. The taps are columns ``c0`` to ``c0+3`` and rows ``r0`` to
+``r0+3``. Negative values are positions left of or above the frame.
+
+Bicubic weights
+~~~~~~~~~~~~~~~
+
+The weights follow Keys' kernel with ``a = -0.5``. For a fraction ``f`` (0 to
+63) the exact weights in units of ``1/524288`` are:
+
+.. code-block:: text
+
+   n0 = -f^3 + 128 f^2 - 4096 f
+   n1 = 3 f^3 - 320 f^2 + 524288
+   n2 = -3 f^3 + 256 f^2 + 4096 f
+   n3 = f^3 - 64 f^2
+
+With ``FB = WEIGHT_BITS - 2`` fraction bits, taps 0, 2 and 3 are rounded half
+up, ``q_i = floor((n_i * 2^FB + 262144) / 524288)``, and tap 1 takes the rest,
+``q1 = 2^FB - q0 - q2 - q3``, so that every weight set sums to exactly one.
+The weights are signed ``WEIGHT_BITS``-bit values. ``WEIGHT_BITS`` is 10.
+
+Filter and rounding
+~~~~~~~~~~~~~~~~~~~
+
+With ``s[j][i]`` the sample of tap row ``j`` and tap column ``i``:
+
+.. code-block:: text
+
+   h[j]  = sum over i of qx[i] * s[j][i]
+   hr[j] = (h[j] + 2^(FB-3)) >> (FB-2)               (two fraction bits kept)
+   vsum  = sum over j of qy[j] * hr[j]
+   out   = clamp((vsum + 2^(FB+1)) >> (FB+2), 0, 1023)
+
+All shifts are arithmetic. ``hr`` fits in 14 signed bits.
+
+Window
+------
+
+The line cache holds a window of up to 128 source rows of 32 words each. A
+word holds six 10-bit samples, sample ``k`` in bits ``10k+9`` to ``10k``,
+with bits 63 to 60 zero. Rows are numbered as in the source plane but are not
+clamped to it: row -3 is a row of its own, whose samples are copies of row 0
+(edge replication), and likewise below the frame and left and right of it.
+The fill performs the replication, so the read side never clamps to the
+frame.
+
+Source row ``y`` lives in row bank ``y mod 4``. Word ``w`` (absolute, so
+word ``w`` holds source columns ``6w`` to ``6w+5``) lives in column bank
+``w mod 4``, at entry ``((y div 4) mod 32)*8 + (w div 4) mod 8``. Division
+rounds towards minus infinity, so in two's complement these are bit fields
+of ``y`` and ``w``. The 32 words of a row are consecutive, so they fill all
+32 places of its slot.
+
+First row and origins
+~~~~~~~~~~~~~~~~~~~~~
+
+For each output row the row setup computes, with the same arithmetic as the
+coordinate generator, the source positions of the first and the last sample
+of the row, ``(x_first, y_first)`` and ``(x_last, y_last)``. A projective
+map is monotonic along a row, so the row's taps lie between them. The first
+row of output row ``v`` is
+
+.. code-block:: text
+
+   top_raw(v) = min(y_first >> 6, y_last >> 6) - 2
+   top(v)     = top_raw(v)                    for the first row of a strip
+   top(v)     = max(top_raw(v), top(v-1))     otherwise; top_raw(v) < top(v-1) sets the matrix flag
+
+The margin of one row beyond the first tap covers the error of the
+reciprocal, which can make the quotient miss monotonicity by a fraction of a
+sample. ``top`` never moves up within a strip.
+
+The window rows of output row ``v`` are ``top(v)`` to ``top(v) + D`` with
+``D = 48``. A tap row outside them is clamped into them and sets the overrun
+flag.
+
+Each source row has its own origin word. Source row ``y`` belongs to the
+first output row ``v`` of the strip with ``top(v) + D >= y``, its reference
+row, and its origin word is
+
+.. code-block:: text
+
+   origin(y) = ((x_first(v) >> 6) - 24) div 6      (rounded towards minus infinity)
+
+so the row covers source columns ``6*origin(y)`` to ``6*origin(y) + 191``.
+The origin depends only on the matrices, never on when the row is fetched.
+A tap column outside its row's 192 columns is clamped into them and sets the
+overrun flag. The clamp is per tap row, since each row has its own origin.
+
+Clamping can make two taps share a row or a column. The distinct clamped
+rows are still consecutive, so they lie in distinct row banks, and each tap
+takes its data from the bank that holds its clamped row. The clamped columns
+of a row lie in the two words ``wf = cf div 6`` and ``wf + 1``, where ``cf``
+is the clamped first tap column. These two words are read in every row bank.
+
+Fill order and residency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill fetches the rows of a strip in increasing order, starting at
+``top(0)``. It may fetch row ``y`` once the row setup has handed it the
+reference row of ``y`` (that is, once it has seen a row ``v`` with
+``top(v) + D >= y``), and once the slot of row ``y`` is free:
+``y - 128 < retire``, where ``retire`` is the first row of the oldest output
+row that a sample still in flight (in the window address stage, the replay
+buffer or the grant) belongs to. A row is resident once all 32 of its words
+are written. A sample is issued only when all its clamped tap rows are
+resident.
+
+Because every row up to ``top(v) + D`` has its reference row at or before
+``v``, the fill can always make the rows of the current output row resident
+without waiting for later rows: the window never deadlocks on a matrix.
+
+At the end of each strip the read pipeline drains, and every slot is freed
+before the fill starts the next strip, whose rows restart above the last
+strip's.
+
+Bank grant and replay
+~~~~~~~~~~~~~~~~~~~~~
+
+Each sample issues eight reads: words ``wf`` and ``wf+1`` in each of the
+four row banks. All eight lie in two adjacent column banks, the same in
+every row bank, so they never meet each other, and two column banks are left
+idle. The fill keeps one write queue per column bank. Each cycle it presents
+as its head the oldest queued word whose column bank was idle in the
+previous cycle's reads. The grant compares the head's macro with the eight
+reads. Reads win. The fill takes a macro that a read wants only when the
+head's queue is full; the refused sample and every younger sample in flight
+are then replayed in order from the replay buffer, and no sample is lost or
+repeated at the output. In steady state no refusal happens.
+
+A window address reaches registered macro data in four cycles: window
+address, bank grant (macro pins), macro read with word select (capture in
+the pin channel), and tap select. The replay buffer has four entries to
+match.
+
+Envelope
+~~~~~~~~
+
+The window supports an output row whose footprint spans at most ``D - 4 =
+44`` source rows and whose source rows need at most about 150 columns of the
+192. For a rotation by ``theta`` with unit scale the footprint of a row spans
+``127 |sin theta| + 4`` rows, and a source row needs ``127/cos theta + 4``
+columns plus the drift of the left edge between a row's reference row and
+the output rows that use it, at most ``D tan theta``. Rotation up to 15
+degrees either way therefore fits (37 rows, and 136 plus 13 columns), with
+horizontal scale up to 1.15 source samples per output sample. Outside the
+envelope taps are clamped and the overrun flag is set. The engine never
+hangs on a matrix.
+
+Passes, strips and output
+-------------------------
+
+============  ==============================  ==============================
+Pass          Source                          Output
+============  ==============================  ==============================
+Y             luma plane, 2 bytes a sample    luma plane, 8 samples a beat
+Cb            chroma plane, bytes 0-1 of 4    chroma plane, bytes 0-1 of 4
+Cr            chroma plane, bytes 2-3 of 4    chroma plane, bytes 2-3 of 4
+============  ==============================  ==============================
+
+P010 keeps a 10-bit sample in bits 15 to 6 of a little-endian 16-bit word.
+Chroma planes have half the luma width and height, with Cb and Cr
+interleaved. A chroma pass writes only its own component's bytes, with write
+strobes, so the two chroma passes fill one interleaved plane.
+
+Source row ``y`` of a pass is fetched from memory row
+``clamp(y, 0, height-1)``, and each column of its segment from
+``clamp(col, 0, width-1)``, at byte ``base + row*SRC_STRIDE + col*2`` (luma)
+or ``base + row*SRC_STRIDE + col*4 + 2*component`` (chroma). Output sample
+``u`` of row ``v`` goes to ``base + v*DST_STRIDE + u*2`` (luma) or
+``base + v*DST_STRIDE + u*4 + 2*component`` (chroma). Bases and strides are
+multiples of 16 bytes, and the output width is a multiple of 16 luma samples.
+No burst crosses a 4 KB boundary: the fill and the packer split bursts there.
+
+Flags
+-----
+
+======================  ==================================================================
+Flag                    Set by
+======================  ==================================================================
+``overrun``             A tap row or column clamped into the window.
+``matrix``              A clamped ``W``, a saturated ``x`` or ``y``, or a first row that would move up.
+``read_error``          A read response other than OKAY. The data is used as delivered.
+``write_error``         A write response other than OKAY.
+``start_ignored``       ``frame_start`` while a frame is running.
+======================  ==================================================================
+
+The flags are sticky for a frame and cleared when the next frame starts.
