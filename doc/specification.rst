@@ -152,21 +152,31 @@ Reciprocal and source position
    r0  = ((2^22 // (513 + 2*i)) + 1) >> 1             (12 bits, 1/m in units 2^-12)
    m24 = M >> 24                                      (m in units 2^-23)
    t   = 2^36 - m24*r0
-   r1  = (r0 * t) >> 23                               (1/m in units 2^-24)
+   rn  = (r0 * t) >> 23                               (Newton step, 1/m in units 2^-24)
+   r1  = rn + (rn >> 18) + 1                          (centred, 25 bits, at most 2^24)
    Xs  = X >> 18                                      (units 2^-10, arithmetic shift)
    Ys  = Y >> 18
    x   = (Xs * r1) >> (L - 12)                        (units 2^-6, arithmetic shift)
    y   = (Ys * r1) >> (L - 12)
 
-``x`` and ``y`` are then saturated to 20-bit signed values (``-2^19`` to
-``2^19 - 1``, that is -8192 to +8191.98 samples); saturation sets the matrix
-flag. The result has six fraction bits.
+``X``, ``Y`` and ``W`` are 48-bit registers that wrap, which no matrix within
+the coefficient ranges reaches for frames up to 4096 samples. ``x`` and ``y``
+are saturated to 19-bit signed values (``-2^18`` to ``2^18 - 1``, that is
+-4096 to +4095.98 samples); saturation sets the matrix flag. The result has
+six fraction bits. With frames of at most 4096 by 4096 samples, every tap
+row, tap column and window row then fits in 14 signed bits, and every word
+index in 12.
 
 The seed is exact to the nearest 2^-12 at the middle of its interval of
 ``m``, so its relative error is at most 2^-9 + 2^-13. One Newton step squares
-it, to at most 2^-17.7, and the truncations add at most 2^-22. At a source
-position 4096 samples from the origin the error is therefore below 0.02
-samples, under a third of the 1/64-sample grid of the fractions.
+it, to at most 2^-17.7, always on the low side. The last step adds a
+correction of 2^-18 relative, which centres that error (at most 2^-17.9
+either way) and makes ``W = 1`` exact, so the identity matrix reproduces the
+source. Truncating ``X`` to ten fraction bits costs at most 2^-10 / W
+samples. At a source position 4096 samples from the origin, with ``W`` of
+1/2 or more, the error is below 0.02 samples, about one step of the
+1/64-sample grid of the fractions. Stabilization matrices keep ``W`` within a
+few percent of one.
 
 Taps and fractions
 ~~~~~~~~~~~~~~~~~~
@@ -266,7 +276,8 @@ Clamping can make two taps share a row or a column. The distinct clamped
 rows are still consecutive, so they lie in distinct row banks, and each tap
 takes its data from the bank that holds its clamped row. The clamped columns
 of a row lie in the two words ``wf = cf div 6`` and ``wf + 1``, where ``cf``
-is the clamped first tap column. These two words are read in every row bank.
+is the row's clamped first tap column, and the row bank of that row reads
+these two words. Without a clamp every row bank reads the same two words.
 
 Fill order and residency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,3 +372,89 @@ Flag                    Set by
 ======================  ==================================================================
 
 The flags are sticky for a frame and cleared when the next frame starts.
+
+Throughput
+----------
+
+The pipeline delivers one sample per core cycle while the window holds the
+rows it needs and the write port accepts beats. The costs on top are the
+start of each strip (the row setup's first row, then four source rows
+fetched and written before the first sample issues, about 300 cycles with
+the workload's memory) and the drain of the last bursts. The row setup needs
+fewer cycles per row than a row of 128 samples takes, and the coordinate
+generator takes the next row's start values without a gap, so a row change
+costs nothing. A fill write waits for an idle column bank, and at 5 degrees
+the reads move on by one word about every six samples, so the two idle banks
+of one cycle are nearly always idle in the next, and no write is forced in
+steady state.
+
+For the workload (32,768 samples in one strip) these costs come to about
+400 cycles, which would give about 0.99 samples per cycle. The figure that
+counts is the one the testbench measures on the RTL, with the memory of the
+verification plan: reads answered 32 cycles after the address, one beat per
+cycle, up to eight bursts outstanding, and writes always accepted with each
+response eight cycles after the last beat.
+
+Main sizes
+----------
+
+=================================  =========================================================
+Size                               Derivation
+=================================  =========================================================
+Window, 128 rows of 32 words       16 macros of 256 words; a slot is 32 words, eight per
+                                   column bank
+Row width, 192 samples             32 words of six samples; holds 127/cos(15) + 4 = 136
+                                   columns, plus the 24-column margin and the drift
+Window rows of an output row, 49   ``D = 48``: 127 sin(15) + 4 = 37 rows, plus rows of
+                                   lead for the fill at 15 degrees
+Origin margin, 24 columns          left-edge drift between a row's reference row and its
+                                   last user, at most 48 tan(15) = 13, plus two tap columns
+Replay buffer, 4 entries           window address to registered macro data in 4 cycles
+Matrix table, 64 words of 256      two buffers of 32 strips, eight 32-bit coefficients
+Seed table, 256 entries of 12 bits relative error 2^-17.9 after one centred Newton step
+Fractions, 6 bits                  1/64 sample; the position error stays within about one
+                                   step of it at 4096 samples
+=================================  =========================================================
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized for 48% starting utilization: the
+standard-cell area of the synthesized netlist with scan flops, plus the
+macro area (16 x 16.72 x 42.0 + 33.25 x 46.8 = 12,792 um2), over the core
+area. The four cache stacks, one per row bank, stand side by side in the
+north centre. A stack has two macro columns facing a 12 um pin channel, the
+left column mirrored, two macros high, with the upper macro 43.2 um above
+the lower. The capture registers, word select and hold buffers of a row bank
+sit in its channel. The matrix table is in the north-west with its pins
+facing east, beside the row setup. The ring node and the configuration sit
+at the ring pins on the west edge, with the row setup and the coordinate
+generator below them. The window address and bank grant sit under the middle
+of the stacks, the fill beside the AXI read pins in the south-west, the
+resampler under the stacks towards the write pins, and the packer beside the
+AXI write pins in the south-east.
+
+Macro origins snap to 2.16 um in y and 0.432 um in x, where the 0.27 um rows
+meet the 48 nm M4 tracks and the 54 nm sites meet the 48 nm M5 tracks, so
+every macro pin lies on an M4 track. The eight 60-bit words run south from
+the four channels to the resampler on M5 to M7, over the macros where
+needed, since the macros block only M1 to M4.
+
+Clocking
+--------
+
+=============  ===========  ===========  =========================================
+Clock          func         shift        Tree
+=============  ===========  ===========  =========================================
+``core_clk``   943.4 ps     10 ns        From the south-centre pin; skew 80 ps,
+                                         insertion 350 ps
+``ring_clk``   5 ns         10 ns        From the west pin; ring node and the
+                                         ring side of the crossings only
+=============  ===========  ===========  =========================================
+
+The clocks are asynchronous. Clock nets above the leaf level route on M6
+and M7 with a non-default rule and off the reserved tracks, and the leaves
+below. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test
+enable on ``scan_en``. Each crossing is a four-phase handshake with held data
+or a single-bit synchronizer, and its timing is bounded by a maximum delay of
+one ring period.
