@@ -286,9 +286,14 @@ The fill fetches the rows of a strip in increasing order, starting at
 ``top(0)``. It may fetch row ``y`` once the row setup has handed it the
 reference row of ``y`` (that is, once it has seen a row ``v`` with
 ``top(v) + D >= y``), and once the slot of row ``y`` is free:
-``y - 128 < retire``, where ``retire`` is the first row of the oldest output
-row that a sample still in flight (in the window address stage, the replay
-buffer or the grant) belongs to. A row is resident once all 32 of its words
+``y - 128 < retire`` and ``y - 128 < resident_end``. ``retire`` is the first
+row of the oldest output row that a sample still in flight (in the window
+address stages, the replay buffer or the grant) belongs to; from the start of
+a strip until its first sample reaches the window it is ``top(0)``, and when
+nothing is in flight it keeps its last value. ``resident_end`` is the row
+after the last of the rows, counted from the strip's first, that are all
+resident. The second bound keeps a row from taking the slot of a row whose
+words are still being written. A row is resident once all 32 of its words
 are written. A sample is issued only when all its clamped tap rows are
 resident.
 
@@ -298,7 +303,9 @@ without waiting for later rows: the window never deadlocks on a matrix.
 
 At the end of each strip the read pipeline drains, and every slot is freed
 before the fill starts the next strip, whose rows restart above the last
-strip's.
+strip's. The fill counts as idle only when it has fetched and written every
+row up to ``top(last) + D`` of the strip and has no burst outstanding, so
+that no write of the old strip lands in a freed slot.
 
 Bank grant and replay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -306,13 +313,18 @@ Bank grant and replay
 Each sample issues eight reads: words ``wf`` and ``wf+1`` in each of the
 four row banks. All eight lie in two adjacent column banks, the same in
 every row bank, so they never meet each other, and two column banks are left
-idle. The fill keeps one write queue per column bank. Each cycle it presents
-as its head the oldest queued word whose column bank was idle in the
-previous cycle's reads. The grant compares the head's macro with the eight
-reads. Reads win. The fill takes a macro that a read wants only when the
-head's queue is full; the refused sample and every younger sample in flight
-are then replayed in order from the replay buffer, and no sample is lost or
-repeated at the output. In steady state no refusal happens.
+idle. The fill keeps one write queue per column bank, eight words deep. Each
+cycle it presents one head. If a queue is full, the head is that queue's
+oldest word, forced; otherwise it is the oldest queued word whose column
+bank was idle in the previous cycle's reads. Without the first rule a read
+pair that stays on one bank (a zoom with ``a`` near 0) would keep that bank's
+full queue from ever being presented. The grant compares the head's macro
+with the eight reads. Reads win. The fill takes a macro that a read wants
+only when the head is forced; the refused sample and every younger sample
+in flight are then replayed in order from the replay buffer, and no sample
+is lost or repeated at the output. The same replay happens when captured
+data meets a held output register because the resampler is not ready. In
+steady state no refusal happens.
 
 A window address reaches registered macro data in four cycles: window
 address, bank grant (macro pins), macro read with word select (capture in
