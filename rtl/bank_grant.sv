@@ -72,11 +72,11 @@ module bank_grant (
   // Grant checks
   for (genvar m = 0; m < 16; m++) begin : g_check
     property one_read_per_macro;
-      @(posedge clk) disable iff (!rst_n) !(first_read[m/4][m%4] && second_read[m/4][m%4]);
+      @(posedge clk) disable iff (rst_n !== 1'b1) !(first_read[m/4][m%4] && second_read[m/4][m%4]);
     endproperty
 
     property write_only_when_free;
-      @(posedge clk) disable iff (!rst_n) macro_we[m] && read_wanted[m/4][m%4] |-> fill_force && refuse;
+      @(posedge clk) disable iff (rst_n !== 1'b1) macro_we[m] && read_wanted[m/4][m%4] |-> fill_force && refuse;
     endproperty
 
     assert property (one_read_per_macro);

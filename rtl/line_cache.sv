@@ -12,6 +12,7 @@ module line_cache (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                strip_go,
 
   input  logic                smp_valid,
   output logic                smp_ready,
@@ -67,7 +68,6 @@ module line_cache (
   logic signed [13:0]    win_top;
   logic                  buffer_busy;
   logic signed [13:0]    buffer_top;
-  logic                  strip_end;
 
   window_addr u_window_addr (
     .clk            (clk),
@@ -102,7 +102,7 @@ module line_cache (
     .win_top        (win_top),
     .buffer_busy    (buffer_busy),
     .buffer_top     (buffer_top),
-    .strip_end      (strip_end)
+    .strip_go       (strip_go)
   );
 
   // Replay buffer and grant register
@@ -243,7 +243,6 @@ module line_cache (
   end
 
   assign capture_hold = capture_valid && tap_valid && !tap_ready;
-  assign strip_end = capture && read_strip_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,10 +270,15 @@ module line_cache (
   logic [159:0]          taps;
   logic                  tap_load;
 
+  // Positions above 8 never occur; the zero padding keeps the select defined
+  // for all sixteen codes, so the proof of the netlist sees no unknowns.
+  logic [3:0][159:0]     padded_window;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
+      padded_window[r] = {70'd0, capture_window[r]};
       for (int i = 0; i < 4; i++) begin
-        bank_taps[r][i] = capture_window[r][10*int'(capture_pos[r][i]) +: 10];
+        bank_taps[r][i] = padded_window[r][10*int'(capture_pos[r][i]) +: 10];
       end
     end
     for (int j = 0; j < 4; j++) begin
@@ -304,11 +308,11 @@ module line_cache (
 
   // Output checks
   property taps_held;
-    @(posedge clk) disable iff (!rst_n) tap_valid && !tap_ready |=> tap_valid && $stable(tap_data);
+    @(posedge clk) disable iff (rst_n !== 1'b1) tap_valid && !tap_ready |=> tap_valid && $stable(tap_data);
   endproperty
 
   property capture_held;
-    @(posedge clk) disable iff (!rst_n) capture_hold |=> capture_valid && $stable(capture_window);
+    @(posedge clk) disable iff (rst_n !== 1'b1) capture_hold |=> capture_valid && $stable(capture_window);
   endproperty
 
   assert property (taps_held);

@@ -113,15 +113,15 @@ module replay_buffer #(
 
   // Order checks
   property capture_in_order;
-    @(posedge clk) disable iff (!rst_n) capture |-> read_tag == head;
+    @(posedge clk) disable iff (rst_n !== 1'b1) capture |-> read_tag == head;
   endproperty
 
   property never_overfilled;
-    @(posedge clk) disable iff (!rst_n) count <= 3'd4 && 3'(next_issue - head) <= count;
+    @(posedge clk) disable iff (rst_n !== 1'b1) count <= 3'd4 && 3'(next_issue - head) <= count;
   endproperty
 
   property push_has_room;
-    @(posedge clk) disable iff (!rst_n) push |-> count < 3'd4;
+    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'd4;
   endproperty
 
   assert property (capture_in_order);

@@ -511,7 +511,7 @@ module row_setup (
   end
 
   // Blend data arrives a fixed two cycles after each read.
-  tab_rd_valid_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  tab_rd_valid_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (state == RUN && step >= STEP_DATA_FIRST && step <= STEP_DATA_LAST) |-> tab_rd_valid);
 
 endmodule

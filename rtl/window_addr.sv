@@ -46,7 +46,7 @@ module window_addr (
 
   input  logic                  buffer_busy,
   input  logic signed [13:0]    buffer_top,
-  input  logic                  strip_end
+  input  logic                  strip_go
 );
 
   localparam logic signed [13:0] NO_ROW = -14'sd8192;
@@ -393,13 +393,12 @@ module window_addr (
 
   // Retire row and idle
   // With nothing in flight the retire row keeps the top of the last sample,
-  // which no later sample of the strip lies above. After the last sample of
-  // a strip it drops to the lowest row, so that no slot is started before
-  // the next strip's first sample shows its top.
+  // which no later sample of the strip lies above, so the fill can finish the
+  // strip's last rows. A new strip drops it to the lowest row, so that no
+  // slot is started before the next strip's first sample shows its top.
 
   logic               in_flight;
   logic signed [13:0] oldest_top;
-  logic               strip_done;
 
   assign in_flight = buffer_busy || address_valid || rows_valid || in_count != 2'd0;
 
@@ -417,19 +416,13 @@ module window_addr (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip_done <= 1'b1;
       retire_row <= NO_ROW;
       win_idle <= 1'b1;
     end else begin
-      if (strip_end) begin
-        strip_done <= 1'b1;
-      end else if (in_push) begin
-        strip_done <= 1'b0;
-      end
-      if (in_flight) begin
-        retire_row <= oldest_top;
-      end else if (strip_done) begin
+      if (strip_go) begin
         retire_row <= NO_ROW;
+      end else if (in_flight) begin
+        retire_row <= oldest_top;
       end
       win_idle <= !in_flight;
     end
