@@ -1,0 +1,43 @@
+# Power grid: M1 and M2 rails, M5 straps over rails and macro pins, M8 and M9 mesh joined to M5 by via stacks
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The via stacks from M5 to M8 pass M7 at the M5 straps and M6 at the M8 straps. Both straps are centred
+# between two reserved tracks, so that the stacks' M6 and M7 metal stays clear of the reserved tracks.
+proc free_band_offset {name grid_start width minimum} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set grid [$::block findTrackGrid $layer]
+    set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    set first [um [lindex $tracks 0]]
+    set period [expr {[um [lindex $tracks $::reserved_track_period]] - $first}]
+    set centre [expr {$first + $period / 2}]
+    while {$centre - $width / 2 - $grid_start < $minimum} { set centre [expr {$centre + $period}] }
+    return [expr {$centre - $grid_start}]
+}
+set m5_offset [free_band_offset M7 $core_lx $m5_strap_width 0.5]
+set m8_offset [free_band_offset M6 $core_ly $mesh_strap_width 0.5]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $m8_strap_pitch \
+    -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing -pitch $m9_strap_pitch \
+    -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# One cut wide on M6 and M7, and V6 cuts 78 nm apart, since the kit's deck rejects the default arrays there.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1 -cut_pitch 0.078
+# M8 to M9 cuts at 114 nm, which the GDS check needs.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: their M4 supply pins take the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
