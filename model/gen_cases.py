@@ -337,6 +337,28 @@ def case_saturation():
     return case
 
 
+def case_perspective():
+    # a homography inside the envelope: 3 degrees of rotation, 2% of zoom and a keystone, W from 1 to 1.09
+    case = Case("perspective", 0x1F00D, 13)
+    src = case.source(256, 192, 0)
+    dst = case.output(128, 96, 0)
+    case.frame_registers("Y", (256, 192), (128, 96), src, dst)
+    constant_table(case, coefficients(1.02, -0.05, 20, 0.05, 1.0, 30, 2.0**-11, 2.0**-12))
+    case.commit()
+    return case
+
+
+def case_zoom():
+    # an 8x zoom: the reads stay on two column banks for 48 samples, so the fill's queues on them fill up
+    case = Case("zoom", 0x0CAFE, 14)
+    src = case.source(128, 96, 0)
+    dst = case.output(128, 128, 0)
+    case.frame_registers("Y", (128, 96), (128, 128), src, dst)
+    constant_table(case, coefficients(0.125, 0, 40, 0, 0.125, 30))
+    case.commit()
+    return case
+
+
 CASES = [
     case_workload,
     case_two_strips_pass_change,
@@ -350,6 +372,8 @@ CASES = [
     case_w_clamp,
     case_far_above,
     case_saturation,
+    case_perspective,
+    case_zoom,
 ]
 
 
