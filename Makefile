@@ -4,7 +4,7 @@
 TOP := eis_warp
 DESIGN ?= design.json
 BUILD ?= build/eis_warp
-WEIGHT_BITS ?= 10
+WEIGHT_BITS ?= 8
 THREADS ?= 8
 
 # Kit views: slow corner, LVT with SLVT, and the SRAM macros

@@ -202,7 +202,10 @@ The weights follow Keys' kernel with ``a = -0.5``. For a fraction ``f`` (0 to
 With ``FB = WEIGHT_BITS - 2`` fraction bits, taps 0, 2 and 3 are rounded half
 up, ``q_i = floor((n_i * 2^FB + 262144) / 524288)``, and tap 1 takes the rest,
 ``q1 = 2^FB - q0 - q2 - q3``, so that every weight set sums to exactly one.
-The weights are signed ``WEIGHT_BITS``-bit values. ``WEIGHT_BITS`` is 10.
+The weights are signed ``WEIGHT_BITS``-bit values. ``WEIGHT_BITS`` may be 8
+to 12. It is 8, the width whose synthesized netlist comes nearest the
+planned 50,000 cells (58,919 cells, against 59,434 at 10 and 60,831 at 12),
+and the test cases are generated for it.
 
 Filter and rounding
 ~~~~~~~~~~~~~~~~~~~
@@ -314,11 +317,12 @@ Each sample issues eight reads: words ``wf`` and ``wf+1`` in each of the
 four row banks. All eight lie in two adjacent column banks, the same in
 every row bank, so they never meet each other, and two column banks are left
 idle. The fill keeps one write queue per column bank, eight words deep. Each
-cycle it presents one head. If a queue is full, the head is that queue's
-oldest word, forced; otherwise it is the oldest queued word whose column
-bank was idle in the previous cycle's reads. Without the first rule a read
-pair that stays on one bank (a zoom with ``a`` near 0) would keep that bank's
-full queue from ever being presented. The grant compares the head's macro
+cycle it presents one head: the oldest queued word whose column bank was
+idle in the previous cycle's reads. When no queued word lies on such a bank
+and a queue is full, the head is that queue's oldest word, forced. Without
+the second rule a read pair that stays on one bank (a zoom with ``a`` near
+0) would keep that bank's full queue from being presented until the samples
+stop for want of rows. The grant compares the head's macro
 with the eight reads. Reads win. The fill takes a macro that a read wants
 only when the head is forced; the refused sample and every younger sample
 in flight are then replayed in order from the replay buffer, and no sample

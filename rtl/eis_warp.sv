@@ -5,7 +5,7 @@
 // from the coordinate generator through the line cache and the resampler to
 // the AXI write port.
 module eis_warp #(
-  parameter int WEIGHT_BITS = 10
+  parameter int WEIGHT_BITS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -103,15 +103,21 @@ module fill_queues (
     end
   end
 
-  // A full queue is presented first, whatever the reads use, so that a read
-  // pair parked on its bank cannot hold the fill back until the samples stop.
+  // When no queued word lies on a bank that the reads left idle, a full queue
+  // is presented, forced, so that a read pair parked on its bank (a strong
+  // zoom) cannot hold the fill back until the samples stop.
   logic full_first;
+  logic any_full;
+  logic any_idle;
 
   always_comb begin
-    full_first = 1'b0;
+    any_full = 1'b0;
+    any_idle = 1'b0;
     for (int q = 0; q < 4; q++) begin
-      full_first = full_first | count[q] == 4'(DEPTH);
+      any_full = any_full | count[q] == 4'(DEPTH);
+      any_idle = any_idle | (count[q] != 4'd0 && !rd_cbank_used[q]);
     end
+    full_first = any_full && !any_idle;
   end
 
   always_comb begin

@@ -4,7 +4,7 @@
 // bits. The input has a skid buffer behind a registered ready, and the whole
 // pipeline holds while the packer refuses an output.
 module resampler #(
-  parameter int WEIGHT_BITS = 10
+  parameter int WEIGHT_BITS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

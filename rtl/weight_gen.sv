@@ -1,6 +1,6 @@
 // Keys bicubic weights (a = -0.5) for the horizontal and vertical fractions
 module weight_gen #(
-  parameter int WEIGHT_BITS = 10
+  parameter int WEIGHT_BITS = 8
 ) (
   input  logic [5:0]                   fx,
   input  logic [5:0]                   fy,

@@ -886,6 +886,7 @@ module eis_warp_tb;
     run_case("edges", 0);
     memory_random(20);
     run_case("far_above", 0);
+    run_case("perspective", 0);
   endtask
 
   task automatic test_envelope();
@@ -917,6 +918,8 @@ module eis_warp_tb;
     u_mem.r_block_period = 400;
     u_mem.r_block_length = 300;
     run_case("workload", 0);
+    memory_plain();
+    run_case("zoom", 0);
   endtask
 
   // Random back-pressure on every channel with error responses, then the same frame without errors
