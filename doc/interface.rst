@@ -69,8 +69,11 @@ AXI write port
 
 The packer writes each output row segment of a strip as one burst, split
 where it would cross a 4 KB boundary. The write address of a burst is always
-handshaken before its first data beat is offered. Bursts are written in
-output order. ``axi_bready`` is always 1 outside reset. A response other than
+handshaken before its first data beat is offered, at most four bursts are
+addressed ahead of their data, and at most 32 responses are outstanding.
+Bursts are written in output order. The address and data channels each carry
+at most one transfer every other cycle, well above the sample rate's need of
+one beat in eight cycles. ``axi_bready`` is always 1 outside reset. A response other than
 OKAY sets the ``write_error`` flag. A luma beat carries eight samples (byte
 ``2i`` and ``2i+1`` hold sample ``i``) with all strobes set. A chroma beat
 carries four samples of its component, at bytes ``4i + 2k`` and
@@ -126,7 +129,8 @@ returns at the end of the ring. Status 2 and 3 mean that the write did not
 take effect, and the sender retries it. A read always completes with status
 1. A write to an address that is not listed, or to a read-only register,
 completes with status 1 and has no effect. A read of such an address returns
-0.
+0. A packet with operation 0 or 3 that reaches its target is marked taken,
+with status 1 and its data unchanged.
 
 Registers
 ~~~~~~~~~
@@ -202,7 +206,9 @@ Each crossing from ring to core is a four-phase level handshake with held
 data: the ring raises the request, the core copies the held data in the cycle
 that it sees the request and acts on it, then raises its acknowledge; the
 ring drops the request on seeing the acknowledge, and the core drops the
-acknowledge on seeing the request low. The crossing is busy from the write
+acknowledge on seeing the request low. The request rises one ring cycle after
+the write that starts the crossing. The table write's acknowledge rises only
+after the macro has been written. The crossing is busy from the write
 that starts it until the ring sees the acknowledge low again. The copy and the
 action are idempotent, so a transfer that a reset interrupts is repeated or
 completed, never invented or mixed.
@@ -218,15 +224,21 @@ ports drive the resets directly.
 =================  ==========================  ==============================================================
 Reset              Minimum length              What it does
 =================  ==========================  ==============================================================
-``core_rst_n``     16 core cycles              Ends any frame without ``frame_done``; clears the waiting and the
-                                               active set, the flags and every core pipeline; both AXI ports
-                                               are reset with it by the fabric bridge. The table contents stay.
-                                               A crossing in flight is completed after the release.
+``core_rst_n``     16 core cycles              Ends any frame without ``frame_done``; clears the waiting set,
+                                               the pass enables of the active set (a start with no new commit
+                                               then runs an empty frame), the flags and every core pipeline;
+                                               both AXI ports are reset with it by the fabric bridge. The table
+                                               contents stay. A crossing in flight is completed after the
+                                               release.
 ``ring_rst_n``     16 ring cycles              Clears the ring node and the ring side of both crossings. The
                                                frame registers and the staging word keep their values. A frame
                                                in progress continues. A crossing in flight is completed or
                                                dropped, never taken twice with other data.
 =================  ==========================  ==============================================================
+
+When both resets meet a crossing in flight, the core leaves reset first and
+may complete the crossing before the ring's reset drops the request, so the
+outcome is either the completed transfer or none; it is never a mixed one.
 
 No port accepts a transfer while the logic behind it is in reset: in reset
 ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``,

@@ -271,9 +271,17 @@ module cfg_regs (
   );
 
   // Core status into the ring domain
+  // The reset is registered in the core domain first, so that the ring's
+  // synchronizer sees one flop and not the reset's scan bypass.
+  logic core_out_of_reset;
+
+  always_ff @(posedge core_clk) begin
+    core_out_of_reset <= core_rst_n;
+  end
+
   sync_bit u_core_reset_sync (
     .clk (ring_clk),
-    .d   (core_rst_n),
+    .d   (core_out_of_reset),
     .q   (core_reset_ring)
   );
 

@@ -693,11 +693,23 @@ module eis_warp_tb;
   endtask
 
   // A frame without a pass ends at once and touches no port
-  task automatic expect_empty_frame_body(string label);
-    wait_frame_body(400);
+  // With may_commit set, a commit that both resets interrupted may also have been
+  // completed after the core's release, since the ring leaves reset later; the frame
+  // must then be the committed case, exactly.
+  task automatic expect_empty_frame_body(string label, bit may_commit);
+    if (may_commit) begin
+      wait_frame_body(frame_limit());
+    end else begin
+      wait_frame_body(400);
+    end
     if (read_handshakes_in_frame != 0 || write_handshakes_in_frame != 0) begin
-      complain($sformatf("%s: empty frame issued %0d reads and %0d writes", label,
-                         read_handshakes_in_frame, write_handshakes_in_frame));
+      if (may_commit) begin
+        $display("%s: the interrupted commit was completed", label);
+        check_output_body(label);
+      end else begin
+        complain($sformatf("%s: empty frame issued %0d reads and %0d writes", label,
+                           read_handshakes_in_frame, write_handshakes_in_frame));
+      end
     end
   endtask
 
@@ -737,7 +749,7 @@ module eis_warp_tb;
         DO_RUN_FRAME:       run_frame_body(operation_first != 0);
         DO_CHECK_FLAGS:     check_flags_body(operation_text);
         DO_REPLAY:          replay_body(operation_first != 0);
-        DO_EXPECT_EMPTY:    expect_empty_frame_body(operation_text);
+        DO_EXPECT_EMPTY:    expect_empty_frame_body(operation_text, operation_first != 0);
         DO_CHECK_REGISTERS: check_registers_body(operation_text);
         default:            complain($sformatf("unknown operation %0d", operation));
       endcase
@@ -790,8 +802,8 @@ module eis_warp_tb;
     perform(DO_REPLAY, "", longint'(swap), 0);
   endtask
 
-  task automatic expect_empty_frame(string label);
-    perform(DO_EXPECT_EMPTY, label, 0, 0);
+  task automatic expect_empty_frame(string label, bit may_commit = 0);
+    perform(DO_EXPECT_EMPTY, label, may_commit, 0);
   endtask
 
   task automatic check_registers(string label);
@@ -1458,7 +1470,7 @@ module eis_warp_tb;
         wait_crossings_idle();
         fork
           u_ring.access(4'd0, 2'd1, 0, REG_COMMIT, 32'h0, status, result, ok);
-          both_resets("both resets in a commit", int'($urandom % 10));
+          both_resets("both resets in a commit", int'($urandom % 10), 1);
         join
       end else begin
         run_frame(0);
@@ -1472,7 +1484,7 @@ module eis_warp_tb;
   // Both ports fall together, after the given ring cycles, and each stays low for sixteen
   // of its own cycles. Each domain then gets an access in its first cycle out of reset:
   // a start, which finds the active set cleared, and a read of ID.
-  task automatic both_resets(string when, int delay);
+  task automatic both_resets(string when, int delay, bit may_commit = 0);
     repeat (delay) @(posedge ring_clk);
     #0.2;
     core_rst_n = 0;
@@ -1484,7 +1496,7 @@ module eis_warp_tb;
         core_rst_n = 1;
         to_first_core_cycle();
         start_frame();
-        expect_empty_frame($sformatf("start in the first core cycle after %s", when));
+        expect_empty_frame($sformatf("start in the first core cycle after %s", when), may_commit);
       end
       begin
         logic [31:0] value;
