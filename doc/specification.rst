@@ -204,7 +204,7 @@ up, ``q_i = floor((n_i * 2^FB + 262144) / 524288)``, and tap 1 takes the rest,
 ``q1 = 2^FB - q0 - q2 - q3``, so that every weight set sums to exactly one.
 The weights are signed ``WEIGHT_BITS``-bit values. ``WEIGHT_BITS`` may be 8
 to 12. It is 8, the width whose synthesized netlist comes nearest the
-planned 50,000 cells (58,919 cells, against 59,434 at 10 and 60,831 at 12),
+planned 50,000 cells (57,939 cells, against 59,196 at 10 and 60,897 at 12),
 and the test cases are generated for it.
 
 Filter and rounding
@@ -427,7 +427,7 @@ Origin margin, 24 columns          left-edge drift between a row's reference row
                                    last user, at most 48 tan(15) = 13, plus two tap columns
 Replay buffer, 4 entries           window address to registered macro data in 4 cycles
 Matrix table, 64 words of 256      two buffers of 32 strips, eight 32-bit coefficients
-Seed table, 256 entries of 12 bits relative error 2^-17.9 after one centred Newton step
+Seed table, 256 of 12 bits         relative error 2^-17.9 after one centred Newton step
 Fractions, 6 bits                  1/64 sample; the position error stays within about one
                                    step of it at 4096 samples
 =================================  =========================================================
@@ -473,4 +473,4 @@ and M7 with a non-default rule and off the reserved tracks, and the leaves
 below. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test
 enable on ``scan_en``. Each crossing is a four-phase handshake with held data
 or a single-bit synchronizer, and its timing is bounded by a maximum delay of
-one ring period.
+one core period.

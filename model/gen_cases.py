@@ -359,6 +359,18 @@ def case_zoom():
     return case
 
 
+def case_shear():
+    # a horizontal shear of 0.6: the left edge drifts 29 columns over the 48 rows that share an origin,
+    # more than the 24-column margin, so taps clamp at the left of their rows' windows
+    case = Case("shear", 0x05EA5, 15)
+    src = case.source(256, 96, 0)
+    dst = case.output(128, 64, 0)
+    case.frame_registers("Y", (256, 96), (128, 64), src, dst)
+    constant_table(case, coefficients(1, -0.6, 100, 0, 1, 10))
+    case.commit()
+    return case
+
+
 CASES = [
     case_workload,
     case_two_strips_pass_change,
@@ -374,6 +386,7 @@ CASES = [
     case_saturation,
     case_perspective,
     case_zoom,
+    case_shear,
 ]
 
 

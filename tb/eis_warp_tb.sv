@@ -912,6 +912,7 @@ module eis_warp_tb;
     run_case("saturation", 0);
     run_case("rotation_15", 0);
     run_case("w_clamp", 0);
+    run_case("shear", 0);
   endtask
 
   // Long write stalls back the resampler up; bursty read data then floods the fill queues
