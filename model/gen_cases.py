@@ -455,6 +455,9 @@ def generate(builder, cases_dir, weight_bits):
     fill_crossings, output_crossings = burst_crossings(engine, last_passes)
 
     folder = cases_dir / case.name
+    # Only this generator's own case folders are replaced; tests/cases also holds hand-written inputs.
+    if folder.exists():
+        shutil.rmtree(folder)
     folder.mkdir(parents=True)
     write_file(folder / "config.hex", [f"{entry:010X}" for entry in entries])
     final = case.memory.data
@@ -479,9 +482,7 @@ def generate(builder, cases_dir, weight_bits):
 
 
 def generate_all(cases_dir, weight_bits=model.DEFAULT_WEIGHT_BITS):
-    if cases_dir.exists():
-        shutil.rmtree(cases_dir)
-    cases_dir.mkdir(parents=True)
+    cases_dir.mkdir(parents=True, exist_ok=True)
     return [generate(builder, cases_dir, weight_bits) for builder in CASES]
 
 

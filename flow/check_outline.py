@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Holds the die to the specification's 2:1 outline and 48% starting utilization, from the floorplan's DEF."""
+
+import argparse
+import os
+import sys
+
+from check_floorplan import TARGETS, Report, check_die, check_utilization, read_def, read_lef
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the floorplan, before placement repair")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    arguments = parser.parse_args()
+
+    for path in [arguments.layout, *arguments.lef]:
+        if not os.path.isfile(path):
+            sys.exit(f"outline: missing file {path}")
+    masters = read_lef(arguments.lef)
+    design = read_def(arguments.layout)
+    unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
+    report = Report()
+    report.check("views", [f"no LEF view of {name}" for name in unknown], f"{len(masters)} masters")
+    check_die(report, design)
+    check_utilization(report, design, masters, TARGETS["utilization"])
+    print(f"outline: {report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,87 @@
+# Own checks of the targets that the sign-off command does not measure, each with a bad input that it must fail
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+STAGES := place cts route final
+NETLIST ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(BUILD)/$(stage).v)))
+LAYOUT_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(BUILD)/$(stage).def)))
+CLOCK_DB ?= $(or $(lastword $(wildcard $(foreach stage,$(filter-out place,$(STAGES)),$(BUILD)/$(stage).odb))),$(BUILD)/place.odb)
+FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+CELL_LEFS := $(SC_LEFS) $(MACRO_LEFS)
+PADDED := $(BUILD)/soc_rules/padded_masters.tcl
+CHECK_PYTHON := PYTHONPATH=flow python3
+
+# Simulation models: the kit's cells renamed to each threshold flavor of the netlist, and the macros
+CELL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS := $(CHECKS)/cells.v
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
+SIM_MODELS := $(CELL_MODELS) $(MACRO_MODELS)
+
+$(CELL_MODELS): $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	@for flavor in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(CELL_SOURCES) || exit 1; done > $@
+
+# A check that must fail on its bad input
+define expect_failure
+	@if $(1); then echo "$@: the check passed a bad input"; exit 1; \
+	else echo "$@: the check failed the bad input, as it must"; fi
+endef
+
+.PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad soc-rules-check soc-rules-check-bad slvt-share slvt-share-bad \
+    outline outline-bad clock-skew clock-skew-bad checks-bad
+
+checks: scan-shift reset-x soc-rules-check slvt-share outline clock-skew
+checks-bad: scan-shift-bad reset-x-bad soc-rules-check-bad slvt-share-bad outline-bad clock-skew-bad
+
+# Scan shift through every chain traced from the netlist
+scan_shift = $(CHECK_PYTHON) flow/check_scan_shift.py --netlist $(1) --lef $(CELL_LEFS) --models $(SIM_MODELS) \
+    --bench flow/scan_shift_tb.sv --folder $(2) --simulator '$(call simulate,$(2)/files.f,scan_shift_tb)'
+scan-shift: $(CELL_MODELS)
+	$(call scan_shift,$(NETLIST),$(CHECKS)/scan_shift)
+scan-shift-bad: $(CELL_MODELS)
+	$(call expect_failure,$(call scan_shift,tests/cases/scan_shift_bad/netlist.v,$(CHECKS)/scan_shift_bad))
+
+# Control outputs known after both resets, from an unknown start
+reset_x = $(CHECK_PYTHON) flow/check_reset_x.py --netlist $(1) --models $(SIM_MODELS) --bench flow/reset_x_tb.sv \
+    --folder $(2) --simulator '$(call simulate,$(2)/files.f,reset_x_tb)'
+reset-x: $(CELL_MODELS)
+	$(call reset_x,$(NETLIST),$(CHECKS)/reset_x)
+reset-x-bad: $(CELL_MODELS)
+	$(call expect_failure,$(call reset_x,tests/cases/reset_x_bad/netlist.v,$(CHECKS)/reset_x_bad))
+
+# SoC rules on the layout
+soc_rules_check = $(CHECK_PYTHON) flow/check_soc_rules.py --def $(1) --settings flow/settings.tcl --padded $(PADDED) \
+    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
+soc-rules-check: soc-rules
+	$(call soc_rules_check,$(LAYOUT_DEF))
+soc-rules-check-bad: soc-rules
+	$(call expect_failure,$(call soc_rules_check,tests/cases/soc_rules_bad/layout.def))
+
+# SLVT share of the cells
+slvt_share = python3 flow/cell_counts.py --netlist $(1) --lef $(CELL_LEFS) --output $(2)
+slvt-share:
+	@mkdir -p $(CHECKS)
+	$(call slvt_share,$(NETLIST),$(CHECKS)/slvt_counts.txt)
+slvt-share-bad:
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,$(call slvt_share,tests/cases/slvt_share_bad/netlist.v,$(CHECKS)/slvt_counts_bad.txt))
+
+# Outline and starting utilization
+outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS)
+outline:
+	$(call outline_check,$(FLOORPLAN_DEF))
+outline-bad:
+	$(call expect_failure,$(call outline_check,tests/cases/outline_bad/floorplan.def))
+
+# Core clock skew and insertion delay at each corner, one corner a session
+CORNERS := SS TT FF
+clock_skew = status=0; for corner in $(CORNERS); do \
+    CORNER=$$corner CORNER_LIBS="$(subst _SS_,_$${corner}_,$(LIB_FILES))" CLOCK_DB=$(1) SDC=constraints/func.sdc \
+    LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+    $(call layout_check,flow/check_clock_skew.tcl) 2>&1 | grep "^clock skew:\|^\[ERROR\|^Error" ; \
+    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; done; exit $$status
+clock-skew:
+	@bash -c '$(call clock_skew,$(CLOCK_DB))'
+clock-skew-bad:
+	$(call expect_failure,bash -c '$(call clock_skew,tests/cases/clock_skew_bad/layout.def)')
