@@ -28,11 +28,19 @@ def main():
         sys.exit("cell_counts: no MACRO in the LEF files")
 
     counts = collections.Counter()
+    unknown = collections.Counter()
     with open(arguments.netlist) as handle:
         for line in handle:
             match = re.match(r"\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
-            if match and match.group(1) in sizes:
+            if not match or match.group(1) == "module":
+                continue
+            if match.group(1) in sizes:
                 counts[match.group(1)] += 1
+            else:
+                unknown[match.group(1)] += 1
+    if unknown:
+        sys.exit("cell_counts: instances of masters without a LEF view: "
+                 + ", ".join(f"{name} ({count})" for name, count in unknown.most_common()))
     if not counts:
         sys.exit(f"cell_counts: no cell of the kit in {arguments.netlist}")
 
