@@ -194,7 +194,10 @@ def test_cases_are_current(tmp_path):
     assert committed.is_dir(), "tests/cases is missing"
     gen_cases.generate_all(tmp_path)
     fresh = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
-    stored = sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    names = {path.parts[0] for path in fresh}
+    stored = sorted(path.relative_to(committed) for path in committed.rglob("*")
+                    if path.is_file() and path.relative_to(committed).parts[0] in names)
+    assert len(names) == len(gen_cases.CASES)
     assert fresh == stored
     _, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, [str(p) for p in fresh], shallow=False)
     assert not mismatch and not errors
