@@ -1,4 +1,4 @@
-# Tool commands of the flow: gatesyn synthesizes, laypnr lays out, eqcheck proves, openroad draws
+# Tool commands of the flow: gatesyn synthesizes, laypnr lays out, eqcheck proves, openroad draws, klayout streams
 
 # Synthesis into the folder $(1)
 SYNTH_FILES := tools/synth.tcl
@@ -9,9 +9,19 @@ synthesize = gatesyn tools/synth.tcl "out=$(1)" top=$(TOP) "files=$(RTL_FILES)" 
 # at a constraint that matches nothing, and at anything else that it would drop or guess.
 LAYOUT_FILES := tools/run_step.tcl
 layout = STEP_SCRIPT=$(1) STEP_CHECKS="$(2)" laypnr --no-guess -threads $(THREADS) -exit tools/run_step.tcl
+# A layout step with the slow and the fast corner loaded. laypnr warns (STA-1556) at every command that names
+# no corner and then takes the first, the slow one; the step scripts name the corner wherever it matters.
+# Its router also reports the M5 density rules of the technology LEF as unheld (DRT-9890): density is
+# left to the layout deck, and the router's own spacing checks still run.
+layout_corners = STEP_SCRIPT=$(1) STEP_CHECKS="$(2)" laypnr --no-guess --allow STA-1556,DRT-9890 \
+    -threads $(THREADS) -exit tools/run_step.tcl
 
 # Picture of a DEF
 draw = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+
+# GDS of the DEF $(1), written to $(2) by KLayout
+stream = klayout -zz -rd design=$(1) -rd out=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+    -rd "lefs=$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd "cells=$(GDS_FILES)" -r flow/def2gds.py
 
 # Equivalence of the netlist $(2) with the RTL, in the folder $(1)
 EQUIVALENCE_FILES := tools/eqcheck_job.py
@@ -22,6 +32,6 @@ equivalence = python3 tools/eqcheck_job.py --folder $(1)/run --reference $(1)/re
     --remove-port scan_out --constant scan_en=0 --threads $(THREADS) && cd "$$(realpath $(1))/run" && eqcheck --config job.yaml
 
 # The tools that the flow needs on PATH
-FLOW_TOOLS := gatesyn laypnr eqcheck openroad
+FLOW_TOOLS := gatesyn laypnr eqcheck openroad klayout
 check-tools:
 	@for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
