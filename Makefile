@@ -1,4 +1,4 @@
-# eis_warp: synthesis, floorplan and placement, and the checks that CI runs on them.
+# eis_warp: synthesis to GDS, the sign-off run, and the checks that CI runs on them.
 # A stage runs again when the content of its inputs changes (flow/stamp.py), not their dates.
 
 TOP := eis_warp
@@ -22,16 +22,28 @@ SC_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_
 MACRO_LEFS := $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x256.lef
 export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEFS MACRO_LEFS
 
+# Fast corner for hold, from the clock tree on. The macros have one typical view, which the fast corner
+# reads as a run-time copy under its own library name, since a session takes each library name once.
+MACRO_NAMES := fakeram_256x64 fakeram7_64x256
+FAST_MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(BUILD)/kit/$(name)_fast.lib)
+FAST_LIB_FILES := $(foreach vt,$(VT_TAGS),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+    $(FAST_MACRO_LIBS)
+export FAST_LIB_FILES
+
 RTL_FILES = $(shell python3 -c "import json,sys; d=json.load(open('$(DESIGN)')); print(' '.join(d['files']))")
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 LAYOUT_SETTINGS := flow/settings.tcl flow/libraries.tcl
+LATE_SETTINGS := flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/reports.tcl
 STAMP := python3 flow/stamp.py
 
 include tools/tools.mk
+-include flow/checks.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture check-floorplan check-floorplan-bad equivalence early ci-flow check-tools \
-    cases cts route final clean
+    cases cts route final gds signoff clean
 
 all: place
 
@@ -106,8 +118,62 @@ ci-flow: synth floorplan place equivalence early check-floorplan check-floorplan
 cases:
 	python3 model/gen_cases.py
 
-cts route final:
-	@echo "$@: this stage has no script yet"; exit 1
+# Run-time copies of the macros' views for the fast corner
+$(BUILD)/kit/%_fast.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(dir $@)
+	sed '1s/^library($*)/library($*_fast)/' $< >$@
+
+# Clock trees, then setup repair at the slow corner and hold repair at both
+cts: place $(FAST_MACRO_LIBS)
+	@IN_DB=$(BUILD)/place.odb OUT_DB=$(BUILD)/cts.odb OUT_DEF=$(BUILD)/cts.def \
+	PADDED_MASTERS=$(BUILD)/soc_rules/padded_masters.tcl \
+	$(STAMP) $(BUILD)/stamps/cts.stamp --log $(BUILD)/logs/cts.log \
+	    --inputs $(BUILD)/place.odb flow/cts.tcl flow/padding.tcl $(LATE_SETTINGS) constraints/func.sdc \
+	    $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(BUILD)/cts.odb $(BUILD)/cts.def \
+	    -- '$(call layout_corners,flow/cts.tcl,placement power_grid clocked timed)'
+	@grep -E "^cts " $(BUILD)/logs/cts.log
+
+# Global and detailed routes, with repairs between them
+route: cts
+	@IN_DB=$(BUILD)/cts.odb OUT_DB=$(BUILD)/route.odb OUT_DEF=$(BUILD)/route.def OUT_DIR=$(BUILD)/route \
+	PADDED_MASTERS=$(BUILD)/soc_rules/padded_masters.tcl \
+	$(STAMP) $(BUILD)/stamps/route.stamp --log $(BUILD)/logs/route.log \
+	    --inputs $(BUILD)/cts.odb flow/route.tcl flow/padding.tcl $(LATE_SETTINGS) constraints/func.sdc \
+	    $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(BUILD)/route.odb $(BUILD)/route.def \
+	    -- 'mkdir -p $(BUILD)/route && $(call layout_corners,flow/route.tcl,placement power_grid routed)'
+	@grep -E "^(global_route|repaired) |^route: " $(BUILD)/logs/route.log
+
+# Fill, the final database, and timing on extracted parasitics
+final: route
+	@IN_DB=$(BUILD)/route.odb OUT_DB=$(BUILD)/final.odb OUT_DEF=$(BUILD)/final.def OUT_NETLIST=$(BUILD)/final.v \
+	OUT_SPEF=$(BUILD)/final.spef OUT_DRC=$(BUILD)/final_drc.rpt \
+	$(STAMP) $(BUILD)/stamps/final.stamp --log $(BUILD)/logs/final.log \
+	    --inputs $(BUILD)/route.odb flow/finish.tcl $(LATE_SETTINGS) constraints/func.sdc \
+	    $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
+	    -- '$(call layout_corners,flow/finish.tcl,placement power_grid routed clocked timed)'
+	@grep -E "^final |check_drc: " $(BUILD)/logs/final.log
+
+# GDS: the final DEF streamed with the platform's layer map, the cells' layouts merged in as instances
+GDS_FILES := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+gds: final
+	@$(STAMP) $(BUILD)/stamps/gds.stamp --log $(BUILD)/logs/gds.log \
+	    --inputs $(BUILD)/final.def flow/def2gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_FILES) \
+	    --outputs $(BUILD)/final.gds \
+	    -- '$(call stream,$(BUILD)/final.def,$(BUILD)/final.gds)'
+	@echo "gds: $(BUILD)/final.gds"
+
+# Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
+# Include files add their targets to OWN_CHECKS.
+OWN_CHECKS += check-floorplan check-floorplan-bad
+SIGNOFF_ARGS ?=
+signoff: gds
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: the sign-off run failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,33 @@
+# Settings of the clock tree, routing and finishing stages of eis_warp
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+set test_mode_port scan_mode
+
+# Clock tree
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_max_skew 50
+set tree_sink_slew 75
+set leaf_cluster_size 24
+set leaf_cluster_diameter 30
+set macro_clock_pin clk
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_offset 2.0
+set core_clock core_clk
+set ring_clock ring_clk
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 20
+set setup_margin 0
+
+# Corners
+set slow_corner ss
+set fast_corner ff
+
+# Global routing
+set layer_adjustments {M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set route_setup_floor -20
+
+# Finishing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}

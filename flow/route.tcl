@@ -1,0 +1,60 @@
+# Routing of eis_warp: global routes judged for overflow and timing, repairs on them, then detailed routes
+
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/corners.tcl
+source flow/reports.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# Layers and capacity. The lower layers keep room for pin access between the padded cells.
+set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
+foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+
+# Global routes: an overflow stops the stage here, with the congestion report written
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
+report_wire_length -summary -global_route
+estimate_parasitics -global_routing
+# The constraints again, so that the port budgets count from the arrivals on routed clock wires
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_corners global_route
+report_trees global_route
+
+# Repairs on the global routes, routed again where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+source flow/padding.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corners repaired
+report_checks -path_delay max -corner $slow_corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner $fast_corner -group_path_count 3 -digits 1
+
+# Detailed routes only on a layout that is near its timing: far from it, the route would be wasted
+set worst [worst_slack -max -corner $slow_corner]
+if {$worst < $route_setup_floor} {
+    error [format "route: setup at %s misses by %.1f ps on global routes, more than the %.1f ps that detailed routing may recover" \
+        $slow_corner [expr {-$worst}] [expr {-$route_setup_floor}]]
+}
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations left by the router"
+if {$violations > 0} { error "route: the router left $violations violations, listed in $::env(OUT_DIR)/route_drc.rpt" }
+report_wire_length -summary -detailed_route
+
+# The kit's technology LEF has no antenna rules, so there is nothing to check or repair
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
