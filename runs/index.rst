@@ -18,6 +18,7 @@ Integrated RTL, WEIGHT_BITS 10             placement  +33.1     0         --    
 Strip end hang (w_clamp case)              RTL bench  --        --        --    --        --    --          bench_strip_end.rst
 Fill head rule                             RTL bench  --        --        --    --        --    --          fill_head.rst
 WEIGHT_BITS 8, commit 2b9f855              placement  +10.8     0         --    --        --    22,863      placement.rst
+Commit 5084e1f, 8 threads (CI and make)    placement  +64.0     0         --    --        --    --          placement.rst
 =========================================  =========  ========  ========  ====  ========  ====  ==========  ====================
 
 The area of a placed run is the placed cell area with the macros, as the

@@ -48,5 +48,25 @@ netlist has 61,214 cells, 6.3% of them SLVT. Starting utilization is
 47.86% and not 48%, because the core's height is rounded to whole pairs of
 rows.
 
-Not yet judged: clock skew and insertion, hold, and everything after the
-clock tree.
+Thread count
+------------
+
+The run above used six threads. The same flow at eight threads, the
+Makefile's default, on commit ``5084e1f`` (which adds only the core-reset
+flop in front of the ring's synchronizer and test changes), gave the same
+figure in CI's clean checkout and in a separate build folder:
+
+.. code-block:: text
+
+   floorplan: cells 9525.0 um2 (13106 flops as scan flops), macros 12791.9 um2,
+              die 312.120 x 156.060 um, core 46705.6 um2, utilization 47.78%
+   worst slack max 64.0
+   tns max 0.0
+
+The two runs at eight threads repeat exactly. We did not separate whether
+the thread count or the small RTL change moved the slack from +10.8 ps; the
+figures in the README are those of eight threads on ``5084e1f``. The placed netlist has 61,076 cells, 9.5%
+of them SLVT.
+
+Not yet judged here: clock skew and insertion, hold, and everything after
+the clock tree.
