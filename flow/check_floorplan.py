@@ -609,6 +609,9 @@ def check_padding(report, design, masters, settings, padded_path):
         master = masters.get(component["master"])
         if master is None or master["class"][:1] != ["CORE"] or component["x"] is None:
             continue
+        # Fill and decap cells take the space that padding keeps free of logic, so they count as free sites.
+        if master["class"][1:2] == ["SPACER"]:
+            continue
         rows.setdefault(round(component["y"], 3), []).append((component["x"], component["x"] + master["width"], name, component["master"]))
     faults, checked = [], 0
     for cells in rows.values():
