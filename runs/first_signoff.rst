@@ -69,8 +69,47 @@ crossing items). The mutant check passed in the earlier run of commit
 ``7543b1f`` (26 of 30, and the control draw).
 
 Not finished in the whole run: gatesim, routing, ir, drc and goals. They were
-run again on their own; the results are in the README's table and in
-``signoff/pending`` where they miss.
+run on the same layout on their own (``--only gatesim,routing,ir,drc,goals
+--out build/signoff/rest -j 10``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 103 of the die's 512 windows; --seed draws others
+           note: 39618 markers lie in 13 rules that stock blocks break too, and are not judged
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 152.63 % (at most 2.5), 1.07e+03 mV at u_line_cache.u_bank_1_3.u_macro (145.304, 131.328)
+           fail drop/VSS: 151.62 % (at most 2.5), 1.06e+03 mV at u_line_cache.u_bank_2_1.u_macro (166.472, 130.944)
+   ERROR goals        0 of 1 items passed
+           error bench_samples_per_cycle: this run measured no figure bench_samples_per_cycle
+
+The goal's error comes from leaving the bench out of that run; the bench's
+figure is 0.962. The drop is a real fault of the grid. At 109 mW the
+average drop is 0.53 V, so the whole grid, not only the macros, is far too
+resistive: the grid joins M5 to M8 through M6 and M7 with single-cut via
+stacks (``-max_rows 1 -max_columns 1``), kept narrow to stay off the
+reserved tracks, and these cannot carry the block's current. The grid must
+be rebuilt with via arrays between the reserved tracks and denser straps;
+this stays open in ``signoff/pending``.
+
+Slack by mode and corner, from the whole run's reports (ps):
+
+=======  ======  ======  ======
+Mode     Corner  Setup   Hold
+=======  ======  ======  ======
+func     SS      +51.1   +37.6
+func     TT      +235.6  +20.6
+func     FF      +294.3  +7.9
+shift    SS      +3,589  +37.6
+shift    TT      +3,769  +20.6
+shift    FF      +3,861  +7.9
+=======  ======  ======  ======
+
+Failures of the two runs by class: configuration 2 (structure, crossings;
+both fixed), power grid 1 (ir, both rails), own checks 1 (the trunk share).
+No timing, layout, DRC or LVS class failed.
 
 Own checks on the final layout
 ------------------------------

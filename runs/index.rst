@@ -3,23 +3,26 @@ Runs
 
 One row for each run that decided something. Stages are those of the
 Makefile; slacks are at the SS corner with ideal clocks before the clock
-tree. Hold, overflow and DRC are judged only from the clock tree and routing
-on, which no run has reached yet. Each record below gives the diagnosis and
-the figures.
+tree, and with the built tree and extracted parasitics from the clock tree
+on. Hold is the worst of SS and FF. The DRC count is sign-off's. Each record
+gives the diagnosis and the figures.
 
-=========================================  =========  ========  ========  ====  ========  ====  ==========  ====================
-Run                                        Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC   Area (um2)  Record
-=========================================  =========  ========  ========  ====  ========  ====  ==========  ====================
-Synthesis, WEIGHT_BITS 8, 10, 12           synthesis  -124.6    -19,697   --    --        --    8,569.5     synthesis.rst
-First placement, design rules only         placement  -68.8     -2,837    --    --        --    --          placement.rst
-Setup repair after global placement        placement  +6.3      0         --    --        --    --          placement.rst
-Synthesis at a 5% tighter clock (control)  placement  -86.6     -1,430    --    --        --    --          placement.rst
-Integrated RTL, WEIGHT_BITS 10             placement  +33.1     0         --    --        --    --          placement.rst
-Strip end hang (w_clamp case)              RTL bench  --        --        --    --        --    --          bench_strip_end.rst
-Fill head rule                             RTL bench  --        --        --    --        --    --          fill_head.rst
-WEIGHT_BITS 8, commit 2b9f855              placement  +10.8     0         --    --        --    22,863      placement.rst
-Commit 5084e1f, 8 threads (CI and make)    placement  +64.0     0         --    --        --    --          placement.rst
-=========================================  =========  ========  ========  ====  ========  ====  ==========  ====================
+=========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
+Run                                        Stage      WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
+=========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
+Synthesis, WEIGHT_BITS 8, 10, 12           synthesis  -124.6    -19,697   --     --        --   8,569.5     synthesis.rst
+First placement, design rules only         placement  -68.8     -2,837    --     --        --   --          placement.rst
+Setup repair after global placement        placement  +6.3      0         --     --        --   --          placement.rst
+Synthesis at a 5% tighter clock (control)  placement  -86.6     -1,430    --     --        --   --          placement.rst
+Integrated RTL, WEIGHT_BITS 10             placement  +33.1     0         --     --        --   --          placement.rst
+Strip end hang (w_clamp case)              RTL bench  --        --        --     --        --   --          bench_strip_end.rst
+Fill head rule                             RTL bench  --        --        --     --        --   --          fill_head.rst
+WEIGHT_BITS 8, commit 2b9f855              placement  +10.8     0         --     --        --   22,863      placement.rst
+Commit 5084e1f, 8 threads (CI and make)    placement  +64.0     0         --     --        --   --          placement.rst
+First pass, clock tree                     cts        +40.6     0         +20.0  --        --   --          first_signoff.rst
+First pass, global route                   groute     +35.9     0         +6.2   0         --   --          first_signoff.rst
+First pass, final and sign-off             final      +51.1     0         +7.9   0         0    10,643      first_signoff.rst
+=========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
-placer reports it. A dash is a figure that the stage does not give.
+placer reports it; that of the final run is the standard-cell area alone. A dash is a figure that the stage does not give.

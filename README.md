@@ -32,7 +32,8 @@ each row names the run in `runs/` that gave it.
 | Above-leaf clock wire on M6 and M7 | at least 95% | 89.2% | open | runs/first_signoff.rst |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds | met | runs/first_signoff.rst |
 | Scan | 16 chains, full scan | 16 chains of at most 834 flops, flushed | met | runs/first_signoff.rst |
-| Static IR drop, routing, DRC | 2.5% per rail, no marker | see `signoff/pending` | open | runs/first_signoff.rst |
+| Routing and DRC | no marker | no router marker; DRC clean on 103 windows | met | runs/first_signoff.rst |
+| Static IR drop | 2.5% per rail | 152.6% on VDD, 151.6% on VSS | open: the grid's via stacks | runs/first_signoff.rst |
 
 `signoff/pending` lists every item that is still open, with its figure.
 
