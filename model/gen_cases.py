@@ -361,11 +361,12 @@ def case_zoom():
 
 def case_shear():
     # a horizontal shear of 0.6: the left edge drifts 29 columns over the 48 rows that share an origin,
-    # more than the 24-column margin, so taps clamp at the left of their rows' windows
+    # more than the 24-column margin, so taps clamp at the left of their rows' windows; 160 rows use
+    # every one of the 128 row slots, each with an origin of its own
     case = Case("shear", 0x05EA5, 15)
-    src = case.source(256, 96, 0)
-    dst = case.output(128, 64, 0)
-    case.frame_registers("Y", (256, 96), (128, 64), src, dst)
+    src = case.source(256, 192, 0)
+    dst = case.output(128, 160, 0)
+    case.frame_registers("Y", (256, 192), (128, 160), src, dst)
     constant_table(case, coefficients(1, -0.6, 100, 0, 1, 10))
     case.commit()
     return case
