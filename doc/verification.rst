@@ -86,13 +86,22 @@ Survivor                                                    Why no test at the p
 ``table_seen`` never set (``cfg_regs``)                     The table write is then repeated while the request is up,
                                                             always with the same held word, so the table ends the same.
 Bit 7 of ``next_row`` forced in ``next_row >= 0``           Setting bit 7 of a 15-bit row never changes its sign.
-``~rst_n`` stuck at 1 in a ``clock_gate``                   The gate stays open; the register's own enable still holds.
+``~rst_n`` stuck at 1 in a ``clock_gate``                   Not understood yet. The gate of one origin entry stays open, so
+                                                            the entry takes every new origin; the shear case, whose rows
+                                                            clamp at their left edge in every slot, was meant to show it
+                                                            and does not.
 Age threshold 64 read as 96 (``fill_queues``)               Changes only which queue's head goes first, not the data.
 ``full_next`` stuck at 1 (``fill_queues``)                  Forces every head: more replays, the same output.
 ``strip_go`` inverted for ``width_max`` (``fill_unit``)     The context is held through the strip, so loading it every
                                                             cycle gives the same value.
 Clock gate enable stuck at 1, gate reset inverted           The gated registers load under their own enable anyway.
 ==========================================================  =========================================================
+
+The score stands exactly at the bar. Two of the four survivors of the
+main draw are equivalent at the ports, one changes only the order of fill
+writes, and one is not understood, so a draw that brings in one more such mutant fails
+the check; the draw moved once already when the design's flow entry
+changed. The other survivors in the table appear in the control-logic draw.
 
 Own checks
 ----------
