@@ -40,4 +40,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# Grid with the reserved M6 tracks unblocked
+# pdngen judges a stack by the whole crossing of its two straps, which a reserved M6 track always cuts under
+# a mesh strap. With the tracks blocked it drops every stack from M5 to M8 and mends the grid with narrow M8
+# straps off the free bands, so the M6 blockages are lifted while it runs and put back after. The M7 ones
+# stay, since the M5 straps lie between them.
+set reserved_m6 {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend reserved_m6 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
+set failed_vias [file rootname $::env(OUT_DB)]_failed_vias.rpt
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach box $reserved_m6 { odb::dbObstruction_create $block $m6 {*}$box }
+
+# Every crossing of an M5 and an M8 strap must hold its stack
+if {[file exists $failed_vias]} {
+    set stream [open $failed_vias]
+    set missing [regexp -all {M5 -> M8} [read $stream]]
+    close $stream
+    if {$missing > 0} { error "power grid: $missing via stacks from M5 to M8 could not be made, listed in $failed_vias" }
+}

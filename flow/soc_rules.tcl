@@ -25,10 +25,13 @@ foreach name $reserved_track_layers {
     puts "soc rules: $reserved of [llength $tracks] $name tracks reserved"
 }
 
-# Clock trunks: double width and spacing on M6 and M7; the tree stage assigns it to the nets above the leaves.
-set factors {}
+# Clock trunks: double spacing at minimum width on M6 and M7, whose width table (0.032, 0.16, 0.288 um) has no
+# double width. The tree stage assigns the rule to the nets above the leaves.
+set widths {}
+set spacings {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    lappend factors [$layer getName] [expr {[$layer getName] in $clock_trunk_layers ? "*2" : "*1"}]
+    lappend widths [$layer getName] *1
+    lappend spacings [$layer getName] [expr {[$layer getName] in $clock_trunk_layers ? "*2" : "*1"}]
 }
-create_ndr -name $clock_trunk_rule -width $factors -spacing $factors
+create_ndr -name $clock_trunk_rule -width $widths -spacing $spacings

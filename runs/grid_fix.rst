@@ -1,0 +1,37 @@
+Power grid stacks and the clock trunk rule
+==========================================
+
+The router's own checker found 58 spacing markers on M6 in the first pass,
+where VDD via-stack metal of the grid met the obstructions of the reserved
+tracks along one row near the bottom of the core. The cause was larger than
+that row. The grid generator judges a stack from M5 to M8 by the whole area
+where the two straps cross, and under a 1.6 um M8 strap that area always
+crosses reserved M6 tracks, so it rejected all 1,624 stacks (its failed-via
+report lists them as obstructed) and mended the grid with two narrow M8
+strips near the bottom, with 116 stacks. The whole M8 and M9 mesh therefore
+reached the M5 straps only along that row, which explains the static drop
+of 152% that sign-off measured.
+
+The grid script now lifts the M6 reservations while the grid is built and
+puts the same 610 boxes back afterwards; the stacks sit at the strap
+centres, 0.096 um from the reserved tracks, which the SoC rules check still
+finds clear. The stage stops if any stack from M5 to M8 is missing. The
+clock trunk rule asked for a double width that M6 and M7 do not have; it
+now keeps the minimum width and doubles the spacing on M6 and M7.
+
+=======================================  ============  =============
+Check                                    Before        After
+=======================================  ============  =============
+Stacks from M5 to M8                     116           1,624
+Router's own checker, final layout       58 (M6)       0
+Clock wire routed without its rule (um)  3,933         26
+Sign-off routing check                   pass          pass
+Clock trunk wire on M6 and M7            89.2%         87.7%
+Setup SS, hold SS (ps)                   +44.9, +38.3  +43.5, +38.0
+Setup FF, hold FF (ps)                   +279.3, +9.7  +279.2, +11.5
+=======================================  ============  =============
+
+The "after" figures come from a separate build of the same commit's scripts
+(``make gds BUILD=build/fix``). The static drop of the new grid was not yet
+measured when this was written, and the whole sign-off run has not been
+repeated on the new layout.

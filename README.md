@@ -18,7 +18,9 @@ on the south edge.
 
 The design is **not signed off**. The layout figures come from the first
 pass to GDS (RTL of commit `b332ddb`, layout stages of commit `bd0a441`);
-each row names the run in `runs/` that gave it.
+each row names the run in `runs/` that gave it. The power grid and the clock
+trunk rule were fixed after that pass (`runs/grid_fix.rst`), and the whole
+sign-off run has not yet been repeated on the new layout.
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
@@ -33,7 +35,7 @@ each row names the run in `runs/` that gave it.
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds | met | runs/first_signoff.rst |
 | Scan | 16 chains, full scan | 16 chains of at most 834 flops, flushed | met | runs/first_signoff.rst |
 | Routing and DRC | no marker | no router marker; DRC clean on 103 windows | met | runs/first_signoff.rst |
-| Static IR drop | 2.5% per rail | 152.6% on VDD, 151.6% on VSS | open: the grid's via stacks | runs/first_signoff.rst |
+| Static IR drop | 2.5% per rail | 152.6% on VDD, 151.6% on VSS in the first pass; the grid's stacks are fixed since, drop not yet measured | open | runs/first_signoff.rst, runs/grid_fix.rst |
 
 `signoff/pending` lists every item that is still open, with its figure.
 
