@@ -32,6 +32,16 @@ Setup FF, hold FF (ps)                   +279.3, +9.7  +279.2, +11.5
 =======================================  ============  =============
 
 The "after" figures come from a separate build of the same commit's scripts
-(``make gds BUILD=build/fix``). The static drop of the new grid was not yet
-measured when this was written, and the whole sign-off run has not been
-repeated on the new layout.
+(``make gds BUILD=build/fix``). Sign-off's drop check on that build
+(``--only ir``) then read:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.9303 % (at most 2.5), 20.5 mV at u_line_cache.u_bank_1_3.u_macro (145.304, 131.328)
+           fail drop/VSS: 3.084 % (at most 2.5), 21.6 mV at u_line_cache.u_bank_2_1.u_macro (166.472, 130.944)
+
+The drop fell from 152% to about 3%, and the worst points are now the cache
+macros in the middle of the stacks, which the M5 straps over the macros
+feed. That stays open, and the whole sign-off run has not been repeated on
+the new layout.

@@ -35,7 +35,7 @@ sign-off run has not yet been repeated on the new layout.
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds | met | runs/first_signoff.rst |
 | Scan | 16 chains, full scan | 16 chains of at most 834 flops, flushed | met | runs/first_signoff.rst |
 | Routing and DRC | no marker | no router marker; DRC clean on 103 windows | met | runs/first_signoff.rst |
-| Static IR drop | 2.5% per rail | 152.6% on VDD, 151.6% on VSS in the first pass; the grid's stacks are fixed since, drop not yet measured | open | runs/first_signoff.rst, runs/grid_fix.rst |
+| Static IR drop | 2.5% per rail | 2.93% on VDD, 3.08% on VSS with the fixed grid (152.6% in the first pass) | open | runs/grid_fix.rst |
 
 `signoff/pending` lists every item that is still open, with its figure.
 
