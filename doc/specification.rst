@@ -470,7 +470,9 @@ Clock          func         shift        Tree
 
 The clocks are asynchronous. Clock nets above the leaf level route on M6
 and M7 with a non-default rule and off the reserved tracks, and the leaves
-below. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test
+below. A leaf net reaches the clock pin of a register or a macro; the clock
+gates belong to the tree, so a net whose loads are buffers and clock-gate
+clock inputs is above the leaves. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test
 enable on ``scan_en``. Each crossing is a four-phase handshake with held data
 or a single-bit synchronizer, and its timing is bounded by a maximum delay of
 one core period.

@@ -90,17 +90,10 @@ foreach {inst clock} $macros {
     puts [format "clock tree: %s on %s beside the leaf %s" [$inst getName] [$feed getName] [[$best getInst] getName]]
 }
 
-# Trunk rule on every clock net above the leaves. A leaf net reaches the clock pin of a register, a macro
-# or a clock gate, the sinks at which the tree is balanced and which the router keeps to the lower layers.
+# Trunk rule on every clock net above the leaves (flow/clock_nets.tcl)
+source flow/clock_nets.tcl
 set trunks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach pin [$net getITerms] {
-        set cell [lindex [get_lib_cells -quiet */[[[$pin getInst] getMaster] getName]] 0]
-        if {[[$pin getMTerm] getSigType] eq "CLOCK" && ($cell eq "" || ![get_property $cell is_buffer])} { set leaf 1; break }
-    }
-    if {$leaf} continue
+foreach net [clock_trunk_nets] {
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
     incr trunks
 }

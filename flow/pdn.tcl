@@ -40,6 +40,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# Cache macros: each draws 2 mW through its M4 pins, which are 0.096 um wide, so at the core grid's strap
+# pitch the current runs far along one pin before it meets a strap. Each gets a grid of its own with M5
+# straps at a fine pitch, centred between reserved M7 tracks like the core's, and stacks up to the M8 mesh.
+# The halo keeps the core's straps off the pin edges only: above and below, they run on to the macro and
+# reach the rails beside it, which a halo there would leave without a via.
+set macro_index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    set left [um [[$inst getBBox] xMin]]
+    set grid_name cache_macro_[incr macro_index]
+    define_pdn_grid -name $grid_name -voltage_domains CORE -macro -instances [list "^[string map {. \\.} [$inst getName]]\$"] \
+        -halo [list $macro_halo 0 $macro_halo 0]
+    add_pdn_stripe -grid $grid_name -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+        -pitch $macro_m5_strap_pitch -offset [free_band_offset M7 $left $m5_strap_width 0.2]
+    add_pdn_connect -grid $grid_name -layers {M4 M5}
+    add_pdn_connect -grid $grid_name -layers {M5 M8} -max_rows 1 -max_columns 1 -cut_pitch 0.078
+}
+if {$macro_index != 16} { error "power grid: $macro_index cache macros found, expected 16" }
+
 # Grid with the reserved M6 tracks unblocked
 # pdngen judges a stack by the whole crossing of its two straps, which a reserved M6 track always cuts under
 # a mesh strap. With the tracks blocked it drops every stack from M5 to M8 and mends the grid with narrow M8

@@ -15,6 +15,12 @@ set_dont_use $dont_use_cells
 # Layers and capacity. The lower layers keep room for pin access between the padded cells.
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+# The clock range above reaches only nets with no clock pin of a register or macro, so the nets into the
+# clock gates would take the signal layers. Every net above the leaves is held to the trunk layers by name.
+source flow/clock_nets.tcl
+set trunk_nets [clock_trunk_nets]
+route_nets_on_layers $trunk_nets [join $clock_trunk_layers -]
+puts "route: [llength $trunk_nets] clock nets above the leaves held to [join $clock_trunk_layers -]"
 
 # Global routes: an overflow stops the stage here, with the congestion report written
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose

@@ -38,6 +38,7 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.136
 set m5_strap_pitch 5.376
+set macro_m5_strap_pitch 1.28
 set mesh_strap_width 1.6
 set mesh_strap_spacing 1.472
 set m8_strap_pitch 10.752
