@@ -236,9 +236,14 @@ Reset              Minimum length              What it does
                                                dropped, never taken twice with other data.
 =================  ==========================  ==============================================================
 
-When both resets meet a crossing in flight, the core leaves reset first and
-may complete the crossing before the ring's reset drops the request, so the
-outcome is either the completed transfer or none; it is never a mixed one.
+While ``ring_rst_n`` is low, seen in the core through a two-flop
+synchronizer, the core takes neither crossing. A request that the ring's
+reset has not yet cleared, or a random one at power-up with the frame
+registers unwritten, is therefore never taken: the port falls at least three
+ring edges before the ring domain enters reset, and the core sees it within
+three core edges. When both resets meet a crossing in flight, the outcome is
+either the transfer that the core took before the ring's port fell or none;
+it is never a mixed one.
 
 No port accepts a transfer while the logic behind it is in reset: in reset
 ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``,

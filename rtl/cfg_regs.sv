@@ -9,6 +9,7 @@ module cfg_regs (
   input  logic         ring_rst_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         ring_rst_port_n,
 
   // Ring node access
   input  logic         reg_write,
@@ -233,7 +234,19 @@ module cfg_regs (
     end
   end
 
-  assign commit_take = commit_request_core & ~commit_ack;
+  // The ring reset port, seen in the core. While it is low, a request may be one that the ring's reset
+  // has not yet cleared, or a random one at power-up with the frame registers unwritten, so the core
+  // takes neither crossing; the ring drops the request in its reset. The port falls at least three ring
+  // edges before the ring domain enters reset, so the core stops taking before the request can change.
+  logic ring_port_core;
+
+  sync_bit u_ring_reset_port_sync (
+    .clk (core_clk),
+    .d   (ring_rst_port_n),
+    .q   (ring_port_core)
+  );
+
+  assign commit_take = commit_request_core & ~commit_ack & ring_port_core;
 
   sync_bit u_table_request_sync (
     .clk (core_clk),
@@ -256,7 +269,7 @@ module cfg_regs (
     end
   end
 
-  assign table_take = table_request_core & ~table_seen;
+  assign table_take = table_request_core & ~table_seen & ring_port_core;
 
   sync_bit u_commit_ack_sync (
     .clk (ring_clk),

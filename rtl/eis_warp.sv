@@ -120,6 +120,7 @@ module eis_warp #(
     .ring_rst_n       (ring_reset_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .ring_rst_port_n  (ring_rst_n),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
