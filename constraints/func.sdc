@@ -81,3 +81,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 943.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The ring reset port also enters the core, through one two-flop synchronizer (u_cfg_regs.u_ring_reset_port_sync)
+# whose output only stops the core from taking a crossing while the port is low; the port falls three ring edges
+# before the ring acts on it. The port's ring budget above stands in front of the core, and one core period bounds
+# the wire and buffers beyond it.
+set_max_delay 3693.4 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
