@@ -42,7 +42,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include formal/model.mk
 
-.PHONY: all synth soc-rules floorplan place picture check-floorplan check-floorplan-bad equivalence early ci-flow check-tools \
+.PHONY: all synth soc-rules floorplan place picture picture-final check-floorplan check-floorplan-bad equivalence early ci-flow check-tools \
     cases cts route final gds signoff clean
 
 all: place
@@ -87,6 +87,13 @@ picture: place
 	$(STAMP) $(BUILD)/stamps/picture.stamp --log $(BUILD)/logs/picture.log \
 	    --inputs $(BUILD)/place.def flow/picture.tcl --outputs $(BUILD)/place.png -- '$(call draw,flow/picture.tcl)'
 	@echo "picture: $(BUILD)/place.png"
+
+# The routed design, wires up to M7
+picture-final: gds
+	@IN_DEF=$(BUILD)/final.def OUT_PNG=$(BUILD)/final.png \
+	$(STAMP) $(BUILD)/stamps/picture_final.stamp --log $(BUILD)/logs/picture_final.log \
+	    --inputs $(BUILD)/final.def flow/picture_final.tcl --outputs $(BUILD)/final.png -- '$(call draw,flow/picture_final.tcl)'
+	@echo "picture: $(BUILD)/final.png"
 
 # The placed design held to the floorplan and scan targets
 check-floorplan: place
