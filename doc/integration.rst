@@ -20,7 +20,9 @@ the west engine meets ``ring_in_*`` of the east one, and likewise
 
 Signals use M1 to M7. Every fourth M6 and M7 track is left empty over the
 whole block for the SoC's own routing. M8 and M9 carry power, and the SoC
-feeds the block over its M9 straps.
+feeds the block over its M9 straps. With ideal supplies on the 15 M9 straps
+of each rail, the block's own static drop is 2.15% on VDD and 1.23% on VSS
+at 109 mW. The drop in the SoC's bumps and top straps comes on top of it.
 
 Clocks and resets
 -----------------
@@ -31,6 +33,10 @@ also ARESETn of both AXI ports: the fabric bridge must reset its engine-side
 ports with it, because a bridge left running would deliver the remaining
 beats of a burst that the reset abandoned. Reset lengths and what each reset
 does are in the interface specification.
+
+The ring reset port also reaches the core through a two-flop synchronizer,
+and while it is low the core takes no commit and no table write. A ring
+reset therefore never needs the core reset with it.
 
 The two engines' rings must be reset together, with the ring's controller,
 and no packet may be sent during a ring reset.

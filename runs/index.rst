@@ -22,7 +22,14 @@ Commit 5084e1f, 8 threads (CI and make)    placement  +64.0     0         --    
 First pass, clock tree                     cts        +40.6     0         +20.0  --        --   --          first_signoff.rst
 First pass, global route                   groute     +35.9     0         +6.2   0         --   --          first_signoff.rst
 First pass, final and sign-off             final      +51.1     0         +7.9   0         0    10,643      first_signoff.rst
+Grid fix, final                            final      +43.5     0         +11.5  0         --   --          grid_fix.rst
+Second pass, clock tree                    cts        +23.5     0         +20.0  --        --   --          second_signoff.rst
+Second pass, global route                  groute     +22.8     0         +1.0   0         --   --          second_signoff.rst
+Second pass, final and sign-off            final      +38.1     0         +13.0  0         0    10,707      second_signoff.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
 placer reports it; that of the final run is the standard-cell area alone. A dash is a figure that the stage does not give.
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written
+by the sign-off command itself (``signoff run ... --record``).

@@ -1,0 +1,15 @@
+name,figure,value
+eis_warp,bench_samples_per_cycle,0.962
+eis_warp,cell_area_um2,10707.1
+eis_warp,core_area_um2,46705.6
+eis_warp,die_area_um2,48709.4
+eis_warp,excepted_endpoints,2125
+eis_warp,exceptions,13
+eis_warp,hold_slack_ns,0.013001
+eis_warp,max_delays_ns,14.6368
+eis_warp,period_ns,0.9434
+eis_warp,power_mw,109.221
+eis_warp,setup_slack_ns,0.038065
+eis_warp,synth_cells,57887
+eis_warp,timed_endpoints,56144
+eis_warp,wire_length_um,473592
