@@ -372,6 +372,19 @@ def case_shear():
     return case
 
 
+def case_steep_shear():
+    # a horizontal shear of 1.0: a row's origin comes from the output row 46 rows above those that read
+    # it, so taps clamp at the left of every row's window, and the rows fetched while it is read have
+    # origins about eight words further left
+    case = Case("steep_shear", 0x1A5E7, 16)
+    src = case.source(384, 192, 0)
+    dst = case.output(128, 144, 0)
+    case.frame_registers("Y", (384, 192), (128, 144), src, dst)
+    constant_table(case, coefficients(1, -1.0, 200, 0, 1, 10))
+    case.commit()
+    return case
+
+
 CASES = [
     case_workload,
     case_two_strips_pass_change,
@@ -388,6 +401,7 @@ CASES = [
     case_perspective,
     case_zoom,
     case_shear,
+    case_steep_shear,
 ]
 
 
