@@ -31,7 +31,8 @@ Runs
 Run              What it covers
 ===============  ========================================================================
 workload         One 128 by 256 luma strip at 5 degrees; prints
-                 ``FIGURE samples_per_cycle``, and gives the activity for power.
+                 ``FIGURE samples_per_cycle``, and gives the activity for power. From
+                 output row 16 on, every row must take at most 128 cycles.
 strips           Two strips per pass and a pass change through Y, Cb and Cr, with a
                  chroma stride that puts segments across 4 KB.
 chroma           Chroma passes from table buffer 1 while buffer 0 holds other matrices.
@@ -39,6 +40,7 @@ edges            Taps off all four edges and corners; a strip that starts 130 ro
                  the frame; a homography with perspective inside the envelope.
 envelope         Out-of-envelope scale and shear, 40 degrees, saturated positions, a
                  clamped ``W``: each completes with its flags. 15 degrees without flags.
+                 A shear of 1.0 that clamps taps at the left of every row's window.
 fill             Long write stalls and bursty reads on 15 degrees and the workload, then
                  an 8x zoom that keeps the reads on two banks, so the fill queues fill
                  and force their writes, and samples are refused and replayed.
@@ -72,36 +74,74 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks run the same eleven runs.
-In the run with ``--only lock,design,bench,coverage,mutants`` on commit
-``7543b1f`` coverage passed, and 26 of 30 mutants over all modules were
-caught (85% needed), and the control-logic draw passed too. Two earlier
-survivors led to new cases: a wrong normalisation constant in the row
-setup's reciprocal, which only a matrix with perspective shows (the
-``perspective`` case), and a wrong word position at the left edge of a
-clamped row (the ``shear`` case). The survivors left are:
+In the run with ``--only bench,coverage,mutants`` on the RTL of commit
+``1267055``, with the ``steep_shear`` case and the steady-row check of the
+workload in, coverage reached 99.8% of lines and 99.4% of branches, 27 of 30
+mutants of the main draw were caught (85% needed), and 19 of 20 of the
+control-logic draw (14 needed). Without those two additions the same draw
+gave 26 of 30 and 16 of 20.
+
+Four earlier survivors led to new cases or checks:
+
+- A wrong normalisation constant in the row setup's reciprocal, which only a
+  matrix with perspective shows (the ``perspective`` case).
+- A wrong word position at the left edge of a clamped row (the ``shear``
+  case).
+- An origin entry whose clock gate stays open, drawn three times (the reset
+  term stuck at 1, the reset inverted, the enable stuck at 1). The entry then
+  holds the origin of the newest fetched row. An origin only decides the
+  column clamps, and in the ``shear`` case the rows of the three drawn slots
+  have no clamped tap, so an origin further left changes nothing there. The
+  ``steep_shear`` case clamps the left taps of every row, and the newest
+  row's origin lies about eight words further left, so the clamp is lost and
+  two or three output words change. We forced eight of the 128 entries open
+  in a private copy of the RTL, the three drawn and five others, and the
+  envelope run failed for each.
+- One fill queue whose head is always forced. The output stays exact and the
+  workload only drops from 0.962 to 0.950 samples per cycle, but in steady
+  state a row then takes 130 to 134 cycles instead of 128, which the
+  workload's steady-row check fails.
+
+The survivors left are:
 
 ==========================================================  =========================================================
 Survivor                                                    Why no test at the ports sees it
 ==========================================================  =========================================================
-``table_seen`` never set (``cfg_regs``)                     The table write is then repeated while the request is up,
-                                                            always with the same held word, so the table ends the same.
-Bit 7 of ``next_row`` forced in ``next_row >= 0``           Setting bit 7 of a 15-bit row never changes its sign.
-``~rst_n`` stuck at 1 in a ``clock_gate``                   Not understood yet. The gate of one origin entry stays open, so
-                                                            the entry takes every new origin; the shear case, whose rows
-                                                            clamp at their left edge in every slot, was meant to show it
-                                                            and does not.
-Age threshold 64 read as 96 (``fill_queues``)               Changes only which queue's head goes first, not the data.
-``full_next`` stuck at 1 (``fill_queues``)                  Forces every head: more replays, the same output.
-``strip_go`` inverted for ``width_max`` (``fill_unit``)     The context is held through the strip, so loading it every
-                                                            cycle gives the same value.
-Clock gate enable stuck at 1, gate reset inverted           The gated registers load under their own enable anyway.
+``table_seen`` never set (``cfg_regs``)                     Equivalent at the ports. The core then takes the table
+                                                            write in every cycle while the synchronized request is up
+                                                            and the ring reset port is high, and each take copies the
+                                                            same staging word and index. The ring changes them only
+                                                            after it has seen the acknowledge fall, which follows the
+                                                            request falling in the core, and a ring reset clears the
+                                                            request long before its port rises again. The first write
+                                                            and the acknowledge come in the same cycles as before.
+Bit 7 of ``next_row`` forced in ``next_row >= 0``           Equivalent at the ports. The signed compare with zero
+(``fill_schedule``)                                         reads only bit 14.
+Age threshold 64 read as 96 in ``older_popped``             Only right after a head is accepted, and only when two
+(``fill_queues``)                                           eligible heads differ in age by 33 to 63. No head is then
+                                                            presented for one cycle, and the next cycle chooses with
+                                                            the correct compare, so one fill write moves by a cycle
+                                                            and the data stay the same. A probe outside the bench
+                                                            found a largest difference of 31 over all eleven runs.
+Bit 2 of the next word's entry forced when a tap column     Equivalent at the ports. With the column clamped at the
+lies left of its row's window (``window_addr``)             left, all four tap positions lie in the first word, so
+                                                            the second word is read but never selected. The envelope
+                                                            run, with 31,928 clamped columns in ``steep_shear``,
+                                                            passes on a private copy of the RTL with this change.
+``strip_go`` inverted for ``width_max`` (``fill_unit``,     Equivalent at the ports. ``width_max`` then follows the
+control draw)                                               pass's source width in every cycle but that of
+                                                            ``strip_go``. The width changes only in frame control's
+                                                            pass state, after the fill has gone idle, and the fill
+                                                            first reads ``width_max`` when it bounds a row's segment,
+                                                            several cycles after ``strip_go``.
 ==========================================================  =========================================================
 
-The score stands exactly at the bar. Two of the four survivors of the
-main draw are equivalent at the ports, one changes only the order of fill
-writes, and one is not understood, so a draw that brings in one more such mutant fails
-the check; the draw moved once already when the design's flow entry
-changed. The other survivors in the table appear in the control-logic draw.
+The main draw passes with one mutant to spare, and no survivor left in it
+can be answered by a test: each is equivalent at the ports or moves one fill
+write by a cycle. The ``window_addr`` survivor is set aside by the command
+itself when its analysis finishes. In one of our runs on the same tree, with
+the machine also busy compiling, that analysis did not finish, the mutant
+stayed in the draw, and the score fell to 26 of 30, still enough.
 
 Own checks
 ----------
@@ -113,10 +153,19 @@ the identity matrix, and rotations against floating point.
 Known gaps
 ----------
 
-- A forced fill win or a replay cannot be seen at the ports. The fill run
-  shows only that the output stays exact under them. A probe on the RTL,
-  outside the bench, counted no refused sample in the workload and 196 in
-  the fill run.
+- A forced fill win or a replay is seen at the ports only through time.
+  The workload's steady-row check fails when one queue forces every head,
+  but a few forced writes a strip would pass it, and the fill run shows only
+  that the output stays exact under them. A probe on the RTL, outside the
+  bench, counted no refused sample in the workload and 196 in the fill run.
+- The steady-row check takes each row's time from its write address, so it
+  needs one burst a row, and is applied to the workload alone.
+- The workload takes 34,062 cycles for 32,768 samples, 1,294 beyond one per
+  sample, where the throughput section of the specification estimates about
+  400. Rows 8 to 255 take exactly 128 cycles each, so the difference lies in
+  the strip's start and drain. We have not traced it further.
+- A stuck-open origin entry changes only two or three output words of the
+  ``steep_shear`` case, enough to fail the run but with little margin.
 - A commit landing in the same cycle as an accepted start is not tested.
 - A mixed copy of an interrupted transfer is caught through noise data and
   the repeat after the reset, so a mixed copy that the repeat then overwrites

@@ -194,6 +194,7 @@ module eis_warp_tb;
   int           response_handshakes;
   int           read_handshakes_in_frame;
   int           write_handshakes_in_frame;
+  longint       write_address_cycles [$];
   int           read_errors_at_start;
   int           write_errors_at_start;
   logic [31:0]  bench_flags;
@@ -282,6 +283,7 @@ module eis_warp_tb;
       if (axi_awvalid && axi_awready) begin
         address_handshakes++;
         write_handshakes_in_frame++;
+        write_address_cycles.push_back(cycle);
       end
       if (axi_bvalid && axi_bready) begin
         response_handshakes++;
@@ -583,6 +585,7 @@ module eis_warp_tb;
     bench_flags = '0;
     read_handshakes_in_frame = 0;
     write_handshakes_in_frame = 0;
+    write_address_cycles.delete();
     read_errors_at_start = u_mem.read_errors_sent;
     write_errors_at_start = u_mem.write_errors_sent;
     u_mem.new_frame();
@@ -864,6 +867,30 @@ module eis_warp_tb;
     figure = real'(last_samples) / real'(done_cycle - start_cycle);
     $display("workload: %0d samples in %0d core cycles", last_samples, done_cycle - start_cycle);
     $display("FIGURE samples_per_cycle %.4f", figure);
+    check_steady_rows("workload");
+  endtask
+
+  // In steady state the engine delivers one sample per cycle and a row change costs nothing,
+  // so once the strip has started, each 128-sample row's burst follows the last by 128 cycles.
+  // A forced fill write and its replay stretch this while the output stays exact.
+  localparam int STEADY_FIRST_ROW = 16;
+
+  task automatic check_steady_rows(string label);
+    int rows;
+    longint span;
+    longint limit;
+    rows = int'(shadow[REG_OUT_SIZE][28:16]);
+    if (write_address_cycles.size() != rows || rows <= STEADY_FIRST_ROW) begin
+      complain($sformatf("%s: %0d write bursts for %0d output rows", label, write_address_cycles.size(), rows));
+      return;
+    end
+    span = write_address_cycles[rows - 1] - write_address_cycles[STEADY_FIRST_ROW];
+    limit = longint'(128 * (rows - 1 - STEADY_FIRST_ROW));
+    $display("%s: rows %0d to %0d in %0d core cycles", label, STEADY_FIRST_ROW, rows - 1, span);
+    if (span > limit) begin
+      complain($sformatf("%s: rows %0d to %0d took %0d core cycles, more than one per sample (%0d)", label,
+                         STEADY_FIRST_ROW, rows - 1, span, limit));
+    end
   endtask
 
   task automatic test_strips();
@@ -913,6 +940,7 @@ module eis_warp_tb;
     run_case("rotation_15", 0);
     run_case("w_clamp", 0);
     run_case("shear", 0);
+    run_case("steep_shear", 0);
   endtask
 
   // Long write stalls back the resampler up; bursty read data then floods the fill queues
