@@ -4,9 +4,14 @@ Second pass to sign-off
 The first pass left two items open: the static drop at the cache macros
 and the share of above-leaf clock wire on M6 and M7. This pass fixed both,
 and the whole sign-off run that followed found a reset fault in the gate
-simulation, which one RTL change fixed. The last whole run, on the layout
-of commit ``01e430c`` (``make signoff SIGNOFF_ARGS="--record -j 8"``, eight
-threads from synthesis to GDS), ended in SIGNOFF PASS.
+simulation, which one RTL change fixed. The whole run on the layout of
+commit ``01e430c`` (``make signoff SIGNOFF_ARGS="--record -j 8"``, eight
+threads from synthesis to GDS) ended in SIGNOFF PASS with 26 of 30 mutants.
+Commit ``5c9d388`` then added a case and a bench check against the mutants
+that survived, without touching the layout, and its whole run
+(``--record -j 6``) ended in SIGNOFF PASS too, with the same figures apart
+from the mutants: 27 of 30 in the main draw and 19 of 20 in the control
+draw.
 
 Drop at the cache macros
 ------------------------
@@ -45,9 +50,13 @@ netlist in two runs, both from the random initial state of seed 1:
 The same run failed its mutant check, with 25 of 30 caught where 85% is
 needed. The four survivors of the earlier draw were there again, with a
 fifth, bit 2 of the next origin address forced to 1 in the window address
-logic (``window_addr``). The RTL change below moved the draw, and the last
-run caught 26 of 30, with the same four survivors as before. The pass
-therefore comes from the draw and not from a better test.
+logic (``window_addr``). The RTL change below moved the draw, and the run
+on commit ``01e430c`` caught 26 of 30, with the same four survivors as
+before, so that pass came from the draw and not from a better test. The
+``steep_shear`` case and the workload's steady-row check (described in the
+verification plan) then caught an origin entry whose clock gate stays open
+and a fill queue whose head is always forced, and the run on commit
+``5c9d388`` caught 27 of 30.
 
 At power-up the commit request in the ring domain is random, and the ring
 domain enters its reset three ring edges (up to 15 ns) after the port, so a
@@ -86,6 +95,9 @@ Whole sign-off run
    PASS  ir           2 of 2 items passed
    PASS  gatesim      22 of 22 items passed
    PASS  mutants      2 of 2 items passed
+           note: survivor 1 (all): rtl/cfg_regs.sv:259: u_cfg_regs.u_table_request_sync.q stuck at 0 ...
+           note: survivor 9 (all): rtl/fill_schedule.sv:339: u_fill_unit.u_schedule.next_row[7] stuck at 1 ...
+           note: survivor 27 (all): rtl/fill_queues.sv:101: bit 5 of a constant inverted ...
    PASS  drc          3 of 3 items passed
            note: the deck ran on 103 of the die's 512 windows; --seed draws others
    PASS  rtl          7 of 7 items passed

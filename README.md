@@ -16,9 +16,9 @@ the north-west, the AXI pins on the south edge.
 
 ## Targets and results
 
-The design is **signed off**: the whole run of `signoff` on the layout of
-commit `01e430c` ended in SIGNOFF PASS, and the project's own checks pass on
-it (`runs/second_signoff.rst`). Each row names the run in `runs/` that gave
+The design is **signed off**: the whole run of `signoff` on commit
+`5c9d388`, whose layout is that of commit `01e430c`, ended in SIGNOFF PASS,
+and the project's own checks pass on it (`runs/second_signoff.rst`). Each row names the run in `runs/` that gave
 its figure.
 
 | Target | Specification | Measured | Status | Run |
@@ -35,10 +35,10 @@ its figure.
 | Scan | 16 chains, full scan | 16 chains of at most 834 flops, flushed | met | runs/second_signoff.rst |
 | Routing and DRC | no marker | no router marker; DRC clean on 103 sampled windows | met | runs/second_signoff.rst |
 | Static IR drop | 2.5% per rail | 2.15% on VDD, 1.23% on VSS | met | runs/second_signoff.rst |
-| Mutants | 85% caught | 26 of 30 | met | runs/second_signoff.rst |
+| Mutants | 85% caught | 27 of 30 (control draw 19 of 20) | met | runs/second_signoff.rst |
 
 `signoff/pending` lists every item that is still open with its figure; it
-is empty at commit `01e430c`.
+is empty at commit `5c9d388`.
 
 ## State of the work
 
@@ -61,7 +61,7 @@ that are sampled and not exhaustive: the DRC deck ran on 103 of 512
 windows, the RTL proof leaves 555 of 41,047 compare points to random
 simulation, and LVS traced the GDS's wires to the cells' pins without
 device extraction, since the kit has no LVS deck. The kit has no antenna
-rules. Four mutants of the main draw survive, and the verification plan
+rules. Three mutants of the main draw survive, and the verification plan
 gives the reason for each. The static drop has 0.35 points of margin.
 
 ## Using the repository
