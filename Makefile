@@ -43,7 +43,8 @@ include tools/tools.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
-    equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff trace-workload clean
+    equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff signoff-run \
+    trace-workload clean
 
 all: place
 
@@ -148,7 +149,7 @@ equivalence-final-bad: equivalence-final
 
 # Constraints and taps of the placed design, by the sign-off command
 early: place
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 ci-flow: synth floorplan place equivalence early check-floorplan check-floorplan-bad
 
@@ -283,13 +284,36 @@ views: gds soc-rules $(FAST_MACRO_LIBS)
 	    $(call soc_rules_check,$(BUILD)/final.def)'
 	@echo "views: $(VIEWS)"
 
+# Release 1.1 adds the row information queue as an ECO on the frozen design of release 1.0. The patches in
+# eco/ apply to a copy of the RTL and the bench, and the unchanged flow builds that copy on the same outline,
+# pins and constraints. Release 1.0's final database is the start that the ECO's sign-off compares it with.
+ECO := build/eco
+ECO_BUILD := build/eis_warp_1_1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.sv))
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN=eco/design.json BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml
+.PHONY: eco
+eco:
+	@$(STAMP) $(ECO)/stamps/copy.stamp --log $(ECO)/copy.log --inputs $(ECO_SOURCES) $(ECO_PATCHES) \
+	    --outputs $(ECO)/rtl/row_setup.sv $(ECO)/tb/eis_warp_tb.sv -- 'rm -rf $(ECO)/rtl $(ECO)/tb && mkdir -p $(ECO) && \
+	    cp -r rtl tb $(ECO)/ && for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
+
+# Any target of this file on the ECO's copy, in its own build folder: make eco-place, eco-gds, eco-views
+eco-%: eco
+	$(ECO_MAKE) $*
+
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
-# Include files add their targets to OWN_CHECKS.
+# Include files add their targets to OWN_CHECKS. make signoff signs off release 1.1, after building release
+# 1.0's final database as the start of its frozen check; make signoff-run alone signs off release 1.0.
 OWN_CHECKS += check-floorplan check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
-signoff: gds views
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+signoff: final eco
+	$(ECO_MAKE) signoff-run
+
+signoff-run: gds views
 	@rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: the sign-off run failed"; exit 1; fi
 
