@@ -48,7 +48,7 @@ Unit               Clock        Function
 ``ring_node``      ring         Register ring node: takes its packets, forwards all packets, answers.
 ``cfg_regs``       ring, core   Frame registers and the matrix staging word, and their crossings.
 ``matrix_table``   core         The 64x256 table macro. Row-setup reads against ring writes.
-``row_setup``      core         Blend, row start values, footprint (first row, left edge).
+``row_setup``      core         Blend, row start values, footprint, queue of row information.
 ``coord_gen``      core         X, Y, W accumulators, reciprocal of W, X/W and Y/W.
 ``window_addr``    core         Tap rows and columns, window clamps, residency, eight bank requests.
 ``bank_grant``     core         One-cycle grant of eight reads and the fill head, macro pins.
@@ -312,6 +312,84 @@ strip's. The fill counts as idle only when it has fetched and written every
 row up to ``top(last) + D`` of the strip and has no burst outstanding, so
 that no write of the old strip lands in a freed slot.
 
+Row information queue
+~~~~~~~~~~~~~~~~~~~~~
+
+The row setup hands each output row over in one cycle, its commit. The row
+record (start values, steps, ``top(v)`` and the strip's last-row flag) goes
+to the coordinate generator, which keeps one record waiting behind the row
+that it is stepping. The row information (``top(v)``, the source column of
+the row's first sample and the last-row flag) goes into a queue of 48
+entries, which the fill reads in order. The row setup commits only while the
+queue has a free entry, and it starts the next row only once the coordinate
+generator has taken the record, so it is never more than one row ahead of
+the coordinate generator's waiting record.
+
+The fill keeps two records: the current one, whose ``top + D`` is the last
+row that it may fetch, and the next one, which it takes from the head of the
+queue as soon as that place is free. It makes the next record current once
+it has fetched every row up to ``top + D`` of the current one, unless the
+current one is the strip's last. Release 1.0 had a single register in place
+of the queue, so the row setup could not commit a row until the fill had
+taken the one before, and at every strip start the coordinate generator
+stopped after three rows until the fill had fetched its lead.
+
+=======================  ==================================================================
+Case                     What the queue does
+=======================  ==================================================================
+Full                     The commit waits, and the coordinate generator waits with it for
+                         its next record, until the fill takes the head.
+Empty                    The fill waits for a record before it fetches past ``top + D``.
+Strip end, pass change   The queue is empty: the strip ends only when the fill is idle,
+                         and the fill is idle only after it has taken the last-row record
+                         and fetched its rows. Nothing is flushed.
+Frame end                As at the last strip end, so the queue is empty at
+                         ``frame_done``.
+Core reset               Emptied, with the row setup and the fill. The entries hold data
+                         only and are not reset.
+Ring reset alone         Not affected. The core domain goes on with the frame.
+Both resets              As the core reset.
+=======================  ==================================================================
+
+Records pile up in the queue only while the fill's current record is behind
+the coordinate generator, and that happens at a strip start. The fill takes
+the strip's second record only after it has fetched the ``D + 1 = 49`` rows
+from ``top(0)``, while the coordinate generator starts as soon as the rows
+of row 0's first taps are resident. With the memory of the verification plan
+the fill needs 32 cycles a luma row (one cache word a cycle) and 48 cycles a
+chroma row (48 read beats of interleaved chroma), so the lead takes up to
+49 x 48 = 2,352 cycles. The row setup commits at most one row every 55
+cycles (its schedule of 54 steps and the commit), a rate that it reaches on
+strips narrower than 55 samples. At most 1 + 2,352 / 55 = 43 records are
+committed before the fill takes the second one, and the fill holds two of
+them, so the queue holds at most 41 at the start of a chroma strip 8 to 54
+samples wide. Rotation and perspective only lower this, since each output
+row then needs more source rows before it can finish, and the fill is no
+faster. Over the rest of a tall strip the fill takes records faster than the
+row setup makes them whenever an output row needs fewer than 55 / 48 = 1.15
+new source rows. With more (a vertical downscale), the coordinate generator
+waits for rows, and the records waiting are those of the output rows whose
+first rows lie within the fill's lead, at most ``(D - 4) / 1.15 + 2 = 40``.
+A pass change starts like a strip. We chose 48 entries, the fill's lead in
+rows, which covers these with a margin of seven.
+
+With a memory slower than the verification plan's, the same residency bound
+holds for one or more source rows per output row: the waiting records belong
+to output rows whose footprint of at least four rows lies within the lead,
+about ``D - 4`` of them. A vertical zoom with a slow memory can fill the
+queue at a strip start. The coordinate generator then waits, as it did in
+release 1.0, but only once 48 records are waiting, and the fill always takes
+the head in the end, because a row that it may fetch never needs a later
+record.
+
+Unless the queue is full, the coordinate generator waits for a record only
+while the row setup runs its schedule. From the last sample of output row
+``v - 1`` leaving the coordinate generator to the coordinate generator
+taking the record of row ``v`` (``v`` not the first row of its strip), at
+most 56 cycles pass: 55 for the schedule and one for the handshake. On
+strips of 56 samples or more the record is already waiting, and the wait is
+zero.
+
 Bank grant and replay
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -402,20 +480,20 @@ With the workload's memory the start takes about 290 cycles to the first
 output sample (row setup of the first row, the first read's latency, and
 the four source rows of the first taps). The first row then waits about 250
 cycles more between its samples, since at 5 degrees it reaches 11 rows
-further down from its first sample to its last. The row setup hands the
-fill one record at a time, and the fill takes the next record only once it
-has fetched its 48 rows of lead for the current one, so at a strip start
-the fourth row waits about 730 cycles for its record. Later row changes
-cost nothing: the row setup is ahead, and the coordinate generator takes
-the next row's start values without a gap. The drain of the last burst and
+further down from its first sample to its last. Row changes cost nothing:
+the row information queue lets the row setup run ahead while the fill builds
+its lead, and the coordinate generator takes the next row's start values
+without a gap. In release 1.0, without the queue, the fourth row of every
+strip waited about 730 cycles for its record. The drain of the last burst and
 its response takes about 13 cycles. A fill write waits for an idle column
 bank, and at 5 degrees the reads move on by one word about every six
 samples, so the two idle banks of one cycle are nearly always idle in the
 next, and no write is forced in steady state.
 
 For the workload (32,768 samples in one strip of 256 rows) these costs come
-to 1,294 cycles, or 0.962 samples per cycle, as traced cycle by cycle on the
-RTL. On a strip of 2,160 rows the start costs about 0.5%. The figure that
+to about 560 cycles, or 0.983 samples per cycle (release 1.0: 1,294 cycles
+and 0.962, traced cycle by cycle on the RTL). On a strip of 2,160 rows the
+start costs about 0.2%. The figure that
 counts is the one the testbench measures on the RTL, with the memory of the
 verification plan: reads answered 32 cycles after the address, one beat per
 cycle, up to eight bursts outstanding, and writes always accepted with each
