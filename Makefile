@@ -62,14 +62,15 @@ soc-rules:
 	    python3 flow/soc_rules.py --lef $(SC_LEFS) --liberty $(LIB_FILES) --output $(BUILD)/soc_rules/padded_masters.tcl
 
 # Floorplan: die, macros, pins, taps, reserved tracks, power grid and scan flops
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 floorplan: synth soc-rules
 	@NETLIST=$(BUILD)/synth/synth.v OUT_DB=$(BUILD)/floorplan.odb OUT_DEF=$(BUILD)/floorplan.def \
 	PADDED_MASTERS=$(BUILD)/soc_rules/padded_masters.tcl \
 	$(STAMP) $(BUILD)/stamps/floorplan.stamp --log $(BUILD)/logs/floorplan.log \
-	    --inputs $(BUILD)/synth/synth.v $(BUILD)/soc_rules/padded_masters.tcl flow/floorplan.tcl flow/pins.tcl \
+	    --inputs $(BUILD)/synth/synth.v $(BUILD)/soc_rules/padded_masters.tcl $(FLOORPLAN_SCRIPT) flow/pins.tcl \
 	    flow/pin_order.txt flow/soc_rules.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS) constraints/func.sdc \
 	    $(LAYOUT_FILES) --outputs $(BUILD)/floorplan.odb $(BUILD)/floorplan.def \
-	    -- '$(call layout,flow/floorplan.tcl,power_grid)'
+	    -- '$(call layout,$(FLOORPLAN_SCRIPT),power_grid)'
 
 # Placement: global placement, scan stitching, repair, legalization, timing at the slow corner
 place: floorplan
@@ -285,18 +286,21 @@ views: gds soc-rules $(FAST_MACRO_LIBS)
 	@echo "views: $(VIEWS)"
 
 # Release 1.1 adds the row information queue as an ECO on the frozen design of release 1.0. The patches in
-# eco/ apply to a copy of the RTL and the bench, and the unchanged flow builds that copy on the same outline,
-# pins and constraints. Release 1.0's final database is the start that the ECO's sign-off compares it with.
+# eco/ apply to a copy of the RTL, the bench and the floorplan script, which keeps release 1.0's die instead of
+# sizing it from the netlist. The flow builds that copy with release 1.0's pins, constraints and settings, and
+# the ECO's sign-off compares it with release 1.0's final database.
 ECO := build/eco
 ECO_BUILD := build/eis_warp_1_1
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.sv))
-ECO_MAKE = $(MAKE) --no-print-directory DESIGN=eco/design.json BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.sv)) flow/floorplan.tcl
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN=eco/design.json BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml \
+    FLOORPLAN_SCRIPT=$(ECO)/flow/floorplan.tcl
 .PHONY: eco
 eco:
 	@$(STAMP) $(ECO)/stamps/copy.stamp --log $(ECO)/copy.log --inputs $(ECO_SOURCES) $(ECO_PATCHES) \
-	    --outputs $(ECO)/rtl/row_setup.sv $(ECO)/tb/eis_warp_tb.sv -- 'rm -rf $(ECO)/rtl $(ECO)/tb && mkdir -p $(ECO) && \
-	    cp -r rtl tb $(ECO)/ && for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
+	    --outputs $(ECO)/rtl/row_setup.sv $(ECO)/tb/eis_warp_tb.sv $(ECO)/flow/floorplan.tcl \
+	    -- 'rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/flow && mkdir -p $(ECO)/flow && cp -r rtl tb $(ECO)/ && \
+	    cp flow/floorplan.tcl $(ECO)/flow/ && for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
 
 # Any target of this file on the ECO's copy, in its own build folder: make eco-place, eco-gds, eco-views
 eco-%: eco
