@@ -28,10 +28,12 @@ define expect_failure
 	else echo "$@: the check failed the bad input, as it must"; fi
 endef
 
-OWN_CHECKS += checks checks-bad abstract-check abstract-check-bad views-read views-read-bad
+OWN_CHECKS += checks checks-bad abstract-check abstract-check-bad views-read views-read-bad abstract-compare \
+    abstract-compare-bad
 
 .PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad soc-rules-check soc-rules-check-bad slvt-share slvt-share-bad \
-    outline outline-bad clock-skew clock-skew-bad checks-bad abstract-check abstract-check-bad views-read views-read-bad
+    outline outline-bad clock-skew clock-skew-bad checks-bad abstract-check abstract-check-bad views-read views-read-bad \
+    abstract-compare abstract-compare-bad
 
 checks: scan-shift reset-x soc-rules-check slvt-share outline clock-skew
 checks-bad: scan-shift-bad reset-x-bad soc-rules-check-bad slvt-share-bad outline-bad clock-skew-bad
@@ -104,3 +106,15 @@ views-read:
 	@$(call read_views,$(ABSTRACT_LEF),$(VIEW_LIBS))
 views-read-bad:
 	$(call expect_failure,$(call read_views,tests/cases/abstract_bad/eis_warp.lef,tests/cases/views_read_bad/eis_warp.lib))
+
+# Pin geometry of the abstract held to the committed one of release 1.0
+BASE_LEF ?= views/$(TOP).lef
+abstract_compare = $(CHECK_PYTHON) flow/compare_abstracts.py --base $(1) --lef $(2)
+MOVED_PIN_LEF := $(CHECKS)/abstract_moved_pin/$(TOP).lef
+abstract-compare:
+	$(call abstract_compare,$(BASE_LEF),$(ABSTRACT_LEF))
+abstract-compare-bad:
+	@mkdir -p $(dir $(MOVED_PIN_LEF))
+	@cp views/$(TOP).lef $(MOVED_PIN_LEF)
+	@patch -s --no-backup-if-mismatch $(MOVED_PIN_LEF) <tests/cases/abstract_moved_pin/eis_warp_lef.patch
+	$(call expect_failure,$(call abstract_compare,views/$(TOP).lef,$(MOVED_PIN_LEF)))
