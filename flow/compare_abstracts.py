@@ -67,7 +67,8 @@ def to_units(shape, units, path, pin):
     scaled = [value * units for value in box]
     rounded = [round(value) for value in scaled]
     if any(abs(value - whole) > 1e-6 for value, whole in zip(scaled, rounded)):
-        raise AbstractError(f"{path}: pin {pin}: RECT {' '.join(f'{value:g}' for value in box)} is off the {units} per um grid")
+        box_text = " ".join(f"{value:g}" for value in box)
+        raise AbstractError(f"{path}: pin {pin}: RECT {box_text} is off the grid of {units} per um")
     return (layer, *rounded)
 
 
