@@ -33,7 +33,7 @@ OWN_CHECKS += checks checks-bad abstract-check abstract-check-bad views-read vie
 
 .PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad soc-rules-check soc-rules-check-bad slvt-share slvt-share-bad \
     outline outline-bad clock-skew clock-skew-bad checks-bad abstract-check abstract-check-bad views-read views-read-bad \
-    abstract-compare abstract-compare-bad
+    abstract-compare abstract-compare-bad views-compare
 
 checks: scan-shift reset-x soc-rules-check slvt-share outline clock-skew
 checks-bad: scan-shift-bad reset-x-bad soc-rules-check-bad slvt-share-bad outline-bad clock-skew-bad
@@ -118,3 +118,10 @@ abstract-compare-bad:
 	@cp views/$(TOP).lef $(MOVED_PIN_LEF)
 	@patch -s --no-backup-if-mismatch $(MOVED_PIN_LEF) <tests/cases/abstract_moved_pin/eis_warp_lef.patch
 	$(call expect_failure,$(call abstract_compare,views/$(TOP).lef,$(MOVED_PIN_LEF)))
+
+# Timing models against release 1.0's, a report that fails only when it can't run
+BASE_VIEWS ?= views
+NEW_VIEWS ?= $(BUILD)/views
+views-compare:
+	@mkdir -p $(BUILD)
+	$(CHECK_PYTHON) flow/compare_liberty.py --base $(BASE_VIEWS) --new $(NEW_VIEWS) --output $(BUILD)/views_compare.rst
