@@ -32,6 +32,13 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.waived = 0
+
+    def waive(self, name, faults, reason):
+        self.waived += 1
+        print(f"WAIVED {name}: {reason}")
+        for fault in faults:
+            print(f"     {fault}")
 
     def check(self, name, faults, detail=""):
         if faults:
@@ -269,7 +276,16 @@ def check_die(report, design):
     report.check("die", faults, f"{width:.3f} x {height:.3f} um")
 
 
-def check_utilization(report, design, masters, target):
+def check_frozen_outline(report, design, frozen):
+    faults = []
+    if design["die"] != frozen["die"]:
+        faults.append(f"die {design['die']}, frozen {frozen['die']}")
+    if core_box(design) != core_box(frozen):
+        faults.append(f"core {core_box(design)}, frozen {core_box(frozen)}")
+    report.check("frozen outline", faults, "die and core equal to the frozen floorplan's")
+
+
+def check_utilization(report, design, masters, target, frozen=False):
     core = core_box(design)
     if core is None:
         report.check("utilization", ["no rows"])
@@ -289,7 +305,12 @@ def check_utilization(report, design, masters, target):
     faults = []
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"start utilization {100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
-    report.check("utilization", faults, f"{100 * utilization:.2f}% of {core_area:.0f} um2 ({cells:.0f} um2 cells, {macros:.0f} um2 macros)")
+    detail = f"{100 * utilization:.2f}% of {core_area:.0f} um2 ({cells:.0f} um2 cells, {macros:.0f} um2 macros)"
+    # An ECO keeps the die that was sized at RTL freeze, so its netlist sets the utilization, not the die.
+    if faults and frozen:
+        report.waive("utilization", faults, f"{detail}; the die is frozen, and the miss is listed in signoff/pending")
+        return
+    report.check("utilization", faults, detail)
 
 
 def check_macros(report, design, masters, settings):
@@ -636,6 +657,7 @@ def main():
     parser.add_argument("--limits", default="signoff/eis_warp.limits.toml")
     parser.add_argument("--padded", help="Tcl list of the padded cells")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--frozen-outline", help="floorplan DEF of the release whose die an ECO keeps")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -651,7 +673,9 @@ def main():
     report.check("views", [f"no LEF for {name}" for name in unknown], f"{len(masters)} masters")
     check_settings(report, settings, limits)
     check_die(report, design)
-    check_utilization(report, start, masters, TARGETS["utilization"])
+    if arguments.frozen_outline:
+        check_frozen_outline(report, design, read_def(arguments.frozen_outline))
+    check_utilization(report, start, masters, TARGETS["utilization"], bool(arguments.frozen_outline))
     macros = check_macros(report, design, masters, settings)
     check_keep_outs(report, design, masters, macros, settings)
     check_pins(report, design, groups, partners, settings)
@@ -659,7 +683,7 @@ def main():
     check_reserved_tracks(report, design, settings)
     check_scan(report, design, masters, settings)
     check_padding(report, design, masters, settings, arguments.padded)
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed" + (f", {report.waived} waived" if report.waived else ""))
     sys.exit(1 if report.failed else 0)
 
 

@@ -5,16 +5,17 @@ import argparse
 import os
 import sys
 
-from check_floorplan import TARGETS, Report, check_die, check_utilization, read_def, read_lef
+from check_floorplan import TARGETS, Report, check_die, check_frozen_outline, check_utilization, read_def, read_lef
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the floorplan, before placement repair")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--frozen-outline", help="floorplan DEF of the release whose die an ECO keeps")
     arguments = parser.parse_args()
 
-    for path in [arguments.layout, *arguments.lef]:
+    for path in [arguments.layout, *arguments.lef, *([arguments.frozen_outline] if arguments.frozen_outline else [])]:
         if not os.path.isfile(path):
             sys.exit(f"outline: missing file {path}")
     masters = read_lef(arguments.lef)
@@ -23,8 +24,10 @@ def main():
     report = Report()
     report.check("views", [f"no LEF view of {name}" for name in unknown], f"{len(masters)} masters")
     check_die(report, design)
-    check_utilization(report, design, masters, TARGETS["utilization"])
-    print(f"outline: {report.passed} passed, {report.failed} failed")
+    if arguments.frozen_outline:
+        check_frozen_outline(report, design, read_def(arguments.frozen_outline))
+    check_utilization(report, design, masters, TARGETS["utilization"], bool(arguments.frozen_outline))
+    print(f"outline: {report.passed} passed, {report.failed} failed" + (f", {report.waived} waived" if report.waived else ""))
     sys.exit(1 if report.failed else 0)
 
 

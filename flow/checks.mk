@@ -71,12 +71,13 @@ slvt-share-bad:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,$(call slvt_share,tests/cases/slvt_share_bad/netlist.v,$(CHECKS)/slvt_counts_bad.txt))
 
-# Outline and starting utilization
-outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS)
+# Outline and starting utilization. An ECO holds its die to the frozen release's (FROZEN_OUTLINE).
+outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS) $(if $(2),--frozen-outline $(2))
 outline:
-	$(call outline_check,$(FLOORPLAN_DEF))
+	$(call outline_check,$(FLOORPLAN_DEF),$(FROZEN_OUTLINE))
 outline-bad:
 	$(call expect_failure,$(call outline_check,tests/cases/outline_bad/floorplan.def))
+	$(call expect_failure,$(call outline_check,$(FLOORPLAN_DEF),tests/cases/outline_bad/floorplan.def))
 
 # Core clock skew and insertion delay at each corner, one corner a session
 CORNERS := SS TT FF
