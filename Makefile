@@ -112,7 +112,7 @@ picture-units: final
 check-floorplan: place
 	python3 flow/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
 	    --settings flow/settings.tcl --pin-order flow/pin_order.txt --padded $(BUILD)/soc_rules/padded_masters.tcl \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(FROZEN_OUTLINE),--frozen-outline $(FROZEN_OUTLINE))
 
 # The same check on a floorplan that breaks its rules must fail
 check-floorplan-bad: soc-rules
@@ -294,7 +294,7 @@ ECO_BUILD := build/eis_warp_1_1
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.sv)) flow/floorplan.tcl
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN=eco/design.json BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml \
-    FLOORPLAN_SCRIPT=$(ECO)/flow/floorplan.tcl
+    FLOORPLAN_SCRIPT=$(ECO)/flow/floorplan.tcl FROZEN_OUTLINE=build/eis_warp/floorplan.def
 .PHONY: eco
 eco:
 	@$(STAMP) $(ECO)/stamps/copy.stamp --log $(ECO)/copy.log --inputs $(ECO_SOURCES) $(ECO_PATCHES) \
