@@ -124,3 +124,82 @@ as in the verification plan.
      - A commit fills a waiting set, which becomes active with its table
        buffer only at the next accepted ``frame_start``.
      - ``registers`` (blend case): a commit during frame 1, checked over three frames.
+
+Review of the row information queue
+-----------------------------------
+
+Release 1.1 adds the row information queue between the row setup and the
+fill. Its specification and RTL change were reviewed once more by reading,
+for the failures between the row setup, the queue, the fill and the
+coordinate generator. Each case was worked step by step through the
+specification's rules and the RTL of the four units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Three-way wait. The queue is full at a strip start, so the row setup
+       cannot commit, the coordinate generator waits for the next record,
+       and ``retire`` stops. If the fill then needed a free slot beyond
+       ``retire + 128`` to reach ``top + D`` of its current record, nothing
+       would move again.
+     - high
+     - None needed. The fill's current record is at most two rows ahead of
+       the row that the coordinate generator steps, and is behind it while
+       records wait, so within the envelope its ``top + D`` lies below
+       ``retire + 128``. The fill always reaches it and then takes the head
+       of the full queue. The specification states it.
+     - Progress model at every depth from 1 to 48; full-queue run of the
+       bench.
+   * - A queue sized from the workload (the private trial's 16 entries, nine
+       used) fills at the start of a chroma strip 8 to 54 samples wide with
+       no rotation: about 41 records wait, so the coordinate generator stops
+       again for about 1,300 cycles.
+     - medium
+     - 48 entries, derived in the specification from the worst strip start
+       and the steady state of a vertical downscale.
+     - Limit case of the bench, with its largest occupancy and record wait.
+   * - A record left in the queue at a strip end would be taken as the next
+       strip's first, since ``strip_go`` clears the fill's record buffer but
+       not the queue, and the new strip would get the old strip's first row
+       and origins.
+     - high
+     - None needed. The strip ends only when the fill is idle, and the fill
+       is idle only after it has taken the record marked last, so the queue
+       is empty at every strip end, pass change and frame end. No flush was
+       added, since it could never act.
+     - Bench assertion at every ``strip_go`` and ``frame_done`` of every
+       run; short-strip run in which every record of a strip waits in the
+       queue at once.
+   * - The coordinate generator's record takes its ``top`` from the queue's
+       head. With records waiting, that is the first row of an output row up
+       to 48 rows older, and the window clamps the taps into the wrong rows.
+     - high
+     - The record keeps its own register, written at the commit as in
+       release 1.0. Only the fill reads the queue.
+     - Every bench run against the reference model.
+   * - Core reset while the queue holds records: a commit in the cycle of
+       the reset, or entries that keep stale data.
+     - medium
+     - The reset clears the count and both pointers, and wins over a commit
+       in the same cycle. The entries hold data only and are read only
+       below the count.
+     - Core reset and both resets at the offsets of the reset runs, with
+       records waiting, and a checked frame after each.
+   * - A frame starts while the last strip of the previous one drains.
+     - low
+     - None needed. ``frame_start`` during a frame is ignored and flagged
+       (``start_ignored``), and the next frame's first strip starts after
+       ``frame_done``, when the queue is empty.
+     - ``registers`` (start while running); the queue assertion.
+   * - A vertical zoom with a memory slower than the verification plan's can
+       fill the queue at a strip start, and the coordinate generator then
+       waits for its record as in release 1.0.
+     - low
+     - None. The wait is bounded by the fill's rate and comes only after 48
+       records, and the specification states it.
+     - Full-queue run of the bench.
