@@ -1,5 +1,5 @@
 # Tool commands of the flow: gatesyn synthesizes, laypnr lays out, eqcheck proves, openroad draws, klayout streams,
-# verilator builds the bench with a waveform dump
+# verilator builds the bench, with or without a waveform dump
 
 # Synthesis into the folder $(1)
 SYNTH_FILES := tools/synth.tcl
@@ -23,6 +23,16 @@ layout_estimates = STEP_SCRIPT=$(1) STEP_CHECKS="$(2)" laypnr --no-guess --allow
 # Bench of the top $(2) from the files $(3) and the cell library $(4), built with a waveform dump into the folder $(1)
 trace_bench = verilator --binary --timing --trace-vcd -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
     --top-module $(2) --Mdir $(1) -o bench $(3) $(addprefix -v ,$(4))
+
+# Bench of the top $(2) from the files $(3) and the cell library $(4), built into the folder $(1) with sign-off's
+# time unit and random start values. Without --timescale the bench takes the cell models' 1ns/10ps, its core
+# clock's half period of 0.4717 ns becomes 0.47 ns, and the core reset run then fails on ring edges that meet
+# core edges.
+bench_build = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+    -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(2) --Mdir $(1) -o bench $(3) $(addprefix -v ,$(4))
+# Lines that a bench binary adds after the run, and those of them that carry wall-clock time
+BENCH_REPORT_LINES := ^- (S i m u l a t i o n|Verilator:|[^ ]+:[0-9]+: Verilog .finish)
+BENCH_CLOCK_LINES := ^- Verilator: .*(walltime|cpu )
 
 # Timing model written by the script $(1). The model leaves out path exceptions with -through or -to, and
 # laypnr says so (LPN-0006); the constraints that go with the model carry those exceptions.
