@@ -306,6 +306,59 @@ eco:
 eco-%: eco
 	$(ECO_MAKE) $*
 
+# Confinement of the ECO. Only the units of ECO_CHANGED may differ from release 1.0, byte for byte. Release
+# 1.0's bench then runs on release 1.0's RTL and on the ECO's with a one-deep queue, which must behave as
+# release 1.0's one-record register: every run passes on both, with equal logs and equal transfers at the
+# ports in equal core cycles (tb/port_record.sv, bound in from eco/port_record.patch). The simulator takes
+# a parameter override at the top only, so the one-deep queue is a copy of the ECO's RTL with its default
+# changed. The bad inputs are a list of changed units without the row setup, and the ECO's own 48-deep
+# queue, whose workload finishes in fewer cycles.
+CONFINE := $(ECO_BUILD)/confinement
+CONFINE_SCRIPT := python3 flow/eco_confinement.py
+ECO_CHANGED := rtl/row_setup.sv
+ECO_CHANGED_BAD := rtl/fill_unit.sv
+json_field = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
+RELEASE_RTL = $(call json_field,design.json,['files'])
+RELEASE_BENCH = $(call json_field,design.json,['bench']['files'])
+ECO_RTL = $(call json_field,eco/design.json,['files'])
+DEPTH_1_RTL = $(patsubst $(ECO)/%,$(CONFINE)/depth_1_copy/%,$(ECO_RTL))
+confine_files = $(MACRO_MODELS) $(1) $(RELEASE_BENCH) $(ECO)/tb/port_record.sv
+confine_build = $(STAMP) $(CONFINE)/stamps/$(1).stamp --log $(CONFINE)/logs/build_$(1).log \
+    --inputs $(call confine_files,$(2)) $(CELL_MODELS) --outputs $(CONFINE)/$(1)/bench \
+    -- '$(call bench_build,$(CONFINE)/$(1),eis_warp_tb,$(call confine_files,$(2)),$(CELL_MODELS))'
+confine_benches = $(CONFINE_SCRIPT) benches --design design.json --jobs $(THREADS) --folder $(CONFINE)/$(1) \
+    --report '$(BENCH_REPORT_LINES)' --ignore '$(BENCH_CLOCK_LINES)' \
+    $(foreach build,$(2),--bench $(build)=$(CONFINE)/$(build)/bench)
+confine_units = $(CONFINE_SCRIPT) files --release design.json --eco eco/design.json --eco-root $(ECO) --allow $(1)
+
+.PHONY: eco-confinement eco-confinement-bad confinement-units confinement-units-bad confinement-bench \
+    confinement-bench-bad
+eco-confinement: confinement-units confinement-bench
+eco-confinement-bad: confinement-units-bad confinement-bench-bad
+
+confinement-units: eco
+	$(call confine_units,$(ECO_CHANGED))
+
+confinement-units-bad: eco
+	$(call expect_failure,$(call confine_units,$(ECO_CHANGED_BAD)))
+
+confinement-bench: eco $(CELL_MODELS)
+	$(CONFINE_SCRIPT) parameter --design eco/design.json --root $(ECO) --output $(CONFINE)/depth_1_copy \
+	    --name ROW_QUEUE_DEPTH --default 48 --value 1
+	@$(call confine_build,release_1_0,$(RELEASE_RTL))
+	@$(call confine_build,depth_1,$(DEPTH_1_RTL))
+	$(call confine_benches,runs,release_1_0 depth_1)
+
+# The bad input must fail by a difference (exit 1), with every run passing; exit 2 is a run that failed
+confinement-bench-bad: eco $(CELL_MODELS)
+	@$(call confine_build,release_1_0,$(RELEASE_RTL))
+	@$(call confine_build,depth_48,$(ECO_RTL))
+	$(call expect_failure,{ $(call confine_benches,runs_bad,release_1_0 depth_48); [ $$? -ne 1 ]; })
+
+ifeq ($(DESIGN),eco/design.json)
+OWN_CHECKS += eco-confinement eco-confinement-bad
+endif
+
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
 # Include files add their targets to OWN_CHECKS. make signoff signs off release 1.1, after building release
 # 1.0's final database as the start of its frozen check; make signoff-run alone signs off release 1.0.
