@@ -105,3 +105,43 @@ frame. Both inputs in ``tests/cases/workload_trace_bad/`` fail as they must:
 Not checked: the trace covers the workload alone, and the script reads the
 first frame of a run with one strip. The simulator ignores the scope of
 ``$dumpvars`` here, so the dump holds the whole engine (about 200 MB).
+
+Release 1.1: the row information queue
+---------------------------------------
+
+We traced the workload again on release 1.1, with ``make eco-trace-workload
+THREADS=2`` on commit ``37fe120`` (the ECO's copy of the RTL with its
+48-entry queue; the bench of release 1.0, whose workload run the ECO's bench
+patch leaves as it is). The frame took 33,330 core cycles for 32,768
+samples (0.9831 samples per cycle), 562 cycles beyond one a sample:
+
+==========================================================  =======  =======  ======
+Phase                                                       From     To       Cycles
+==========================================================  =======  =======  ======
+Frame control, frame_start to strip_go                      1133     1137     4
+Row setup of row 0                                          1137     1191     54
+Fill: row record, origin and first read address             1191     1211     20
+Fill: read latency of the first burst                       1211     1243     32
+Fill: rows 56 to 60 written, the first sample's taps        1243     1415     172
+Read pipeline, first issue to first output sample           1415     1425     10
+Row 0: waiting for source rows between its samples          1425     1810     257
+Drain: packer sends the last beat                           34450    34452    2
+Drain: memory's write response                              34452    34460    8
+Drain: response counted, write_idle, frame_done             34460    34463    3
+Total                                                                         562
+==========================================================  =======  =======  ======
+
+Row 3's 732 cycles are gone, and every row from 1 to 255 takes 128 cycles
+with an output sample in each. The start and the drain are as in release
+1.0, cycle for cycle. What remains beyond one cycle a sample is the start
+of the strip (292 cycles to the first output sample: the row setup of row
+0, the first read's latency and the fill of the first taps' rows) and row
+0's wait of 257 cycles for rows that the fill writes one every 33.9 cycles,
+both set by the fill's rate, and the 13 cycles of the drain. On a strip of
+2,160 rows these come to about 0.2%.
+
+The simulator build that this target uses takes the time unit of the cell
+models (1 ns / 10 ps), so the core clock runs at 0.94 ns instead of
+0.9434 ns. Cycle counts of the workload are not affected (release 1.0 gave
+34,062 both here and in sign-off), but the target is not fit for the reset
+runs, whose clock edges it moves.
