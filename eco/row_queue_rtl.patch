@@ -1,6 +1,16 @@
+--- a/rtl/eis_warp.sv
++++ b/rtl/eis_warp.sv
+@@ -259,6 +259,7 @@
+   row_setup u_row_setup (
+     .clk            (core_clk),
+     .rst_n          (core_reset_n),
++    .scan_en        (scan_en),
+     .pass           (pass),
+     .strip_u0       (strip_u0),
+     .strip_n        (strip_n),
 --- a/rtl/row_setup.sv
 +++ b/rtl/row_setup.sv
-@@ -5,8 +5,12 @@
+@@ -5,10 +5,15 @@
  // and quotients of the first and last samples with the coordinate generator's
  // exact arithmetic. The row record for the coordinate generator and the row
  // information for the fill leave through separate handshakes, and the next
@@ -14,8 +24,11 @@
 +) (
    input  logic               clk,
    input  logic               rst_n,
++  input  logic               scan_en,
  
-@@ -135,6 +139,8 @@
+   input  logic [1:0]         pass,
+   input  logic [12:0]        strip_u0,
+@@ -135,6 +140,8 @@
  
    logic signed [13:0] top;
    logic               last;
@@ -24,7 +37,7 @@
  
    logic signed [36:0] mul_a;
    logic signed [13:0] mul_b;
-@@ -144,7 +150,7 @@
+@@ -144,7 +151,7 @@
    assign chroma = (pass != 2'd0);
    assign luma_row = chroma ? {row[11:0], 1'b0} : row;
    assign first_row = (row == 13'd0);
@@ -33,7 +46,7 @@
  
    // sequencer
    always_ff @(posedge clk) begin
-@@ -186,7 +192,6 @@
+@@ -186,7 +193,6 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        rec_valid <= 1'b0;
@@ -41,7 +54,7 @@
        flag_matrix <= 1'b0;
      end else begin
        if (commit) begin
-@@ -194,25 +199,66 @@
+@@ -194,25 +200,80 @@
        end else if (rec_ready) begin
          rec_valid <= 1'b0;
        end
@@ -101,11 +114,25 @@
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    if (commit) begin
-+      queue_top[queue_write] <= top_next;
-+      queue_xfirst[queue_write] <= x_first_row;
-+      queue_last[queue_write] <= last_next;
++  // Each entry has its own clock gate, so only the entry being written is clocked.
++  for (genvar entry = 0; entry < ROW_QUEUE_DEPTH; entry++) begin : g_entry
++    logic entry_write;
++    logic entry_clk;
++
++    assign entry_write = commit && (queue_write == QUEUE_INDEX_BITS'(entry));
++
++    clock_gate u_gate (
++      .clk         (clk),
++      .enable      (entry_write),
++      .test_enable (scan_en),
++      .rst_n       (rst_n),
++      .gclk        (entry_clk)
++    );
++
++    always_ff @(posedge entry_clk) begin
++      queue_top[entry] <= top_next;
++      queue_xfirst[entry] <= x_first_row;
++      queue_last[entry] <= last_next;
 +    end
 +  end
 +
@@ -117,7 +144,7 @@
    assign rec_x0 = x0;
    assign rec_y0 = y0;
    assign rec_w0 = w0;
-@@ -221,8 +267,6 @@
+@@ -221,8 +282,6 @@
    assign rec_step_w = coef_g;
    assign rec_top = top;
    assign rec_last = last;
