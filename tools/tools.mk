@@ -24,12 +24,14 @@ layout_estimates = STEP_SCRIPT=$(1) STEP_CHECKS="$(2)" laypnr --no-guess --allow
 trace_bench = verilator --binary --timing --trace-vcd -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
     --top-module $(2) --Mdir $(1) -o bench $(3) $(addprefix -v ,$(4))
 
-# Bench of the top $(2) from the files $(3) and the cell library $(4), built into the folder $(1) with sign-off's
-# time unit and random start values. Without --timescale the bench takes the cell models' 1ns/10ps, its core
-# clock's half period of 0.4717 ns becomes 0.47 ns, and the core reset run then fails on ring edges that meet
-# core edges.
+# Bench of the top $(2) from the files $(3) and the cell library $(4), with the defines $(5), built into the folder
+# $(1) with sign-off's time unit and random start values. Without --timescale the bench takes the cell models'
+# 1ns/10ps, its core clock's half period of 0.4717 ns becomes 0.47 ns, and the core reset run then fails on ring
+# edges that meet core edges. Each run gets BENCH_RUN_ARGS ahead of its plusargs, as in sign-off's bench check.
 bench_build = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-    -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(2) --Mdir $(1) -o bench $(3) $(addprefix -v ,$(4))
+    -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(2) --Mdir $(1) -o bench $(addprefix -D,$(5)) $(3) \
+    $(addprefix -v ,$(4))
+BENCH_RUN_ARGS := +verilator+seed+1
 # Lines that a bench binary adds after the run, and those of them that carry wall-clock time
 BENCH_REPORT_LINES := ^- (S i m u l a t i o n|Verilator:|[^ ]+:[0-9]+: Verilog .finish)
 BENCH_CLOCK_LINES := ^- Verilator: .*(walltime|cpu )
