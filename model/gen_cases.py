@@ -433,6 +433,50 @@ def case_tilted_perspective():
     return case
 
 
+def case_narrow_strip():
+    # Y, Cb and Cr on a strip 48 luma and 24 chroma samples wide at unit scale, with full 192-sample
+    # fill segments: the row setup commits a row every 55 cycles while the fill builds its lead of 49
+    # rows, which at a chroma strip's start leaves the most records waiting in the row queue. An output
+    # stride of 128 bytes keeps every output row in one burst.
+    case = Case("narrow_strip", 0x0A11E, 21)
+    src = case.source(448, 180, 0)
+    src_c = case.source(224, 90, 0, chroma=True)
+    dst = case.output(48, 160, 128)
+    dst_c = case.output(24, 80, 128, chroma=True)
+    case.frame_registers(("Y", "Cb", "Cr"), (448, 180), (48, 160), src, dst, src_c, dst_c)
+    constant_table(case, coefficients(1, 0, 60.4, 0, 1, 8.7))
+    case.commit()
+    return case
+
+
+def case_tall_strip():
+    # 384 rows at 15 degrees, the largest rotation of the envelope, with W rising to 1.05 down the
+    # strip and along each row
+    case = Case("tall_strip", 0x1DA11, 22)
+    src = case.source(288, 448, 0)
+    dst = case.output(128, 384, 0)
+    case.frame_registers("Y", (288, 448), (128, 384), src, dst)
+    rotation = similarity(15, (64, 192), (150, 212))
+    rotation[6:] = [quantize(2.0**-15, 40), quantize(2.0**-13, 40)]
+    constant_table(case, rotation)
+    case.commit()
+    return case
+
+
+def case_short_strips():
+    # Y, Cb and Cr in strips of 8 and 4 rows, three luma and two chroma strips a pass, so that every
+    # record of a strip is committed before the fill has built its lead
+    case = Case("short_strips", 0x05407, 23)
+    src = case.source(384, 48, 0)
+    src_c = case.source(192, 24, 0, chroma=True)
+    dst = case.output(304, 8, 0)
+    dst_c = case.output(152, 4, 0, chroma=True)
+    case.frame_registers(("Y", "Cb", "Cr"), (384, 48), (304, 8), src, dst, src_c, dst_c)
+    constant_table(case, similarity(2, (152, 4), (190.6, 23.3)))
+    case.commit()
+    return case
+
+
 CASES = [
     case_workload,
     case_two_strips_pass_change,
@@ -454,6 +498,9 @@ CASES = [
     case_top_limit,
     case_near_perspective,
     case_tilted_perspective,
+    case_narrow_strip,
+    case_tall_strip,
+    case_short_strips,
 ]
 
 
