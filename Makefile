@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
     equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff signoff-run \
-    trace-workload clean
+    trace-workload bench-queue bench-queue-1-0 clean
 
 all: place
 
@@ -385,6 +385,31 @@ trace-workload: $(CELL_MODELS)
 	    --outputs $(TRACE)/obj/bench -- '$(call trace_bench,$(TRACE)/obj,eis_warp_tb,$(TRACE_FILES),$(CELL_MODELS))'
 	$(TRACE)/obj/bench +test=workload +period_ns=$(BENCH_PERIOD) +dump=$(TRACE)/workload.vcd >$(TRACE)/bench.log
 	python3 tb/trace_workload.py --vcd $(TRACE)/workload.vcd --log $(TRACE)/bench.log
+
+# Release 1.1's bench with the row queue probe bound in (tb/row_queue_probe.sv, from eco/row_queue_bench.patch).
+# The probe reaches inside the design, so sign-off's bench leaves it out. It holds every row's wait for its
+# record to the specification's bound and the queue's occupancy to each phase's expectation. Every run must
+# pass on release 1.1's RTL, and the runs that bound the wait must fail on release 1.0's, where the probe
+# reads the single row information register as a queue of one.
+QUEUE_BENCH := build/bench_queue
+QUEUE_TESTS_1_0 := workload strips row_queue
+json_files = $(shell python3 -c "import json; d=json.load(open('$(1)')); print(' '.join(d$(2)))")
+QUEUE_BENCH_FILES = $(MACRO_MODELS) $(call json_files,eco/design.json,['bench']['files']) $(ECO)/tb/row_queue_probe.sv
+QUEUE_RTL_1_1 = $(call json_files,eco/design.json,['files'])
+QUEUE_RTL_1_0 = $(call json_files,design.json,['files'])
+queue_bench = $(STAMP) $(QUEUE_BENCH)/$(1)/bench.stamp --log $(QUEUE_BENCH)/$(1)/build.log \
+    --inputs $(2) $(QUEUE_BENCH_FILES) $(CELL_MODELS) --text "$(3)" --outputs $(QUEUE_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(QUEUE_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(QUEUE_BENCH_FILES),$(CELL_MODELS),$(3))'
+queue_runs = python3 flow/bench_runs.py --bench $(QUEUE_BENCH)/$(1)/obj/bench --design eco/design.json \
+    --folder $(QUEUE_BENCH)/$(1) --args "$(BENCH_RUN_ARGS)" --jobs $(THREADS)
+
+bench-queue: eco $(CELL_MODELS)
+	@$(call queue_bench,release_1_1,$(QUEUE_RTL_1_1),)
+	$(call queue_runs,release_1_1)
+
+bench-queue-1-0: eco $(CELL_MODELS)
+	@$(call queue_bench,release_1_0,$(QUEUE_RTL_1_0),ROW_INFO_REGISTER)
+	$(call queue_runs,release_1_0) --tests $(QUEUE_TESTS_1_0) --expect-failure "waited [0-9]+ cycles for its record"
 
 clean:
 	rm -rf $(BUILD)

@@ -77,7 +77,8 @@
       "+test=registers +seed=8",
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
-      "+test=both_resets +seed=11 +verilator+rand+reset+2"
+      "+test=both_resets +seed=11 +verilator+rand+reset+2",
+      "+test=row_queue +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
