@@ -403,13 +403,15 @@ queue_bench = $(STAMP) $(QUEUE_BENCH)/$(1)/bench.stamp --log $(QUEUE_BENCH)/$(1)
 queue_runs = python3 flow/bench_runs.py --bench $(QUEUE_BENCH)/$(1)/obj/bench --design eco/design.json \
     --folder $(QUEUE_BENCH)/$(1) --args "$(BENCH_RUN_ARGS)" --jobs $(THREADS)
 
+OWN_CHECKS += bench-queue bench-queue-1-0
+
 bench-queue: eco $(CELL_MODELS)
 	@$(call queue_bench,release_1_1,$(QUEUE_RTL_1_1),)
 	$(call queue_runs,release_1_1)
 
 bench-queue-1-0: eco $(CELL_MODELS)
 	@$(call queue_bench,release_1_0,$(QUEUE_RTL_1_0),ROW_INFO_REGISTER)
-	$(call queue_runs,release_1_0) --tests $(QUEUE_TESTS_1_0) --expect-failure "waited [0-9]+ cycles for its record"
+	$(call queue_runs,release_1_0) --tests $(QUEUE_TESTS_1_0) --expect-failure "^ERROR.*waited [0-9]+ cycles for its record"
 
 clean:
 	rm -rf $(BUILD)
