@@ -329,6 +329,132 @@ Survivor                                                    What it changes
                                                             bits in a held cycle.
 ==========================================================  =========================================================
 
+Row information queue (release 1.1)
+-----------------------------------
+
+The bench of release 1.1 is release 1.0's bench with ``eco/row_queue_bench.patch``
+applied (``make eco``). It adds the run ``row_queue`` to the eleven runs and a
+phase with records in the queue to each reset run:
+
+===============  ========================================================================
+Run              What it adds
+===============  ========================================================================
+row_queue        ``narrow_strip``: Y, Cb and Cr on a strip 48 luma and 24 chroma samples
+                 wide at unit scale and no rotation, with full 192-sample fill segments,
+                 the deepest strip start of the specification's depth derivation.
+                 ``tall_strip``: 384 rows at 15 degrees with ``W`` rising to 1.05.
+                 ``short_strips``: three luma strips of 8 rows and two chroma strips of 4
+                 rows in each pass, so that the frame ends right after strips whose
+                 records all waited in the queue. ``zoom`` with reads answered after 800
+                 cycles, so that the queue fills at the strip start.
+core_reset       Core reset at the narrow strip's Cb pass, once its output row 30 is
+                 written, at 16 cycles and at 16 plus a random length up to 47, each
+                 followed by a start in the first cycle and a checked frame.
+ring_reset       Ring resets at the Cb and at the Cr pass of the same frame (16 cycles,
+                 then 16 plus up to 7), each followed by an ``ID`` read in the first ring
+                 cycle. The frame must finish exactly.
+both_resets      Both resets at the Cb pass, with both first accesses and a checked frame.
+===============  ========================================================================
+
+Each of these is checked at the ports against the model. The wait for a row
+record and the queue's occupancy can only be seen inside the design, which the
+sign-off command's bench must not reach, so they are measured by a probe
+(``tb/row_queue_probe.sv``) that ``make bench-queue`` binds into the bench and
+builds with the simulator options of sign-off. The probe checks the
+following in every run:
+
+- Every row of a strip but its first waits at most 56 cycles for its record,
+  counted from the cycle in which the last sample of the row before leaves the
+  coordinate generator to the cycle in which the coordinate generator takes
+  the record (``rec_valid`` and ``rec_ready``). A longer wait behind a full
+  queue is only reported.
+- The queue is empty whenever ``strip_go`` is asserted, at ``frame_done`` and
+  in the first cycle after a core reset.
+- The phases of the workload, the strips run, the ``row_queue`` run's first
+  three cases and the resets never see the queue full, and the slow zoom must
+  see it full. On the narrow strip the largest occupancy must lie between 36
+  and the specification's 41. On the short strips six records (all but the two
+  that the fill holds) must wait at once, and at each reset with records the
+  queue must hold some.
+
+``make bench-queue`` runs all twelve runs on release 1.1's RTL and passes
+only if each passes. ``make bench-queue-1-0`` builds the same bench against
+release 1.0's RTL, where the probe takes the single row information register
+as a queue of one, and passes only if the workload, strips and ``row_queue``
+runs each fail with a record wait reported as an error. Both are own checks
+of ``make signoff``. On commit ``a857cd1`` the probe measured:
+
+===================  ======================  ======================================
+Run                  Largest record wait     Largest occupancy (of 48)
+===================  ======================  ======================================
+workload             0                       9
+strips               0                       14
+chroma               0                       25
+edges                15                      24
+envelope             31 (16-sample strip)    24
+fill                 0                       12
+axi                  0                       22
+registers            0                       25
+core_reset           23 (narrow strip)       37 (narrow strip), 25 at each reset
+ring_reset           23 (narrow strip)       37 (narrow strip), 26 and 25 at the resets
+both_resets          23 (narrow strip)       37 (narrow strip), 25 at the reset
+row_queue            23 (narrow strip),      37 (narrow strip), 3 (tall strip),
+                     1,333 (slow zoom,       6 (short strips), 48 (slow zoom, full
+                     behind the full         for 1,725 cycles)
+                     queue)
+===================  ======================  ======================================
+
+Strips of 56 samples or more never wait, as the specification states, and
+the narrow strip's 37 records lie within the derivation's bound of 41. On
+release 1.0's RTL the same bench fails as it must, for example in the
+workload run:
+
+.. code-block:: text
+
+   ERROR bench, core cycle 1187: row queue, workload: the queue is full, which this phase must never see
+   ERROR bench, core cycle 2772: row queue: workload, strip 1, row 3 waited 724 cycles for its record behind a full queue
+
+The strips run there waits up to 1,376 cycles and the narrow strip up to
+1,929. In the sign-off command's simulator the twelve runs took 15.6 s of
+simulation together (main draw below), the longest being ``core_reset`` at
+4.0 s and ``row_queue`` at 1.2 s.
+
+``signoff run signoff/eis_warp_1_1.toml --only design,bench,coverage,mutants -j 4``
+on commit ``a796a7c`` gave 99.6% of lines and 99.3% of branches, with no
+line or branch of the row setup left uncovered, and the queue's pointers
+wrapping in every run. The full and empty conditions are continuous
+assignments, which coverage does not count; the probe saw the queue full
+in the slow zoom. The main draw caught 27 of 30 and 19 of 20 control
+mutants. Its survivors are release 1.0's: ``table_seen`` never set, bit 7 of
+``next_row`` forced, the age threshold of ``older_popped`` and ``strip_go``
+inverted for ``width_max``. The one queue mutant drawn (the commit's
+condition inverted) hangs the strips run. With ``--seed 1`` the same run
+caught 30 of 30 and 17 of 20, with release 1.0's three control survivors of
+that draw (``any_full`` never set, ``smp_valid`` stuck at 1 in ``advance``,
+``s3_strip_last`` loaded while held). Its queue mutant (a write pointer bit
+stuck at 1) hangs the strips run. No survivor lies in the queue.
+
+We also applied six changes to the queue by hand in a private copy of the
+RTL and ran the workload, strips, ``row_queue`` and ``core_reset`` runs with
+and without the probe:
+
+==================================================  ==============================================
+Change                                              Seen by
+==================================================  ==============================================
+Full at 47 entries                                  The probe alone (slow zoom: the queue never
+                                                    fills, a wait of 1,461 cycles without a full
+                                                    queue). The output and flags stay exact.
+Commit without the full condition                   ``row_queue``: the slow zoom hangs.
+Read pointer wrapping at 46                         Every run hangs.
+A commit and a take in one cycle counted as a       ``strips``, ``row_queue`` and ``core_reset``
+commit                                              hang.
+Count without reset                                 ``core_reset``: the probe finds 26 records after
+                                                    the reset with records, and the frame after it
+                                                    hangs.
+Read pointer without reset                          ``core_reset``: the frame after the first core
+                                                    reset in mid-burst differs.
+==================================================  ==============================================
+
 Own checks
 ----------
 
@@ -368,6 +494,11 @@ Known gaps
 - The reset sweeps find the crossing's cycles from the port timing and the
   synchronizer depths, so a change of those depths in the RTL moves the
   offsets without failing a run.
+- The record wait and the queue's occupancy are checked by the probe of
+  ``make bench-queue``, outside sign-off. At the ports a queue one entry
+  short changes only time, so sign-off's runs pass with it.
+- The specification's bound of 40 waiting records over a vertical downscale
+  is not exercised by any case.
 - The design's assertions are switched off for the first 20 ns of a run,
   until both reset synchronizers have been flushed, because before that the
   synchronized resets themselves are random.
