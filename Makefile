@@ -307,7 +307,8 @@ eco-%: eco
 	$(ECO_MAKE) $*
 
 # Confinement of the ECO. Only the units of ECO_CHANGED may differ from release 1.0, byte for byte: the row
-# setup, and the top, which gives it the scan enable for the queue's clock gates. Release
+# setup, the top, which gives it the scan enable for the queue's clock gates, and the bench with its queue tests.
+# Release
 # 1.0's bench then runs on release 1.0's RTL and on the ECO's with a one-deep queue, which must behave as
 # release 1.0's one-record register: every run passes on both, with equal logs and equal transfers at the
 # ports in equal core cycles (tb/port_record.sv, bound in from eco/port_record.patch). The simulator takes
@@ -316,7 +317,7 @@ eco-%: eco
 # queue, whose workload finishes in fewer cycles.
 CONFINE := $(ECO_BUILD)/confinement
 CONFINE_SCRIPT := python3 flow/eco_confinement.py
-ECO_CHANGED := rtl/eis_warp.sv rtl/row_setup.sv
+ECO_CHANGED := rtl/eis_warp.sv rtl/row_setup.sv tb/eis_warp_tb.sv
 ECO_CHANGED_BAD := rtl/eis_warp.sv rtl/fill_unit.sv
 json_field = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
 RELEASE_RTL = $(call json_field,design.json,['files'])
