@@ -7,15 +7,17 @@ the sixteen macros between the window reads and the fill. Both are checked
 as Murphi models with the Rumur model checker before their RTL is written.
 ``formal/window.m`` is a model of messages, in which every unit acts in any
 order. ``formal/grant.m`` is a model of cycles, in which one rule is one core
-clock. Both are run by ``make model`` (the fragment ``formal/model.mk``),
-which generates each verifier, compiles it with ``-O2 -mcx16``, runs it for
-at most 300 s and fails on any error, deadlock, failed property or time-out.
+clock. Release 1.1 adds ``formal/row_queue.m``, a model of the waits around
+the row information queue. All three are run by ``make model`` (the fragment
+``formal/model.mk``), which generates each verifier, compiles it with
+``-O2 -mcx16``, runs it for at most 300 s and fails on any error, deadlock,
+failed property, missed cover or time-out.
 Products and logs go to ``build/formal/``. The target runs outside CI.
 
-Both models are cut down to the smallest sizes at which requests still
-collide. The rules are those of the specification, sections Window and Bank
-grant and replay. Where the specification leaves a choice open, the model
-takes one, and the choices are listed below.
+The window and grant models are cut down to the smallest sizes at which
+requests still collide. The rules are those of the specification, sections
+Window and Bank grant and replay. Where the specification leaves a choice
+open, the model takes one, and the choices are listed below.
 
 Window model
 ------------
@@ -220,6 +222,229 @@ the head choice stays a registered decision.
 
 A mutant without the squash cycle fails within seven cycles, which shows
 that the order checks catch a replay that lets a younger sample through.
+
+Row information queue model
+---------------------------
+
+Release 1.1 puts a queue of ``ROW_QUEUE_DEPTH`` row information records
+(48 by default) in the row setup, so that the fill can build its lead at a
+strip start while the coordinate generator goes on with later rows. Four
+units then wait on each other. The row setup waits for room in the queue and
+for the coordinate generator to take its row record, the fill waits for
+records and for free slots, and the window waits for resident rows.
+``formal/row_queue.m`` is a model of messages, like the window model, which
+checks that these waits never close into a loop at any depth from 1 to 48,
+across a strip change that is also a pass change. It was written after the
+ECO's RTL and follows it: ``row_setup`` with the queue, the record intake
+and row schedule of ``fill_schedule``, the record buffer of ``coord_gen``,
+the retire row of ``window_addr`` and the strip end of ``frame_ctrl``.
+
+The row setup commits row ``v`` only while the queue is not full. The commit
+writes ``top(v)`` and the last-row bit into the queue and offers the row
+record to the coordinate generator. The row setup starts row ``v + 1`` once
+the coordinate generator has taken the record into its one-entry buffer. The
+coordinate generator moves the buffered record into stepping when the row
+before has been stepped, so two output rows can have samples on their way to
+the window. The window finishes its oldest row once every tap row of it is
+resident, and the top of that row is the retire row. The fill takes the head
+of the queue whenever its record buffer is empty. The buffered record becomes
+current at the strip start, and later once the fill has fetched every row up
+to ``top(current) + 48`` and the current record is not the last. Rows are
+fetched in order from ``top(0)``, each once ``y - 128`` lies below both the
+retire row (never less than ``top(0)``) and ``resident_end``. The strip ends
+when every output row has finished, the fill is idle and every fetched row
+is resident. ``strip_go`` then restarts the row setup, the fill and the
+window.
+
+=============================  ============  ==========  ====================================
+Size                           Block         Model       Note
+=============================  ============  ==========  ====================================
+Queue depth                    48            1 to 48     one model a depth, set by make
+``D``                          48            48
+Row slots                      128           128
+Output rows a strip            up to 2160    51 or 26    luma strip, then chroma strip
+Strips a frame                 many          2           the second starts the Cb pass
+Output rows in flight          2 or more     2           coordinate generator to window
+Rows fetched, not yet written  several       up to 2     four bursts and the write queues
+Footprint below ``top(v)``     4 to 48       4 or 48     48 once the taps are clamped
+=============================  ============  ==========  ====================================
+
+Rows are numbered from the strip's first row, so ``top(0) = 0``. At each
+``strip_go`` the model picks one of four top sequences for the strip: a zoom
+(``top(v) = v div 4``, steps of 0 and 1), unit scale (``v``), a downscale by
+two (``2v``) and a jump (0, 40, 80, then 120 for every later row), which
+brings a fetch up against the retire row. Steps chosen row by row would put
+up to 48 different tops into the queue, and the state count with them. The
+luma strip has 51 rows, the fewest with which a queue of 48 fills behind the
+current and the buffered record (records 0 to 49 committed) and then holds
+the row setup at row 50. The chroma strip has 26 rows, fewer than every
+depth from 27 up, so that the whole strip can sit in the queue. For this protocol a
+pass change is a strip change in which only the row count changes. A strip
+change inside a pass is the same transition, and so is the start of the next
+frame, which follows the chroma strip.
+
+Each output row is narrow (tap rows up to ``top(v) + 4``) or wide (up to
+``top(v) + 48``, the whole window, as when the taps are clamped), chosen when
+the coordinate generator starts it. The two cover every footprint between
+them, because the footprint only sets the level that the row's finish waits
+for. A row that can finish with a wider footprint can finish at the same
+moment as a narrow one, and a row that is stuck with a narrower footprint is
+stuck as a wide one too.
+
+Properties
+~~~~~~~~~~
+
+============  ==========================================================================
+Kind          Checked as
+============  ==========================================================================
+Order         The queue holds the strip's next records, oldest first. The fill and the
+              coordinate generator take every record in row order, and the fill never
+              takes a record of another strip.
+Queue         The count stays within the depth. The queue and the fill's record
+              buffer are empty whenever no strip is running, and ``strip_go`` finds
+              the queue, both record buffers and the row setup empty or idle.
+Ownership     A fetch never takes the slot of a row that an unfinished output row may
+              still read. No output row finishes on rows below the fill's first row,
+              which the fill never fetched.
+Progress      Deadlock detection. Every rule but the frame start raises a progress
+              measure (a rule that does not is an error), so no run can go round a
+              loop inside a frame, and with no deadlock every run reaches the frame
+              end.
+Reach         Four covers, each an error if never hit: the row setup held by a full
+              queue, the fill waiting for a record, a fetch held by the retire row,
+              and the end of the chroma strip.
+============  ==========================================================================
+
+The progress measure replaces Rumur's liveness property, which needs a
+separate pass over the states. At depth 48 a run with the liveness property
+took 252 s, of which about 230 s went to that pass. At that rate the 48
+runs would take about two hours.
+
+Planted fault
+~~~~~~~~~~~~~
+
+With ``STALE_TOP`` true the row setup writes the queue entry from its
+``top`` register, which the same commit updates, instead of from
+``top_next``.
+This is the natural slip when a queue replaces a register that was read
+after the commit. ``make model-bad`` builds the model at depth 48 with the
+fault and passes only when the verifier exits with status 1 and names either
+a deadlock or "output row read rows that the fill never fetched". It runs on
+one thread, so the same counterexample comes first every time::
+
+   The following is the error trace for the error:
+
+           output row read rows that the fill never fetched
+
+   1 error(s) found.
+   1828712 states, 6131706 rules fired in 48s.
+
+In this trace the luma strip takes the zoom tops 0 to 12. The first entry of
+the chroma strip carries 12, the last top of the luma strip, so the fill
+starts the strip at row 12 and sets ``resident_end`` there. Output row 0,
+which needs rows 0 to 4, finishes at once on rows that were never fetched.
+The RTL would then read the old strip's rows from the slots, which gives a
+wrong picture and no hang. A run of the same model on four threads found the
+other outcome first, a deadlock
+after 972,448 states: the strip steps by two, its last output row is wide
+and needs rows up to 148, but the last entry carries top 98 instead of 100,
+so the fill stops at row 146. Inside a strip the stale tops only shorten
+the fill's last limit, by the strip's last step. A last row inside the
+44-row envelope does not notice while that step is 4 rows or less, but a row
+whose taps are clamped to the whole window waits for the missing rows.
+
+Two more faults were tried by hand on copies of the model. A slot bound taken
+from the current record's top instead of the retire row is caught at depths 1
+and 48 ("slot reused while an unfinished output row may read its row", on
+the jump tops). A fill that takes a record only from a full queue deadlocks
+at depth 48 within 85 states, before its first fetch. At depth 1 it is the
+same as the correct rule.
+
+Findings
+~~~~~~~~
+
+No depth from 1 to 48 gives a deadlock, a failed property or a missed
+cover. The points below are where the RTL differs from a plain reading of
+the protocol, or where its safety rests on an argument rather than a check
+in the RTL.
+
+**The coordinate generator takes a record one row early.** Its one-entry
+buffer takes record ``v`` when row ``v - 1`` starts stepping, not when it
+ends. With the samples still on their way to the window, the row setup can
+have committed up to three records beyond the window's oldest row, and the
+fill's current record can be as far ahead. On the jump tops this puts the
+fill's limit more than 128 rows past the retire row, and the fetch waits for
+the window. It cannot wait forever, because the rows that the window needs
+lie below the rows that the fill is held at.
+
+**A strip start clears neither the queue nor the coordinate generator's
+buffer.** Only a reset clears the queue, and ``strip_go`` drops the fill's
+buffered record without a check. That the queue is empty at every strip start follows from the order
+of events: the frame control waits for the last output row and the idle
+fill, the row setup is idle after the last record, and the last record is
+the newest in the queue. The model checks it as an invariant. A later change
+that lets the row setup start the next strip before ``strip_go`` would break
+it.
+
+**The fill's bounds are registered.** ``retire_held``, ``resident_held`` and
+``slot_bound`` trail their sources by up to two cycles. Inside a strip both
+sources only grow, so a late bound is a lower one. At a strip start the
+retire row drops to ``NO_ROW`` and ``resident_end`` to -8192, and the fill
+spends more than two cycles in the record intake and the multiply before its
+first fetch. The model therefore leaves the registers out.
+
+**A full queue of 48 needs a zoom.** The row setup waits for the
+coordinate generator on every row, so the queue fills only when the fill's current record
+lags the window by the depth. At depth 48 only the zoom tops fill it. On
+copies of the model held to one top sequence, the count reaches 47 at unit
+scale and 25 at a downscale by two.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model has no cycles, so it has no schedule of the row setup, no divider
+in the fill's record intake and no multiply. Every delay is an interleaving.
+It has no matrices: tops follow the four sequences above, and each output row
+is narrow or wide. It has no slots, words or bursts, only the fetch pointer
+and the residency level, which passes fetched rows in order and at most two
+behind the fetch. The RTL can have four bursts outstanding and more rows in
+its write queues. The residency term of the slot bound is then still 128 rows
+away, so the limit gates nothing else. Output rows finish in order at the
+window, with at most two in flight. Resets are not modelled.
+
+Two of these limits were raised once, at depth 48, on copies of the model
+made with ``sed``. With four rows fetched ahead the run has 5,401,008 states
+and passes in 44 s. With three output rows in flight it has 7,073,110 states
+and passes in 53 s. ``make model`` keeps two of each, so that the 48 runs
+with their compiles took 11 and 14 minutes in the two runs below.
+
+Results
+~~~~~~~
+
+The model passes at every depth. The figures below come from
+``make model MODEL_THREADS=4``, which ran all three models in 16 min 53 s,
+with the window and grant models at the state counts of Results below
+(3,675,946 in 85 s and 234,076 in 96 s). The times are the verifier's own
+and vary with the load on the machine. An earlier run of the same model,
+which differed only in two comments, gave the same state counts in
+13 min 43 s.
+
+=====  ==========  ====  =====  ==========  ====  =====  ==========  ====  =====  ==========  ====
+Depth  States      Time  Depth  States      Time  Depth  States      Time  Depth  States      Time
+=====  ==========  ====  =====  ==========  ====  =====  ==========  ====  =====  ==========  ====
+1         309,613   1 s  13      1,843,737   8 s  25      2,768,907  18 s  37      3,110,791  20 s
+2         478,017   2 s  14      1,944,993   8 s  26      2,802,565  17 s  38      3,133,261  22 s
+3         632,659   2 s  15      2,042,715  10 s  27      2,835,154  17 s  39      3,154,762  22 s
+4         772,935   3 s  16      2,137,023  11 s  28      2,866,876  19 s  40      3,175,396  21 s
+5         906,249   3 s  17      2,227,809  11 s  29      2,897,719  20 s  41      3,195,143  23 s
+6       1,035,729   3 s  18      2,314,953  12 s  30      2,927,581  18 s  42      3,213,860  23 s
+7       1,161,675   5 s  19      2,398,563  13 s  31      2,956,474  20 s  43      3,231,461  22 s
+8       1,284,207   5 s  20      2,478,660  15 s  32      2,984,500  19 s  44      3,247,936  22 s
+9       1,403,217   5 s  21      2,554,617  15 s  33      3,011,647  20 s  45      3,263,278  24 s
+10      1,518,585   6 s  22      2,621,719  15 s  34      3,037,813  22 s  46      3,277,579  26 s
+11      1,630,419   7 s  23      2,678,414  17 s  35      3,063,010  21 s  47      3,287,768  25 s
+12      1,738,839   8 s  24      2,728,289  15 s  36      3,087,340  23 s  48      3,293,894  27 s
+=====  ==========  ====  =====  ==========  ====  =====  ==========  ====  =====  ==========  ====
 
 What the models leave out
 -------------------------
