@@ -234,10 +234,12 @@ for the coordinate generator to take its row record, the fill waits for
 records and for free slots, and the window waits for resident rows.
 ``formal/row_queue.m`` is a model of messages, like the window model, which
 checks that these waits never close into a loop at any depth from 1 to 48,
-across a strip change that is also a pass change. It was written after the
-ECO's RTL and follows it: ``row_setup`` with the queue, the record intake
-and row schedule of ``fill_schedule``, the record buffer of ``coord_gen``,
-the retire row of ``window_addr`` and the strip end of ``frame_ctrl``.
+across a strip change that is also a pass change. The queue is described in
+the specification, section Row information queue. The model was written
+after the ECO's RTL and follows it: ``row_setup`` with the queue, the record
+intake and row schedule of ``fill_schedule``, the record buffer of
+``coord_gen``, the retire row of ``window_addr`` and the strip end of
+``frame_ctrl``.
 
 The row setup commits row ``v`` only while the queue is not full. The commit
 writes ``top(v)`` and the last-row bit into the queue and offers the row
@@ -397,7 +399,11 @@ first fetch. The model therefore leaves the registers out.
 coordinate generator on every row, so the queue fills only when the fill's current record
 lags the window by the depth. At depth 48 only the zoom tops fill it. On
 copies of the model held to one top sequence, the count reaches 47 at unit
-scale and 25 at a downscale by two.
+scale and 25 at a downscale by two. The specification estimates about
+``D - 4 = 44`` waiting records for one source row per output row with a slow
+memory. The model's 47 also counts the row in flight behind the oldest, the
+record waiting in the coordinate generator and the one committed behind it,
+so at unit scale a queue of 48 has one entry to spare.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -410,7 +416,9 @@ and the residency level, which passes fetched rows in order and at most two
 behind the fetch. The RTL can have four bursts outstanding and more rows in
 its write queues. The residency term of the slot bound is then still 128 rows
 away, so the limit gates nothing else. Output rows finish in order at the
-window, with at most two in flight. Resets are not modelled.
+window, with at most two in flight. Resets are not modelled, and neither is
+the bound of 56 cycles on a row's wait for its record, which is a matter of
+cycles.
 
 Two of these limits were raised once, at depth 48, on copies of the model
 made with ``sed``. With four rows fetched ahead the run has 5,401,008 states
