@@ -376,7 +376,9 @@ rows, which covers these with a margin of seven.
 With a memory slower than the verification plan's, the same residency bound
 holds for one or more source rows per output row: the waiting records belong
 to output rows whose footprint of at least four rows lies within the lead,
-about ``D - 4`` of them. A vertical zoom with a slow memory can fill the
+about ``D - 4`` of them, and up to three more because the coordinate
+generator takes a record when the row before it starts. The progress model
+reaches 47 at unit scale, so 48 entries leave one to spare there. A vertical zoom with a slow memory can fill the
 queue at a strip start. The coordinate generator then waits, as it did in
 release 1.0, but only once 48 records are waiting, and the fill always takes
 the head in the end, because a row that it may fetch never needs a later
