@@ -140,7 +140,8 @@ equivalence-final: final
 EQUIVALENCE_BAD := $(BUILD)/equivalence_final_bad
 equivalence-final-bad: equivalence-final
 	@mkdir -p $(EQUIVALENCE_BAD)
-	python3 flow/invert_port_driver.py --netlist $(BUILD)/final.v --port frame_done --output $(EQUIVALENCE_BAD)/final.v
+	python3 flow/invert_port_driver.py --netlist $(BUILD)/final.v --port frame_done --output $(EQUIVALENCE_BAD)/final.v \
+	    --lef $(SC_LEFS)
 	cp $(BUILD)/equivalence_final/ref.v* $(BUILD)/equivalence_final/findings.txt $(EQUIVALENCE_BAD)/
 	@if $(call equivalence,$(EQUIVALENCE_BAD),$(EQUIVALENCE_BAD)/final.v) >$(abspath $(EQUIVALENCE_BAD))/run.log 2>&1; then \
 	    echo "$@: the proof passed a changed netlist"; exit 1; fi
