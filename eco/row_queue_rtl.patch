@@ -54,7 +54,7 @@
        flag_matrix <= 1'b0;
      end else begin
        if (commit) begin
-@@ -194,25 +200,80 @@
+@@ -194,25 +200,75 @@
        end else if (rec_ready) begin
          rec_valid <= 1'b0;
        end
@@ -84,9 +84,8 @@
 +  localparam int QUEUE_COUNT_BITS = $clog2(ROW_QUEUE_DEPTH + 1);
 +  localparam logic [QUEUE_INDEX_BITS-1:0] QUEUE_INDEX_LAST = QUEUE_INDEX_BITS'(ROW_QUEUE_DEPTH - 1);
 +
-+  logic signed [13:0]          queue_top [ROW_QUEUE_DEPTH];
-+  logic signed [13:0]          queue_xfirst [ROW_QUEUE_DEPTH];
-+  logic                        queue_last [ROW_QUEUE_DEPTH];
++  // Entries are a packed array of registers, not a memory, so that the equivalence proofs can read them.
++  logic [ROW_QUEUE_DEPTH-1:0][28:0] queue_entries;
 +  logic [QUEUE_INDEX_BITS-1:0] queue_write;
 +  logic [QUEUE_INDEX_BITS-1:0] queue_read;
 +  logic [QUEUE_COUNT_BITS-1:0] queue_count;
@@ -104,12 +103,12 @@
 +    end else begin
 +      if (commit) begin
 +        queue_write <= (queue_write == QUEUE_INDEX_LAST) ? '0 : queue_write + 1'b1;
-+      end
-+      if (queue_pop) begin
-+        queue_read <= (queue_read == QUEUE_INDEX_LAST) ? '0 : queue_read + 1'b1;
        end
 -      last <= (row == pass_rows - 13'd1);
 -      rowinfo_xfirst <= x_first_row;
++      if (queue_pop) begin
++        queue_read <= (queue_read == QUEUE_INDEX_LAST) ? '0 : queue_read + 1'b1;
++      end
 +      queue_count <= queue_count + QUEUE_COUNT_BITS'(commit) - QUEUE_COUNT_BITS'(queue_pop);
      end
    end
@@ -130,21 +129,17 @@
 +    );
 +
 +    always_ff @(posedge entry_clk) begin
-+      queue_top[entry] <= top_next;
-+      queue_xfirst[entry] <= x_first_row;
-+      queue_last[entry] <= last_next;
++      queue_entries[entry] <= {last_next, top_next, x_first_row};
 +    end
 +  end
 +
 +  assign rowinfo_valid = (queue_count != '0);
-+  assign rowinfo_top = queue_top[queue_read];
-+  assign rowinfo_xfirst = queue_xfirst[queue_read];
-+  assign rowinfo_last = queue_last[queue_read];
++  assign {rowinfo_last, rowinfo_top, rowinfo_xfirst} = queue_entries[queue_read];
 +
    assign rec_x0 = x0;
    assign rec_y0 = y0;
    assign rec_w0 = w0;
-@@ -221,8 +282,6 @@
+@@ -221,8 +277,6 @@
    assign rec_step_w = coef_g;
    assign rec_top = top;
    assign rec_last = last;
