@@ -13,3 +13,17 @@ eis_warp,setup_slack_ns,0.038065
 eis_warp,synth_cells,57887
 eis_warp,timed_endpoints,56144
 eis_warp,wire_length_um,473592
+eis_warp_1_1,bench_samples_per_cycle,0.9831
+eis_warp_1_1,cell_area_um2,11494.1
+eis_warp_1_1,core_area_um2,46705.6
+eis_warp_1_1,die_area_um2,48709.4
+eis_warp_1_1,excepted_endpoints,2125
+eis_warp_1_1,exceptions,13
+eis_warp_1_1,hold_slack_ns,0.011785
+eis_warp_1_1,max_delays_ns,14.6368
+eis_warp_1_1,period_ns,0.9434
+eis_warp_1_1,power_mw,109.64
+eis_warp_1_1,setup_slack_ns,0.028538
+eis_warp_1_1,synth_cells,60403
+eis_warp_1_1,timed_endpoints,61820
+eis_warp_1_1,wire_length_um,488811
