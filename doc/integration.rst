@@ -3,6 +3,9 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
+They describe release 1.1, which adds the row information queue to release
+1.0 as an ECO on the same outline, pins and constraints. The last section
+lists what changed for an integrator.
 
 Placement and pins
 ------------------
@@ -60,13 +63,15 @@ on every strap.
 
 The static drop limit is 2.5% of the supply on each rail, counted from the
 SoC's bumps to the cells, so the block's share and the SoC's share add. With
-ideal supplies on its M9 straps, the block's own drop in the release run of
-commit ``b1a3fb5`` (the layout of commit ``01e430c``) was 2.15% on VDD and
-1.23% on VSS, at 109.2 mW from the workload's activity at TT. Both rest on
-the macros' estimated power, so they are estimates. That leaves
-the SoC's grid, from the bumps to the block's straps, 0.35% of the supply on
-VDD (14% of the limit) and 1.27% on VSS (51% of the limit), so VDD is the
-rail to watch.
+ideal supplies on its M9 straps, the block's own drop in release 1.1's
+sign-off (``runs/release_1_1.rst``) was 2.24% on VDD and 1.27% on VSS, at
+109.6 mW from the workload's activity at TT. Both rest on the macros'
+estimated power, so they are estimates. That leaves the SoC's grid, from the
+bumps to the block's straps, 0.26% of the supply on VDD (10% of the limit)
+and 1.23% on VSS, so VDD is the rail to watch. Release 1.0 left 0.35% on
+VDD. The worst node of both releases is a clock buffer in the pin channel of
+row bank 2, and its drop moved by some tenths of a point between layouts of
+the same design.
 
 Clocks and resets
 -----------------
@@ -86,23 +91,23 @@ The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
 paths, over the input transition at the port. For a rising edge with 20 ps
-of input transition, the functional-mode models that ``make views`` wrote
-from the final layout of commit ``01e430c`` give:
+of input transition, the functional-mode models of release 1.1 (committed
+under ``views/1.1/``) give, with release 1.0's for comparison:
 
-========  ======  ========  ========
-Clock     Corner  Min (ps)  Max (ps)
-========  ======  ========  ========
-core_clk  SS      189.8     256.7
-core_clk  TT      141.7     190.9
-core_clk  FF      114.0     153.3
-ring_clk  SS      99.4      107.8
-ring_clk  TT      76.1      83.3
-ring_clk  FF      62.2      68.8
-========  ======  ========  ========
+========  ======  ========  ========  ==============  ==============
+Clock     Corner  Min (ps)  Max (ps)  Min, 1.0 (ps)   Max, 1.0 (ps)
+========  ======  ========  ========  ==============  ==============
+core_clk  SS      195.2     261.6     189.8           256.7
+core_clk  TT      145.1     191.8     141.7           190.9
+core_clk  FF      116.7     152.1     114.0           153.3
+ring_clk  SS      94.4      103.9     99.4            107.8
+ring_clk  TT      72.9      79.8      76.1            83.3
+ring_clk  FF      59.5      65.5      62.2            68.8
+========  ======  ========  ========  ==============  ==============
 
 The shift-mode models give the same paths. At 312 ps of input transition the
-core clock's paths at SS grow to 220.4 and 287.2 ps. The project's clock skew
-script read 240.8 to 307.1 ps at SS on the same layout, because it puts the
+core clock's paths at SS grow to 225.7 and 291.9 ps. The project's clock skew
+script read 250.5 to 311.5 ps at SS on the same layout, because it puts the
 ``BUFx4_ASAP7_75t_L`` driver of the block's constraints in front of the port
 and estimates the wires from placement, while the models start at the port
 and use the extracted parasitics.
@@ -141,11 +146,11 @@ for the camera buffers. No burst crosses a 4 KB boundary.
 Test
 ----
 
-Scan is full scan over 16 chains of at most 834 flops, shifted at 100 MHz
+Scan is full scan over 16 chains of at most 927 flops, shifted at 100 MHz
 with ``scan_mode`` and ``scan_en`` at 1. In functional mode the SoC must hold
 both at 0, which the block's constraints assume. No chain mixes the two
 clock domains: chain 0 holds the ring domain and chains 1 to 15 the core, so
-two chained engines give 16 chains of at most 1,668 flops, each still in one
+two chained engines give 16 chains of at most 1,854 flops, each still in one
 domain. The ASAP7 scan flop has only an inverted output, so the chains
 invert between their flops; the pattern generator must take the chain order
 and inversions from the scan definition that the flow writes. In scan mode
@@ -155,9 +160,11 @@ synchronizers, so the tester controls reset during capture.
 Views
 -----
 
-``make views`` builds the layout to GDS and writes every view from the final
-database into ``build/eis_warp/views/``. The LEF abstract and the Liberty
-models are also committed under ``views/``. The block is one cell,
+``make eco-views`` builds release 1.1's layout to GDS and writes every view
+from its final database into ``build/eis_warp_1_1/views/`` (``make views``
+does the same for release 1.0 into ``build/eis_warp/views/``). Release
+1.1's LEF abstract and Liberty models are committed under ``views/1.1/``,
+and release 1.0's under ``views/``. The block is one cell,
 ``eis_warp``, in every view.
 
 ========================  ==================================================  =================================================
@@ -207,3 +214,26 @@ estimates:
 - The static drop and the power rest on an estimated macro power of 2.0 mW
   for each of the 16 cache macros and 0.5 mW for the matrix table, 32.5 mW
   of the 109.2 mW.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 adds the row information queue of the specification, so that
+no output row after the first of a strip waits more than 56 cycles for its
+record. It changes nothing that the SoC connects to:
+
+- The ports, registers and protocols are unchanged, and the output frames
+  are the same. The workload takes 33,330 cycles instead of 34,062 (0.983
+  samples per cycle instead of 0.962), and a frame of several strips saves
+  about 730 cycles a strip.
+- The outline and all 460 pins are equal to release 1.0's
+  (``make abstract-compare``). Only the obstructions differ.
+- The timing models' port arcs moved by up to 156 ps at SS over their
+  table ranges, with the new placement of port registers and buffers, and
+  the core clock's insertion by up to 5.4 ps (``runs/views_1_1_vs_1_0.rst``).
+  An SoC run must read the models under ``views/1.1/``.
+- Power on the workload is 109.6 mW (release 1.0: 109.2 mW), leakage in the
+  models 3.15 mW at SS, and the block's own static drop on VDD 2.24%
+  (2.15%), both estimates.
+- Scan chains are up to 927 flops long (834).
+
