@@ -41,7 +41,8 @@ if {$ideal} {
     while {[gets $pairs line] >= 0} {
         lassign $line start end
         set from [expr {[llength [get_ports -quiet $start]] ? [get_ports $start] : [get_pins $start]}]
-        report_checks -path_delay $check -corner $corner -from $from -to [get_pins $end] -format json \
+        set to [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+        report_checks -path_delay $check -corner $corner -from $from -to $to -format json \
             > [file join $::env(OUT_DIR) ideal_[incr index].json]
     }
     close $pairs
