@@ -30,6 +30,11 @@ Second pass, final and sign-off            final      +38.1     0         +13.0 
 RTL proof, synthesis trial (not adopted)   final      +33.9     0         +10.3  0         --   10,762      rtl_proof.rst
 Whole run with --record, commit b73fbd0    final      +38.1     0         +13.0  0         0    10,707      closure.rst
 Release 1.0                                final      +38.1     0         +13.0  0         0    10,707      release.rst
+Release 1.1, workload trace                RTL bench  --        --        --     --        --   --          workload_trace.rst
+Release 1.1, die sized from the netlist    floorplan  --        --        --     --        --   --          release_1_1.rst
+Release 1.1, queue entries not gated       final      +44.0     0         +7.7   0         --   11,726      release_1_1.rst
+Release 1.1, first run with --record       final      +40.2     0         +7.4   0         0    11,550      release_1_1.rst
+Release 1.1, whole run with --record       final      +28.5     0         +11.8  0         0    11,494      release_1_1.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
