@@ -382,7 +382,9 @@ only if each passes. ``make bench-queue-1-0`` builds the same bench against
 release 1.0's RTL, where the probe takes the single row information register
 as a queue of one, and passes only if the workload, strips and ``row_queue``
 runs each fail with a record wait reported as an error. Both are own checks
-of ``make signoff``. On commit ``a857cd1`` the probe measured:
+of ``make signoff``. On commit ``a857cd1`` the probe measured the figures
+below, and the whole run with ``--record`` of commit ``a0ffde6``, whose queue
+entries are clock-gated registers, measured the same:
 
 ===================  ======================  ======================================
 Run                  Largest record wait     Largest occupancy (of 48)
@@ -433,6 +435,12 @@ caught 30 of 30 and 17 of 20, with release 1.0's three control survivors of
 that draw (``any_full`` never set, ``smp_valid`` stuck at 1 in ``advance``,
 ``s3_strip_last`` loaded while held). Its queue mutant (a write pointer bit
 stuck at 1) hangs the strips run. No survivor lies in the queue.
+
+On the final RTL (clock-gated entries kept as a packed array of registers)
+the whole run with ``--record`` of commit ``a0ffde6`` gave the same
+coverage and main draw, 27 of 30 and 19 of 20 with the same survivors, and
+``--seed 1`` on the same RTL gave 30 of 30 (one more mutant proved
+equivalent) and 17 of 20 with the same three control survivors.
 
 We also applied six changes to the queue by hand in a private copy of the
 RTL and ran the workload, strips, ``row_queue`` and ``core_reset`` runs with
