@@ -44,7 +44,7 @@ include tools/tools.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
     equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff signoff-run \
-    trace-workload bench-queue bench-queue-1-0 clean
+    trace-workload bench-queue bench-queue-bad clean
 
 all: place
 
@@ -112,7 +112,7 @@ picture-units: final
 check-floorplan: place
 	python3 flow/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
 	    --settings flow/settings.tcl --pin-order flow/pin_order.txt --padded $(BUILD)/soc_rules/padded_masters.tcl \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(if $(FROZEN_OUTLINE),--frozen-outline $(FROZEN_OUTLINE))
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --frozen-outline $(FROZEN_OUTLINE) --pending signoff/pending
 
 # The same check on a floorplan that breaks its rules must fail
 check-floorplan-bad: soc-rules
@@ -286,92 +286,28 @@ views: gds soc-rules $(FAST_MACRO_LIBS)
 	    $(call soc_rules_check,$(BUILD)/final.def)'
 	@echo "views: $(VIEWS)"
 
-# Release 1.1 adds the row information queue as an ECO on the frozen design of release 1.0. The patches in
-# eco/ apply to a copy of the RTL, the bench and the floorplan script, which keeps release 1.0's die instead of
-# sizing it from the netlist. The flow builds that copy with release 1.0's pins, constraints and settings, and
-# the ECO's sign-off compares it with release 1.0's final database.
-ECO := build/eco
-ECO_BUILD := build/eis_warp_1_1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.sv)) flow/floorplan.tcl
-ECO_MAKE = $(MAKE) --no-print-directory DESIGN=eco/design.json BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml \
-    FLOORPLAN_SCRIPT=$(ECO)/flow/floorplan.tcl FROZEN_OUTLINE=build/eis_warp/floorplan.def
-.PHONY: eco
-eco:
-	@$(STAMP) $(ECO)/stamps/copy.stamp --log $(ECO)/copy.log --inputs $(ECO_SOURCES) $(ECO_PATCHES) \
-	    --outputs $(ECO)/rtl/row_setup.sv $(ECO)/tb/eis_warp_tb.sv $(ECO)/flow/floorplan.tcl \
-	    -- 'rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/flow && mkdir -p $(ECO)/flow && cp -r rtl tb $(ECO)/ && \
-	    cp flow/floorplan.tcl $(ECO)/flow/ && for patch in $(ECO_PATCHES); do patch -s -d $(ECO) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
+# The bench: tb/ with the row queue's tests and the port record from the patches in eco/, in a copy
+BENCH_COPY := build/bench_copy
+BENCH_PATCHES := $(sort $(wildcard eco/*.patch))
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.py tb/models/*.sv))
+.PHONY: bench-copy
+bench-copy:
+	@$(STAMP) $(BENCH_COPY)/stamps/copy.stamp --log $(BENCH_COPY)/copy.log --inputs $(BENCH_SOURCES) $(BENCH_PATCHES) \
+	    --outputs $(BENCH_COPY)/tb/eis_warp_tb.sv $(BENCH_COPY)/tb/port_record.sv $(BENCH_COPY)/tb/row_queue_probe.sv \
+	    -- 'rm -rf $(BENCH_COPY)/tb && mkdir -p $(BENCH_COPY) && cp -r tb $(BENCH_COPY)/ && \
+	    for patch in $(BENCH_PATCHES); do patch -s -d $(BENCH_COPY) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
 
-# Any target of this file on the ECO's copy, in its own build folder: make eco-place, eco-gds, eco-views
-eco-%: eco
-	$(ECO_MAKE) $*
-
-# Confinement of the ECO. Only the units of ECO_CHANGED may differ from release 1.0, byte for byte: the row
-# setup, the top, which gives it the scan enable for the queue's clock gates, and the bench with its queue tests.
-# Release
-# 1.0's bench then runs on release 1.0's RTL and on the ECO's with a one-deep queue, which must behave as
-# release 1.0's one-record register: every run passes on both, with equal logs and equal transfers at the
-# ports in equal core cycles (tb/port_record.sv, bound in from eco/port_record.patch). The simulator takes
-# a parameter override at the top only, so the one-deep queue is a copy of the ECO's RTL with its default
-# changed. The bad inputs are a list of changed units without the row setup, and the ECO's own 48-deep
-# queue, whose workload finishes in fewer cycles.
-CONFINE := $(ECO_BUILD)/confinement
-CONFINE_SCRIPT := python3 flow/eco_confinement.py
-ECO_CHANGED := rtl/eis_warp.sv rtl/row_setup.sv tb/eis_warp_tb.sv
-ECO_CHANGED_BAD := rtl/eis_warp.sv rtl/fill_unit.sv
-json_field = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
-RELEASE_RTL = $(call json_field,design.json,['files'])
-RELEASE_BENCH = $(call json_field,design.json,['bench']['files'])
-ECO_RTL = $(call json_field,eco/design.json,['files'])
-DEPTH_1_RTL = $(patsubst $(ECO)/%,$(CONFINE)/depth_1_copy/%,$(ECO_RTL))
-confine_files = $(MACRO_MODELS) $(1) $(RELEASE_BENCH) $(ECO)/tb/port_record.sv
-confine_build = $(STAMP) $(CONFINE)/stamps/$(1).stamp --log $(CONFINE)/logs/build_$(1).log \
-    --inputs $(call confine_files,$(2)) $(CELL_MODELS) --outputs $(CONFINE)/$(1)/bench \
-    -- '$(call bench_build,$(CONFINE)/$(1),eis_warp_tb,$(call confine_files,$(2)),$(CELL_MODELS))'
-confine_benches = $(CONFINE_SCRIPT) benches --design design.json --jobs $(THREADS) --folder $(CONFINE)/$(1) \
-    --report '$(BENCH_REPORT_LINES)' --ignore '$(BENCH_CLOCK_LINES)' \
-    $(foreach build,$(2),--bench $(build)=$(CONFINE)/$(build)/bench)
-confine_units = $(CONFINE_SCRIPT) files --release design.json --eco eco/design.json --eco-root $(ECO) --allow $(1)
-
-.PHONY: eco-confinement eco-confinement-bad confinement-units confinement-units-bad confinement-bench \
-    confinement-bench-bad
-eco-confinement: confinement-units confinement-bench
-eco-confinement-bad: confinement-units-bad confinement-bench-bad
-
-confinement-units: eco
-	$(call confine_units,$(ECO_CHANGED))
-
-confinement-units-bad: eco
-	$(call expect_failure,$(call confine_units,$(ECO_CHANGED_BAD)))
-
-confinement-bench: eco $(CELL_MODELS)
-	$(CONFINE_SCRIPT) parameter --design eco/design.json --root $(ECO) --output $(CONFINE)/depth_1_copy \
-	    --name ROW_QUEUE_DEPTH --default 48 --value 1
-	@$(call confine_build,release_1_0,$(RELEASE_RTL))
-	@$(call confine_build,depth_1,$(DEPTH_1_RTL))
-	$(call confine_benches,runs,release_1_0 depth_1)
-
-# The bad input must fail by a difference (exit 1), with every run passing; exit 2 is a run that failed
-confinement-bench-bad: eco $(CELL_MODELS)
-	@$(call confine_build,release_1_0,$(RELEASE_RTL))
-	@$(call confine_build,depth_48,$(ECO_RTL))
-	$(call expect_failure,{ $(call confine_benches,runs_bad,release_1_0 depth_48); [ $$? -ne 1 ]; })
-
-ifeq ($(DESIGN),eco/design.json)
-OWN_CHECKS += eco-confinement eco-confinement-bad
-endif
+# Release 1.1's outline and pins, which release 1.2 keeps (views/1.1/eis_warp_outline.def, cut from its final DEF)
+FROZEN_OUTLINE ?= views/1.1/$(TOP)_outline.def
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
-# Include files add their targets to OWN_CHECKS. make signoff signs off release 1.1, after building release
-# 1.0's final database as the start of its frozen check; make signoff-run alone signs off release 1.0.
+# Include files add their targets to OWN_CHECKS.
 OWN_CHECKS += check-floorplan check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-signoff: final eco
-	$(ECO_MAKE) signoff-run
+SIGNOFF_CONFIG ?= signoff/$(TOP)_1_2.toml
+signoff: signoff-run
 
-signoff-run: gds views
+signoff-run: gds views bench-copy
 	@rm -f $(BUILD)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
@@ -388,32 +324,34 @@ trace-workload: $(CELL_MODELS)
 	$(TRACE)/obj/bench +test=workload +period_ns=$(BENCH_PERIOD) +dump=$(TRACE)/workload.vcd >$(TRACE)/bench.log
 	python3 tb/trace_workload.py --vcd $(TRACE)/workload.vcd --log $(TRACE)/bench.log
 
-# Release 1.1's bench with the row queue probe bound in (tb/row_queue_probe.sv, from eco/row_queue_bench.patch).
-# The probe reaches inside the design, so sign-off's bench leaves it out. It holds every row's wait for its
-# record to the specification's bound and the queue's occupancy to each phase's expectation. Every run must
-# pass on release 1.1's RTL, and the runs that bound the wait must fail on release 1.0's, where the probe
-# reads the single row information register as a queue of one.
+# The bench with the row queue probe bound in (tb/row_queue_probe.sv, from eco/row_queue_bench.patch). The
+# probe reaches inside the design, so sign-off's bench leaves it out. It holds every row's wait for its record to
+# the specification's bound and the queue's occupancy to each phase's expectation. Every run must pass on the
+# RTL, and the runs that bound the wait must fail on a copy whose queue is one record deep, as release 1.0's
+# single row information register was.
 QUEUE_BENCH := build/bench_queue
-QUEUE_TESTS_1_0 := workload strips row_queue
+QUEUE_TESTS_SHALLOW := workload strips row_queue
 json_files = $(shell python3 -c "import json; d=json.load(open('$(1)')); print(' '.join(d$(2)))")
-QUEUE_BENCH_FILES = $(MACRO_MODELS) $(call json_files,eco/design.json,['bench']['files']) $(ECO)/tb/row_queue_probe.sv
-QUEUE_RTL_1_1 = $(call json_files,eco/design.json,['files'])
-QUEUE_RTL_1_0 = $(call json_files,design.json,['files'])
+QUEUE_BENCH_FILES = $(MACRO_MODELS) $(call json_files,$(DESIGN),['bench']['files']) $(BENCH_COPY)/tb/row_queue_probe.sv
+QUEUE_SHALLOW := $(QUEUE_BENCH)/depth_1_copy
+QUEUE_SHALLOW_RTL = $(addprefix $(QUEUE_SHALLOW)/,$(RTL_FILES))
 queue_bench = $(STAMP) $(QUEUE_BENCH)/$(1)/bench.stamp --log $(QUEUE_BENCH)/$(1)/build.log \
     --inputs $(2) $(QUEUE_BENCH_FILES) $(CELL_MODELS) --text "$(3)" --outputs $(QUEUE_BENCH)/$(1)/obj/bench \
     -- '$(call bench_build,$(QUEUE_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(QUEUE_BENCH_FILES),$(CELL_MODELS),$(3))'
-queue_runs = python3 flow/bench_runs.py --bench $(QUEUE_BENCH)/$(1)/obj/bench --design eco/design.json \
+queue_runs = python3 flow/bench_runs.py --bench $(QUEUE_BENCH)/$(1)/obj/bench --design $(DESIGN) \
     --folder $(QUEUE_BENCH)/$(1) --args "$(BENCH_RUN_ARGS)" --jobs $(THREADS)
 
-OWN_CHECKS += bench-queue bench-queue-1-0
+OWN_CHECKS += bench-queue bench-queue-bad
 
-bench-queue: eco $(CELL_MODELS)
-	@$(call queue_bench,release_1_1,$(QUEUE_RTL_1_1),)
-	$(call queue_runs,release_1_1)
+bench-queue: bench-copy $(CELL_MODELS)
+	@$(call queue_bench,release,$(RTL_FILES),)
+	$(call queue_runs,release)
 
-bench-queue-1-0: eco $(CELL_MODELS)
-	@$(call queue_bench,release_1_0,$(QUEUE_RTL_1_0),ROW_INFO_REGISTER)
-	$(call queue_runs,release_1_0) --tests $(QUEUE_TESTS_1_0) --expect-failure "^ERROR.*waited [0-9]+ cycles for its record"
+bench-queue-bad: bench-copy $(CELL_MODELS)
+	python3 flow/eco_confinement.py parameter --design $(DESIGN) --root . --output $(QUEUE_SHALLOW) \
+	    --name ROW_QUEUE_DEPTH --default 48 --value 1
+	@$(call queue_bench,depth_1,$(QUEUE_SHALLOW_RTL),)
+	$(call queue_runs,depth_1) --tests $(QUEUE_TESTS_SHALLOW) --expect-failure "^ERROR.*waited [0-9]+ cycles for its record"
 
 clean:
 	rm -rf $(BUILD)

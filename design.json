@@ -30,16 +30,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "eis_warp_tb",
-    "files": ["tb/axi_mem.sv", "tb/port_monitor.sv", "tb/ring_host.sv", "tb/eis_warp_tb.sv"],
+    "files": [
+      "build/bench_copy/tb/axi_mem.sv",
+      "build/bench_copy/tb/port_monitor.sv",
+      "build/bench_copy/tb/ring_host.sv",
+      "build/bench_copy/tb/eis_warp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
@@ -52,14 +77,30 @@
       "+test=registers +seed=8",
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
-      "+test=both_resets +seed=11 +verilator+rand+reset+2"
+      "+test=both_resets +seed=11 +verilator+rand+reset+2",
+      "+test=row_queue +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eis_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

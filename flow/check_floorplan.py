@@ -285,7 +285,14 @@ def check_frozen_outline(report, design, frozen):
     report.check("frozen outline", faults, "die and core equal to the frozen floorplan's")
 
 
-def check_utilization(report, design, masters, target, frozen=False):
+def pending_keys(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
+def check_utilization(report, design, masters, target, waived=False):
     core = core_box(design)
     if core is None:
         report.check("utilization", ["no rows"])
@@ -306,8 +313,8 @@ def check_utilization(report, design, masters, target, frozen=False):
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"start utilization {100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     detail = f"{100 * utilization:.2f}% of {core_area:.0f} um2 ({cells:.0f} um2 cells, {macros:.0f} um2 macros)"
-    # An ECO keeps the die that was sized at RTL freeze, so its netlist sets the utilization, not the die.
-    if faults and frozen:
+    # A release on a frozen die can't resize it, so a miss listed as pending is reported as waived.
+    if faults and waived:
         report.waive("utilization", faults, f"{detail}; the die is frozen, and the miss is listed in signoff/pending")
         return
     report.check("utilization", faults, detail)
@@ -657,7 +664,8 @@ def main():
     parser.add_argument("--limits", default="signoff/eis_warp.limits.toml")
     parser.add_argument("--padded", help="Tcl list of the padded cells")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--frozen-outline", help="floorplan DEF of the release whose die an ECO keeps")
+    parser.add_argument("--frozen-outline", help="DEF of the release whose die and pins are kept")
+    parser.add_argument("--pending", help="list of open items; outline_utilization there waives a utilization miss")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -675,7 +683,8 @@ def main():
     check_die(report, design)
     if arguments.frozen_outline:
         check_frozen_outline(report, design, read_def(arguments.frozen_outline))
-    check_utilization(report, start, masters, TARGETS["utilization"], bool(arguments.frozen_outline))
+    waived = bool(arguments.frozen_outline) and "outline_utilization" in pending_keys(arguments.pending)
+    check_utilization(report, start, masters, TARGETS["utilization"], waived)
     macros = check_macros(report, design, masters, settings)
     check_keep_outs(report, design, masters, macros, settings)
     check_pins(report, design, groups, partners, settings)

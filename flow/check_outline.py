@@ -5,14 +5,16 @@ import argparse
 import os
 import sys
 
-from check_floorplan import TARGETS, Report, check_die, check_frozen_outline, check_utilization, read_def, read_lef
+from check_floorplan import (TARGETS, Report, check_die, check_frozen_outline, check_utilization, pending_keys, read_def,
+                             read_lef)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the floorplan, before placement repair")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--frozen-outline", help="floorplan DEF of the release whose die an ECO keeps")
+    parser.add_argument("--frozen-outline", help="DEF of the release whose die and pins are kept")
+    parser.add_argument("--pending", help="list of open items; outline_utilization there waives a utilization miss")
     arguments = parser.parse_args()
 
     for path in [arguments.layout, *arguments.lef, *([arguments.frozen_outline] if arguments.frozen_outline else [])]:
@@ -26,7 +28,8 @@ def main():
     check_die(report, design)
     if arguments.frozen_outline:
         check_frozen_outline(report, design, read_def(arguments.frozen_outline))
-    check_utilization(report, design, masters, TARGETS["utilization"], bool(arguments.frozen_outline))
+    waived = bool(arguments.frozen_outline) and "outline_utilization" in pending_keys(arguments.pending)
+    check_utilization(report, design, masters, TARGETS["utilization"], waived)
     print(f"outline: {report.passed} passed, {report.failed} failed" + (f", {report.waived} waived" if report.waived else ""))
     sys.exit(1 if report.failed else 0)
 

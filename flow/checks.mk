@@ -71,8 +71,8 @@ slvt-share-bad:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,$(call slvt_share,tests/cases/slvt_share_bad/netlist.v,$(CHECKS)/slvt_counts_bad.txt))
 
-# Outline and starting utilization. An ECO holds its die to the frozen release's (FROZEN_OUTLINE).
-outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS) $(if $(2),--frozen-outline $(2))
+# Outline and starting utilization, on the die of the release that the SoC holds (FROZEN_OUTLINE)
+outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS) $(if $(2),--frozen-outline $(2) --pending signoff/pending)
 outline:
 	$(call outline_check,$(FLOORPLAN_DEF),$(FROZEN_OUTLINE))
 outline-bad:
@@ -108,20 +108,20 @@ views-read:
 views-read-bad:
 	$(call expect_failure,$(call read_views,tests/cases/abstract_bad/eis_warp.lef,tests/cases/views_read_bad/eis_warp.lib))
 
-# Pin geometry of the abstract held to the committed one of release 1.0
-BASE_LEF ?= views/$(TOP).lef
+# Pin geometry of the abstract held to the committed one of release 1.1
+BASE_LEF ?= views/1.1/$(TOP).lef
 abstract_compare = $(CHECK_PYTHON) flow/compare_abstracts.py --base $(1) --lef $(2)
 MOVED_PIN_LEF := $(CHECKS)/abstract_moved_pin/$(TOP).lef
 abstract-compare:
 	$(call abstract_compare,$(BASE_LEF),$(ABSTRACT_LEF))
 abstract-compare-bad:
 	@mkdir -p $(dir $(MOVED_PIN_LEF))
-	@cp views/$(TOP).lef $(MOVED_PIN_LEF)
+	@cp $(BASE_LEF) $(MOVED_PIN_LEF)
 	@patch -s --no-backup-if-mismatch $(MOVED_PIN_LEF) <tests/cases/abstract_moved_pin/eis_warp_lef.patch
-	$(call expect_failure,$(call abstract_compare,views/$(TOP).lef,$(MOVED_PIN_LEF)))
+	$(call expect_failure,$(call abstract_compare,$(BASE_LEF),$(MOVED_PIN_LEF)))
 
-# Timing models against release 1.0's, a report that fails only when it can't run
-BASE_VIEWS ?= views
+# Timing models against release 1.1's, a report that fails only when it can't run
+BASE_VIEWS ?= views/1.1
 NEW_VIEWS ?= $(BUILD)/views
 views-compare:
 	@mkdir -p $(BUILD)

@@ -31,6 +31,8 @@ def load_design(path):
 
 
 def unit_of(path, root):
+    if root in (".", ""):
+        return path
     prefix = root.rstrip("/") + "/"
     return path[len(prefix):] if path.startswith(prefix) else None
 

@@ -259,6 +259,7 @@ module eis_warp #(
   row_setup u_row_setup (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .pass           (pass),
     .strip_u0       (strip_u0),
     .strip_n        (strip_n),

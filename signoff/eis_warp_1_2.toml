@@ -1,7 +1,7 @@
-# Release 1.1: the row information queue, an ECO on release 1.0. The RTL and the bench are release 1.0's
-# with the patches in eco/ applied to a copy (make eco), and the flow is release 1.0's.
+# Release 1.2: the power and area recovery of release 1.1, on its outline and pins. The bench is tb/ with the
+# patches in eco/ applied to a copy (make bench-copy).
 include = "signoff/eis_warp.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 # Each tool's time-out five times the default, for runs on a machine that is also compiling.
 # The RTL proof's second sweep, at 3,000 conflicts, took 6.4 to 7.4 minutes on this design
@@ -14,16 +14,16 @@ patience = 5
 
 # Synthesized netlist, routed layout and its GDS
 [files]
-synth = "build/eis_warp_1_1/synth/synth.v"
-def = "build/eis_warp_1_1/final.def"
-gds = "build/eis_warp_1_1/final.gds"
+synth = "build/eis_warp/synth/synth.v"
+def = "build/eis_warp/final.def"
+gds = "build/eis_warp/final.gds"
 
-# The ECO is re-implemented by the unchanged flow, so only what the SoC's top level sees is held to
-# release 1.0's final layout: the ports, their pin shapes and order, and the die and core outline.
+# Only what the SoC's top level sees is held to release 1.1's final layout: the ports, their pin shapes and
+# order, and the die and core outline. The start is the outline cut from that layout (flow/outline_reference.py).
 [frozen]
-start = "build/eis_warp/final.def"
+start = "views/1.1/eis_warp_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 must drop into the SoC's top level in place of release 1.0 without rework"
+reason = "release 1.2 must drop into the SoC's top level in place of release 1.1 without rework"
 
 # Throughput of the workload with the queue: about one sample a cycle beyond the strip's start and end.
 [[goal]]
@@ -41,28 +41,28 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # Committed hand-off views, each against the one that make views has just written
 [[rebuilt]]
-committed = "views/1.1/eis_warp.lef"
-built = "build/eis_warp_1_1/views/eis_warp.lef"
+committed = "views/1.2/eis_warp.lef"
+built = "build/eis_warp/views/eis_warp.lef"
 
 [[rebuilt]]
-committed = "views/1.1/eis_warp_func_ss.lib"
-built = "build/eis_warp_1_1/views/eis_warp_func_ss.lib"
+committed = "views/1.2/eis_warp_func_ss.lib"
+built = "build/eis_warp/views/eis_warp_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.1/eis_warp_func_tt.lib"
-built = "build/eis_warp_1_1/views/eis_warp_func_tt.lib"
+committed = "views/1.2/eis_warp_func_tt.lib"
+built = "build/eis_warp/views/eis_warp_func_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.1/eis_warp_func_ff.lib"
-built = "build/eis_warp_1_1/views/eis_warp_func_ff.lib"
+committed = "views/1.2/eis_warp_func_ff.lib"
+built = "build/eis_warp/views/eis_warp_func_ff.lib"
 
 [[rebuilt]]
-committed = "views/1.1/eis_warp_shift_ss.lib"
-built = "build/eis_warp_1_1/views/eis_warp_shift_ss.lib"
+committed = "views/1.2/eis_warp_shift_ss.lib"
+built = "build/eis_warp/views/eis_warp_shift_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.1/eis_warp_shift_ff.lib"
-built = "build/eis_warp_1_1/views/eis_warp_shift_ff.lib"
+committed = "views/1.2/eis_warp_shift_ff.lib"
+built = "build/eis_warp/views/eis_warp_shift_ff.lib"
 
 # Modes: functional, and scan shift with scan_en and scan_mode held at 1
 [[mode]]
