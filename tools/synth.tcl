@@ -28,7 +28,7 @@ read_rtl -top $option(top) {*}$parameters {*}$option(files)
 link_design
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
