@@ -1,0 +1,49 @@
+# Power, area and hold baseline of a signed-off release, from its build folder and its sign-off run's folder:
+# make baseline BASE_BUILD=build/eis_warp_1_1 BASE_SIGNOFF=build/signoff/eis_warp_1_1 BASELINE=build/baseline_1_1
+
+BASE_BUILD ?= build/eis_warp_1_1
+BASE_SIGNOFF ?= build/signoff/eis_warp_1_1
+BASELINE ?= $(BUILD)/baseline
+BASELINE_LEFS := $(SC_LEFS) $(MACRO_LEFS)
+BASELINE_LIBS := $(foreach vt,$(VT_TAGS),$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: baseline baseline-hold-slacks baseline-power baseline-hold
+
+# Hold slack of every endpoint at both corners, in one session as the final step times it
+BASELINE_TIMING_INPUTS := $(BASE_BUILD)/final.odb $(BASE_BUILD)/final.spef flow/hold_slacks.tcl $(LATE_SETTINGS) \
+    constraints/func.sdc $(FAST_MACRO_LIBS) $(LAYOUT_FILES)
+baseline-hold-slacks: $(FAST_MACRO_LIBS)
+	@mkdir -p $(BASELINE)
+	@IN_DB=$(BASE_BUILD)/final.odb IN_SPEF=$(BASE_BUILD)/final.spef OUT_DIR=$(BASELINE) \
+	$(STAMP) $(BASELINE)/stamps/hold_slacks.stamp --log $(BASELINE)/hold_slacks.log \
+	    --inputs $(BASELINE_TIMING_INPUTS) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(BASELINE)/hold_ff.tsv $(BASELINE)/hold_ss.tsv \
+	    -- '$(call layout_corners,flow/hold_slacks.tcl,)'
+	@grep "^hold slacks " $(BASELINE)/hold_slacks.log
+
+# Power by group and unit, clock gating, idle registers and cell area
+BASELINE_POWER_INPUTS := $(BASE_BUILD)/final.v $(BASE_BUILD)/synth/synth.v $(BASE_BUILD)/floorplan.def \
+    $(BASE_SIGNOFF)/power/instances.tsv $(BASE_SIGNOFF)/activity/activity.tcl $(BASE_SIGNOFF)/timing/func/TT/sta.tsv \
+    $(BASE_SIGNOFF)/parasitics/TT.spef $(BASE_SIGNOFF)/report.json flow/power_breakdown.py flow/check_floorplan.py \
+    flow/check_scan_shift.py $(BASELINE_LEFS) $(BASELINE_LIBS)
+baseline-power:
+	@$(STAMP) $(BASELINE)/stamps/power.stamp --log $(BASELINE)/power.log --inputs $(BASELINE_POWER_INPUTS) \
+	    --outputs $(BASELINE)/power.rpt \
+	    -- python3 flow/power_breakdown.py --build $(BASE_BUILD) --signoff $(BASE_SIGNOFF) --lef $(BASELINE_LEFS) \
+	    --liberty $(BASELINE_LIBS) --output $(BASELINE)/power.rpt
+
+# Hold buffers by the pins that they feed, scan hops, and hold slack of the flow against sign-off
+BASELINE_HOLD_INPUTS := $(BASE_BUILD)/final.v $(BASE_BUILD)/final.def $(BASE_SIGNOFF)/power/instances.tsv \
+    $(foreach corner,FF SS,$(BASE_SIGNOFF)/timing/func/$(corner)/sta.tsv) $(BASE_SIGNOFF)/timing/func/SS/setup.rpt \
+    $(BASELINE)/hold_ff.tsv $(BASELINE)/hold_ss.tsv flow/hold_buffers.py flow/power_breakdown.py \
+    flow/check_floorplan.py flow/check_scan_shift.py $(BASELINE_LEFS)
+baseline-hold: baseline-hold-slacks
+	@$(STAMP) $(BASELINE)/stamps/hold.stamp --log $(BASELINE)/hold.log --inputs $(BASELINE_HOLD_INPUTS) \
+	    --outputs $(BASELINE)/hold.rpt $(BASELINE)/scan_hops.tsv \
+	    -- python3 flow/hold_buffers.py --build $(BASE_BUILD) --signoff $(BASE_SIGNOFF) --flow-slacks $(BASELINE) \
+	    --lef $(BASELINE_LEFS) --output $(BASELINE)/hold.rpt --hops $(BASELINE)/scan_hops.tsv
+
+baseline: baseline-power baseline-hold
+	@{ echo "# Baseline of $(BASE_BUILD) and $(BASE_SIGNOFF), written by flow/power_breakdown.py and" \
+	    "flow/hold_buffers.py (make baseline)"; echo; cat $(BASELINE)/power.rpt $(BASELINE)/hold.rpt; } >$(BASELINE)/baseline.rpt
+	@echo "baseline: $(BASELINE)/baseline.rpt"
