@@ -40,6 +40,7 @@ STAMP := python3 flow/stamp.py
 
 include tools/tools.mk
 -include flow/checks.mk
+-include flow/baseline.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
