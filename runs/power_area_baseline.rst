@@ -11,7 +11,7 @@ gave the same layout byte for byte and the same figures. Sign-off put the
 design at 109.64 mW at TT on the workload, of which 83.19 mW is its
 estimate for the macros.
 
-The baseline was made on commit ``2c71c82`` from copies of those two
+The baseline was made with the scripts of commit ``0cc61da`` from copies of those two
 folders, as the run left them. The Makefile did not include
 ``flow/baseline.mk`` yet, so it was named on the command line:
 
