@@ -384,6 +384,7 @@ module eis_warp #(
   fill_unit u_fill_unit (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .pass            (pass),
     .pass_src_width  (pass_src_width),
     .pass_src_height (pass_src_height),

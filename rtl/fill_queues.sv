@@ -8,6 +8,7 @@
 module fill_queues (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               strip_go,
   input  logic               first_row_we,
@@ -43,7 +44,8 @@ module fill_queues (
   // pushes, so a 7-bit push sequence orders any two queued words.
   localparam int ENTRY_BITS = 77;
 
-  logic [ENTRY_BITS-1:0] store [4][DEPTH];
+  // Entries are a packed array of registers, not a memory, so that the equivalence proofs can read them.
+  logic [3:0][DEPTH-1:0][ENTRY_BITS-1:0] store;
   logic [2:0]            write_pointer [4];
   logic [2:0]            read_pointer [4];
   logic [3:0]            count [4];
@@ -62,10 +64,24 @@ module fill_queues (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (push_lane[q]) begin
-        store[q][write_pointer[q]] <= {push_sequence, word_row, word_index[4:2], word_data};
+  // Each entry has its own clock gate, so only the entry being written is clocked.
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = push_lane[q] && (write_pointer[q] == 3'(entry));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .rst_n       (rst_n),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        store[q][entry] <= {push_sequence, word_row, word_index[4:2], word_data};
       end
     end
   end

@@ -8,6 +8,7 @@
 module fill_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // strip context
   input  logic [1:0]         pass,
@@ -159,6 +160,7 @@ module fill_unit (
   fill_queues u_queues (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .strip_go      (strip_go),
     .first_row_we  (first_row_we),
     .first_row     (first_row),
