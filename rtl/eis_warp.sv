@@ -452,6 +452,7 @@ module eis_warp #(
   out_pack u_out_pack (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .strip_go           (strip_go),
     .pass               (pass),
     .strip_u0           (strip_u0),

@@ -7,6 +7,7 @@
 module out_pack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Frame context
   input  logic         strip_go,
@@ -207,15 +208,25 @@ module out_pack (
     end
   end
 
-  // Beat queue
-  logic [81:0] beat_queue [0:QUEUE_DEPTH-1];
+  // Beat queue, a packed array of registers with a clock gate for each entry
+  logic [QUEUE_DEPTH-1:0][81:0] beat_queue;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
   logic [81:0] beat_head;
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beat_queue[beat_write] <= {pack_mode, beat_samples};
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_beat_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_push && beat_write == 2'(entry)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_queue[entry] <= {pack_mode, beat_samples};
     end
   end
 
