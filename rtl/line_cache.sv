@@ -134,6 +134,7 @@ module line_cache (
   ) u_replay_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push_valid   (win_valid),
     .push_hold    (win_hold),
     .push_data    (push_data),

@@ -11,6 +11,7 @@ module replay_buffer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                push_valid,
   output logic                push_hold,
@@ -29,8 +30,9 @@ module replay_buffer #(
   output logic signed [13:0]  oldest_top
 );
 
-  logic [WIDTH-1:0]    entry_data [4];
-  logic signed [13:0]  entry_top [4];
+  // Entries are a packed array of registers, not a memory, so that the equivalence proofs can read them.
+  logic [3:0][WIDTH-1:0] entry_data;
+  logic [3:0][13:0]      entry_top;
   logic [2:0]          head;
   logic [2:0]          next_issue;
   logic [2:0]          tail;
@@ -88,10 +90,21 @@ module replay_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[tail[1:0]] <= push_data;
-      entry_top[tail[1:0]] <= push_top;
+  // One clock gate an entry, opened by the push into it
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && tail[1:0] == 2'(entry)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[entry] <= push_data;
+      entry_top[entry] <= push_top;
     end
   end
 
