@@ -12,6 +12,7 @@
 module fill_repack (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               chroma,
   input  logic               component,
@@ -127,8 +128,8 @@ module fill_repack (
   end
 
   // Descriptor queues
-  logic [6:0]  beat_info_store [INFO_DEPTH];
-  logic [34:0] word_info_store [INFO_DEPTH];
+  logic [INFO_DEPTH-1:0][6:0]  beat_info_store;
+  logic [INFO_DEPTH-1:0][34:0] word_info_store;
   logic [1:0]  info_write;
   logic [1:0]  beat_info_read;
   logic [1:0]  word_info_read;
@@ -162,10 +163,21 @@ module fill_repack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (info_push) begin
-      beat_info_store[info_write] <= {info_beats, info_odd};
-      word_info_store[info_write] <= {info_row, info_word, info_start, info_high};
+  // Both descriptors of a row share an entry's clock gate.
+  for (genvar entry = 0; entry < INFO_DEPTH; entry++) begin : g_info_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (info_push && info_write == 2'(entry)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_info_store[entry] <= {info_beats, info_odd};
+      word_info_store[entry] <= {info_row, info_word, info_start, info_high};
     end
   end
 

@@ -132,6 +132,7 @@ module fill_unit (
   fill_repack u_repack (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .chroma          (chroma),
     .component       (component),
     .axi_rvalid      (axi_rvalid),
