@@ -434,6 +434,7 @@ module eis_warp #(
   ) u_resampler (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .tap_valid      (tap_valid),
     .tap_ready      (tap_ready),
     .tap_data       (tap_data),

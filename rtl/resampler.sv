@@ -8,6 +8,7 @@ module resampler #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         tap_valid,
   output logic         tap_ready,
@@ -87,14 +88,26 @@ module resampler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!advance && tap_take && s0_valid) begin
-      skid_data <= tap_data;
-      skid_fx <= tap_fx;
-      skid_fy <= tap_fy;
-      skid_row_last <= tap_row_last;
-      skid_strip_last <= tap_strip_last;
-    end
+  // skid registers, clocked only when they take a sample
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !advance && tap_take && s0_valid;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= tap_data;
+    skid_fx <= tap_fx;
+    skid_fy <= tap_fy;
+    skid_row_last <= tap_row_last;
+    skid_strip_last <= tap_strip_last;
   end
 
   assign in_data = skid_valid ? skid_data : tap_data;
