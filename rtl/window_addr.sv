@@ -55,7 +55,7 @@ module window_addr (
 
   logic [1:0]         in_count;
   logic               in_full;
-  logic [55:0]        in_entry [2];
+  logic [1:0][55:0]   in_entry;
   logic               in_push;
   logic               in_pop;
   logic [1:0]         in_count_next;
@@ -94,9 +94,25 @@ module window_addr (
     if ((in_count == 2'd0 && in_push) || (in_count == 2'd1 && in_pop && in_push) || (in_count == 2'd2 && in_pop)) begin
       in_entry[0] <= (in_count == 2'd2) ? in_entry[1] : {smp_row_last, smp_strip_last, smp_top, smp_y, smp_x};
     end
-    if ((in_count == 2'd1 && in_push && !in_pop) || (in_count == 2'd2 && in_pop && in_push)) begin
-      in_entry[1] <= {smp_row_last, smp_strip_last, smp_top, smp_y, smp_x};
-    end
+  end
+
+  // The second entry fills only while the rows stage holds, so it has a clock gate. The first one is loaded
+  // in nearly every cycle of a row and keeps its enable.
+  logic second_load;
+  logic second_clk;
+
+  assign second_load = (in_count == 2'd1 && in_push && !in_pop) || (in_count == 2'd2 && in_pop && in_push);
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    in_entry[1] <= {smp_row_last, smp_strip_last, smp_top, smp_y, smp_x};
   end
 
   // Rows stage
