@@ -7,6 +7,7 @@
 module coord_gen (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic [7:0]         strip_n,
 
@@ -141,28 +142,44 @@ module coord_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_valid && rec_ready) begin
-      next_x0 <= rec_x0;
-      next_y0 <= rec_y0;
-      next_w0 <= rec_w0;
-      next_step_x <= rec_step_x;
-      next_step_y <= rec_step_y;
-      next_step_w <= rec_step_w;
-      next_top <= rec_top;
-      next_last <= rec_last;
-    end
+  // The record and the row registers load once a row, so each group has a clock gate.
+  logic record_clk;
+  logic row_clk;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rec_valid && rec_ready),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    next_x0 <= rec_x0;
+    next_y0 <= rec_y0;
+    next_w0 <= rec_w0;
+    next_step_x <= rec_step_x;
+    next_step_y <= rec_step_y;
+    next_step_w <= rec_step_w;
+    next_top <= rec_top;
+    next_last <= rec_last;
   end
 
   // row start
-  always_ff @(posedge clk) begin
-    if (take) begin
-      step_x <= next_step_x;
-      step_y <= next_step_y;
-      step_w <= next_step_w;
-      row_top <= next_top;
-      row_strip_last <= next_last;
-    end
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    step_x <= next_step_x;
+    step_y <= next_step_y;
+    step_w <= next_step_w;
+    row_top <= next_top;
+    row_strip_last <= next_last;
   end
 
   // sample stepping

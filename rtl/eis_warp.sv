@@ -301,6 +301,7 @@ module eis_warp #(
   coord_gen u_coord_gen (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .strip_n        (strip_n),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
