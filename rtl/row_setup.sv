@@ -207,11 +207,15 @@ module row_setup #(
   assign top_next = (first_row || (top_raw > top)) ? top_raw : top;
   assign last_next = (row == pass_rows - 13'd1);
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      top <= top_next;
-      last <= last_next;
-    end
+  // The schedule's registers load at one or two steps of a row, so each of
+  // them is clocked through a gate of its own that opens at those steps.
+  logic commit_clk;
+
+  clock_gate u_commit_gate (.clk(clk), .enable(commit), .test_enable(scan_en), .rst_n(rst_n), .gclk(commit_clk));
+
+  always_ff @(posedge commit_clk) begin
+    top <= top_next;
+    last <= last_next;
   end
 
   // row information queue
@@ -314,10 +318,13 @@ module row_setup #(
   assign blend_index = blend_order(3'((step - STEP_BLEND_DONE_FIRST) >> 1));
   assign data_coef = tab_rd_data[32*data_index +: 32];
 
-  always_ff @(posedge clk) begin
-    if (step >= STEP_DATA_FIRST && step <= STEP_DATA_LAST && step[0]) begin
-      held <= data_coef;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (.clk(clk), .enable(step >= STEP_DATA_FIRST && step <= STEP_DATA_LAST && step[0]),
+                          .test_enable(scan_en), .rst_n(rst_n), .gclk(held_clk));
+
+  always_ff @(posedge held_clk) begin
+    held <= data_coef;
   end
 
   // multiply-add operands
@@ -435,17 +442,20 @@ module row_setup #(
   );
 
   // strip index and blend factor; k of 31 or more reads strip 31 twice
-  always_ff @(posedge clk) begin
-    if (step == STEP_INDEX_DONE) begin
-      if (product[44:24] >= 21'd31) begin
-        strip_low <= 5'd31;
-        strip_high <= 5'd31;
-      end else begin
-        strip_low <= product[28:24];
-        strip_high <= product[28:24] + 5'd1;
-      end
-      blend_factor <= product[23:14];
+  logic index_clk;
+
+  clock_gate u_index_gate (.clk(clk), .enable(step == STEP_INDEX_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                           .gclk(index_clk));
+
+  always_ff @(posedge index_clk) begin
+    if (product[44:24] >= 21'd31) begin
+      strip_low <= 5'd31;
+      strip_high <= 5'd31;
+    end else begin
+      strip_low <= product[28:24];
+      strip_high <= product[28:24] + 5'd1;
     end
+    blend_factor <= product[23:14];
   end
 
   // Blended coefficients stay between their two strip values, so 32 bits hold
@@ -454,36 +464,44 @@ module row_setup #(
 
   assign blended = 33'(product >>> 10);
 
-  always_ff @(posedge clk) begin
-    if (step >= STEP_BLEND_DONE_FIRST && step <= STEP_BLEND_DONE_LAST && step[0]) begin
-      case (blend_index)
-        3'd0: coef_a <= blended[31:0];
-        3'd1: coef_b <= blended[31:0];
-        3'd2: coef_c <= chroma ? blended[32:1] : blended[31:0];
-        3'd3: coef_d <= blended[31:0];
-        3'd4: coef_e <= blended[31:0];
-        3'd5: coef_f <= chroma ? blended[32:1] : blended[31:0];
-        3'd6: coef_g <= chroma ? {blended[31:0], 1'b0} : 33'($signed(blended[31:0]));
-        default: coef_h <= chroma ? {blended[31:0], 1'b0} : 33'($signed(blended[31:0]));
-      endcase
-    end
+  logic       blend_done;
+  logic [7:0] coef_clk;
+
+  assign blend_done = step >= STEP_BLEND_DONE_FIRST && step <= STEP_BLEND_DONE_LAST && step[0];
+
+  for (genvar k = 0; k < 8; k++) begin : g_coef_gate
+    clock_gate u_gate (.clk(clk), .enable(blend_done && blend_index == 3'(k)), .test_enable(scan_en), .rst_n(rst_n),
+                       .gclk(coef_clk[k]));
   end
 
+  always_ff @(posedge coef_clk[0]) coef_a <= blended[31:0];
+  always_ff @(posedge coef_clk[1]) coef_b <= blended[31:0];
+  always_ff @(posedge coef_clk[2]) coef_c <= chroma ? blended[32:1] : blended[31:0];
+  always_ff @(posedge coef_clk[3]) coef_d <= blended[31:0];
+  always_ff @(posedge coef_clk[4]) coef_e <= blended[31:0];
+  always_ff @(posedge coef_clk[5]) coef_f <= chroma ? blended[32:1] : blended[31:0];
+  always_ff @(posedge coef_clk[6]) coef_g <= chroma ? {blended[31:0], 1'b0} : 33'($signed(blended[31:0]));
+  always_ff @(posedge coef_clk[7]) coef_h <= chroma ? {blended[31:0], 1'b0} : 33'($signed(blended[31:0]));
+
   // start values
-  always_ff @(posedge clk) begin
-    if (step == STEP_X_ROW_DONE || step == STEP_X_START_DONE) begin
-      x0 <= product[47:0];
-    end
-    if (step == STEP_Y_ROW_DONE || step == STEP_Y_START_DONE) begin
-      y0 <= product[47:0];
-    end
-    if (step == STEP_W_ROW_DONE || step == STEP_W_START_DONE) begin
-      w0 <= product[47:0];
-    end
-    if (step == STEP_Y_LAST_DONE) begin
-      ys_last <= product[47:18];
-    end
-  end
+  logic x0_clk;
+  logic y0_clk;
+  logic w0_clk;
+  logic ys_last_clk;
+
+  clock_gate u_x0_gate (.clk(clk), .enable(step == STEP_X_ROW_DONE || step == STEP_X_START_DONE), .test_enable(scan_en),
+                        .rst_n(rst_n), .gclk(x0_clk));
+  clock_gate u_y0_gate (.clk(clk), .enable(step == STEP_Y_ROW_DONE || step == STEP_Y_START_DONE), .test_enable(scan_en),
+                        .rst_n(rst_n), .gclk(y0_clk));
+  clock_gate u_w0_gate (.clk(clk), .enable(step == STEP_W_ROW_DONE || step == STEP_W_START_DONE), .test_enable(scan_en),
+                        .rst_n(rst_n), .gclk(w0_clk));
+  clock_gate u_ys_last_gate (.clk(clk), .enable(step == STEP_Y_LAST_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                             .gclk(ys_last_clk));
+
+  always_ff @(posedge x0_clk) x0 <= product[47:0];
+  always_ff @(posedge y0_clk) y0 <= product[47:0];
+  always_ff @(posedge w0_clk) w0 <= product[47:0];
+  always_ff @(posedge ys_last_clk) ys_last <= product[47:18];
 
   // reciprocal of the first and the last sample
   logic [22:0] norm_fraction;
@@ -510,28 +528,46 @@ module row_setup #(
     .seed(seed)
   );
 
+  logic norm_first_clk;
+  logic norm_last_clk;
+  logic seed_first_clk;
+  logic seed_last_clk;
+  logic recip_first_clk;
+  logic recip_last_clk;
+
+  clock_gate u_norm_first_gate (.clk(clk), .enable(step == STEP_NORM_FIRST), .test_enable(scan_en), .rst_n(rst_n),
+                                .gclk(norm_first_clk));
+  clock_gate u_norm_last_gate (.clk(clk), .enable(step == STEP_NORM_LAST), .test_enable(scan_en), .rst_n(rst_n),
+                               .gclk(norm_last_clk));
+  clock_gate u_seed_first_gate (.clk(clk), .enable(step == STEP_SEED_FIRST), .test_enable(scan_en), .rst_n(rst_n),
+                                .gclk(seed_first_clk));
+  clock_gate u_seed_last_gate (.clk(clk), .enable(step == STEP_SEED_LAST), .test_enable(scan_en), .rst_n(rst_n),
+                               .gclk(seed_last_clk));
+  clock_gate u_recip_first_gate (.clk(clk), .enable(step == STEP_R_FIRST_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                                 .gclk(recip_first_clk));
+  clock_gate u_recip_last_gate (.clk(clk), .enable(step == STEP_R_LAST_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                                .gclk(recip_last_clk));
+
+  always_ff @(posedge norm_first_clk) begin
+    mantissa_first <= norm_fraction;
+    exponent_first <= norm_exponent;
+  end
+
+  // The last sample's exponent stays on the free clock: it starts the path
+  // through the position shift into top_raw, which has little slack, and a
+  // gated register would launch it later.
+  always_ff @(posedge norm_last_clk) mantissa_last <= norm_fraction;
+
   always_ff @(posedge clk) begin
-    if (step == STEP_NORM_FIRST) begin
-      mantissa_first <= norm_fraction;
-      exponent_first <= norm_exponent;
-    end
     if (step == STEP_NORM_LAST) begin
-      mantissa_last <= norm_fraction;
       exponent_last <= norm_exponent;
     end
-    if (step == STEP_SEED_FIRST) begin
-      seed_first <= seed;
-    end
-    if (step == STEP_SEED_LAST) begin
-      seed_last <= seed;
-    end
-    if (step == STEP_R_FIRST_DONE) begin
-      recip_first <= centred;
-    end
-    if (step == STEP_R_LAST_DONE) begin
-      recip_last <= centred;
-    end
   end
+
+  always_ff @(posedge seed_first_clk) seed_first <= seed;
+  always_ff @(posedge seed_last_clk) seed_last <= seed;
+  always_ff @(posedge recip_first_clk) recip_first <= centred;
+  always_ff @(posedge recip_last_clk) recip_last <= centred;
 
   // Source rows and columns: the quotient (X * r1) >> 12 is in the product,
   // and the position >> 6 is that shifted by 18 + L - 36, saturated.
@@ -552,17 +588,20 @@ module row_setup #(
 
   assign y_last_row = position_row(product, exponent_last);
 
-  always_ff @(posedge clk) begin
-    if (step == STEP_X_FIRST_DONE) begin
-      x_first_row <= position_row(product, exponent_first);
-    end
-    if (step == STEP_Y_FIRST_DONE) begin
-      y_first_row <= position_row(product, exponent_first);
-    end
-    if (step == STEP_Y_LAST_ROW_DONE) begin
-      top_raw <= ((y_first_row < y_last_row) ? y_first_row : y_last_row) - 14'sd2;
-    end
-  end
+  logic x_first_clk;
+  logic y_first_clk;
+  logic top_raw_clk;
+
+  clock_gate u_x_first_gate (.clk(clk), .enable(step == STEP_X_FIRST_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                             .gclk(x_first_clk));
+  clock_gate u_y_first_gate (.clk(clk), .enable(step == STEP_Y_FIRST_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                             .gclk(y_first_clk));
+  clock_gate u_top_raw_gate (.clk(clk), .enable(step == STEP_Y_LAST_ROW_DONE), .test_enable(scan_en), .rst_n(rst_n),
+                             .gclk(top_raw_clk));
+
+  always_ff @(posedge x_first_clk) x_first_row <= position_row(product, exponent_first);
+  always_ff @(posedge y_first_clk) y_first_row <= position_row(product, exponent_first);
+  always_ff @(posedge top_raw_clk) top_raw <= ((y_first_row < y_last_row) ? y_first_row : y_last_row) - 14'sd2;
 
   // Blend data arrives a fixed two cycles after each read.
   tab_rd_valid_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
