@@ -136,14 +136,24 @@ module out_pack (
   end
 
   // Lengths of the addressed bursts
-  logic [7:0] length_queue [0:QUEUE_DEPTH-1];
+  logic [QUEUE_DEPTH-1:0][7:0] length_queue;
   logic [1:0] length_write;
   logic [1:0] length_read;
   logic       length_pop;
 
-  always_ff @(posedge clk) begin
-    if (aw_handshake) begin
-      length_queue[length_write] <= axi_awlen;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_length_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (aw_handshake && length_write == 2'(entry)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      length_queue[entry] <= axi_awlen;
     end
   end
 
@@ -167,7 +177,7 @@ module out_pack (
   logic [1:0]  pack_mode;
   logic [2:0]  sample_index;
   logic [2:0]  last_index;
-  logic [9:0]  samples [0:7];
+  logic [6:0][9:0] samples;
   logic [79:0] beat_samples;
   logic        pix_accept;
   logic        beat_push;
@@ -196,15 +206,33 @@ module out_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pix_accept) begin
-      samples[sample_index] <= pix_data;
+  for (genvar index = 0; index < 7; index++) begin : g_sample
+    logic sample_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pix_accept && sample_index == 3'(index)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      samples[index] <= pix_data;
     end
   end
 
+  // A beat is pushed with its last sample, which comes straight from the
+  // input: sample 7 of a luma beat, sample 3 of a chroma beat. The upper four
+  // samples of a chroma beat are never written to the port, so sample 7 can
+  // take the input in every mode and needs no register.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      beat_samples[10*i +: 10] = 3'(i) == sample_index ? pix_data : samples[i];
+    for (int i = 0; i < 7; i++) begin
+      beat_samples[10*i +: 10] = samples[i];
+    end
+    beat_samples[79:70] = pix_data;
+    if (pack_mode != 2'd0) begin
+      beat_samples[39:30] = pix_data;
     end
   end
 
