@@ -89,7 +89,7 @@ module fill_repack (
   end
 
   // Beat queue
-  logic [79:0] beat_store [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0][79:0] beat_store;
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
   logic [1:0]  beat_count;
@@ -121,9 +121,19 @@ module fill_repack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      beat_store[beat_write] <= capture_samples;
+  for (genvar entry = 0; entry < BEAT_DEPTH; entry++) begin : g_beat_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_valid && beat_write == 2'(entry)),
+      .test_enable (scan_en),
+      .rst_n       (rst_n),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat_store[entry] <= capture_samples;
     end
   end
 
@@ -225,13 +235,25 @@ module fill_repack (
       group_beats_left <= group_beats_left - 6'd1;
       group_odd <= !group_odd;
     end
-    if (beat_take && chroma && !group_odd) begin
-      group_half <= beat_head[39:0];
-    end
+  end
+
+  // first half of a chroma group
+  logic half_clk;
+
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (beat_take && chroma && !group_odd),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    group_half <= beat_head[39:0];
   end
 
   // Group window
-  logic [79:0] window_store [2];
+  logic [1:0][79:0] window_store;
   logic [1:0]  window_count;
   logic [1:0]  window_pop;
   logic [1:0]  window_kept;
@@ -247,13 +269,40 @@ module fill_repack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_pop == 2'd1) begin
-      window_store[0] <= window_store[1];
-    end
-    if (group_push) begin
-      window_store[window_kept[0]] <= group_data;
-    end
+  // A group is written into the first free place, and a single pop moves the
+  // second group down. Each place is clocked only when it changes.
+  logic push_first;
+  logic first_load;
+  logic second_load;
+  logic first_clk;
+  logic second_clk;
+
+  assign push_first = group_push && !window_kept[0];
+  assign first_load = push_first || window_pop == 2'd1;
+  assign second_load = group_push && window_kept[0];
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    window_store[0] <= push_first ? group_data : window_store[1];
+  end
+
+  always_ff @(posedge second_clk) begin
+    window_store[1] <= group_data;
   end
 
   // Word plan generator
