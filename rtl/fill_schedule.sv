@@ -9,6 +9,7 @@
 module fill_schedule (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // strip context
   input  logic               strip_go,
@@ -197,24 +198,61 @@ module fill_schedule (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The record, the divider and its results load a few cycles a row, and
+  // the row's registers below once a row, so each group has a clock gate.
+  logic divide_last;
+  logic record_clk;
+  logic divide_clk;
+  logic result_clk;
+
+  assign divide_last = record_state == REC_DIVIDE && divide_count == 3'd4;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_take),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (record_clk)
+  );
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (record_take || record_state == REC_DIVIDE),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (divide_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (divide_last && !record_take),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_top <= rowinfo_top;
+    record_xfirst <= rowinfo_xfirst;
+    record_last <= rowinfo_last;
+    record_limit <= limit_sum > 15'(ROW_MAX) ? 15'(ROW_MAX) : limit_sum;
+  end
+
+  always_ff @(posedge divide_clk) begin
     if (record_take) begin
-      record_top <= rowinfo_top;
-      record_xfirst <= rowinfo_xfirst;
-      record_last <= rowinfo_last;
-      record_limit <= limit_sum > 15'(ROW_MAX) ? 15'(ROW_MAX) : limit_sum;
       divide_number <= 15'(16'(rowinfo_xfirst) + 16'(DIVIDEND_OFFSET));
       divide_remainder <= 3'd0;
       divide_quotient <= 9'd0;
-    end else if (record_state == REC_DIVIDE) begin
+    end else begin
       divide_number <= step_number;
       divide_remainder <= step_remainder;
       divide_quotient <= {divide_quotient[5:0], step_bits};
-      if (divide_count == 3'd4) begin
-        record_origin <= $signed({divide_quotient[8:0], step_bits}) - 12'(QUOTIENT_OFFSET);
-        record_start <= 15'(record_xfirst) - 15'sd24 - $signed({12'd0, step_remainder});
-      end
     end
+  end
+
+  always_ff @(posedge result_clk) begin
+    record_origin <= $signed({divide_quotient[8:0], step_bits}) - 12'(QUOTIENT_OFFSET);
+    record_start <= 15'(record_xfirst) - 15'sd24 - $signed({12'd0, step_remainder});
   end
 
   // Slot bound from the retire row
@@ -311,13 +349,21 @@ module fill_schedule (
   end
 
   // Current record
-  always_ff @(posedge clk) begin
-    if (record_consume) begin
-      current_limit <= record_limit;
-      current_start <= record_start;
-      current_origin <= record_origin;
-      current_last <= record_last;
-    end
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (record_consume),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_limit <= record_limit;
+    current_start <= record_start;
+    current_origin <= record_origin;
+    current_last <= record_last;
   end
 
   // Row pointer and memory row address
@@ -342,49 +388,99 @@ module fill_schedule (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ST_SELECT) begin
-      orig_row <= next_row[13:0];
-      orig_word <= current_origin;
-    end
-    if (state == ST_FIRST) begin
-      first_row <= 15'(record_top);
-    end
+  // Registers of one state each
+  logic select_clk;
+  logic first_clk;
+  logic bounds_clk;
+  logic beats_clk;
+  logic split_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (state == ST_SELECT),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (select_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (state == ST_FIRST),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (first_clk)
+  );
+
+  clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (state == ST_BOUNDS),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (bounds_clk)
+  );
+
+  clock_gate u_beats_gate (
+    .clk         (clk),
+    .enable      (state == ST_BEATS),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (beats_clk)
+  );
+
+  clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (state == ST_SPLIT),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (split_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    orig_row <= next_row[13:0];
+    orig_word <= current_origin;
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_row <= 15'(record_top);
   end
 
   // Segment, beats and 4 KB split
+  always_ff @(posedge bounds_clk) begin
+    if (current_start < 15'sd0) begin
+      segment_low <= 11'd0;
+    end else if (current_start > $signed({2'b00, width_max})) begin
+      segment_low <= width_max[12:2];
+    end else begin
+      segment_low <= current_start[12:2];
+    end
+    if (segment_end < 15'sd0) begin
+      segment_high <= 13'd0;
+    end else if (segment_end > $signed({2'b00, width_max})) begin
+      segment_high <= width_max;
+    end else begin
+      segment_high <= segment_end[12:0];
+    end
+  end
+
+  always_ff @(posedge beats_clk) begin
+    row_beats <= beat_span + 6'd1;
+    burst_address <= row_address + {25'd0, beat_low, 4'd0};
+    info_odd <= beat_low[0];
+    info_row <= next_row[6:0];
+    info_word <= current_origin[4:0];
+    info_start <= current_start - $signed({2'b00, group_base});
+    info_high <= high_offset;
+  end
+
+  always_ff @(posedge split_clk) begin
+    info_beats <= row_beats;
+    burst_split <= {3'd0, row_beats} > beats_to_boundary;
+    first_beats <= {3'd0, row_beats} > beats_to_boundary ? beats_to_boundary[5:0] : row_beats;
+  end
+
+  // Read addresses
   always_ff @(posedge clk) begin
     case (state)
-      ST_BOUNDS: begin
-        if (current_start < 15'sd0) begin
-          segment_low <= 11'd0;
-        end else if (current_start > $signed({2'b00, width_max})) begin
-          segment_low <= width_max[12:2];
-        end else begin
-          segment_low <= current_start[12:2];
-        end
-        if (segment_end < 15'sd0) begin
-          segment_high <= 13'd0;
-        end else if (segment_end > $signed({2'b00, width_max})) begin
-          segment_high <= width_max;
-        end else begin
-          segment_high <= segment_end[12:0];
-        end
-      end
-      ST_BEATS: begin
-        row_beats <= beat_span + 6'd1;
-        burst_address <= row_address + {25'd0, beat_low, 4'd0};
-        info_odd <= beat_low[0];
-        info_row <= next_row[6:0];
-        info_word <= current_origin[4:0];
-        info_start <= current_start - $signed({2'b00, group_base});
-        info_high <= high_offset;
-      end
-      ST_SPLIT: begin
-        info_beats <= row_beats;
-        burst_split <= {3'd0, row_beats} > beats_to_boundary;
-        first_beats <= {3'd0, row_beats} > beats_to_boundary ? beats_to_boundary[5:0] : row_beats;
-      end
       ST_ADDRESS1: begin
         axi_araddr <= burst_address;
         axi_arlen <= {2'd0, first_beats - 6'd1};

@@ -95,6 +95,7 @@ module fill_unit (
   fill_schedule u_schedule (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .strip_go       (strip_go),
     .chroma         (chroma),
     .width_max      (width_max),
