@@ -83,13 +83,21 @@ module fill_unit (
   logic               queues_idle;
 
   // Strip context
-  always_ff @(posedge clk) begin
-    if (strip_go) begin
-      chroma <= pass != 2'd0;
-      component <= pass == 2'd2;
-      width_max <= pass_src_width - 13'd1;
-      height_max <= pass_src_height - 13'd1;
-    end
+  logic strip_clk;
+
+  clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (strip_go),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (strip_clk)
+  );
+
+  always_ff @(posedge strip_clk) begin
+    chroma <= pass != 2'd0;
+    component <= pass == 2'd2;
+    width_max <= pass_src_width - 13'd1;
+    height_max <= pass_src_height - 13'd1;
   end
 
   fill_schedule u_schedule (

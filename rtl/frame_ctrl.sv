@@ -249,30 +249,54 @@ module frame_ctrl (
     end
   end
 
-  // Pass and strip context
-  always_ff @(posedge clk) begin
-    if (state == S_PASS) begin
-      pass_width <= width_for_pass;
-      pass_rows <= rows_for_pass;
-      pass_src_width <= pass == 2'd0 ? active_src_width : {1'b0, active_src_width[12:1]};
-      pass_src_height <= pass == 2'd0 ? active_src_height : {1'b0, active_src_height[12:1]};
-      pass_src_base <= {pass == 2'd0 ? active_src_y_base : active_src_c_base, 4'd0};
-      pass_dst_base <= {pass == 2'd0 ? active_dst_y_base : active_dst_c_base, 4'd0};
-    end
+  // Pass and strip context, each group behind a clock gate that opens in the
+  // states that load it
+  logic next_strip;
+  logic pass_gclk;
+  logic strip_gclk;
+  logic width_gclk;
+
+  assign next_strip = state == S_WAIT && more_strips && strip_finished;
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (state == S_PASS),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (pass_gclk)
+  );
+
+  clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (state == S_PASS || next_strip),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (strip_gclk)
+  );
+
+  clock_gate u_width_gate (
+    .clk         (clk),
+    .enable      (state == S_STRIP),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (width_gclk)
+  );
+
+  always_ff @(posedge pass_gclk) begin
+    pass_width <= width_for_pass;
+    pass_rows <= rows_for_pass;
+    pass_src_width <= pass == 2'd0 ? active_src_width : {1'b0, active_src_width[12:1]};
+    pass_src_height <= pass == 2'd0 ? active_src_height : {1'b0, active_src_height[12:1]};
+    pass_src_base <= {pass == 2'd0 ? active_src_y_base : active_src_c_base, 4'd0};
+    pass_dst_base <= {pass == 2'd0 ? active_dst_y_base : active_dst_c_base, 4'd0};
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_PASS) begin
-      strip_u0 <= 13'd0;
-    end else if (state == S_WAIT && more_strips && strip_finished) begin
-      strip_u0 <= strip_u0 + 13'd128;
-    end
+  always_ff @(posedge strip_gclk) begin
+    strip_u0 <= state == S_PASS ? 13'd0 : strip_u0 + 13'd128;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_STRIP) begin
-      strip_n <= columns_left > 13'd128 ? 8'd128 : columns_left[7:0];
-    end
+  always_ff @(posedge width_gclk) begin
+    strip_n <= columns_left > 13'd128 ? 8'd128 : columns_left[7:0];
   end
 
   // Sticky flags, cleared by an accepted start

@@ -93,21 +93,51 @@ module out_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Strip, row and split registers, each group clocked only when it loads
+  logic strip_clk;
+  logic row_clk;
+  logic split_clk;
+
+  clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (strip_go),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (strip_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (strip_go || advance_row),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (row_clk)
+  );
+
+  clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (plan_step && !second_pending),
+    .test_enable (scan_en),
+    .rst_n       (rst_n),
+    .gclk        (split_clk)
+  );
+
+  always_ff @(posedge strip_clk) begin
+    beats_per_row <= pass == 2'd0 ? 6'(strip_n >> 3) : 6'(strip_n >> 2);
+  end
+
+  always_ff @(posedge row_clk) begin
     if (strip_go) begin
-      beats_per_row <= pass == 2'd0 ? 6'(strip_n >> 3) : 6'(strip_n >> 2);
       rows_left <= pass_rows;
       row_addr <= pass_dst_base + (pass == 2'd0 ? {26'd0, strip_u0, 1'b0} : {25'd0, strip_u0, 2'b0});
-    end else if (advance_row) begin
+    end else begin
       rows_left <= rows_left - 13'd1;
       row_addr <= row_addr + {24'd0, dst_stride};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_step && !second_pending) begin
-      second_beats <= beats_per_row - first_beats;
-    end
+  always_ff @(posedge split_clk) begin
+    second_beats <= beats_per_row - first_beats;
   end
 
   // Write address channel
@@ -190,10 +220,8 @@ module out_pack (
   assign last_index = pack_mode == 2'd0 ? 3'd7 : 3'd3;
   assign beat_push = pix_accept && sample_index == last_index;
 
-  always_ff @(posedge clk) begin
-    if (strip_go) begin
-      pack_mode <= pass;
-    end
+  always_ff @(posedge strip_clk) begin
+    pack_mode <= pass;
   end
 
   always_ff @(posedge clk) begin
