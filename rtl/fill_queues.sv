@@ -198,11 +198,16 @@ module fill_queues (
     end
   end
 
+  // Bits 63 to 60 of a cache word are always zero and have no register.
+  logic [59:0] fill_word;
+
+  assign fill_data = {4'd0, fill_word};
+
   always_ff @(posedge clk) begin
     fill_cbank <= lane_next;
     fill_rbank <= head_next[64:63];
     fill_entry <= {head_next[69:65], head_next[62:60]};
-    fill_data <= {4'd0, head_next[59:0]};
+    fill_word <= head_next[59:0];
     fill_force <= force_next;
   end
 

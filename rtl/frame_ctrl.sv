@@ -250,11 +250,14 @@ module frame_ctrl (
   end
 
   // Pass and strip context, each group behind a clock gate that opens in the
-  // states that load it
-  logic next_strip;
-  logic pass_gclk;
-  logic strip_gclk;
-  logic width_gclk;
+  // states that load it. Plane bases are kept in 16-byte units, as the frame
+  // registers hold them.
+  logic [35:0] src_base_beats;
+  logic [35:0] dst_base_beats;
+  logic        next_strip;
+  logic        pass_gclk;
+  logic        strip_gclk;
+  logic        width_gclk;
 
   assign next_strip = state == S_WAIT && more_strips && strip_finished;
 
@@ -287,9 +290,12 @@ module frame_ctrl (
     pass_rows <= rows_for_pass;
     pass_src_width <= pass == 2'd0 ? active_src_width : {1'b0, active_src_width[12:1]};
     pass_src_height <= pass == 2'd0 ? active_src_height : {1'b0, active_src_height[12:1]};
-    pass_src_base <= {pass == 2'd0 ? active_src_y_base : active_src_c_base, 4'd0};
-    pass_dst_base <= {pass == 2'd0 ? active_dst_y_base : active_dst_c_base, 4'd0};
+    src_base_beats <= pass == 2'd0 ? active_src_y_base : active_src_c_base;
+    dst_base_beats <= pass == 2'd0 ? active_dst_y_base : active_dst_c_base;
   end
+
+  assign pass_src_base = {src_base_beats, 4'd0};
+  assign pass_dst_base = {dst_base_beats, 4'd0};
 
   always_ff @(posedge strip_gclk) begin
     strip_u0 <= state == S_PASS ? 13'd0 : strip_u0 + 13'd128;

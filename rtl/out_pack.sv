@@ -165,8 +165,8 @@ module out_pack (
     end
   end
 
-  // Lengths of the addressed bursts
-  logic [QUEUE_DEPTH-1:0][7:0] length_queue;
+  // Lengths of the addressed bursts, without the two upper bits of AWLEN, which are always zero
+  logic [QUEUE_DEPTH-1:0][5:0] length_queue;
   logic [1:0] length_write;
   logic [1:0] length_read;
   logic       length_pop;
@@ -183,7 +183,7 @@ module out_pack (
     );
 
     always_ff @(posedge entry_clk) begin
-      length_queue[entry] <= axi_awlen;
+      length_queue[entry] <= axi_awlen[5:0];
     end
   end
 
@@ -315,7 +315,7 @@ module out_pack (
   logic [15:0]  beat_strobes;
 
   assign beat_pop = !axi_wvalid && beat_count != 3'd0 && length_count != 3'd0;
-  assign burst_end = beat_in_burst == length_queue[length_read];
+  assign burst_end = beat_in_burst == {2'd0, length_queue[length_read]};
   assign length_pop = beat_pop && burst_end;
 
   // Lane layout
