@@ -174,7 +174,7 @@ cts: place $(FAST_MACRO_LIBS)
 	@IN_DB=$(BUILD)/place.odb OUT_DB=$(BUILD)/cts.odb OUT_DEF=$(BUILD)/cts.def \
 	PADDED_MASTERS=$(BUILD)/soc_rules/padded_masters.tcl \
 	$(STAMP) $(BUILD)/stamps/cts.stamp --log $(BUILD)/logs/cts.log \
-	    --inputs $(BUILD)/place.odb flow/cts.tcl flow/clock_nets.tcl flow/padding.tcl $(LATE_SETTINGS) constraints/func.sdc \
+	    --inputs $(BUILD)/place.odb flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/padding.tcl $(LATE_SETTINGS) constraints/func.sdc \
 	    $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
 	    --outputs $(BUILD)/cts.odb $(BUILD)/cts.def \
 	    -- '$(call layout_corners,flow/cts.tcl,placement power_grid clocked timed)'

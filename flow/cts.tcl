@@ -99,6 +99,9 @@ foreach net [clock_trunk_nets] {
 }
 puts "clock tree: rule $clock_trunk_rule on $trunks trunk nets"
 
+# Scan chains along the leaves (flow/scan_order.tcl)
+source flow/scan_order.tcl
+
 # Port budgets now count from the registers' mean arrival, which the constraints read once the tree stands
 estimate_parasitics -placement
 set ::clock_tree_built 1
