@@ -17,7 +17,12 @@ set macro_buffer_offset 2.0
 set core_clock core_clk
 set ring_clock ring_clk
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 20
+# The hold margin covers what the repairs' estimated wires miss against sign-off's extraction, on top of the
+# constraints' 8 ps. Endpoint by endpoint on release 1.1's layout, the repair after global routing read at
+# most 9.7 ps more hold slack between registers than sign-off did, and one endpoint in 1,000 more than
+# 8.2 ps (Hold repair of release 1.2, the estimates against sign-off). Release 1.1's 20 ps had no such
+# reason and put buffers on 78% of the scan hops, whose slack before repair is near 18 ps at FF.
+set hold_margin 10
 set setup_margin 0
 
 # Corners
