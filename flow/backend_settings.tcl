@@ -12,7 +12,9 @@ set tree_sink_slew 75
 set leaf_cluster_size 24
 set leaf_cluster_diameter 30
 set macro_clock_pin clk
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_write_pin {wd_in[0]}
+# A macro's clock pin loads 25 fF, where a BUFx4 took 44 ps at FF, 20 ps more than a register leaf
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_buffer_offset 2.0
 set core_clock core_clk
 set ring_clock ring_clk

@@ -64,30 +64,87 @@ proc free_leaves {clock} {
     return $leaves
 }
 
+# Net in front of the clock gate of the register that drives a macro's pin, if that register is gated:
+# the pin's driver is traced back through buffers and inverters to a register, and its clock net up
+# through the tree's buffers to a clock gate
+proc gated_writer_feed {inst pin_name} {
+    set net [[$inst findITerm $pin_name] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+        if {$driver eq ""} { return "" }
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} break
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL"} { return "" }
+    set net [$clock getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [[$driver findITerm CLK] getNet] }
+        if {[$driver findITerm A] eq "NULL"} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Each macro gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the nearest
 # free leaf buffer, so that it is clocked at the level of the registers around it. Hung on that leaf
-# itself, the upper macro of a stack sat 40 to 60 um of wire away and was clocked up to 80 ps late.
+# itself, the upper macro of a stack sat 40 to 60 um of wire away and was clocked up to 80 ps late. Where
+# a macro's write data come from gated registers, as the matrix table's do, it is fed from the net in front
+# of their clock gate instead: beside a free leaf 75 um away, the table was clocked 25 ps after its write
+# registers at FF, and its write pins took 500 hold buffers.
 foreach {inst clock} $macros {
     set pin [$inst findITerm $macro_clock_pin]
     lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach net [free_leaves $clock] {
-        foreach driver [$net getITerms] {
-            if {[$driver getIoType] ne "OUTPUT"} continue
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$best eq "" || $distance < $nearest} { set best $driver; set nearest $distance }
+    set feed [gated_writer_feed $inst $macro_write_pin]
+    if {$feed eq ""} {
+        set best ""
+        foreach net [free_leaves $clock] {
+            foreach driver [$net getITerms] {
+                if {[$driver getIoType] ne "OUTPUT"} continue
+                lassign [$driver getAvgXY] found dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best eq "" || $distance < $nearest} { set best $driver; set nearest $distance }
+            }
         }
+        if {$best eq ""} { error "clock tree: no free leaf of $clock for [$inst getName]" }
+        set feed [[[$best getInst] findITerm A] getNet]
     }
-    if {$best eq ""} { error "clock tree: no free leaf of $clock for [$inst getName]" }
-    set feed [[[$best getInst] findITerm A] getNet]
     $pin connect $feed
     set box [$inst getBBox]
     set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? $macro_buffer_offset : -$macro_buffer_offset}]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/$macro_clock_pin] \
         -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
         -buffer_name clkbuf_macro -net_name clknet_macro
-    puts [format "clock tree: %s on %s beside the leaf %s" [$inst getName] [$feed getName] [[$best getInst] getName]]
+    puts "clock tree: [$inst getName] on [$feed getName]"
+}
+
+# A macro still clocked after the registers' mean at the slow corner takes its feed from one level further
+# up the tree. Fed beside their leaves, the cache macros were clocked 31 to 49 ps after that mean, and
+# their 50 ps hold time then took most of the hold buffers outside the scan chains.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set macro_pins [lmap {inst clock} $macros { list [$inst getName]/$macro_clock_pin }]
+set arrivals {}
+foreach clock_pin [all_registers -clock $core_clock -clock_pins] {
+    if {[get_full_name $clock_pin] ni $macro_pins} { lappend arrivals [get_property $clock_pin arrival_max_rise] }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach {inst clock} $macros {
+    set arrival [get_property [get_pins [$inst getName]/$macro_clock_pin] arrival_max_rise]
+    if {$arrival <= $mean} continue
+    set buffer [lindex [lmap term [[[$inst findITerm $macro_clock_pin] getNet] getITerms] {
+        if {[$term isOutputSignal]} { $term getInst } else continue }] 0]
+    set input [$buffer findITerm A]
+    set driver [lindex [lmap term [[$input getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else continue }] 0]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    set feed [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    puts [format "clock tree: %s at %.1f ps against the registers' %.1f, fed from %s" [$inst getName] $arrival $mean [$feed getName]]
 }
 
 # Trunk rule on every clock net above the leaves (flow/clock_nets.tcl)
