@@ -63,5 +63,5 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
 # Placement
-set place_density 0.62
+set place_density 0.70
 set threads 8
