@@ -35,6 +35,10 @@ Release 1.1, die sized from the netlist    floorplan  --        --        --    
 Release 1.1, queue entries not gated       final      +44.0     0         +7.7   0         --   11,726      release_1_1.rst
 Release 1.1, first run with --record       final      +40.2     0         +7.4   0         0    11,550      release_1_1.rst
 Release 1.1, whole run with --record       final      +28.5     0         +11.8  0         0    11,494      release_1_1.rst
+Release 1.2, channel straps                final      +28.8     0         +12.2  0         --   11,492      channel_straps_density.rst
+Release 1.2, density 0.70                  final      +39.9     0         +9.8   0         --   11,448      channel_straps_density.rst
+Density 0.75 (not adopted)                 final      +25.6     0         +11.5  0         --   --          channel_straps_density.rst
+Resampler fence (not adopted)              final      +39.1     0         +10.7  0         --   --          channel_straps_density.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
