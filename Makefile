@@ -349,7 +349,7 @@ bench-queue: bench-copy $(CELL_MODELS)
 	$(call queue_runs,release)
 
 bench-queue-bad: bench-copy $(CELL_MODELS)
-	python3 flow/eco_confinement.py parameter --design $(DESIGN) --root . --output $(QUEUE_SHALLOW) \
+	python3 flow/compare_benches.py parameter --design $(DESIGN) --root . --output $(QUEUE_SHALLOW) \
 	    --name ROW_QUEUE_DEPTH --default 48 --value 1
 	@$(call queue_bench,depth_1,$(QUEUE_SHALLOW_RTL),)
 	$(call queue_runs,depth_1) --tests $(QUEUE_TESTS_SHALLOW) --expect-failure "^ERROR.*waited [0-9]+ cycles for its record"

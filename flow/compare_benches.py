@@ -1,21 +1,22 @@
 #!/usr/bin/env python3
-"""Shows that an ECO stays confined: the units that it changes, and the same port transfers as the release it starts from."""
+"""Runs the bench on two or more builds of the RTL and compares their logs and port records run for run."""
 
 import argparse
 import collections
 import concurrent.futures
-import difflib
+import io
 import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+import tarfile
 import time
 
 
 def fail(message):
-    print(f"eco confinement: {message}")
+    print(f"compare benches: {message}")
     sys.exit(2)
 
 
@@ -37,77 +38,55 @@ def unit_of(path, root):
     return path[len(prefix):] if path.startswith(prefix) else None
 
 
-def line_counts(old, new):
-    added = removed = 0
-    for line in difflib.unified_diff(old.splitlines(), new.splitlines(), lineterm="", n=0):
-        if line.startswith("+") and not line.startswith("+++"):
-            added += 1
-        elif line.startswith("-") and not line.startswith("---"):
-            removed += 1
-    return added, removed
+def git(*words, binary=False):
+    done = subprocess.run(["git", *words], capture_output=True, text=not binary)
+    if done.returncode:
+        message = done.stderr if not binary else done.stderr.decode(errors="replace")
+        fail(f"git {' '.join(words)} failed: {message.strip()}")
+    return done.stdout
 
 
-def compare_files(arguments):
-    problems = []
-    _, release_rtl, release_bench = load_design(arguments.release)
-    _, eco_rtl, eco_bench = load_design(arguments.eco)
+def extract_release(arguments):
+    """The RTL of a release commit in a folder of its own, with the commit's RTL patches applied."""
+    for tool in ("git", "patch"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not installed")
+    found = subprocess.run(["git", "rev-parse", "--verify", "--quiet", f"{arguments.commit}^{{commit}}"],
+                           capture_output=True, text=True)
+    if found.returncode:
+        fail(f"no commit {arguments.commit} in this repository")
+    commit = found.stdout.strip()
 
-    # Both lists must name the same units in the same order
-    units = []
-    for section, release_list, eco_list in (("RTL", release_rtl, eco_rtl), ("bench", release_bench, eco_bench)):
-        eco_units = []
-        for path in eco_list:
-            unit = unit_of(path, arguments.eco_root)
-            if unit is None:
-                problems.append(f"{arguments.eco} names {path}, outside {arguments.eco_root}")
-            else:
-                eco_units.append(unit)
-        for unit in sorted(set(release_list) - set(eco_units)):
-            problems.append(f"{section} unit {unit} is in {arguments.release} but not in {arguments.eco}")
-        for unit in sorted(set(eco_units) - set(release_list)):
-            problems.append(f"{section} unit {unit} is in {arguments.eco} but not in {arguments.release}")
-        if set(release_list) == set(eco_units) and release_list != eco_units:
-            problems.append(f"the {section} units are listed in another order in {arguments.eco}")
-        units += [unit for unit in release_list if unit in eco_units]
+    if os.path.isdir(arguments.output):
+        shutil.rmtree(arguments.output)
+    os.makedirs(arguments.output)
+    archive = git("archive", "--format=tar", commit, *arguments.paths, *arguments.patch, binary=True)
+    with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
+        tar.extractall(arguments.output, filter="data")
+    for patch in arguments.patch:
+        done = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-d", arguments.output,
+                               "-i", os.path.abspath(os.path.join(arguments.output, patch))],
+                              capture_output=True, text=True)
+        if done.returncode:
+            fail(f"{patch} of {arguments.commit} does not apply: {(done.stdout + done.stderr).strip()}")
 
-    # Byte for byte, each unit against its copy
-    differing = []
-    missing = []
-    width = max(len(unit) for unit in units) if units else 0
-    for unit in units:
-        eco_path = os.path.join(arguments.eco_root, unit)
-        absent = [path for path in (unit, eco_path) if not os.path.isfile(path)]
-        if absent:
-            missing.append(unit)
-            problems += [f"missing file {path}" for path in absent]
-            continue
-        with open(unit, "rb") as handle:
-            old = handle.read()
-        with open(eco_path, "rb") as handle:
-            new = handle.read()
-        if old == new:
-            continue
-        differing.append(unit)
-        added, removed = line_counts(old.decode(errors="replace"), new.decode(errors="replace"))
-        note = "allowed" if unit in arguments.allow else "NOT ALLOWED"
-        print(f" {unit:<{width}} | {added + removed:4d} {'+' * min(added, 40)}{'-' * min(removed, 40)}"
-              f"  ({added} added, {removed} removed; {note})")
-
-    for unit in differing:
-        if unit not in arguments.allow:
-            problems.append(f"{unit} differs but is not on the list of changed units")
-    for unit in arguments.allow:
-        if unit not in units:
-            problems.append(f"{unit} is on the list of changed units but in neither file list")
-        elif unit not in differing:
-            problems.append(f"{unit} is on the list of changed units but is identical")
-
-    identical = len(units) - len(differing) - len(missing)
-    print(f"eco confinement: {len(units)} units, {len(differing)} differ, {identical} identical, {len(missing)} missing")
-    for problem in problems:
-        print(f"eco confinement: {problem}")
-    print(f"eco confinement: {'PASS' if not problems else 'FAIL'} changed units {' '.join(arguments.allow) or '(none)'}")
-    sys.exit(1 if problems else 0)
+    # The file list in the release's own order, moved to the copy
+    design = json.loads(git("show", f"{commit}:{arguments.design}"))
+    files = []
+    for path in design.get("files", []):
+        unit = unit_of(path, arguments.root)
+        if unit is None:
+            fail(f"{arguments.design} of {arguments.commit} names {path}, outside {arguments.root}")
+        copy = os.path.join(arguments.output, unit)
+        if not os.path.isfile(copy):
+            fail(f"{unit} of {arguments.commit} is missing from the copy")
+        files.append(copy)
+    if not files:
+        fail(f"{arguments.design} of {arguments.commit} lists no RTL")
+    with open(os.path.join(arguments.output, "files.txt"), "w") as handle:
+        handle.write("\n".join(files) + "\n")
+    applied = f", with {' '.join(arguments.patch)} applied" if arguments.patch else ""
+    print(f"compare benches: {len(files)} RTL files of {commit[:12]} in {arguments.output}{applied}")
 
 
 def set_parameter(arguments):
@@ -128,7 +107,7 @@ def set_parameter(arguments):
             text = handle.read()
         text, count = pattern.subn(rf"\g<1>{arguments.value}", text)
         if count:
-            print(f"eco confinement: {unit}: {arguments.name} default {arguments.default} is now {arguments.value}")
+            print(f"compare benches: {unit}: {arguments.name} default {arguments.default} is now {arguments.value}")
         changed += count
         with open(target, "w") as handle:
             handle.write(text)
@@ -139,14 +118,14 @@ def set_parameter(arguments):
 # Bench runs
 
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+    return ",".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+verilator"))
 
 
-def run_bench(bench, plusargs, period, folder, timeout):
+def run_bench(bench, plusargs, extra, period, folder, timeout):
     name = run_name(plusargs)
     log_path = os.path.join(folder, f"{name}.log")
     record_path = os.path.join(folder, f"{name}.rec")
-    command = [bench, *plusargs.split(), f"+record={record_path}", f"+period_ns={period}"]
+    command = [bench, *extra, *plusargs.split(), f"+record={record_path}", f"+period_ns={period}"]
     start = time.time()
     with open(log_path, "w") as log:
         try:
@@ -243,11 +222,12 @@ def compare_benches(arguments):
                 shutil.rmtree(folder)
             os.makedirs(folder)
             for plusargs in runs:
-                futures[pool.submit(run_bench, path, plusargs, period, folder, arguments.timeout)] = label
+                futures[pool.submit(run_bench, path, plusargs, arguments.args.split(), period, folder,
+                                 arguments.timeout)] = label
         for future in concurrent.futures.as_completed(futures):
             name, code, seconds = future.result()
             results[futures[future], name] = (code, seconds)
-    print(f"eco confinement: {len(futures)} runs in {time.time() - start:.0f} s with {arguments.jobs} at a time")
+    print(f"compare benches: {len(futures)} runs in {time.time() - start:.0f} s with {arguments.jobs} at a time")
 
     def kept(lines):
         return [line for line in lines if not ignore.search(line)]
@@ -309,27 +289,29 @@ def compare_benches(arguments):
     for name, label, state, seconds, figures in rows:
         print(f"{name:<{width}} {label:<12} {state:<14} {figures['frames']:>6} {figures['last frame_done']:>15} "
               f"{figures['end']:>9} {figures['w']:>7} {figures['ar']:>5} {seconds:>7.1f}")
-    print(f"eco confinement: lines of wall-clock time left out of each log: {' or '.join(map(str, sorted(ignored)))}")
+    print(f"compare benches: lines of wall-clock time left out of each log: {' or '.join(map(str, sorted(ignored)))}")
     for problem in problems:
-        print(f"eco confinement: {problem}")
+        print(f"compare benches: {problem}")
     labels = " and ".join(label for label, _ in builds)
     if problems:
-        print(f"eco confinement: FAIL {len(problems)} problems over {len(names)} runs of {labels}, "
+        print(f"compare benches: FAIL {len(problems)} problems over {len(names)} runs of {labels}, "
               f"{failed_runs} runs failed")
         sys.exit(2 if failed_runs else 1)
-    print(f"eco confinement: PASS {len(names)} runs pass on {labels}, with equal port records and logs")
+    print(f"compare benches: PASS {len(names)} runs pass on {labels}, with equal port records and logs")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    files = commands.add_parser("files", help="the ECO's copy against the release's units, byte for byte")
-    files.add_argument("--release", required=True, help="design.json of the release")
-    files.add_argument("--eco", required=True, help="design.json of the ECO's copy")
-    files.add_argument("--eco-root", required=True, help="folder of the ECO's copy, which its file list names")
-    files.add_argument("--allow", nargs="*", default=[], help="units that must differ, as the release names them")
-    files.set_defaults(handler=compare_files)
+    release = commands.add_parser("release", help="the RTL of a release commit, its patches applied, in a folder")
+    release.add_argument("--commit", required=True)
+    release.add_argument("--paths", nargs="+", required=True, help="folders and files of the commit to copy")
+    release.add_argument("--patch", nargs="*", default=[], help="patches of the commit to apply to the copy")
+    release.add_argument("--design", required=True, help="the commit's design description that lists its RTL")
+    release.add_argument("--root", required=True, help="folder that the description's file names start with")
+    release.add_argument("--output", required=True, help="folder of the copy, emptied first")
+    release.set_defaults(handler=extract_release)
 
     parameter = commands.add_parser("parameter", help="a copy of the RTL with one parameter's default changed")
     parameter.add_argument("--design", required=True, help="design.json that lists the RTL")
@@ -344,6 +326,7 @@ def main():
     benches.add_argument("--design", required=True, help="design.json whose bench section gives the runs")
     benches.add_argument("--bench", action="append", required=True, help="LABEL=BINARY; the first is the reference")
     benches.add_argument("--folder", required=True, help="folder of the logs and records, one folder a build")
+    benches.add_argument("--args", default="", help="arguments ahead of each run's plusargs")
     benches.add_argument("--jobs", type=int, default=1)
     benches.add_argument("--timeout", type=float, default=300.0, help="seconds a run may take")
     benches.add_argument("--report", required=True, help="pattern of the lines that the simulator adds after a run")
