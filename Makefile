@@ -41,6 +41,7 @@ STAMP := python3 flow/stamp.py
 include tools/tools.mk
 -include flow/checks.mk
 -include flow/baseline.mk
+-include flow/release_compare.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
