@@ -203,11 +203,14 @@ With ``FB = WEIGHT_BITS - 2`` fraction bits, taps 0, 2 and 3 are rounded half
 up, ``q_i = floor((n_i * 2^FB + 262144) / 524288)``, and tap 1 takes the rest,
 ``q1 = 2^FB - q0 - q2 - q3``, so that every weight set sums to exactly one.
 The weights are signed ``WEIGHT_BITS``-bit values. ``WEIGHT_BITS`` may be 8
-to 12. It is 8, the width whose synthesized netlist comes nearest the
-planned 50,000 cells (57,939 cells, against 59,196 at 10 and 60,897 at 12),
-and the test cases are generated for it. The planned size is therefore
-corrected to about 58,000 synthesized cells, with nothing padded or cut to
-reach either figure.
+to 12. It is 8, the width whose synthesized netlist came nearest the
+planned 50,000 cells in release 1.0's synthesis run (57,939 cells, against
+59,196 at 10 and 60,897 at 12), and the test cases are generated for it.
+The planned size was therefore corrected to about 58,000 synthesized cells,
+with nothing padded or cut to reach either figure. Release 1.2 synthesizes
+to 50,426 cells (commit ``3024da1``), because synthesis now runs at high
+effort and the clock gates of the Clocking section replace most of the
+registers' enable multiplexers.
 
 Filter and rounding
 ~~~~~~~~~~~~~~~~~~~
@@ -228,7 +231,8 @@ Window
 
 The line cache holds a window of up to 128 source rows of 32 words each. A
 word holds six 10-bit samples, sample ``k`` in bits ``10k+9`` to ``10k``,
-with bits 63 to 60 zero. Rows are numbered as in the source plane but are not
+with bits 63 to 60 zero. The fill's head register holds bits 59 to 0 only,
+and the zero bits are tied at the macros' write data pins. Rows are numbered as in the source plane but are not
 clamped to it: row -3 is a row of its own, whose samples are copies of row 0
 (edge replication), and likewise below the frame and left and right of it.
 The fill performs the replication, so the read side never clamps to the
@@ -398,7 +402,8 @@ Bank grant and replay
 Each sample issues eight reads: words ``wf`` and ``wf+1`` in each of the
 four row banks. All eight lie in two adjacent column banks, the same in
 every row bank, so they never meet each other, and two column banks are left
-idle. The fill keeps one write queue per column bank, eight words deep. Each
+idle. The fill keeps one write queue per column bank, eight words deep,
+and each entry has its own clock gate. Each
 cycle it presents one head: the oldest queued word whose column bank was
 idle in the previous cycle's reads. When no queued word lies on such a bank
 and a queue is full, the head is that queue's oldest word, forced. Without
@@ -415,7 +420,7 @@ steady state no refusal happens.
 A window address reaches registered macro data in four cycles: window
 address, bank grant (macro pins), macro read with word select (capture in
 the pin channel), and tap select. The replay buffer has four entries to
-match.
+match, each clocked only when a sample is pushed into it.
 
 Envelope
 ~~~~~~~~
@@ -455,6 +460,14 @@ or ``base + row*SRC_STRIDE + col*4 + 2*component`` (chroma). Output sample
 ``base + v*DST_STRIDE + u*4 + 2*component`` (chroma). Bases and strides are
 multiples of 16 bytes, and the output width is a multiple of 16 luma samples.
 No burst crosses a 4 KB boundary: the fill and the packer split bursts there.
+
+The frame control keeps a pass's source and destination bases in 16-byte
+units, as the frame registers hold them, so the low four bits have no
+register. A write burst is a row segment of at most 32 beats, and the
+packer's queue of burst lengths keeps only the low six bits of each
+``AWLEN``. The port registers keep their zero bits (the two upper bits of
+``axi_awlen`` and ``axi_arlen``, for example), because a constant output
+would need a listed exception in sign-off's structure check.
 
 Flags
 -----
@@ -534,6 +547,10 @@ left column mirrored, two macros high, with the upper macro 43.2 um above
 the lower. The matrix table is in the north-west corner with its pins
 facing east.
 
+Release 1.2 keeps release 1.1's die, macros and pins. Its smaller netlist
+starts at 47.23% utilization (commit ``3024da1``, 9,266 um2 of cells at the
+floorplan), against 49.15% in release 1.1.
+
 Macro origins snap to 2.16 um in y and 0.432 um in x, where the 0.27 um rows
 meet the 48 nm M4 tracks and the 54 nm sites meet the 48 nm M5 tracks, so
 every macro pin lies on an M4 track. The eight 60-bit words run from the
@@ -543,7 +560,7 @@ over the macros where needed, since the macros block only M1 to M4.
 
 .. figure:: images/units.png
 
-   The final placement by RTL unit (the layout of commit ``01e430c``, as
+   Release 1.0's final placement by RTL unit (the layout of commit ``01e430c``, as
    main commit ``c350524`` built it), drawn by
    ``make picture-units`` (``flow/picture_units.py``). Macros are labeled
    by row bank and column bank. Registers, macros and clock gates keep
@@ -552,8 +569,8 @@ over the macros where needed, since the macros block only M1 to M4.
    has no registers, is drawn as line cache.
 
 The standard cells have no placement regions, so the placer puts each unit
-where its connections pull it. In the final layout the units sit as
-follows (positions in um from the die's south-west corner, spans covering
+where its connections pull it. In release 1.0's final layout, the one in
+the picture, the units sat as follows (positions in um from the die's south-west corner, spans covering
 the middle 80% of a unit's cells):
 
 - The matrix table's logic is east of the table macro. The row setup lies
@@ -581,8 +598,8 @@ the middle 80% of a unit's cells):
   (its centre lies at x 224), while its row address registers sit beside
   the frame control.
 
-Two of these places cost something, and ``make picture-units`` and
-``make worst-paths`` measure them. With the capture registers of row bank 0
+In release 1.0's layout two of these places cost something, and ``make
+picture-units`` and ``make worst-paths`` measure them. With the capture registers of row bank 0
 below its stack, the output nets of the bank's upper macros average 41 um,
 against 28 to 31 um in banks 1 and 2 and 24 to 26 um in bank 3. Its reads
 have the least slack of the cache at SS (+409.9 ps from ``u_bank_0_1``,
@@ -595,7 +612,7 @@ head and the window reads. The third and seventh worst setup paths in func
 mode (+37.1 and +39.5 ps) run from the replay buffer to the queue head over
 120 and 145 um, and their wires add 85 and 106 ps.
 
-No change is needed for sign-off. For more margin on the fill path, the
+No change was needed for sign-off. For more margin on the fill path, the
 first step is to take the two hold delay cells (106 ps) off the branch that
 those paths share, which needs no floorplan change. If that is not enough,
 a placement region for the fill queues under the east half of the stacks,
@@ -604,6 +621,44 @@ queue head, at the price of a longer path from the repack to the queues.
 The ring needs no change: it crosses the die to the east pins in any case
 (18 nets, 3,057 um of routed wire), since every east port sits at the
 height of its west partner, and its paths have +1,568 ps at SS.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's target density is 0.70 (0.62 up to release 1.1). At 0.62 the
+placer spread the logic over all of the core but the east strip beside bank
+column 3 and the south-west corner, so the spreading target and not the room
+set the units' footprints. Release 1.1's power and area baseline put 2.44 of
+its 8.35 mW of switching power into wire, 1.04 mW of it in the clock tree.
+Against release 1.1's layout with the channel straps below, the density of
+0.70 cut the routed wire from 488,942 to 464,148 um and the wire power from
+2.436 to 2.279 mW, and sign-off's setup slack at SS was +39.9 ps (commit
+``a450713``). Over three placer draws the wire was 464,148 to 470,788 um at
+0.70, against 482,176 to 493,891 um at 0.62. At 0.75 the router's first
+pass overflowed more and the flow's final setup slack fell from +32.9 to
++25.6 ps, for 2% less
+wire, so that density was not adopted.
+
+Power grid
+~~~~~~~~~~
+
+The M1 and M2 rails follow the rows. Vertical M5 straps, a VDD and VSS pair
+every 5.376 um, land on the rails and on the macros' M4 supply pins, and each
+cache macro has a finer M5 grid of its own (1.28 um). A mesh of M8 and M9
+straps covers the block, and the SoC feeds it on M9. A core strap that enters
+a macro's 1.08 um halo is cut along the whole stack.
+
+The stacks are 50.112 um apart, which is no multiple of the strap pitch, so
+the straps fall differently in each pin channel. The offset of the core's M5
+straps is chosen among the offsets centred between reserved M7 tracks, as the
+one that keeps two whole VDD and VSS pairs in every cache pin channel with the
+widest margin to the halos. The power grid stage stops when a channel holds
+fewer than two whole straps of a supply. At release 1.1's offset of 0.800 um
+the east VDD strap of row bank 2's channel reached 84 nm into the right
+column's halo and was cut, so that channel had one VDD strap, and release
+1.1's worst static drop (2.24% on VDD) lay there. The offset is now 2.080 um,
+with 0.300 um left in the tightest channel. On release 1.1's placement the
+static drop fell to 1.32% on both rails (commit ``2b947ae``).
 
 Clocking
 --------
@@ -621,7 +676,159 @@ The clocks are asynchronous. Clock nets above the leaf level route on M6
 and M7 with a non-default rule and off the reserved tracks, and the leaves
 below. A leaf net reaches the clock pin of a register or a macro; the clock
 gates belong to the tree, so a net whose loads are buffers and clock-gate
-clock inputs is above the leaves. Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test
-enable on ``scan_en``. Each crossing is a four-phase handshake with held data
-or a single-bit synchronizer, and its timing is bounded by a maximum delay of
-one core period.
+clock inputs is above the leaves. Each crossing is a four-phase handshake
+with held data or a single-bit synchronizer, and its timing is bounded by a
+maximum delay of one core period.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register that loads in few cycles is clocked through a clock gate, in
+place of an enable multiplexer that holds its value. Every gate is an
+``ICGx1`` cell behind ``clock_gate``, and every gate is in the core domain.
+Its enable is the load condition of the registers behind it. For an entry of
+a queue or buffer that is the write into the entry (the push, with the write
+pointer at that entry), and for a group of registers it is the handshake,
+state or schedule step that loads the group. The wrapper ORs the core's
+synchronized reset into the enable, so every gate is open while the reset
+is asserted, and a synchronous reset reaches the registers behind it. The
+test enable is ``scan_en``, so in shift every gate is open and every scan
+flop shifts. In capture (``scan_en`` at 0) a gate follows its enable.
+
+The Release column gives the release that added each gate, and the last
+column the flops that the gates took over, from release 1.1's power and area
+baseline or from the commit that added them.
+
+=================  =======================================  ================  =====================================  =======  ===================
+Unit               Registers                                Gates             Opened by                              Release  Flops gated
+=================  =======================================  ================  =====================================  =======  ===================
+``frame_ctrl``     Waiting set                              1                 The commit taken from the ring         1.1      256
+``frame_ctrl``     Active set                               1                 A start accepted with a set waiting    1.1      256
+``matrix_table``   Pending word and data                    1                 The table write taken from the ring    1.1      262
+``matrix_table``   Read capture                             1                 The cycle after a table read           1.1      256
+``row_setup``      Row information queue, 48 entries        48, each entry    The commit into that entry             1.1      1,392
+``window_addr``    Origin table, 128 entries                128, each entry   The origin write of that row           1.1      1,536
+``fill_unit``      Write queues, 4 of 8 entries             32, each entry    The push into that entry               1.2      2,464 (``fd9fae5``)
+``out_pack``       Beat queue, 4 entries                    4, each entry     The beat push into that entry          1.2      328 (``287295d``)
+``replay_buffer``  Entries, 4 (samples and first row)       4, each entry     The push into that entry               1.2      620 (``3b1276b``)
+``fill_unit``      Repack row descriptors, 4 entries        4, each entry     The descriptor push into that entry    1.2      168 (``1e4b0f2``)
+                   (word and beat descriptor)
+``resampler``      Skid registers                           1                 The skid taking a sample               1.2      173 (``0c08d00``)
+``window_addr``    Second entry of the input skid           1                 A load of the second entry             1.2      55 (``748fc6e``)
+``coord_gen``      Waiting row record                       1                 The record's handshake                 1.2      256 (``fd6e529``)
+``coord_gen``      Current row (steps, top, last row)       1                 The take of the next row               1.2      112 (``fd6e529``)
+``row_setup``      Schedule registers                       24, each group    The one or two schedule steps that     1.2      664 (``1444943``)
+                                                                              load the group
+``out_pack``       Sample registers 0 to 6                  7, each register  The sample accepted into it            1.2      70 (``34e4b2e``)
+``out_pack``       Burst lengths, 4 entries                 4, each entry     The address handshake into that entry  1.2      32 (``34e4b2e``)
+``fill_unit``      Repack beat entries, 3                   3, each entry     The captured beat into that entry      1.2      240 (``0b53899``)
+``fill_unit``      Repack group window, 2 places            2, each place     A group into the place, or a pop that  1.2      160 (``0b53899``)
+                                                                              moves the second group down
+``fill_unit``      Repack chroma half group                 1                 The first beat of a chroma group       1.2      40 (``0b53899``)
+``fill_unit``      Scheduler record, divider, divider       9, each group     The record's handshake, the divide     1.2      289 (``1e0b8d6``)
+                   results, current record, and five                          steps, the last divide step, the
+                   row groups                                                 record's use, and the one state of a
+                                                                              row that loads each row group
+``frame_ctrl``     Pass context, ``strip_u0``, ``strip_n``  3, each group     The pass state, the pass state or the  1.2      153 (``a57f3d6``)
+                                                                              next strip, the strip state
+``fill_unit``      Strip context                            1                 The strip start                        1.2      28 (``a57f3d6``)
+``out_pack``       Strip, row and split registers           3, each group     The strip start, the strip start or a  1.2      67 (``a57f3d6``)
+                                                                              row advance, the burst plan's step
+=================  =======================================  ================  =====================================  =======  ===================
+
+In that baseline release 1.1's 180 gates stood in front of 3,958 of its
+14,503 flops. Commit ``3024da1`` later dropped the burst lengths' two upper
+bits (8 flops) and the low four bits of the pass context's bases (8 flops). The row setup's 24 gates serve
+the eight blended coefficients, the three start values, ``ys_last``, the held
+table word, the strip index with the blend factor, the first sample's
+mantissa and exponent, the last sample's mantissa, the two seeds, the two
+reciprocals, the first sample's column and row, ``top_raw``, and the row's
+``top`` and last-row flag.
+
+The registers outside the table run on the free clock. They include the
+pointers, counts, valid bits and states of every unit, and the registers that
+load in nearly every cycle. The window address stage's first skid entry is
+loaded in 98% of the workload's cycles and the coordinate generator's sample
+pipeline advances in 99% of them (commits ``748fc6e`` and ``fd6e529``), so
+they keep the free clock. The row setup's ``exponent_last`` stays on the free
+clock because it starts the path through the position shift into
+``top_raw``, which had +53.8 ps in release 1.1, and a gated clock would
+launch it later. The fill scheduler's read address port registers keep the
+free clock too.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built for the registers alone, with the macros' clock pins taken
+off it, and the macros are then hung on it so that they are clocked no later
+than the registers around them. Each macro has its own ``BUFx12`` leaf
+buffer beside its clock pin (a ``BUFx4`` in release 1.1). The pin loads
+25 fF, where a ``BUFx4`` took 44 ps at FF, 20 ps more than a register leaf.
+
+A cache macro is fed from the net that feeds the nearest register leaf with
+no clock gate in front of it. The matrix table takes its write data from
+gated registers, so it is fed from the net in front of their clock gate
+instead. Beside a free leaf 75 um away, the table was clocked 25 ps after its
+write registers at FF, and its write pins took 500 hold buffers. Last, the
+tree is timed at SS, and a macro still clocked after the mean arrival of the
+registers is fed from one tree level higher. The cache macros have a hold
+time of 50 ps, and clocked late they took most of the hold buffers outside
+the scan chains. In the layout of commit ``e31302d`` the step moved all
+sixteen cache macros, from 31 to 49 ps after the registers' mean to 12 to
+40 ps before it, and the hold buffers at macro pins fell from 684 to 67.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan is full scan over 16 chains. The scan flops are swapped in after the
+floorplan, the chains are stitched by location after global placement, and
+they are stitched again once the clock tree stands, leaf after leaf. Chain 0
+holds the ring domain and chains 1 to 15 the core. The rule for the second
+stitch is:
+
+- A leaf is the cell that drives a flop's clock pin, a leaf buffer or a
+  clock gate.
+- In each domain the leaves are sorted by height, and their flops, taken
+  from south to north, are cut into bands of equal count, one band a chain.
+  A leaf on a cut goes to both bands, its flops split by height.
+- A chain runs through its band's leaves from west to east by their centres,
+  and within a leaf from the flop nearest the last one to the nearest flop
+  left.
+- A synchronizer's first stage never ends a chain.
+
+The core chains therefore differ in length by one flop at most, and the ring
+chain holds every ring flop. The scan definition that the flow writes gives
+the order and the inversions. Stitched by location alone, 41% of the hops
+joined flops on different leaves, and at FF those hops had a median hold
+slack of 11.7 ps before repair, against 18.3 ps within a leaf. In the layout
+of commit ``39cbabe`` 95% of the hops (13,721 of 14,487) join flops on one
+leaf.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the clock tree and again after global routing, with
+the hold delay cells freed for that step alone, to a margin of 10 ps on top
+of the constraints' 8 ps hold uncertainty. The margin covers what the
+repair's estimated wires miss against sign-off's extraction. Endpoint by
+endpoint between registers on release 1.1's layout, the repair after global
+routing read at most 9.7 ps more hold slack than sign-off did, and one
+endpoint in 1,000 more than 8.2 ps (commit ``d57e227``). Release 1.1's margin
+of 20 ps had no such reason and put buffers on 78% of the scan hops, whose
+slack before repair is near 18 ps at FF.
+
+Together with the scan order and the macro clocks, the margin took most of
+the hold buffers out (sign-off slack in both modes):
+
+=====================================  ==================  ===========  ==========
+Layout (commit)                        Hold buffers, tree  Setup at SS  Hold at FF
+                                       and global route
+=====================================  ==================  ===========  ==========
+Chains by location (``3024da1``)       11,909 + 531        --           --
+Chains along the leaves (``39cbabe``)  11,123 + 552        +40.4 ps     +7.7 ps
+Margin of 10 ps (``d57e227``)          1,185 + 416         +38.2 ps     +1.2 ps
+Macro clocks early (``e31302d``)       608 + 334           +44.7 ps     +2.4 ps
+=====================================  ==================  ===========  ==========
+
+The worst hold slack of commit ``d57e227`` was at FF from ``scan_in[1]``
+into its chain's first flop.
