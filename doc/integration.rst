@@ -3,9 +3,10 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
-They describe release 1.1, which adds the row information queue to release
-1.0 as an ECO on the same outline, pins and constraints. The last section
-lists what changed for an integrator.
+They describe release 1.2, which recovers power and area on release 1.1's
+outline, pins and constraints, with the same function. Release 1.1 had added
+the row information queue to release 1.0 as an ECO on the same outline, pins
+and constraints. The last two sections list what changed for an integrator.
 
 Placement and pins
 ------------------
@@ -63,15 +64,20 @@ on every strap.
 
 The static drop limit is 2.5% of the supply on each rail, counted from the
 SoC's bumps to the cells, so the block's share and the SoC's share add. With
-ideal supplies on its M9 straps, the block's own drop in release 1.1's
-sign-off (``runs/release_1_1.rst``) was 2.24% on VDD and 1.27% on VSS, at
-109.6 mW from the workload's activity at TT. Both rest on the macros'
-estimated power, so they are estimates. That leaves the SoC's grid, from the
-bumps to the block's straps, 0.26% of the supply on VDD (10% of the limit)
-and 1.23% on VSS, so VDD is the rail to watch. Release 1.0 left 0.35% on
-VDD. The worst node of both releases is a clock buffer in the pin channel of
-row bank 2, and its drop moved by some tenths of a point between layouts of
-the same design.
+ideal supplies on its M9 straps, the block's own drop in release 1.2's
+sign-off is [[FIGURE: static drop on VDD, release 1.2 sign-off, %]] on VDD and [[FIGURE: static drop on VSS, release 1.2 sign-off, %]] on VSS, at [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]] from the workload's
+activity at TT. Both rest on the macros' estimated power, so they are
+estimates. The SoC's grid, from the bumps to the block's straps, may take
+the rest of the 2.5% on each rail.
+
+Release 1.1's sign-off (``runs/release_1_1.rst``) gave 2.24% on VDD and
+1.27% on VSS at 109.6 mW, which left the SoC only 0.26% on VDD (release 1.0:
+0.35%). Its worst node was a clock buffer in the pin channel of row bank 2,
+where one of the core's M5 VDD straps had been cut at a macro's halo, and
+the figure moved by some tenths of a point between layouts of the same
+design. Release 1.2 places those straps so that every cache pin channel
+keeps two whole VDD and VSS pairs, as the specification describes under
+Floorplan, Power grid.
 
 Clocks and resets
 -----------------
@@ -90,9 +96,18 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. For a rising edge with 20 ps
-of input transition, the functional-mode models of release 1.1 (committed
-under ``views/1.1/``) give, with release 1.0's for comparison:
+paths, over the input transition at the port. Release 1.2 feeds the macro
+clock pins no later than the registers (a ``BUFx12`` at each macro clock
+pin, and the matrix table fed ahead of the clock gate of its write
+registers), and its many new clock gates lie in the tree, so its insertion
+differs from release 1.1's. An SoC run must read release 1.2's models. For
+a rising edge with 20 ps of input transition, its functional-mode models
+give:
+
+[[FIGURE: core_clk and ring_clk insertion delay, min and max at SS, TT and FF for a rising edge with 20 ps of input transition, release 1.2 functional-mode models, as a table like release 1.1's]]
+
+The functional-mode models of release 1.1 (committed under ``views/1.1/``)
+gave, for the same edge and with release 1.0's for comparison:
 
 ========  ======  ========  ========  ==============  ==============
 Clock     Corner  Min (ps)  Max (ps)  Min, 1.0 (ps)   Max, 1.0 (ps)
@@ -105,12 +120,12 @@ ring_clk  TT      72.9      79.8      76.1            83.3
 ring_clk  FF      59.5      65.5      62.2            68.8
 ========  ======  ========  ========  ==============  ==============
 
-The shift-mode models give the same paths. At 312 ps of input transition the
-core clock's paths at SS grow to 225.7 and 291.9 ps. The project's clock skew
-script read 250.5 to 311.5 ps at SS on the same layout, because it puts the
-``BUFx4_ASAP7_75t_L`` driver of the block's constraints in front of the port
-and estimates the wires from placement, while the models start at the port
-and use the extracted parasitics.
+The shift-mode models give the same paths. In release 1.1, at 312 ps of
+input transition the core clock's paths at SS grew to 225.7 and 291.9 ps, and
+the project's clock skew script read 250.5 to 311.5 ps at SS on the same
+layout, because it puts the ``BUFx4_ASAP7_75t_L`` driver of the block's
+constraints in front of the port and estimates the wires from placement,
+while the models start at the port and use the extracted parasitics.
 
 Chaining two engines
 --------------------
@@ -146,26 +161,37 @@ for the camera buffers. No burst crosses a 4 KB boundary.
 Test
 ----
 
-Scan is full scan over 16 chains of at most 927 flops, shifted at 100 MHz
-with ``scan_mode`` and ``scan_en`` at 1. In functional mode the SoC must hold
-both at 0, which the block's constraints assume. No chain mixes the two
-clock domains: chain 0 holds the ring domain and chains 1 to 15 the core, so
-two chained engines give 16 chains of at most 1,854 flops, each still in one
-domain. The ASAP7 scan flop has only an inverted output, so the chains
-invert between their flops; the pattern generator must take the chain order
-and inversions from the scan definition that the flow writes. In scan mode
+Scan is full scan over 16 chains, shifted at 100 MHz with ``scan_mode`` and
+``scan_en`` at 1. In functional mode the SoC must hold both at 0, which the
+block's constraints assume. No chain mixes the two clock domains: chain 0
+holds the ring domain and chains 1 to 15 the core, which share the core's
+flops evenly. In release 1.2 the longest chain has [[FIGURE: longest scan chain of release 1.2, flops, from its scan definition]] flops (release 1.1:
+927), and two chained engines give 16 chains of twice that at most, each
+still in one domain.
+
+Release 1.2 stitches the chains again once the clock tree stands, leaf after
+leaf from west to east, so the order of the flops in every chain differs from
+release 1.1's, and patterns made for release 1.1 do not apply. The ASAP7
+scan flop has only an inverted output, so the chains invert between their
+flops. The pattern generator must take the chain order and inversions from
+the scan definition that the flow writes. In scan mode
 the reset ports drive the registers' resets directly, bypassing the
 synchronizers, so the tester controls reset during capture.
 
 Views
 -----
 
-``make eco-views`` builds release 1.1's layout to GDS and writes every view
-from its final database into ``build/eis_warp_1_1/views/`` (``make views``
-does the same for release 1.0 into ``build/eis_warp/views/``). Release
-1.1's LEF abstract and Liberty models are committed under ``views/1.1/``,
-and release 1.0's under ``views/``. The block is one cell,
-``eis_warp``, in every view.
+``make views`` builds release 1.2's layout to GDS and writes every view from
+its final database into ``build/eis_warp/views/``. Release 1.2's LEF
+abstract and Liberty models go under ``views/1.2/`` from its release run,
+and sign-off compares them with the views that it rebuilds. Release 1.1's
+are committed under ``views/1.1/`` and release 1.0's under ``views/``. The
+targets of release 1.1 with the ``eco-`` prefix no longer exist. Its views
+are rebuilt from its own commit: in a checkout of commit ``8dcbd48``, ``make
+signoff`` builds release 1.0's final database as its start, then builds and
+signs off release 1.1, and writes its views into
+``build/eis_warp_1_1/views/``. The block is one cell, ``eis_warp``, in every
+view.
 
 ========================  ==================================================  =================================================
 View                      Files                                               Contents
@@ -198,7 +224,9 @@ Two targets read the views back as an integrator would. ``make
 abstract-check`` holds the LEF abstract to the pin order, the supply pins
 and the reserved tracks, and ``make views-read`` reads the abstract into the
 placer and every Liberty model into the timing tool, and fails when a model's
-pins differ from the abstract's.
+pins differ from the abstract's. Two more compare them with release 1.1's.
+``make abstract-compare`` fails when a pin differs from release 1.1's
+abstract, and ``make views-compare`` reports how the timing models moved.
 
 Estimates
 ---------
@@ -213,7 +241,39 @@ estimates:
   through a macro sets.
 - The static drop and the power rest on an estimated macro power of 2.0 mW
   for each of the 16 cache macros and 0.5 mW for the matrix table, 32.5 mW
-  of the 109.2 mW.
+  of the block's [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]].
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 recovers power and area inside release 1.1's outline. It
+changes nothing that the SoC connects to, but it changes the scan order:
+
+- The ports, registers and protocols are unchanged, and so are the output
+  frames. ``make release-compare`` runs the bench on release 1.1's RTL and
+  on release 1.2's, and every run must give equal logs and equal transfers
+  at the ports, cycle for cycle.
+- The outline and all 460 pins are equal to release 1.1's (``make
+  abstract-compare``), and the constraints are the same files.
+- Inside the block, registers are clock-gated by entry and by group,
+  register bits that only hold zero are dropped, the placement density is
+  0.70, every cache pin channel keeps two whole M5 VDD and VSS pairs, and
+  the macro clock pins are fed no later than the registers. The
+  specification describes these under Floorplan and Clocking.
+- The scan chains are stitched again along the clock tree's leaves, so the
+  chain order is new, and patterns must come from release 1.2's scan
+  definition. The longest chain has [[FIGURE: longest scan chain of release 1.2, flops, from its scan definition]] flops (927).
+- Hold is repaired to a margin of 10 ps on top of the constraints' 8 ps
+  uncertainty, in place of 20 ps. The margin covers the largest gap seen
+  between the flow's estimated hold slack and sign-off's (9.7 ps, on
+  release 1.1's layout), so the block carries far fewer hold buffers. Its
+  worst hold slack in sign-off is [[FIGURE: worst hold slack at FF, release 1.2 sign-off, ps]] at FF (+11.8 ps).
+- The timing models' port arcs moved by up to [[FIGURE: largest change of a port arc against release 1.1's models at SS, make views-compare, ps]] at SS, and the core
+  clock's insertion by up to [[FIGURE: largest change of the core clock's insertion delay against release 1.1's models, ps]] (``make views-compare``). An SoC run
+  must read release 1.2's models.
+- Power on the workload is [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]] (release 1.1: 109.6 mW), leakage in the
+  models [[FIGURE: leakage at SS in release 1.2's models, mW]] at SS (3.15 mW), and the block's own static drop on VDD
+  [[FIGURE: static drop on VDD, release 1.2 sign-off, %]] (2.24%), both estimates.
 
 Release 1.1 against release 1.0
 -------------------------------
