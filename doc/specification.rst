@@ -232,8 +232,8 @@ Window
 The line cache holds a window of up to 128 source rows of 32 words each. A
 word holds six 10-bit samples, sample ``k`` in bits ``10k+9`` to ``10k``,
 with bits 63 to 60 zero. The fill's head register holds bits 59 to 0 only,
-and the zero bits are tied at the macros' write data pins. Rows are numbered as in the source plane but are not
-clamped to it: row -3 is a row of its own, whose samples are copies of row 0
+and the zero bits are tied at the macros' write data pins. Rows are numbered
+as in the source plane but are not clamped to it: row -3 is a row of its own, whose samples are copies of row 0
 (edge replication), and likewise below the frame and left and right of it.
 The fill performs the replication, so the read side never clamps to the
 frame.
@@ -403,8 +403,7 @@ Each sample issues eight reads: words ``wf`` and ``wf+1`` in each of the
 four row banks. All eight lie in two adjacent column banks, the same in
 every row bank, so they never meet each other, and two column banks are left
 idle. The fill keeps one write queue per column bank, eight words deep,
-and each entry has its own clock gate. Each
-cycle it presents one head: the oldest queued word whose column bank was
+and each entry has its own clock gate. Each cycle it presents one head: the oldest queued word whose column bank was
 idle in the previous cycle's reads. When no queued word lies on such a bank
 and a queue is full, the head is that queue's oldest word, forced. Without
 the second rule a read pair that stays on one bank (a zoom with ``a`` near
@@ -560,8 +559,8 @@ over the macros where needed, since the macros block only M1 to M4.
 
 .. figure:: images/units.png
 
-   Release 1.0's final placement by RTL unit (the layout of commit ``01e430c``, as
-   main commit ``c350524`` built it), drawn by
+   Release 1.0's final placement by RTL unit (the layout of commit
+   ``01e430c``, as main commit ``c350524`` built it), drawn by
    ``make picture-units`` (``flow/picture_units.py``). Macros are labeled
    by row bank and column bank. Registers, macros and clock gates keep
    their unit's name through synthesis; the other logic takes the unit of
@@ -570,8 +569,8 @@ over the macros where needed, since the macros block only M1 to M4.
 
 The standard cells have no placement regions, so the placer puts each unit
 where its connections pull it. In release 1.0's final layout, the one in
-the picture, the units sat as follows (positions in um from the die's south-west corner, spans covering
-the middle 80% of a unit's cells):
+the picture, the units sat as follows (positions in um from the die's
+south-west corner, spans covering the middle 80% of a unit's cells):
 
 - The matrix table's logic is east of the table macro. The row setup lies
   below the table along the west edge (x 13 to 42, y 41 to 79).
@@ -599,8 +598,8 @@ the middle 80% of a unit's cells):
   the frame control.
 
 In release 1.0's layout two of these places cost something, and ``make
-picture-units`` and ``make worst-paths`` measure them. With the capture registers of row bank 0
-below its stack, the output nets of the bank's upper macros average 41 um,
+picture-units`` and ``make worst-paths`` measure them. With the capture
+registers of row bank 0 below its stack, the output nets of the bank's upper macros average 41 um,
 against 28 to 31 um in banks 1 and 2 and 24 to 26 um in bank 3. Its reads
 have the least slack of the cache at SS (+409.9 ps from ``u_bank_0_1``,
 against +471 to +523 ps for banks 1 to 3), but each bank still has about
@@ -636,8 +635,7 @@ Against release 1.1's layout with the channel straps below, the density of
 ``a450713``). Over three placer draws the wire was 464,148 to 470,788 um at
 0.70, against 482,176 to 493,891 um at 0.62. At 0.75 the router's first
 pass overflowed more and the flow's final setup slack fell from +32.9 to
-+25.6 ps, for 2% less
-wire, so that density was not adopted.
++25.6 ps, for 2% less wire, so that density was not adopted.
 
 Power grid
 ~~~~~~~~~~
@@ -695,9 +693,10 @@ is asserted, and a synchronous reset reaches the registers behind it. The
 test enable is ``scan_en``, so in shift every gate is open and every scan
 flop shifts. In capture (``scan_en`` at 0) a gate follows its enable.
 
-The Release column gives the release that added each gate, and the last
-column the flops that the gates took over, from release 1.1's power and area
-baseline or from the commit that added them.
+The Release column is 1.1 for the gates that release 1.1 already had and
+1.2 for those added since. The last column gives the flops behind the gates,
+from release 1.1's power and area baseline or from the commit that added
+them.
 
 =================  =======================================  ================  =====================================  =======  ===================
 Unit               Registers                                Gates             Opened by                              Release  Flops gated
@@ -738,12 +737,13 @@ Unit               Registers                                Gates             Op
 
 In that baseline release 1.1's 180 gates stood in front of 3,958 of its
 14,503 flops. Commit ``3024da1`` later dropped the burst lengths' two upper
-bits (8 flops) and the low four bits of the pass context's bases (8 flops). The row setup's 24 gates serve
-the eight blended coefficients, the three start values, ``ys_last``, the held
-table word, the strip index with the blend factor, the first sample's
-mantissa and exponent, the last sample's mantissa, the two seeds, the two
-reciprocals, the first sample's column and row, ``top_raw``, and the row's
-``top`` and last-row flag.
+bits (8 flops) and the low four bits of the pass context's bases (8 flops).
+
+The row setup's 24 gates serve the eight blended coefficients, the three
+start values, ``ys_last``, the held table word, the strip index with the
+blend factor, the first sample's mantissa and exponent, the last sample's
+mantissa, the two seeds, the two reciprocals, the first sample's source
+column and row, ``top_raw``, and the row's ``top`` and last-row flag.
 
 The registers outside the table run on the free clock. They include the
 pointers, counts, valid bits and states of every unit, and the registers that
