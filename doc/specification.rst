@@ -810,10 +810,11 @@ Hold repair
 Hold is repaired after the clock tree and again after global routing, with
 the hold delay cells freed for that step alone, to a margin of 10 ps on top
 of the constraints' 8 ps hold uncertainty. The margin covers what the
-repair's estimated wires miss against sign-off's extraction. Endpoint by
-endpoint between registers on release 1.1's layout, the repair after global
-routing read at most 9.7 ps more hold slack than sign-off did, and one
-endpoint in 1,000 more than 8.2 ps (commit ``d57e227``). Release 1.1's margin
+flow's estimates miss against sign-off's extraction. On release 1.1's
+layout the final step read at most 7.8 ps more hold slack at FF than
+sign-off did, endpoint by endpoint, and at most 6.2 ps at the endpoints
+whose sign-off slack was under 30 ps (Power and area baseline of release
+1.1, hold slack of the final step against sign-off). Release 1.1's margin
 of 20 ps had no such reason and put buffers on 78% of the scan hops, whose
 slack before repair is near 18 ps at FF.
 

@@ -19,13 +19,16 @@ set macro_buffer_offset 2.0
 set core_clock core_clk
 set ring_clock ring_clk
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The hold margin covers what the repairs' estimated wires miss against sign-off's extraction, on top of the
-# constraints' 8 ps. Endpoint by endpoint on release 1.1's layout, the repair after global routing read at
-# most 9.7 ps more hold slack between registers than sign-off did, and one endpoint in 1,000 more than
-# 8.2 ps (Hold repair of release 1.2, the estimates against sign-off). Release 1.1's 20 ps had no such
+# The hold margin covers what the flow's estimates miss against sign-off's extraction, on top of the
+# constraints' 8 ps. On release 1.1's layout the final step read at most 7.8 ps more hold slack at FF than
+# sign-off did, endpoint by endpoint, and at most 6.2 ps where sign-off's slack was under 30 ps (power and area
+# baseline of release 1.1, hold slack of the final step against sign-off). Release 1.1's 20 ps had no such
 # reason and put buffers on 78% of the scan hops, whose slack before repair is near 18 ps at FF.
 set hold_margin 10
-set setup_margin 0
+# Setup is repaired to 20 ps. With no margin the repair stopped at the estimate's zero, and release 1.2's
+# first layout signed off at +23.4 ps at SS, under release 1.1's +28.5 ps. With 20 ps it signed off at
+# +49.0 ps for 2 um2 of cells.
+set setup_margin 20
 
 # Corners
 set slow_corner ss
