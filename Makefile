@@ -44,7 +44,7 @@ include tools/tools.mk
 -include flow/release_compare.mk
 -include formal/model.mk
 
-.PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-bad \
+.PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-final check-floorplan-bad \
     equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff signoff-run \
     trace-workload bench-queue bench-queue-bad clean
 
@@ -113,6 +113,12 @@ picture-units: final
 # The placed design held to the floorplan and scan targets
 check-floorplan: place
 	python3 flow/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+	    --settings flow/settings.tcl --pin-order flow/pin_order.txt --padded $(BUILD)/soc_rules/padded_masters.tcl \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --frozen-outline $(FROZEN_OUTLINE) --pending signoff/pending
+
+# The same rules on the final layout, whose scan chains the tree stage has stitched again
+check-floorplan-final: final
+	python3 flow/check_floorplan.py --def $(BUILD)/final.def --floorplan-def $(BUILD)/floorplan.def \
 	    --settings flow/settings.tcl --pin-order flow/pin_order.txt --padded $(BUILD)/soc_rules/padded_masters.tcl \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --frozen-outline $(FROZEN_OUTLINE) --pending signoff/pending
 
@@ -304,7 +310,7 @@ FROZEN_OUTLINE ?= views/1.1/$(TOP)_outline.def
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
 # Include files add their targets to OWN_CHECKS.
-OWN_CHECKS += check-floorplan check-floorplan-bad equivalence-final equivalence-final-bad
+OWN_CHECKS += check-floorplan check-floorplan-final check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/$(TOP)_1_2.toml
 signoff: signoff-run
