@@ -203,3 +203,173 @@ specification's rules and the RTL of the four units.
      - None. The wait is bounded by the fill's rate and comes only after 48
        records, and the specification states it.
      - Full-queue run of the bench.
+
+Review of release 1.2's power and area changes
+----------------------------------------------
+
+We read release 1.2's changes to the RTL, the flow and the constraints
+(commits ``16fbc3e`` to ``8182565``) once more, for the failures between
+them: the clock gates per entry and per register group, the dropped
+constant bits, the scan chains stitched again after the clock tree
+(``flow/scan_order.tcl``), the hold margin of 10 ps, the macro clock feed,
+the M5 strap offset and the placement density of 0.70. Each gated register
+was compared with its release 1.1 enable and data, and each case was worked
+through the RTL and the scripts. One bench comparison was run for this
+review, ``make release-compare``: all twelve runs of the verification plan
+pass on release 1.1's RTL and on this release's, with equal logs and equal
+port records, in 38 s of runs. No layout was built, so the scan shift
+check, the four-state reset check and sign-off were not run here, and
+their figures below are those of the commits that made each change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An entry's gate opens on a condition other than its write, so a
+       push is lost: for example a push into fill queue 2 whose gate follows
+       a stale write pointer, a push at full, or a push and a pop in the same
+       cycle.
+     - high
+     - None needed. Every entry gate (fill queues, replay buffer, repack
+       beat and descriptor entries, output packer beat queue, burst lengths
+       and samples) opens on exactly the old write condition and its pointer
+       compare, such as ``push_lane[q] && write_pointer[q] == entry``, and
+       takes the old data. Pushes at full are held off as before
+       (``queue_space``, ``push_hold``, ``pix_ready``, ``length_count``,
+       ``axi_rready``), and a pop reads an entry other than the one written.
+     - ``make release-compare``, run here: equal port records on every run,
+       with ``fill`` forcing full queues and replays.
+   * - A group gate that merges two loads changes their priority: a group
+       push in the cycle of a single window pop, a strip start against the
+       next strip's step of ``strip_u0``, or a record taken while the
+       divider finishes.
+     - medium
+     - None needed. Each gate opens on the OR of the old branches, and the
+       data keeps the old priority (``push_first ? group_data :
+       window_store[1]``, ``S_PASS ? 0 : strip_u0 + 128``, the record before
+       the divide step, and the divide result only without a record take).
+     - ``make release-compare``, run here; ``strips`` and ``chroma`` for
+       pass changes and the chroma half group, which the workload never
+       writes.
+   * - A core reset leaves a gated register at its random start value, and
+       the engine reads it after the reset.
+     - medium
+     - None needed. The registers gated in release 1.2 hold data only and
+       have no reset branch. Each is read only under a flag or state that
+       the reset clears (counts, ``next_valid``, ``record_state``,
+       ``S_IDLE``, ``ST_IDLE``) and is loaded before use. ``clock_gate``
+       still opens during the reset. Every new gate is in the core domain,
+       so a ring reset alone reaches none of them.
+     - ``core_reset`` and ``both_resets`` in ``make release-compare``, run
+       here. The four-state reset check on the netlist was not run in this
+       review.
+   * - A gate left closed in shift stops its entries' clock, and the chain
+       through them shifts wrong data.
+     - high
+     - None needed. Every clock gate of the RTL takes ``scan_en`` on the
+       cell's test enable pin, which opens it in shift whatever its enable
+       and reset. ``scan_mode`` only bypasses the reset synchronizers. In capture
+       the gates follow their enables, as release 1.1's did.
+     - The scan shift check on the final netlist and sign-off's shift mode,
+       both reported passing at the re-stitch; not run in this review.
+   * - A re-stitched chain hops from a ``ring_clk`` flop to a ``core_clk``
+       flop. Shift mode then needs a lockup latch there, and its hold
+       between the domains is not timed.
+     - high
+     - None needed. The re-stitch sorts flops by the clock port that
+       reaches their clock pin through gates and buffers, gives
+       ``ring_clk`` to chain 0 and ``core_clk`` to chains 1 to 15, and stops
+       on any other clock. No chain mixes the domains, so no lockup is
+       needed.
+     - By construction only. See the next row.
+   * - The chain rules are checked on the wrong layout. ``make
+       check-floorplan`` reads ``place.def``, whose chains come from the
+       placement stage, and the tree stage then stitches every chain again.
+       A chain of the final layout that mixes domains, ends on a
+       synchronizer's first stage or leaves a scan flop out would therefore
+       reach sign-off unchecked by the floorplan check. The scan shift
+       check on the final netlist catches forks, wrong ends and left-out
+       flops, but checks neither domains nor first stages.
+     - medium
+     - Open. The floorplan check's scan chain rules must also run on the
+       last layout (``LAYOUT_DEF``), with a bad input. The re-stitch's commit
+       reports a pass on the final layout, but no make target repeats it.
+     - Nothing in make.
+   * - A chain grows longer than the 927 flops of the integration notes,
+       or runs east to west.
+     - low
+     - None needed. Each domain's leaves are cut into bands of equal flop
+       count, and a leaf on a cut is split by height. Within a band, leaves
+       follow their centres from the west edge, and the scan output's buffer
+       is moved to the chain's last flop and legalized later in the same
+       stage.
+     - Scan shift check (chain lengths). The re-stitch's commit gives 16
+       chains of at most 927 flops; not run in this review.
+   * - A chain ends on a synchronizer's first stage, so the scan output can
+       go metastable in capture.
+     - medium
+     - None needed. As at placement, the last flop that matches no
+       first-stage pattern is moved to the chain's end, and the stage stops
+       if a chain holds only first stages.
+     - By construction only, as the chain-rule row above.
+   * - Hold at FF from an input port. In the flow's two-corner session the
+       port budgets count from a later reference than in sign-off's FF
+       session (143.4 against 134.6 ps on release 1.1's layout, from the
+       power and area baseline of release 1.1, Hold slack of the final step
+       against sign-off). With a minimum input delay of 0, every input-port
+       path then has about 8.8 ps more hold slack in the flow than in
+       sign-off, so a path repaired to the 10 ps margin keeps about 1.2 ps.
+       The worst hold at FF after the margin change was such a path
+       (``scan_in[1]`` to its chain's first flop, +1.2 ps).
+     - medium
+     - Open. The margin's spread was taken between registers only, and
+       leaves out this offset. Either the flow's port budgets take each
+       corner's own reference, as sign-off does, or input ports get the
+       offset on top of the margin. No silicon fault, because sign-off times
+       each corner alone.
+     - Sign-off's hold check (final layout at FF +9.8 ps). Not run in this
+       review.
+   * - The hold margin's reason cannot be reproduced. The settings cite a
+       record (Hold repair of release 1.2) that no document holds, and no
+       script compares the hold slack after global routing with
+       sign-off's, since ``flow/hold_slacks.tcl`` times the final database.
+       The 9.7 ps spread was measured on release 1.1's layout, lies
+       0.3 ps under the margin, and the final layout's hold is recorded at
+       FF only.
+     - low
+     - Open. Record the comparison with its script on release 1.2's layout,
+       ports and macro pins included, and give the final layout's hold at
+       SS, TT and FF.
+     - Nothing beyond sign-off's hold check.
+   * - Macros clocked 12 to 40 ps ahead of the registers at SS now launch
+       their read data earlier, and the FF view of each macro is its typical
+       view renamed.
+     - low
+     - None needed. Clock-to-output is 218 ps in that view (196 ps with the
+       early derate), far above the lead. The matrix table, fed in front
+       of its write registers' gate, loses that gate's delay on setup at its
+       write pins and gains it on hold.
+     - Sign-off's slack at SS and FF (setup +39.9 ps and hold +9.8 ps on
+       the final layout), estimates at the macros. Core skew 68.9 ps at SS
+       by the clock skew check.
+   * - A chosen M5 strap offset moves the via stacks onto reserved M6 and
+       M7 tracks, or still leaves a cache channel with one strap of a
+       supply.
+     - low
+     - None needed. Candidate offsets step by the reserved-track period
+       from the centred band, so each stays centred between reserved
+       tracks, and the power grid stage counts whole straps per channel and
+       stops below two.
+     - The power grid stage's own guard (it stops on release 1.1's offset);
+       sign-off ir and the rules script. Not run in this review.
+   * - The denser placement (0.70) leaves routing or via faults in the
+       padded cells' rows.
+     - low
+     - None needed so far. Sign-off's placement, grid and routing checks
+       passed on the final layout with no router marker.
+     - The whole sign-off run with drc and lvs has not been made on this
+       layout.
