@@ -285,7 +285,8 @@ their figures below are those of the commits that made each change.
        ``ring_clk`` to chain 0 and ``core_clk`` to chains 1 to 15, and stops
        on any other clock. No chain mixes the domains, so no lockup is
        needed.
-     - By construction only. See the next row.
+     - ``make check-floorplan-final`` (one domain a chain). See the next
+       row.
    * - The chain rules are checked on the wrong layout. ``make
        check-floorplan`` reads ``place.def``, whose chains come from the
        placement stage, and the tree stage then stitches every chain again.
@@ -295,10 +296,12 @@ their figures below are those of the commits that made each change.
        check on the final netlist catches forks, wrong ends and left-out
        flops, but checks neither domains nor first stages.
      - medium
-     - Open. The floorplan check's scan chain rules must also run on the
-       last layout (``LAYOUT_DEF``), with a bad input. The re-stitch's commit
-       reports a pass on the final layout, but no make target repeats it.
-     - Nothing in make.
+     - ``make check-floorplan-final`` runs the floorplan check, chain rules
+       included, on the final layout, as an own check of ``make signoff``.
+       Its failure on a bad input is that of ``make check-floorplan-bad``,
+       since the script is the same.
+     - ``make check-floorplan-final`` (13 rules pass, 16 chains of 609 to
+       925 flops on the layout of commit ``ac9c1f9``).
    * - A chain grows longer than the 927 flops of the integration notes,
        or runs east to west.
      - low
@@ -315,7 +318,7 @@ their figures below are those of the commits that made each change.
      - None needed. As at placement, the last flop that matches no
        first-stage pattern is moved to the chain's end, and the stage stops
        if a chain holds only first stages.
-     - By construction only, as the chain-rule row above.
+     - ``make check-floorplan-final``, as the chain-rule row above.
    * - Hold at FF from an input port. In the flow's two-corner session the
        port budgets count from a later reference than in sign-off's FF
        session (143.4 against 134.6 ps on release 1.1's layout, from the
@@ -341,10 +344,13 @@ their figures below are those of the commits that made each change.
        0.3 ps under the margin, and the final layout's hold is recorded at
        FF only.
      - low
-     - Open. Record the comparison with its script on release 1.2's layout,
-       ports and macro pins included, and give the final layout's hold at
-       SS, TT and FF.
-     - Nothing beyond sign-off's hold check.
+     - The settings and the specification now give the comparison of the
+       final step's hold slack with sign-off's on release 1.1's layout
+       (Power and area baseline of release 1.1), which ``make baseline``
+       repeats with ``flow/hold_slacks.tcl``, ports and macro pins
+       included. Its largest optimism at FF is 7.8 ps, under the margin.
+     - ``make baseline`` on release 1.2's layout (Release 1.2 record) and
+       sign-off's hold check at SS, TT and FF.
    * - Macros clocked 12 to 40 ps ahead of the registers at SS now launch
        their read data earlier, and the FF view of each macro is its typical
        view renamed.
