@@ -29,6 +29,10 @@ set hold_margin 10
 # first layout signed off at +23.4 ps at SS, under release 1.1's +28.5 ps. With 20 ps it signed off at
 # +49.0 ps for 2 um2 of cells.
 set setup_margin 20
+# Hold repair keeps 80 ps of setup slack on the paths that it delays. At the setup margin alone it put 132 and
+# 104 ps of delay cells on two of the ten worst setup paths at SS (replay buffer issue_data from the window
+# address stage), where the endpoint's short path shared the branch.
+set hold_setup_margin 80
 
 # Corners
 set slow_corner ss

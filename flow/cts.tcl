@@ -172,7 +172,7 @@ report_trees tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_delay_cells
 
 # Legalization
