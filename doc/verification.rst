@@ -463,6 +463,71 @@ Read pointer without reset                          ``core_reset``: the frame af
                                                     reset in mid-burst differs.
 ==================================================  ==============================================
 
+Clock gates of the register files (release 1.2)
+-----------------------------------------------
+
+Release 1.2 gives each entry of most register files its own clock gate, in
+place of release 1.1's enabled registers. A gate that opens on an entry
+that is not read again is never seen at the ports, and a missed write is
+seen there only if the stale entry is read before its next write. The gate
+probe (``tb/gate_probe.sv``) keeps a shadow copy of each gated register
+file on the free-running core clock, written by release 1.1's rule, and
+compares every entry with its shadow in the middle of each cycle. While
+the core reset or ``scan_en`` is asserted every gate is open, so an entry
+is compared again only from its next write. ``make bench-gates`` binds the
+probe into the bench, builds it with the simulator options of sign-off and
+runs all twelve runs, each of which must pass with no difference. Like the
+row queue probe it reaches inside the design, so sign-off's bench leaves it
+out.
+
+=======================  ==================================================  ==========  ===========
+Register file            Written (release 1.1's rule)                        Writes      Differences
+=======================  ==================================================  ==========  ===========
+fill queues, 4 x 8       the pushed word into ``write_pointer`` of its lane  976,174     0
+repack beat store, 3     the captured beat into ``beat_write``               802,213     0
+repack descriptors, 4    both descriptors of a row into ``info_write``       30,525      0
+repack window, 2         a group into the first free place, and place 1      1,193,294   0
+                         into place 0 on a single pop
+repack half group        the first beat of a chroma group                    181,171     0
+replay buffer, 4         a pushed sample into ``tail``                       1,430,232   0
+window address skid, 2   a sample into the first free entry, and entry 1     1,433,648   0
+                         into entry 0 on a pop (3,404 writes of entry 1)
+output samples, 7        an accepted pixel into ``sample_index``             1,282,264   0
+burst lengths, 4         ``axi_awlen`` into ``length_write`` at the address  23,381      0
+                         handshake
+beat queue, 4            a complete beat into ``beat_write``                 209,590     0
+=======================  ==================================================  ==========  ===========
+
+The figures are the sums over the twelve runs of ``make bench-gates
+THREADS=4`` on the RTL of commit ``8182565``, in which all runs passed. The
+first entry of the window address skid keeps its enable and is compared as
+well. The half group is written only in runs with chroma passes, and the
+probe fails a run in which any other register file sees no write. From an
+empty build folder the target took 80 s, 44 s of it to build, and
+``core_reset`` is the longest run at 30 s.
+
+``make bench-gates-bad`` patches the clock gate wrapper of a copy of the
+RTL (``tests/cases/gate_probe_bad``) so that the gate named by the plusarg
+``+gate_cut`` stays closed outside reset. For each of the eleven gates in
+the cut list, one in every register file above and both places of the
+repack window, the named run must fail with a difference in that entry. The
+runs stop at the first difference, because a few of the cuts hang the
+design. On the same commit every cut was reported at its first write, in
+core cycles 1,137 to 1,501 of the workload, and the half group's in cycle
+18,589 of the strips run, for example:
+
+.. code-block:: text
+
+   ERROR bench, core cycle 1265: gate probe: fill queue 2 entry 5 holds 00000000000000000000, its shadow 055c0390aa09eec12edf
+
+In most of these files release 1.2's gate enable is release 1.1's write
+condition unchanged, so the probe mainly guards the gates themselves (the
+latch of the gate cell, the opening in reset) and any later change to the
+enables. The group gates of release 1.2 (row records, row setup schedule,
+fill scheduler, strip and pass contexts, the output packer's row and split
+registers, resampler skid) are not compared, and the probe has not been
+run on a netlist.
+
 Own checks
 ----------
 
@@ -502,6 +567,10 @@ Known gaps
 - The reset sweeps find the crossing's cycles from the port timing and the
   synchronizer depths, so a change of those depths in the RTL moves the
   offsets without failing a run.
+- The clock gates of the register files are compared with release 1.1's
+  write rule only by the probe of ``make bench-gates``, outside sign-off.
+  A gate that misses a write to an entry that is never read again passes
+  sign-off's runs.
 - The record wait and the queue's occupancy are checked by the probe of
   ``make bench-queue``, outside sign-off. At the ports a queue one entry
   short changes only time, so sign-off's runs pass with it.

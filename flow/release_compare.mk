@@ -46,3 +46,41 @@ release-compare-bad: release-1-1 bench-copy $(CELL_MODELS)
 	$(call expect_failure,{ $(call compare_runs,runs_bad,release_1_1 depth_1); [ $$? -ne 1 ]; })
 
 OWN_CHECKS += release-compare release-compare-bad
+
+# The bench with the gate probe bound in (tb/gate_probe.sv). Each register file whose entries got their own
+# clock gates in release 1.2 is compared in every cycle with a shadow copy on the free-running clock, written
+# by release 1.1's rule, so a gate that misses a write or opens on an entry in use shows as a difference. The
+# probe reaches inside the design, so sign-off's bench leaves it out. Every run must pass on the RTL. The bad
+# input is a copy whose clock gate wrapper keeps the gate named by +gate_cut closed outside reset. For each
+# line of the cut list the named run must fail with a difference in the named entry. Those runs stop at the
+# first difference (+gate_stop), since some cuts hang the design. With four threads and an empty build folder
+# bench-gates takes about 80 s (core_reset is 30 s of it) and bench-gates-bad about 45 s, so CI runs both whole.
+GATE_BENCH := build/bench_gates
+GATE_BENCH_FILES = $(MACRO_MODELS) $(call release_list,$(DESIGN),['bench']['files']) tb/gate_probe.sv
+GATE_CUT := $(GATE_BENCH)/gate_cut_copy
+GATE_CUT_PATCH := tests/cases/gate_probe_bad/gate_cut.patch
+GATE_CUT_LIST := tests/cases/gate_probe_bad/cuts.txt
+GATE_CUT_RTL = $(addprefix $(GATE_CUT)/,$(RTL_FILES))
+gate_bench = $(STAMP) $(GATE_BENCH)/$(1)/bench.stamp --log $(GATE_BENCH)/$(1)/build.log \
+    --inputs $(2) $(GATE_BENCH_FILES) $(CELL_MODELS) --outputs $(GATE_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(GATE_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(GATE_BENCH_FILES),$(CELL_MODELS),)'
+gate_runs = python3 flow/bench_runs.py --bench $(GATE_BENCH)/$(1)/obj/bench --design $(DESIGN) \
+    --folder $(GATE_BENCH)/$(2) --args "$(BENCH_RUN_ARGS) $(3)" --jobs $(THREADS) --show "^gate (cut|probe)"
+
+.PHONY: bench-gates bench-gates-bad
+
+bench-gates: bench-copy $(CELL_MODELS)
+	@$(call gate_bench,release,$(RTL_FILES))
+	$(call gate_runs,release,release,)
+
+bench-gates-bad: bench-copy $(CELL_MODELS)
+	rm -rf $(GATE_CUT) $(GATE_BENCH)/gate_cut/runs && mkdir -p $(GATE_CUT) && cp --parents $(RTL_FILES) $(GATE_CUT)/
+	patch -s -d $(GATE_CUT) -p1 --no-backup-if-mismatch <$(GATE_CUT_PATCH)
+	@$(call gate_bench,gate_cut,$(GATE_CUT_RTL))
+	@grep -v '^#' $(GATE_CUT_LIST) >$(GATE_BENCH)/gate_cut/cuts.txt
+	@while read -r gate test entry; do \
+	    $(call gate_runs,gate_cut,gate_cut/runs/$$gate,+gate_cut=$$gate +gate_stop) --tests $$test \
+	    --expect-failure "^ERROR.*gate probe: $$entry holds" || exit 1; done <$(GATE_BENCH)/gate_cut/cuts.txt
+	@echo "$@: the probe reported each of the $$(wc -l <$(GATE_BENCH)/gate_cut/cuts.txt) cut gates"
+
+OWN_CHECKS += bench-gates bench-gates-bad
