@@ -831,5 +831,15 @@ Margin of 10 ps (``d57e227``)          1,185 + 416         +38.2 ps     +1.2 ps
 Macro clocks early (``e31302d``)       608 + 334           +44.7 ps     +2.4 ps
 =====================================  ==================  ===========  ==========
 
-The worst hold slack of commit ``d57e227`` was at FF from ``scan_in[1]``
-into its chain's first flop.
+These layouts were built on release 1.1's RTL, before the clock gates of
+release 1.2 came in. The worst hold slack of the margin's layout was at FF
+from ``scan_in[1]`` into its chain's first flop.
+
+Setup is repaired to a margin of 20 ps. With no margin the repair stopped
+at the estimate's zero, and the first layout of the gated RTL signed off at
++23.4 ps at SS, below release 1.1's +28.5 ps. Hold repair keeps 80 ps of
+setup slack on the paths that it delays. With the setup margin alone it put
+132 and 104 ps of delay cells on two of the ten worst setup paths at SS,
+from the window address stage into the replay buffer's ``issue_data``,
+whose short paths shared the branch. With 80 ps no delay cell stands on
+the ten worst setup paths (``make worst-paths`` on commit ``e257f98``).

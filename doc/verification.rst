@@ -333,7 +333,8 @@ Row information queue (release 1.1)
 -----------------------------------
 
 The bench of release 1.1 is release 1.0's bench with ``eco/row_queue_bench.patch``
-applied (``make eco``). It adds the run ``row_queue`` to the eleven runs and a
+applied, which ``make bench-copy`` does on a copy under ``build/bench_copy`` for
+every later release. It adds the run ``row_queue`` to the eleven runs and a
 phase with records in the queue to each reset run:
 
 ===============  ========================================================================
