@@ -822,16 +822,16 @@ Together with the scan order and the macro clocks, the margin took most of
 the hold buffers out (sign-off slack in both modes):
 
 =====================================  ==================  ===========  ==========
-Layout (commit)                        Hold buffers, tree  Setup at SS  Hold at FF
+Change (commit)                        Hold buffers, tree  Setup at SS  Hold at FF
                                        and global route
 =====================================  ==================  ===========  ==========
-Chains by location (``3024da1``)       11,909 + 531        --           --
+Chains by location (release 1.1)      11,909 + 531        --           --
 Chains along the leaves (``39cbabe``)  11,123 + 552        +40.4 ps     +7.7 ps
 Margin of 10 ps (``d57e227``)          1,185 + 416         +38.2 ps     +1.2 ps
 Macro clocks early (``e31302d``)       608 + 334           +44.7 ps     +2.4 ps
 =====================================  ==================  ===========  ==========
 
-These layouts were built on release 1.1's RTL, before the clock gates of
+Each change was measured on a layout of release 1.1's RTL, before the clock gates of
 release 1.2 came in. The worst hold slack of the margin's layout was at FF
 from ``scan_in[1]`` into its chain's first flop.
 
