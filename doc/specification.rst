@@ -825,7 +825,7 @@ the hold buffers out (sign-off slack in both modes):
 Change (commit)                        Hold buffers, tree  Setup at SS  Hold at FF
                                        and global route
 =====================================  ==================  ===========  ==========
-Chains by location (release 1.1)      11,909 + 531        --           --
+Chains by location (release 1.1)       11,909 + 531        --           --
 Chains along the leaves (``39cbabe``)  11,123 + 552        +40.4 ps     +7.7 ps
 Margin of 10 ps (``d57e227``)          1,185 + 416         +38.2 ps     +1.2 ps
 Macro clocks early (``e31302d``)       608 + 334           +44.7 ps     +2.4 ps
