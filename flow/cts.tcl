@@ -122,31 +122,6 @@ foreach {inst clock} $macros {
     puts "clock tree: [$inst getName] on [$feed getName]"
 }
 
-# A macro still clocked after the registers' mean at the slow corner takes its feed from one level further
-# up the tree. Fed beside their leaves, the cache macros were clocked 31 to 49 ps after that mean, and
-# their 50 ps hold time then took most of the hold buffers outside the scan chains.
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-set macro_pins [lmap {inst clock} $macros { list [$inst getName]/$macro_clock_pin }]
-set arrivals {}
-foreach clock_pin [all_registers -clock $core_clock -clock_pins] {
-    if {[get_full_name $clock_pin] ni $macro_pins} { lappend arrivals [get_property $clock_pin arrival_max_rise] }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-foreach {inst clock} $macros {
-    set arrival [get_property [get_pins [$inst getName]/$macro_clock_pin] arrival_max_rise]
-    if {$arrival <= $mean} continue
-    set buffer [lindex [lmap term [[[$inst findITerm $macro_clock_pin] getNet] getITerms] {
-        if {[$term isOutputSignal]} { $term getInst } else continue }] 0]
-    set input [$buffer findITerm A]
-    set driver [lindex [lmap term [[$input getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else continue }] 0]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-    set feed [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $feed
-    puts [format "clock tree: %s at %.1f ps against the registers' %.1f, fed from %s" [$inst getName] $arrival $mean [$feed getName]]
-}
-
 # Trunk rule on every clock net above the leaves (flow/clock_nets.tcl)
 source flow/clock_nets.tcl
 set trunks 0
