@@ -146,7 +146,15 @@ dict for {number buffer} $tails {
     $pin disconnect
 }
 
-# Each band from west to east, leaf after leaf by the leaves' centres
+# Clock arrival at the slow corner of a leaf's first flop
+proc leaf_arrival {flops} {
+    get_property [get_pins [string map {[ \\[ ] \\]} [[lindex $flops 0 0] getName]]/CLK] arrival_max_rise
+}
+
+# Each band from west to east, leaf after leaf by the leaves' centres. The chain starts on the earliest
+# clocked of the leaves within one cluster diameter of the westmost, at the flop nearest its scan input:
+# the scan input's hold budget counts from the registers' mean arrival, and the first hop runs from the
+# die's edge, where the estimates err most.
 set core_chains {}
 for {set number 0} {$number < $scan_chains} {incr number} {
     if {$number ni $ring_scan_chains} { lappend core_chains $number }
@@ -155,9 +163,20 @@ set chains {}
 foreach {port numbers} [list ring_clk $ring_scan_chains core_clk $core_chains] {
     foreach number $numbers band [bands [dict keys [dict get $domains $port]] [llength $numbers]] {
         set by_x [lsort -real -index 1 [lmap {name flops} $band { list $flops {*}[leaf_centre $flops] }]]
+        set west [lindex $by_x 0 1]
+        set first 0
+        set index 0
+        foreach entry $by_x {
+            if {[lindex $entry 1] > $west + $leaf_cluster_diameter} break
+            set arrival [leaf_arrival [lindex $entry 0]]
+            if {$index == 0 || $arrival < $earliest} { set first $index; set earliest $arrival }
+            incr index
+        }
+        set by_x [linsert [lreplace $by_x $first $first] 0 [lindex $by_x $first]]
+        set box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set order {}
-        set x 0.0
-        set y [lindex $by_x 0 2]
         foreach entry $by_x {
             lassign [leaf_path [lindex $entry 0] $x $y] part x y
             lappend order {*}$part
