@@ -329,13 +329,13 @@ their figures below are those of the commits that made each change.
        The worst hold at FF after the margin change was such a path
        (``scan_in[1]`` to its chain's first flop, +1.2 ps).
      - medium
-     - Open. The margin's spread was taken between registers only, and
-       leaves out this offset. Either the flow's port budgets take each
-       corner's own reference, as sign-off does, or input ports get the
-       offset on top of the margin. No silicon fault, because sign-off times
-       each corner alone.
-     - Sign-off's hold check (final layout at FF +9.8 ps). Not run in this
-       review.
+     - In part. Each scan chain now starts on the earliest clocked leaf
+       near its scan input (commit ``62389a4``), which took ``scan_in[3]``
+       from +0.2 to more than the worst hold at FF in sign-off. The offset
+       itself stays: the flow's port budgets still take one reference for
+       both corners, and no input gets it on top of the margin. No silicon
+       fault, because sign-off times each corner alone.
+     - Sign-off's hold check at FF in the whole run (Release 1.2 record).
    * - The hold margin's reason cannot be reproduced. The settings cite a
        record (Hold repair of release 1.2) that no document holds, and no
        script compares the hold slack after global routing with
@@ -359,9 +359,19 @@ their figures below are those of the commits that made each change.
        early derate), far above the lead. The matrix table, fed in front
        of its write registers' gate, loses that gate's delay on setup at its
        write pins and gains it on hold.
-     - Sign-off's slack at SS and FF (setup +39.9 ps and hold +9.8 ps on
-       the final layout), estimates at the macros. Core skew 68.9 ps at SS
-       by the clock skew check.
+     - Sign-off's slack at SS and FF, estimates at the macros. The second
+       feed was later taken out (next row), so only the matrix table still
+       leads the registers, by up to 17 ps at SS.
+   * - The macros' second feed, one tree level higher, loads a net above
+       other registers' branches. On the gated RTL's layout it put all
+       sixteen cache macro buffers on one net above two level-4 tree
+       buffers (76 fF), the coordinate generator's branch arrived at 309 ps
+       at SS, and the core skew was 93.9 ps against 80 ps. Found by ``make
+       clock-skew`` in the whole run, not by reading.
+     - high
+     - The second feed is taken out (commit ``baa3833``). Skew 65.1 ps at
+       SS.
+     - ``make clock-skew`` (own check of ``make signoff``).
    * - A chosen M5 strap offset moves the via stacks onto reserved M6 and
        M7 tracks, or still leaves a cache channel with one strap of a
        supply.

@@ -769,13 +769,17 @@ A cache macro is fed from the net that feeds the nearest register leaf with
 no clock gate in front of it. The matrix table takes its write data from
 gated registers, so it is fed from the net in front of their clock gate
 instead. Beside a free leaf 75 um away, the table was clocked 25 ps after its
-write registers at FF, and its write pins took 500 hold buffers. Last, the
-tree is timed at SS, and a macro still clocked after the mean arrival of the
-registers is fed from one tree level higher. The cache macros have a hold
-time of 50 ps, and clocked late they took most of the hold buffers outside
-the scan chains. In the layout of commit ``e31302d`` the step moved all
-sixteen cache macros, from 31 to 49 ps after the registers' mean to 12 to
-40 ps before it, and the hold buffers at macro pins fell from 684 to 67.
+write registers at FF, and its write pins took 500 hold buffers.
+
+A second step once fed every macro still clocked after the registers' mean
+at SS from one tree level higher. On release 1.1's RTL (commit
+``e31302d``) it moved the sixteen cache macros from 31 to 49 ps after that
+mean to 12 to 40 ps before it. On the gated RTL it put all sixteen macro
+buffers on one net above two of the tree's level-4 buffers (76 fF), so the
+coordinate generator's branch arrived at 309 ps and the core skew at SS was
+93.9 ps, over the 80 ps of the clocking table. The step was taken out
+(commit ``baa3833``). The cache macros are now clocked up to about 26 ps
+after the registers' mean at SS, and the skew is 65.1 ps.
 
 Scan chains
 ~~~~~~~~~~~
@@ -794,6 +798,9 @@ stitch is:
 - A chain runs through its band's leaves from west to east by their centres,
   and within a leaf from the flop nearest the last one to the nearest flop
   left.
+- A chain starts on the earliest clocked leaf at SS among those within one
+  cluster diameter (30 um) of its band's westmost leaf, at the flop nearest
+  its scan input.
 - A synchronizer's first stage never ends a chain.
 
 The core chains therefore differ in length by one flop at most, and the ring
@@ -803,6 +810,13 @@ joined flops on different leaves, and at FF those hops had a median hold
 slack of 11.7 ps before repair, against 18.3 ps within a leaf. In the layout
 of commit ``39cbabe`` 95% of the hops (13,721 of 14,487) join flops on one
 leaf.
+
+The start on an early leaf is for the scan inputs' hold. The input ports'
+budgets count from the register nearest the mean clock arrival, which the
+flow, with both corners loaded, takes later at FF than sign-off does (143.4
+against 134.6 ps on release 1.1's layout). An input path repaired to the
+flow's margin therefore keeps less in sign-off. Started at the westmost
+leaf, ``scan_in[3]`` kept +0.2 ps at FF in sign-off.
 
 Hold repair
 ~~~~~~~~~~~
