@@ -27,3 +27,17 @@ eis_warp_1_1,setup_slack_ns,0.028538
 eis_warp_1_1,synth_cells,60403
 eis_warp_1_1,timed_endpoints,61820
 eis_warp_1_1,wire_length_um,488811
+eis_warp_1_2,bench_samples_per_cycle,0.9831
+eis_warp_1_2,cell_area_um2,9876.75
+eis_warp_1_2,core_area_um2,46705.6
+eis_warp_1_2,die_area_um2,48709.4
+eis_warp_1_2,excepted_endpoints,2125
+eis_warp_1_2,exceptions,13
+eis_warp_1_2,hold_slack_ns,0.004842
+eis_warp_1_2,max_delays_ns,14.6368
+eis_warp_1_2,period_ns,0.9434
+eis_warp_1_2,power_mw,99.654
+eis_warp_1_2,setup_slack_ns,0.061814
+eis_warp_1_2,synth_cells,48871
+eis_warp_1_2,timed_endpoints,61754
+eis_warp_1_2,wire_length_um,427545
