@@ -65,7 +65,7 @@ on every strap.
 The static drop limit is 2.5% of the supply on each rail, counted from the
 SoC's bumps to the cells, so the block's share and the SoC's share add. With
 ideal supplies on its M9 straps, the block's own drop in release 1.2's
-sign-off is [[FIGURE: static drop on VDD, release 1.2 sign-off, %]] on VDD and [[FIGURE: static drop on VSS, release 1.2 sign-off, %]] on VSS, at [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]] from the workload's
+sign-off is 1.38% on VDD and 1.52% on VSS, at 99.7 mW from the workload's
 activity at TT. Both rest on the macros' estimated power, so they are
 estimates. The SoC's grid, from the bumps to the block's straps, may take
 the rest of the 2.5% on each rail.
@@ -96,15 +96,29 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. Release 1.2 feeds the macro
-clock pins no later than the registers (a ``BUFx12`` at each macro clock
-pin, and the matrix table fed ahead of the clock gate of its write
-registers), and its many new clock gates lie in the tree, so its insertion
+paths, over the input transition at the port. Release 1.2 drives each macro
+clock pin from a ``BUFx12``, feeds the matrix table ahead of the clock gate
+of its write registers, and has many new clock gates in the tree, so its insertion
 differs from release 1.1's. An SoC run must read release 1.2's models. For
 a rising edge with 20 ps of input transition, its functional-mode models
 give:
 
-[[FIGURE: core_clk and ring_clk insertion delay, min and max at SS, TT and FF for a rising edge with 20 ps of input transition, release 1.2 functional-mode models, as a table like release 1.1's]]
+========  ======  ========  ========  ==============  ==============
+Clock     Corner  Min (ps)  Max (ps)  Min, 1.1 (ps)   Max, 1.1 (ps)
+========  ======  ========  ========  ==============  ==============
+core_clk  SS      162.9     292.4     189.5           310.4
+core_clk  TT      125.7     228.2     140.5           235.9
+core_clk  FF      104.6     189.9     113.2           190.2
+ring_clk  SS      99.2      168.3     88.8            154.2
+ring_clk  TT      75.0      134.7     68.4            121.1
+ring_clk  FF      61.0      113.0     56.2            100.4
+========  ======  ========  ========  ==============  ==============
+
+These are the smallest and largest entries of the minimum and maximum clock
+tree paths over the models' transition range, as ``make views-compare``
+reads them (Timing model changes of release 1.2, from the whole run with
+``--record`` of commit ``635344a``), so they span more than the 20 ps edge
+of release 1.1's table below.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)
 gave, for the same edge and with release 1.0's for comparison:
@@ -165,7 +179,7 @@ Scan is full scan over 16 chains, shifted at 100 MHz with ``scan_mode`` and
 ``scan_en`` at 1. In functional mode the SoC must hold both at 0, which the
 block's constraints assume. No chain mixes the two clock domains: chain 0
 holds the ring domain and chains 1 to 15 the core, which share the core's
-flops evenly. In release 1.2 the longest chain has [[FIGURE: longest scan chain of release 1.2, flops, from its scan definition]] flops (release 1.1:
+flops evenly. In release 1.2 the longest chain has 925 flops (release 1.1:
 927), and two chained engines give 16 chains of twice that at most, each
 still in one domain.
 
@@ -241,7 +255,7 @@ estimates:
   through a macro sets.
 - The static drop and the power rest on an estimated macro power of 2.0 mW
   for each of the 16 cache macros and 0.5 mW for the matrix table, 32.5 mW
-  of the block's [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]].
+  of the block's 99.7 mW.
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -258,22 +272,22 @@ changes nothing that the SoC connects to, but it changes the scan order:
 - Inside the block, registers are clock-gated by entry and by group,
   register bits that only hold zero are dropped, the placement density is
   0.70, every cache pin channel keeps two whole M5 VDD and VSS pairs, and
-  the macro clock pins are fed no later than the registers. The
+  each macro clock pin has its own BUFx12 leaf buffer. The
   specification describes these under Floorplan and Clocking.
 - The scan chains are stitched again along the clock tree's leaves, so the
   chain order is new, and patterns must come from release 1.2's scan
-  definition. The longest chain has [[FIGURE: longest scan chain of release 1.2, flops, from its scan definition]] flops (927).
+  definition. The longest chain has 925 flops (927).
 - Hold is repaired to a margin of 10 ps on top of the constraints' 8 ps
   uncertainty, in place of 20 ps. The margin covers the largest gap seen
   between the flow's estimated hold slack and sign-off's (9.7 ps, on
   release 1.1's layout), so the block carries far fewer hold buffers. Its
-  worst hold slack in sign-off is [[FIGURE: worst hold slack at FF, release 1.2 sign-off, ps]] at FF (+11.8 ps).
-- The timing models' port arcs moved by up to [[FIGURE: largest change of a port arc against release 1.1's models at SS, make views-compare, ps]] at SS, and the core
-  clock's insertion by up to [[FIGURE: largest change of the core clock's insertion delay against release 1.1's models, ps]] (``make views-compare``). An SoC run
+  worst hold slack in sign-off is +4.8 ps at FF (+11.8 ps).
+- The timing models' port arcs moved by up to 272 ps (clock to ``ring_out_data[4]`` at the table's largest load, with the ring's paths at +1.6 ns) at SS, and the core
+  clock's insertion by up to -26.7 ps (``make views-compare``). An SoC run
   must read release 1.2's models.
-- Power on the workload is [[FIGURE: power on the workload at TT, release 1.2 sign-off, mW]] (release 1.1: 109.6 mW), leakage in the
-  models [[FIGURE: leakage at SS in release 1.2's models, mW]] at SS (3.15 mW), and the block's own static drop on VDD
-  [[FIGURE: static drop on VDD, release 1.2 sign-off, %]] (2.24%), both estimates.
+- Power on the workload is 99.7 mW (release 1.1: 109.6 mW), leakage in the
+  models 3.36 mW at SS (3.15 mW), and the block's own static drop on VDD
+  1.38% (2.24%), both estimates.
 
 Release 1.1 against release 1.0
 -------------------------------

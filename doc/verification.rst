@@ -580,3 +580,24 @@ Known gaps
 - The design's assertions are switched off for the first 20 ns of a run,
   until both reset synchronizers have been flushed, because before that the
   synchronized resets themselves are random.
+
+Release 1.2
+-----------
+
+Release 1.2 runs the same twelve bench runs, unchanged. In the whole run
+with ``--record`` on commit ``635344a`` coverage is 99.74% of lines and
+99.38% of branches, and the main mutant draw catches 27 of 30 and 20 of 20
+control mutants. The second draw (``signoff run signoff/eis_warp_1_2.toml
+--only design,bench,coverage,mutants --seed 1 -j 3``) catches 30 of 30, with
+two more proved equivalent, and 17 of 20 control mutants. Every survivor
+lies in a line that release 1.2 did not change: the table request
+synchronizer's reset in ``cfg_regs``, the fill schedule's row address
+compare and the fill queues' age compare in the main draw, and the fill
+queues' ``any_full``, the coordinate generator's ``advance`` and the
+resampler's ``s3_strip_last`` among the control mutants. No new test was
+written for them.
+
+``make release-compare`` runs all twelve runs on release 1.1's RTL and on
+this release's and requires equal logs and port records. This is the
+evidence that the clock gates and the dropped bits keep the function, with
+the gate probe above for the per-entry register files.

@@ -38,6 +38,10 @@ Release 1.1, whole run with --record       final      +28.5     0         +11.8 
 Release 1.2, channel straps                final      +28.8     0         +12.2  0         --   11,492      channel_straps_density.rst
 Release 1.2, density 0.70                  final      +39.9     0         +9.8   0         --   11,448      channel_straps_density.rst
 Density 0.75 (not adopted)                 final      +25.6     0         +11.5  0         --   --          channel_straps_density.rst
+Release 1.2, gated RTL, no setup margin    final      +23.4     0         +5.0   0         --   9,875       release_1_2.rst
+Release 1.2, macros' second feed           final      +54.9     0         +9.2   0         0    9,891       release_1_2.rst
+Release 1.2, whole run with --record       final      +61.8     0         +4.8   0         0    9,877       release_1_2.rst
+Release 1.2                                final      +61.8     0         +4.8   0         0    9,877       release_1_2.rst
 Resampler fence (not adopted)              final      +39.1     0         +10.7  0         --   --          channel_straps_density.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
