@@ -305,14 +305,14 @@ bench-copy:
 	    -- 'rm -rf $(BENCH_COPY)/tb && mkdir -p $(BENCH_COPY) && cp -r tb $(BENCH_COPY)/ && \
 	    for patch in $(BENCH_PATCHES); do patch -s -d $(BENCH_COPY) -p1 --no-backup-if-mismatch <$$patch || exit 1; done'
 
-# Release 1.1's outline and pins, which release 1.2 keeps (views/1.1/eis_warp_outline.def, cut from its final DEF)
-FROZEN_OUTLINE ?= views/1.1/$(TOP)_outline.def
+# Release 1.2's outline and pins, which release 2.0 keeps (views/1.2/eis_warp_outline.def, cut from its final DEF)
+FROZEN_OUTLINE ?= views/1.2/$(TOP)_outline.def
 
 # Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
 # Include files add their targets to OWN_CHECKS.
 OWN_CHECKS += check-floorplan check-floorplan-final check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG ?= signoff/$(TOP)_1_2.toml
+SIGNOFF_CONFIG ?= signoff/$(TOP)_2_0.toml
 signoff: signoff-run
 
 signoff-run: gds views bench-copy

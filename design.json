@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9434,
-      "target_ns": 0.9434
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",

@@ -1,7 +1,7 @@
 # Functional mode of eis_warp (times in ps, loads in fF)
 
 # Clocks
-create_clock -name core_clk -period 943.4 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
@@ -52,7 +52,7 @@ set_output_delay {*}$ring -max 2750 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Core reset, 55% of the core period
-set_input_delay {*}$core -max 518.9 [get_ports core_rst_n]
+set_input_delay {*}$core -max 440 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # Scan chains: chain 0 holds the ring domain, chains 1 to 15 the core
@@ -60,9 +60,9 @@ set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in
                              scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
                               scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max 518.9 $core_scan_in
+set_input_delay {*}$core -max 440 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 518.9 $core_scan_out
+set_output_delay {*}$core -max 440 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 2750 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
@@ -73,16 +73,16 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
 # Ring to core carries only four-phase requests into two-flop synchronizers and data that is held
 # stable from before the request until after the acknowledge, so one core period bounds the skew
 # between request and data without a phase relation between the clocks.
-set_max_delay 943.4 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring carries acknowledges and status levels, each into a two-flop synchronizer, so one
 # core period bounds the wire and logic delay in front of the first stage.
-set_max_delay 943.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The ring reset port also enters the core, through one two-flop synchronizer (u_cfg_regs.u_ring_reset_port_sync)
 # whose output only stops the core from taking a crossing while the port is low; the port falls three ring edges
 # before the ring acts on it. The port's ring budget above stands in front of the core, and one core period bounds
 # the wire and buffers beyond it.
-set_max_delay 3693.4 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+set_max_delay 3550 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]

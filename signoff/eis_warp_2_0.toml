@@ -1,4 +1,4 @@
-# Release 1.2: the power and area recovery of release 1.1, on its outline and pins. The bench is tb/ with the
+# Release 2.0: the 1.25 GHz grade of the engine, on release 1.2's outline and pins. The bench is tb/ with the
 # patches in eco/ applied to a copy (make bench-copy).
 include = "signoff/eis_warp.limits.toml"
 design = "design.json"
@@ -12,18 +12,27 @@ design = "design.json"
 # set aside in some runs and stays a survivor in others.
 patience = 5
 
+# Build folder of the layout to judge: -D build=FOLDER times another one, such as release 1.2's at this clock
+[vars]
+build = "build/eis_warp"
+
 # Synthesized netlist, routed layout and its GDS
 [files]
-synth = "build/eis_warp/synth/synth.v"
-def = "build/eis_warp/final.def"
-gds = "build/eis_warp/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
-# Only what the SoC's top level sees is held to release 1.1's final layout: the ports, their pin shapes and
+# Only what the SoC's top level sees is held to release 1.2's final layout: the ports, their pin shapes and
 # order, and the die and core outline. The start is the outline cut from that layout (flow/outline_reference.py).
 [frozen]
-start = "views/1.1/eis_warp_outline.def"
+start = "views/1.2/eis_warp_outline.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 must drop into the SoC's top level in place of release 1.1 without rework"
+reason = "the 1.25 GHz grade must drop into the SoC's top level in place of release 1.2 without rework"
+
+# The grade's clock: core_clk at 1.25 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.8
 
 # Throughput of the workload with the queue: about one sample a cycle beyond the strip's start and end.
 [[goal]]
@@ -41,27 +50,27 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # Committed hand-off views, each against the one that make views has just written
 [[rebuilt]]
-committed = "views/1.2/eis_warp.lef"
+committed = "views/2.0/eis_warp.lef"
 built = "build/eis_warp/views/eis_warp.lef"
 
 [[rebuilt]]
-committed = "views/1.2/eis_warp_func_ss.lib"
+committed = "views/2.0/eis_warp_func_ss.lib"
 built = "build/eis_warp/views/eis_warp_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.2/eis_warp_func_tt.lib"
+committed = "views/2.0/eis_warp_func_tt.lib"
 built = "build/eis_warp/views/eis_warp_func_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.2/eis_warp_func_ff.lib"
+committed = "views/2.0/eis_warp_func_ff.lib"
 built = "build/eis_warp/views/eis_warp_func_ff.lib"
 
 [[rebuilt]]
-committed = "views/1.2/eis_warp_shift_ss.lib"
+committed = "views/2.0/eis_warp_shift_ss.lib"
 built = "build/eis_warp/views/eis_warp_shift_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.2/eis_warp_shift_ff.lib"
+committed = "views/2.0/eis_warp_shift_ff.lib"
 built = "build/eis_warp/views/eis_warp_shift_ff.lib"
 
 # Modes: functional, and scan shift with scan_en and scan_mode held at 1
