@@ -47,3 +47,26 @@ baseline: baseline-power baseline-hold
 	@{ echo "# Baseline of $(BASE_BUILD) and $(BASE_SIGNOFF), written by flow/power_breakdown.py and" \
 	    "flow/hold_buffers.py (make baseline)"; echo; cat $(BASELINE)/power.rpt $(BASELINE)/hold.rpt; } >$(BASELINE)/baseline.rpt
 	@echo "baseline: $(BASELINE)/baseline.rpt"
+
+# Timing of a routed layout at this release's constraints: the sign-off run's endpoint slacks by mode and corner,
+# the histogram and the failing register groups at SS, then the worst path into each group's worst register on
+# the layout, against the same path on ideal wires.
+# make timing-baseline BASE_BUILD=build/release_1_2 BASE_SIGNOFF=build/signoff/baseline_800 BASELINE=build/baseline_800
+TIMING_BASELINE = $(BASELINE)/timing
+timing_session = UNITS="$(WORST_UNITS)" CORNER=ss MODE_SDC=constraints/func.sdc CHECK=max PATH_COUNT=10 \
+    OUT_DIR=$(TIMING_BASELINE)/func_ss IN_DB=$(BASE_BUILD)/final.odb GROUP_ENDPOINTS=$(TIMING_BASELINE)/endpoints.txt
+.PHONY: timing-baseline
+timing-baseline: $(FAST_MACRO_LIBS)
+	@rm -rf $(TIMING_BASELINE) && mkdir -p $(TIMING_BASELINE)/func_ss
+	python3 flow/timing_baseline.py --signoff $(BASE_SIGNOFF) --output $(TIMING_BASELINE)/slacks.rpt \
+	    --endpoints $(TIMING_BASELINE)/endpoints.txt
+	@$(timing_session) IN_SPEF=$(BASE_BUILD)/final.spef $(call layout_corners,flow/worst_paths.tcl,) \
+	    >$(TIMING_BASELINE)/paths.log 2>&1
+	@$(timing_session) IDEAL_PATHS=$(TIMING_BASELINE)/func_ss/pairs.txt $(call layout_estimates,flow/worst_paths.tcl,) \
+	    >>$(TIMING_BASELINE)/paths.log 2>&1
+	python3 flow/worst_paths.py --session "func mode, setup at SS" $(TIMING_BASELINE)/func_ss 10 \
+	    --groups "func mode, setup at SS" $(TIMING_BASELINE)/func_ss --output $(TIMING_BASELINE)/paths.rpt >/dev/null
+	@{ echo "# Timing of $(BASE_BUILD) against $(BASE_SIGNOFF), written by flow/timing_baseline.py and" \
+	    "flow/worst_paths.py (make timing-baseline)"; echo; cat $(TIMING_BASELINE)/slacks.rpt; echo; \
+	    cat $(TIMING_BASELINE)/paths.rpt; } >$(BASELINE)/timing.rpt
+	@echo "timing baseline: $(BASELINE)/timing.rpt"

@@ -23,6 +23,11 @@ WIRE_SHARE = 0.25
 DELAY_CELL_SHARE = 0.10
 # A hold path counts as limited by skew when the capture clock comes this much later than the launch
 HOLD_SKEW_PS = 10.0
+# Cells that a path's kind is read from: clock gates on its clock paths, adder cells, and and-or cells that
+# synthesis builds multiplexers from
+CLOCK_GATE = re.compile(r"^ICG")
+ARITHMETIC_CELL = re.compile(r"^(FA|HA|MAJ|XOR|XNOR)")
+SELECT_CELL = re.compile(r"^(AO|OA|AOI|OAI)\d{3}")
 
 
 def unit_of(instance, pin):
@@ -79,6 +84,15 @@ def analyse(check, ideal):
     elif capture_clock:
         skew = capture_clock[-1]["arrival"] - first["arrival"]
 
+    launch_latency = launch_clock[-1]["arrival"] - launch_clock[0]["arrival"] if launch_clock else None
+    capture_latency = capture_clock[-1]["arrival"] - capture_clock[0]["arrival"] if capture_clock else None
+    gates = "".join(side for side, clock in (("L", launch_clock), ("C", capture_clock))
+                    if any(CLOCK_GATE.match(point["cell"]) for point in clock))
+    kinds = [point["cell"] for previous, point in zip(source, source[1:])
+             if point["instance"] != previous["instance"] and point is not last]
+    arithmetic = sum(bool(ARITHMETIC_CELL.match(cell)) for cell in kinds)
+    selection = sum(bool(SELECT_CELL.match(cell)) for cell in kinds)
+
     macro = first["cell"].startswith(MACRO_PREFIX)
     if check["path_type"] == "max":
         if macro and clock_to_output >= MACRO_SHARE * data:
@@ -113,6 +127,13 @@ def analyse(check, ideal):
         "wire_share": wire / data if data > 0 else 0.0,
         "skew": skew * PS if skew is not None else None,
         "limit": limit,
+        "launch_latency": launch_latency * PS if launch_latency is not None else None,
+        "capture_latency": capture_latency * PS if capture_latency is not None else None,
+        "gates": gates or "-",
+        "arithmetic": arithmetic,
+        "selection": selection,
+        "port": not first["instance"] or not last["instance"],
+        "macro": macro or last["cell"].startswith(MACRO_PREFIX),
     }
 
 
@@ -169,6 +190,36 @@ def session(title, folder, count):
     return text
 
 
+def group_table(title, folder):
+    ideal = ideal_paths(folder)
+    paths = sorted(glob.glob(os.path.join(folder, "group_*.json")),
+                   key=lambda path: int(re.search(r"group_(\d+)", path).group(1)))
+    if not paths:
+        sys.exit(f"worst_paths: no group path in {folder}")
+    header = ("#", "slack", "endpoint", "startpoint", "cells", "adders", "and-or", "data", "wire%", "launch",
+              "capture", "gated", "port", "macro", "limit")
+    body = []
+    for rank, path in enumerate(paths, 1):
+        check = read_checks(path)[0]
+        key = (check["startpoint"], check["endpoint"])
+        if key not in ideal:
+            sys.exit(f"worst_paths: no path on ideal wires from {key[0]} to {key[1]} in {folder}")
+        row = analyse(check, ideal[key])
+        latency = lambda value: "--" if value is None else f"{value:.1f}"
+        body.append((str(rank), f"{row['slack']:.1f}", row["end"], row["start"], str(row["cells"]), str(row["arithmetic"]),
+                     str(row["selection"]), f"{row['data']:.1f}", f"{100 * row['wire_share']:.0f}",
+                     latency(row["launch_latency"]), latency(row["capture_latency"]), row["gates"],
+                     "yes" if row["port"] else "-", "yes" if row["macro"] else "-", row["limit"]))
+    lines = [title + ", worst path of each named group", "=" * (len(title) + 34),
+             "adders: full and half adder, majority and XOR cells on the path. and-or: three-input and wider and-or cells. "
+             "launch, capture: clock latency at the launching and capturing register. gated: a clock gate on the launch (L) "
+             "or capture (C) clock path."]
+    widths = [max(len(cells[column]) for cells in [header] + body) for column in range(len(header))]
+    for cells in [header] + body:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
+    return "\n".join(lines) + "\n"
+
+
 def table(title, rows):
     lines = [title, "=" * len(title)]
     header = ("#", "slack", "group", "startpoint", "endpoint", "start unit", "end unit", "cells", "data",
@@ -190,6 +241,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--session", nargs=3, action="append", metavar=("TITLE", "FOLDER", "COUNT"), required=True,
                         help="a session's title, its folder and how many of its worst paths to show")
+    parser.add_argument("--groups", nargs=2, action="append", default=[], metavar=("TITLE", "FOLDER"),
+                        help="a session whose group_*.json paths to tabulate")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -199,6 +252,8 @@ def main():
             "skew: capture minus launch clock arrival.\n"]
     for title, folder, count in arguments.session:
         text.extend(session(title, folder, int(count)))
+    for title, folder in arguments.groups:
+        text.append(group_table(title, folder))
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(text))
     sys.stdout.write("\n".join(text))

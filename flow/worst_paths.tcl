@@ -55,6 +55,21 @@ set paths [list -path_delay $check -corner $corner -group_path_count $count -end
 report_checks {*}$paths -format json > $::env(OUT_DIR)/paths.json
 report_checks {*}$paths -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(OUT_DIR)/paths.txt
 
+# Worst path into each endpoint named in GROUP_ENDPOINTS, such as the worst register of each failing group
+set group_ends {}
+if {[info exists ::env(GROUP_ENDPOINTS)]} {
+    set names [open $::env(GROUP_ENDPOINTS)]
+    set index 0
+    while {[gets $names name] >= 0} {
+        set to [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+        set found [find_timing_paths -to $to -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $found]} { error "worst_paths: no path to $name" }
+        report_checks -to $to -path_delay $check -corner $corner -format json > [file join $::env(OUT_DIR) group_[incr index].json]
+        lappend group_ends {*}$found
+    }
+    close $names
+}
+
 # Worst path out of and into the SRAM macros
 set macros [get_cells -filter "ref_name =~ fakeram*" *]
 set macro_paths [list -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -83,7 +98,7 @@ close $slacks
 
 # Their start and end points, for the session on ideal wires
 set ends [concat [find_timing_paths {*}$paths] [find_timing_paths -from $macros {*}$macro_paths] \
-    [find_timing_paths -to $macros {*}$macro_paths]]
+    [find_timing_paths -to $macros {*}$macro_paths] $group_ends]
 set pairs [open $::env(OUT_DIR)/pairs.txt w]
 foreach end $ends {
     puts $pairs [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
