@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the bench on two or more builds of the RTL and compares their logs and port records run for run."""
+"""Runs the bench on two builds of the RTL and compares the transfers at their ports run for run."""
 
 import argparse
 import collections
@@ -158,34 +158,51 @@ def verdict(code, log, record, report):
     return "pass"
 
 
-def first_difference(reference, candidate):
-    for index, (left, right) in enumerate(zip(reference, candidate)):
-        if left != right:
-            return index, left, right
-    if len(reference) != len(candidate):
-        index = min(len(reference), len(candidate))
-        return index, (reference + ["(end)"])[index], (candidate + ["(end)"])[index]
-    return None
-
-
-def kinds(record):
-    return collections.Counter(line.split()[0] for line in record if line.split())
+# Port streams of a record. A line is "kind stamp fields..." with the stamp in core cycles, or in ring cycles for
+# the ring's kinds. The end line only closes the record.
+RING_KINDS = ("ring_rst_n", "ring_out")
 
 
 def streams(record):
     by_kind = collections.defaultdict(list)
     for line in record:
-        if line.split():
-            by_kind[line.split()[0]].append(line)
+        words = line.split()
+        if len(words) < 2 or words[0] == "end":
+            continue
+        try:
+            stamp = int(words[1])
+        except ValueError:
+            stamp = None
+        by_kind[words[0]].append((stamp, " ".join([words[0], *words[2:]])))
     return by_kind
 
 
-def summary(record):
-    frames = [line.split()[1] for line in record if line.startswith("frame_done ")]
-    ends = [line.split()[1] for line in record if line.startswith("end ")]
-    counts = kinds(record)
-    return {"frames": len(frames), "last frame_done": frames[-1] if frames else "-", "end": ends[-1] if ends else "-",
-            "w": counts["w"], "ar": counts["ar"]}
+def end_cycle(record):
+    ends = [line.split() for line in record if line.startswith("end ")]
+    return int(ends[-1][1]) if ends and len(ends[-1]) > 1 and ends[-1][1].isdigit() else None
+
+
+def compare_stream(kind, old, new):
+    """The first transfer whose content differs, else the stamps' moves."""
+    for index, ((_, left), (_, right)) in enumerate(zip(old, new)):
+        if left != right:
+            return f"'{kind}' transfer {index + 1} of {len(old)} differs: {left} | {right}", None
+    if len(old) != len(new):
+        index = min(len(old), len(new))
+        extra = (old + new)[index][1] if len(old) > len(new) else new[index][1]
+        side = "reference" if len(old) > len(new) else "candidate"
+        return f"'{kind}' has {len(old)} and {len(new)} transfers, the first unmatched on the {side}: {extra}", None
+    if any(stamp is None for stamp, _ in old + new):
+        return f"'{kind}' has a record line without a cycle stamp", None
+    moves = [right - left for (left, _), (right, _) in zip(old, new)]
+    return None, moves
+
+
+def move_figures(moves):
+    if not moves:
+        return {"first": "-", "last": "-", "min": "-", "max": "-", "mean": "-"}
+    return {"first": f"{moves[0]:+d}", "last": f"{moves[-1]:+d}", "min": f"{min(moves):+d}",
+            "max": f"{max(moves):+d}", "mean": f"{sum(moves) / len(moves):+.1f}"}
 
 
 def compare_benches(arguments):
@@ -208,10 +225,11 @@ def compare_benches(arguments):
         if not path or not os.access(path, os.X_OK):
             fail(f"no bench binary in {item}")
         builds.append((label, path))
+    if len(builds) != 2:
+        fail("give exactly two builds, the reference first")
     report = re.compile(arguments.report)
-    ignore = re.compile(arguments.ignore)
 
-    # Every run on every build, a few at a time
+    # Every run on both builds, a few at a time
     start = time.time()
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -227,77 +245,66 @@ def compare_benches(arguments):
         for future in concurrent.futures.as_completed(futures):
             name, code, seconds = future.result()
             results[futures[future], name] = (code, seconds)
-    print(f"compare benches: {len(futures)} runs in {time.time() - start:.0f} s with {arguments.jobs} at a time")
+    print(f"compare benches: {len(futures)} runs at {period} ns in {time.time() - start:.0f} s "
+          f"with {arguments.jobs} at a time")
 
-    def kept(lines):
-        return [line for line in lines if not ignore.search(line)]
-
+    reference, candidate = builds[0][0], builds[1][0]
     problems = []
     failed_runs = 0
-    ignored = set()
-    reference = builds[0][0]
     rows = []
+    moved = 0
     for name in names:
         seen = {}
         for label, _ in builds:
             folder = os.path.join(arguments.folder, label)
             log = read_lines(os.path.join(folder, f"{name}.log"))
             record = read_lines(os.path.join(folder, f"{name}.rec"))
-            code, seconds = results[label, name]
+            code, _ = results[label, name]
             state = verdict(code, log, record, report)
             if state != "pass":
                 failed_runs += 1
                 problems.append(f"{name} on {label}: {state}, see {os.path.join(folder, name + '.log')}")
-            seen[label] = (state, log or [], record or [])
-            rows.append((name, label, state, seconds, summary(record or [])))
-        for label, _ in builds[1:]:
-            for what, index in (("records", 2), ("logs", 1)):
-                left = seen[reference][index]
-                right = seen[label][index]
-                if what == "logs":
-                    ignored.update([len(left) - len(kept(left)), len(right) - len(kept(right))])
-                    left = kept(left)
-                    right = kept(right)
-                found = first_difference(left, right)
-                if found is None:
-                    continue
-                line, old, new = found
-                problems.append(f"{name}: {what} differ between {reference} and {label}, first at line {line + 1}:\n"
-                                f"    {reference}: {old}\n    {label}: {new}")
-                if what != "records":
-                    continue
+            seen[label] = (state, record or [])
+        if seen[reference][0] != "pass" or seen[candidate][0] != "pass":
+            continue
 
-                # Each kind of transfer on its own: its count, and its first record that moved or changed
-                old_streams = streams(left)
-                new_streams = streams(right)
-                for kind in sorted(set(old_streams) | set(new_streams)):
-                    old_kind = old_streams.get(kind, [])
-                    new_kind = new_streams.get(kind, [])
-                    found = first_difference(old_kind, new_kind)
-                    if found is None:
-                        continue
-                    count = f"{len(old_kind)} and {len(new_kind)}"
-                    if len(old_kind) == len(new_kind):
-                        count = f"{len(old_kind)} on both"
-                    problems.append(f"{name}: '{kind}' records ({count}) first differ at record {found[0] + 1}: "
-                                    f"{found[1]} | {found[2]}")
+        # Each port stream on its own: the same transfers in the same order, stamps free to move
+        old_streams = streams(seen[reference][1])
+        new_streams = streams(seen[candidate][1])
+        for kind in sorted(set(old_streams) | set(new_streams)):
+            problem, moves = compare_stream(kind, old_streams.get(kind, []), new_streams.get(kind, []))
+            if problem:
+                problems.append(f"{name}: {problem}")
+                continue
+            if any(moves):
+                moved += 1
+            unit = "ring" if kind in RING_KINDS else "core"
+            rows.append((name, kind, len(moves), unit, move_figures(moves)))
+        old_end = end_cycle(seen[reference][1])
+        new_end = end_cycle(seen[candidate][1])
+        rows.append((name, "end", 1, "core", move_figures([new_end - old_end])))
 
-    # One row a run and build
-    width = max(len(name) for name in names)
-    print(f"{'run':<{width}} {'build':<12} {'verdict':<14} {'frames':>6} {'last frame_done':>15} {'end cycle':>9} "
-          f"{'w beats':>7} {'ar':>5} {'seconds':>7}")
-    for name, label, state, seconds, figures in rows:
-        print(f"{name:<{width}} {label:<12} {state:<14} {figures['frames']:>6} {figures['last frame_done']:>15} "
-              f"{figures['end']:>9} {figures['w']:>7} {figures['ar']:>5} {seconds:>7.1f}")
-    print(f"compare benches: lines of wall-clock time left out of each log: {' or '.join(map(str, sorted(ignored)))}")
-    for problem in problems:
-        print(f"compare benches: {problem}")
-    labels = " and ".join(label for label, _ in builds)
+    # One row a run and stream: how the candidate's stamps moved against the reference's
+    lines = []
+    if rows:
+        width = max(len(name) for name, *_ in rows)
+        lines.append(f"{'run':<{width}} {'stream':<11} {'transfers':>9} {'cycles':<6} {'first':>7} {'last':>7} "
+                     f"{'min':>7} {'max':>7} {'mean':>8}")
+        for name, kind, count, unit, figures in rows:
+            lines.append(f"{name:<{width}} {kind:<11} {count:>9} {unit:<6} {figures['first']:>7} {figures['last']:>7} "
+                         f"{figures['min']:>7} {figures['max']:>7} {figures['mean']:>8}")
+    lines.extend(f"compare benches: {problem}" for problem in problems)
     if problems:
-        print(f"compare benches: FAIL {len(problems)} problems over {len(names)} runs of {labels}, "
-              f"{failed_runs} runs failed")
+        lines.append(f"compare benches: FAIL {len(problems)} problems over {len(names)} runs of {reference} and "
+                     f"{candidate}, {failed_runs} runs failed")
+    else:
+        lines.append(f"compare benches: PASS {len(names)} runs pass on {reference} and {candidate} with the same "
+                     f"transfers in the same order on every port stream, {moved} streams moved")
+    with open(os.path.join(arguments.folder, "moves.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if problems:
         sys.exit(2 if failed_runs else 1)
-    print(f"compare benches: PASS {len(names)} runs pass on {labels}, with equal port records and logs")
 
 
 def main():
@@ -322,15 +329,14 @@ def main():
     parameter.add_argument("--value", required=True)
     parameter.set_defaults(handler=set_parameter)
 
-    benches = commands.add_parser("benches", help="every run of the bench on each build, compared with the first")
-    benches.add_argument("--design", required=True, help="design.json whose bench section gives the runs")
-    benches.add_argument("--bench", action="append", required=True, help="LABEL=BINARY; the first is the reference")
+    benches = commands.add_parser("benches", help="every run of the bench on two builds, compared with the first")
+    benches.add_argument("--design", required=True, help="design.json whose bench section and period give the runs")
+    benches.add_argument("--bench", action="append", required=True, help="LABEL=BINARY, twice; the first is the reference")
     benches.add_argument("--folder", required=True, help="folder of the logs and records, one folder a build")
     benches.add_argument("--args", default="", help="arguments ahead of each run's plusargs")
     benches.add_argument("--jobs", type=int, default=1)
     benches.add_argument("--timeout", type=float, default=300.0, help="seconds a run may take")
     benches.add_argument("--report", required=True, help="pattern of the lines that the simulator adds after a run")
-    benches.add_argument("--ignore", required=True, help="pattern of the lines that carry wall-clock time")
     benches.set_defaults(handler=compare_benches)
 
     arguments = parser.parse_args()

@@ -1,12 +1,15 @@
-# Release 1.2 against release 1.1, run for run on one bench. Include after flow/checks.mk.
+# Release 2.0 against release 1.2, run for run on one bench. Include after flow/checks.mk.
 
-RELEASE_1_1_COMMIT := 8dcbd48
-RELEASE_1_1 := build/release_1_1
+RELEASE_1_2_COMMIT := b0d5632
+RELEASE_1_2 := build/release_1_2
 RELEASE_COMPARE := build/release_compare
 COMPARE_SCRIPT := python3 flow/compare_benches.py
 
 release_list = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))$(2)))")
-RELEASE_1_1_RTL = $(shell cat $(RELEASE_1_1)/files.txt)
+RELEASE_1_2_RTL = $(shell cat $(RELEASE_1_2)/files.txt)
+RELEASE_SPLIT := $(RELEASE_COMPARE)/split_copy
+RELEASE_SPLIT_PATCH := tests/cases/release_compare_bad/write_split_2k.patch
+RELEASE_SPLIT_RTL = $(addprefix $(RELEASE_SPLIT)/,$(RTL_FILES))
 RELEASE_DEPTH_1 := $(RELEASE_COMPARE)/depth_1_copy
 RELEASE_DEPTH_1_RTL = $(addprefix $(RELEASE_DEPTH_1)/,$(RTL_FILES))
 COMPARE_BENCH_FILES = $(MACRO_MODELS) $(call release_list,$(DESIGN),['bench']['files']) $(BENCH_COPY)/tb/port_record.sv
@@ -16,34 +19,48 @@ compare_build = $(STAMP) $(RELEASE_COMPARE)/$(1)/bench.stamp --log $(RELEASE_COM
     --inputs $(2) $(COMPARE_BENCH_FILES) $(CELL_MODELS) --outputs $(RELEASE_COMPARE)/$(1)/obj/bench \
     -- '$(call bench_build,$(RELEASE_COMPARE)/$(1)/obj,eis_warp_tb,$(2) $(COMPARE_BENCH_FILES),$(CELL_MODELS),)'
 
-# Every run on the builds $(2), the first the reference, logs and records in $(1). It exits 1 on a difference
-# between runs that all pass, and 2 on a run that fails or cannot run.
+# Every run on the builds $(2), the first the reference, logs, records and moves.txt in $(1). It exits 1 on a
+# transfer that differs in content or order between runs that all pass, and 2 on a run that fails or cannot run.
 compare_runs = $(COMPARE_SCRIPT) benches --design $(DESIGN) --jobs $(THREADS) --folder $(RELEASE_COMPARE)/$(1) \
-    --args '$(BENCH_RUN_ARGS)' --report '$(BENCH_REPORT_LINES)' --ignore '$(BENCH_CLOCK_LINES)' \
+    --args '$(BENCH_RUN_ARGS)' --report '$(BENCH_REPORT_LINES)' \
     $(foreach build,$(2),--bench $(build)=$(RELEASE_COMPARE)/$(build)/obj/bench)
 
-.PHONY: release-1-1 release-compare release-compare-bad
+.PHONY: release-1-2 release-compare release-compare-bad release-compare-delay
 
-# Release 1.1's RTL is rtl/ of its commit with eco/row_queue_rtl.patch applied, listed in the order of that
-# commit's eco/design.json. Both builds take the bench of design.json (make bench-copy) with the port record
-# bound in. Every run of design.json must pass on both, with equal logs and equal port records cycle for
-# cycle. The bad input is this release's RTL with a one-deep row queue: all its runs pass, but later.
+# Release 1.2's RTL is rtl/ of its commit, listed in the order of that commit's design.json. It needs no patch,
+# since its eco/ holds only the bench's. Both builds take the bench of design.json (make bench-copy) with the
+# port record bound in, and both run at design.json's period. Every run must pass on both, and each port stream
+# (read and write addresses, write data with strobes, read beats, responses, frame done, resets and ring output)
+# must carry the same transfers in the same order. Cycle stamps may move, and moves.txt gives each stream's
+# moves run by run. The bad input writes bursts split at 2 KB instead of 4 KB: every run passes, but the write
+# addresses and beats differ.
+#
+# release-compare-delay is not a check. Its candidate is a one-deep row queue, which only delays the engine, and
+# it shows what a delay does to the runs whose bench acts at fixed times: the axi run's error responses and the
+# reset runs' resets then meet other transfers, so those four runs differ in content and the target fails.
 
-release-1-1:
-	$(COMPARE_SCRIPT) release --commit $(RELEASE_1_1_COMMIT) --paths rtl --patch eco/row_queue_rtl.patch \
-	    --design eco/design.json --root build/eco --output $(RELEASE_1_1)
+release-1-2:
+	$(COMPARE_SCRIPT) release --commit $(RELEASE_1_2_COMMIT) --paths rtl --design design.json --root . \
+	    --output $(RELEASE_1_2)
 
-release-compare: release-1-1 bench-copy $(CELL_MODELS)
-	@$(call compare_build,release_1_1,$(RELEASE_1_1_RTL))
+release-compare: release-1-2 bench-copy $(CELL_MODELS)
+	@$(call compare_build,release_1_2,$(RELEASE_1_2_RTL))
 	@$(call compare_build,head,$(RTL_FILES))
-	$(call compare_runs,runs,release_1_1 head)
+	$(call compare_runs,runs,release_1_2 head)
 
-release-compare-bad: release-1-1 bench-copy $(CELL_MODELS)
+release-compare-bad: release-1-2 bench-copy $(CELL_MODELS)
+	rm -rf $(RELEASE_SPLIT) && mkdir -p $(RELEASE_SPLIT) && cp --parents $(RTL_FILES) $(RELEASE_SPLIT)/
+	patch -s -d $(RELEASE_SPLIT) -p1 --no-backup-if-mismatch <$(RELEASE_SPLIT_PATCH)
+	@$(call compare_build,release_1_2,$(RELEASE_1_2_RTL))
+	@$(call compare_build,split,$(RELEASE_SPLIT_RTL))
+	$(call expect_failure,{ $(call compare_runs,runs_bad,release_1_2 split); [ $$? -ne 1 ]; })
+
+release-compare-delay: release-1-2 bench-copy $(CELL_MODELS)
 	$(COMPARE_SCRIPT) parameter --design $(DESIGN) --root . --output $(RELEASE_DEPTH_1) \
 	    --name ROW_QUEUE_DEPTH --default 48 --value 1
-	@$(call compare_build,release_1_1,$(RELEASE_1_1_RTL))
+	@$(call compare_build,release_1_2,$(RELEASE_1_2_RTL))
 	@$(call compare_build,depth_1,$(RELEASE_DEPTH_1_RTL))
-	$(call expect_failure,{ $(call compare_runs,runs_bad,release_1_1 depth_1); [ $$? -ne 1 ]; })
+	$(call compare_runs,runs_delay,release_1_2 depth_1)
 
 OWN_CHECKS += release-compare release-compare-bad
 
