@@ -34,3 +34,39 @@ mutant-proofs-bad:
 	$(call expect_failure,python3 flow/prove_mutants.py --folder build/mutant_proofs_bad $(MUTANT_PROOFS_BAD))
 
 OWN_CHECKS += unit-benches unit-benches-bad mutant-proofs mutant-proofs-bad
+
+# The row queue under a vertical downscale (tests/cases/row_queue_downscale, written by
+# model/gen_row_queue_cases.py). The bench copy gets one more test from the patch beside the case, and the row
+# queue probe and its profile by output row (tb/row_queue_profile.sv) are bound in. The run must pass, which
+# holds the largest occupancy between the patch's least peak and the specification's 40. The bad input is the
+# one-deep queue of make bench-queue-bad, whose occupancy never reaches the least peak.
+DOWNSCALE_BENCH := build/bench_downscale
+DOWNSCALE_PATCH := tests/cases/row_queue_downscale_test/eis_warp_tb.patch
+DOWNSCALE_FILES = $(MACRO_MODELS) $(subst $(BENCH_COPY)/,$(DOWNSCALE_BENCH)/,$(call json_files,$(DESIGN),['bench']['files'])) \
+    $(DOWNSCALE_BENCH)/tb/row_queue_probe.sv tb/row_queue_profile.sv
+DOWNSCALE_RUN := +verilator+seed+1 +test=row_queue_downscale
+downscale_bench = $(STAMP) $(DOWNSCALE_BENCH)/$(1)/bench.stamp --log $(DOWNSCALE_BENCH)/$(1)/build.log \
+    --inputs $(2) $(DOWNSCALE_FILES) $(CELL_MODELS) --outputs $(DOWNSCALE_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(DOWNSCALE_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(DOWNSCALE_FILES),$(CELL_MODELS),)'
+downscale_run = $(DOWNSCALE_BENCH)/$(1)/obj/bench $(DOWNSCALE_RUN) +period_ns=$(BENCH_PERIOD) \
+    >$(DOWNSCALE_BENCH)/$(1)/run.log 2>&1; grep "^row queue" $(DOWNSCALE_BENCH)/$(1)/run.log; \
+    tail -n 6 $(DOWNSCALE_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+
+.PHONY: downscale-copy bench-queue-downscale bench-queue-downscale-bad
+
+downscale-copy: bench-copy
+	rm -rf $(DOWNSCALE_BENCH)/tb && mkdir -p $(DOWNSCALE_BENCH) && cp -r $(BENCH_COPY)/tb $(DOWNSCALE_BENCH)/
+	patch -s -d $(DOWNSCALE_BENCH) -p1 --no-backup-if-mismatch <$(DOWNSCALE_PATCH)
+
+bench-queue-downscale: downscale-copy $(CELL_MODELS)
+	@$(call downscale_bench,release,$(RTL_FILES))
+	$(call downscale_run,release)
+
+bench-queue-downscale-bad: downscale-copy $(CELL_MODELS)
+	python3 flow/compare_benches.py parameter --design $(DESIGN) --root . --output $(DOWNSCALE_BENCH)/depth_1_copy \
+	    --name ROW_QUEUE_DEPTH --default 48 --value 1
+	@$(call downscale_bench,depth_1,$(addprefix $(DOWNSCALE_BENCH)/depth_1_copy/,$(RTL_FILES)))
+	$(call expect_failure,{ $(call downscale_run,depth_1); })
+	@grep -q "records waited, expected 34 or more" $(DOWNSCALE_BENCH)/depth_1/run.log
+
+OWN_CHECKS += bench-queue-downscale bench-queue-downscale-bad
