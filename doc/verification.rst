@@ -576,7 +576,8 @@ Known gaps
   ``make bench-queue``, outside sign-off. At the ports a queue one entry
   short changes only time, so sign-off's runs pass with it.
 - The specification's bound of 40 waiting records over a vertical downscale
-  is not exercised by any case.
+  is exercised only outside sign-off (``make bench-queue-downscale``), and
+  the case peaks at 37, not 40.
 - The design's assertions are switched off for the first 20 ns of a run,
   until both reset synchronizers have been flushed, because before that the
   synchronized resets themselves are random.
@@ -601,3 +602,144 @@ written for them.
 this release's and requires equal logs and port records. This is the
 evidence that the clock gates and the dropped bits keep the function, with
 the gate probe above for the per-entry register files.
+That comparison was release 1.2's. Release 2.0 compares with release 1.2,
+as below.
+
+Release 2.0
+-----------
+
+Release compare
+~~~~~~~~~~~~~~~
+
+Release 2.0 adds pipeline stages, so port activity may move in time but
+must not change. ``make release-compare`` builds release 1.2's RTL (``rtl/``
+of commit ``b0d5632`` in the order of that commit's ``design.json``; its
+``eco/`` holds only bench patches, so none is applied) and this tree's RTL,
+each with the bench of ``design.json`` and the port record, and runs all
+twelve runs on both at the period of ``design.json`` (0.8 ns). The rules
+are:
+
+- Every run passes on both builds.
+- Each port stream carries the same transfers in the same order. The
+  streams are the read addresses with their lengths, the read beats with
+  their last flags, the write addresses, the write beats with data, strobes
+  and last flags, the write responses, ``frame_done``, the edges of both
+  reset ports and the ring's output words.
+- Cycle stamps may move. The order between two streams is not compared,
+  because stages move them by different amounts.
+
+The comparison exits with 1 on a transfer that differs in content or order,
+and with 2 on a run that fails or cannot run. It writes ``moves.txt`` in
+its run folder, with one row for each run and stream giving the number of
+transfers and the first, last, smallest, largest and mean move of their
+stamps (in ring cycles for the ring's streams), and a row for the end of
+the run. On this tree, whose RTL is still release 1.2's, all twelve runs
+pass and none of the 108 streams moved.
+
+``make release-compare-bad`` takes a copy of this RTL whose output packer
+splits write bursts at 2 KB instead of 4 KB
+(``tests/cases/release_compare_bad``). Every run passes on it, but the
+write addresses, beats and responses differ on five runs (strips, chroma,
+edges, axi and row_queue), and the check requires exit code 1.
+
+The bench places some events by time: the axi run's error responses and the
+resets of the three reset runs. A change that only delays the engine then
+lets these events meet other transfers. ``make release-compare-delay``,
+which is not a check, shows it with a one-deep row queue: the eight other
+runs pass with the same transfers, their ends moved by 731 to 8,275 cycles,
+while axi, core_reset, ring_reset and both_resets differ in content. Stages
+of a few cycles may do the same on those four runs, and each such
+difference then has to be read run by run against the stages that moved
+it.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+On this tree ``signoff run signoff/eis_warp_2_0.toml --only mutants -j 4``
+catches 27 of 30 and 20 of 20, and with ``--seed 1`` 30 of 30 and 17 of
+20, with the survivors of release 1.2. Each now has a test that fails with
+it, a proof, or an argument:
+
+==========================================================  =========================================================
+Survivor                                                    Answer
+==========================================================  =========================================================
+``table_request_sync.q`` stuck at 0 for ``table_seen``      Equivalent at the ports, by the argument below, which
+(``cfg_regs``, main draw)                                   is not machine-checked. All twelve runs of a build with
+                                                            the mutant give the same port records as this RTL, cycle
+                                                            for cycle (the release compare's script, run by hand).
+Bit 7 of ``next_row`` forced to 1 in ``next_row >= 0``      Proved equivalent by ``make mutant-proofs``: with the
+(``fill_schedule``, main draw)                              registers matched by name, all 678 next-state and output
+                                                            functions of the module are equal. The proof fails its
+                                                            bad input, bit 14 forced to 0 (40 unproven).
+Age threshold 64 read as 96 in ``older_popped``             ``tb/fill_queues_unit_tb.sv``: no head in cycle 2,516,
+(``fill_queues``, main draw)                                where a word was eligible.
+``any_full`` never set (``fill_queues``, second draw)       ``tb/fill_queues_unit_tb.sv``: no head in cycle 33, with
+                                                            a full queue and no word on an idle bank.
+``smp_valid`` stuck at 1 in ``!smp_valid || smp_ready``     ``tb/coord_gen_unit_tb.sv``: no sample is offered in 64
+(``coord_gen``, second draw)                                cycles while ready is low (9 without the mutant).
+``s3_strip_last`` loaded in every cycle (``resampler``,     ``tb/resampler_unit_tb.sv``: output sample 29 carries a
+second draw)                                                strip end that its input did not have.
+==========================================================  =========================================================
+
+The unit benches drive one unit from its ports. The fill queues' bench
+holds the head register to the rule of the module, against a model of the
+queues, over 200,000 cycles of random pushes and accepts with the reads
+parked on one bank for up to 120 cycles: 28,720 heads come from a full
+queue and 139 follow a pop with eligible heads 33 to 45 pushes apart,
+which the bench requires. The coordinate generator's bench holds ready low
+until each row's first sample is offered, and the resampler's bench passes
+20,000 flat patches under random gaps and back-pressure and checks every
+output's value and end bits in order. ``make unit-benches`` runs the three
+in about 25 s, and ``make unit-benches-bad`` applies each mutant of
+``tests/cases/unit_mutants`` to a copy of its unit and requires its bench
+to fail. The sign-off command takes extra benches of the top only, so these
+benches do not change its score, and it still lists the five mutants as
+survivors.
+
+The argument for ``table_seen``: with it never set, the core takes the
+table write in every cycle while the synchronized request and the ring
+reset port are high. Every take copies the same staging word and index,
+because the ring writes them only while no request is up. Reads of the
+table go first, but the row setup reads at most two words in a row's
+schedule, so each pending write reaches the macro within a few cycles and
+stores the data that the first write stored. The first write's done pulse
+sets the acknowledge in the same cycle as before, and it stays set while
+the request is up. A done pulse after the request has fallen is ignored,
+and the next request comes only after the ring has seen the acknowledge
+fall and written its staging registers again, which takes many ring
+cycles. The table's contents, its reads and the acknowledge are therefore
+the same in every cycle, and so are the ports.
+
+Row queue under a vertical downscale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case ``row_queue_downscale`` (written by
+``model/gen_row_queue_cases.py``) runs Cb and Cr on a strip 24 samples wide
+and 240 rows tall, where each chroma row needs 1.13 new source rows.
+``make bench-queue-downscale`` adds its test to a copy of the bench, from
+the patch in ``tests/cases/row_queue_downscale_test``, and binds in the row
+queue probe and a profile of the occupancy by output row
+(``tb/row_queue_profile.sv``). In both passes 37 records wait from output
+row 32 to the end of the strip, and no row waits for its record. The run
+requires a peak of 34 to 40, and the one-deep queue of ``make
+bench-queue-downscale-bad`` fails it with a peak of 1 and a wait of 1,929
+cycles.
+
+The case does not reach the specification's 40. With the generator's
+``--scale`` and the same bench, the largest occupancy was:
+
+==========================  =============================================
+Source rows per chroma row  Largest occupancy
+==========================  =============================================
+1.00                        37 after the strip start, falling to 18
+1.10 to 1.13                37 to the end of the strip
+1.15 and 1.17               36
+1.20                        35
+1.30                        32
+1.50                        28
+==========================  =============================================
+
+So the bound holds with three records to spare at the rate where the fill
+just falls behind the row setup, which lies between 1.00 and 1.10 in this
+bench's memory rather than at the derivation's 1.15.
+

@@ -137,11 +137,15 @@ Open, or judged in part:
   files only; the group gates rest on the bench runs and `make
   release-compare`.
 - The queue's wait bound and occupancy are checked by a probe outside the
-  sign-off command's bench (`make bench-queue`), and the specification's
-  bound of 40 records under a vertical downscale has no case.
+  sign-off command's bench (`make bench-queue`). The case for the
+  specification's bound of 40 records under a vertical downscale peaks at
+  37 (`make bench-queue-downscale`).
 - Mutant survivors lie in logic that release 1.2 did not change: three in
   the main draw and three control mutants in the second
-  (`runs/release_1_2.rst`). They have no new test.
+  (`runs/release_1_2.rst`). Four are caught by unit benches and one is
+  proved equivalent outside the sign-off command, whose score does not
+  change; the table request's survivor rests on an argument
+  (`doc/verification.rst`).
 - The timing models carry no path exceptions, so the ring reset port's
   bound into the core comes from the standalone SDC
   (`doc/integration.rst`).
@@ -162,7 +166,8 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS under `build/` |
 | `make views` | the hand-off views from the final database |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 1.2, the project's own checks and their bad inputs |
-| `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.1's and this RTL with equal records; the clock gate probe; the row queue probe, each with its bad input |
+| `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
+| `make unit-benches`, `make mutant-proofs`, `make bench-queue-downscale` | the unit benches and the proof that answer release 1.2's mutant survivors; the row queue under a vertical downscale, each with its bad input |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 1.1's; the timing models' changes |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
 | `make check-floorplan-final` | the floorplan check, scan chain rules included, on the final layout |
