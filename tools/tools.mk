@@ -32,9 +32,8 @@ bench_build = verilator --binary --timing --timescale 1ns/1ps --x-initial unique
     -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(2) --Mdir $(1) -o bench $(addprefix -D,$(5)) $(3) \
     $(addprefix -v ,$(4))
 BENCH_RUN_ARGS := +verilator+seed+1
-# Lines that a bench binary adds after the run, and those of them that carry wall-clock time
+# Lines that a bench binary adds after the run
 BENCH_REPORT_LINES := ^- (S i m u l a t i o n|Verilator:|[^ ]+:[0-9]+: Verilog .finish)
-BENCH_CLOCK_LINES := ^- Verilator: .*(walltime|cpu )
 
 # Timing model written by the script $(1). The model leaves out path exceptions with -through or -to, and
 # laypnr says so (LPN-0006); the constraints that go with the model carry those exceptions.
