@@ -189,7 +189,7 @@ def compare_stream(kind, old, new):
             return f"'{kind}' transfer {index + 1} of {len(old)} differs: {left} | {right}", None
     if len(old) != len(new):
         index = min(len(old), len(new))
-        extra = (old + new)[index][1] if len(old) > len(new) else new[index][1]
+        extra = old[index][1] if len(old) > len(new) else new[index][1]
         side = "reference" if len(old) > len(new) else "candidate"
         return f"'{kind}' has {len(old)} and {len(new)} transfers, the first unmatched on the {side}: {extra}", None
     if any(stamp is None for stamp, _ in old + new):

@@ -25,7 +25,7 @@ compare_runs = $(COMPARE_SCRIPT) benches --design $(DESIGN) --jobs $(THREADS) --
     --args '$(BENCH_RUN_ARGS)' --report '$(BENCH_REPORT_LINES)' \
     $(foreach build,$(2),--bench $(build)=$(RELEASE_COMPARE)/$(build)/obj/bench)
 
-.PHONY: release-1-2 release-compare release-compare-bad release-compare-delay
+.PHONY: release-1-2 release-compare release-compare-bad release-compare-delay mutant-compare
 
 # Release 1.2's RTL is rtl/ of its commit, listed in the order of that commit's design.json. It needs no patch,
 # since its eco/ holds only the bench's. Both builds take the bench of design.json (make bench-copy) with the
@@ -61,6 +61,22 @@ release-compare-delay: release-1-2 bench-copy $(CELL_MODELS)
 	@$(call compare_build,release_1_2,$(RELEASE_1_2_RTL))
 	@$(call compare_build,depth_1,$(RELEASE_DEPTH_1_RTL))
 	$(call compare_runs,runs_delay,release_1_2 depth_1)
+
+# mutant-compare is not a check either. It runs the twelve runs on this RTL and on a copy with the table
+# request's surviving mutant (tests/cases/mutant_compare), which must leave every port stream as it is, with no
+# stamp moved, for the argument that the mutant is equivalent at the ports.
+MUTANT_COMPARE_CASE := tests/cases/mutant_compare/table_seen.json
+MUTANT_COPY := $(RELEASE_COMPARE)/table_seen_copy
+
+mutant-compare: bench-copy $(CELL_MODELS)
+	rm -rf $(MUTANT_COPY) && mkdir -p $(MUTANT_COPY) && cp --parents $(RTL_FILES) $(MUTANT_COPY)/
+	python3 -c "import json, sys; case = json.load(open(sys.argv[1])); path = sys.argv[2] + '/' + case['file']; \
+	    text = open(path).read(); assert text.count(case['find']) == 1, 'the mutant does not apply'; \
+	    open(path, 'w').write(text.replace(case['find'], case['replace']))" $(MUTANT_COMPARE_CASE) $(MUTANT_COPY)
+	@$(call compare_build,head,$(RTL_FILES))
+	@$(call compare_build,table_seen,$(addprefix $(MUTANT_COPY)/,$(RTL_FILES)))
+	$(call compare_runs,runs_table_seen,head table_seen)
+	@grep -q ", 0 streams moved$$" $(RELEASE_COMPARE)/runs_table_seen/moves.txt
 
 OWN_CHECKS += release-compare release-compare-bad
 
