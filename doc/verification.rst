@@ -666,7 +666,7 @@ Survivor                                                    Answer
 ``table_request_sync.q`` stuck at 0 for ``table_seen``      Equivalent at the ports, by the argument below, which
 (``cfg_regs``, main draw)                                   is not machine-checked. All twelve runs of a build with
                                                             the mutant give the same port records as this RTL, cycle
-                                                            for cycle (the release compare's script, run by hand).
+                                                            for cycle (``make mutant-compare``, not a check).
 Bit 7 of ``next_row`` forced to 1 in ``next_row >= 0``      Proved equivalent by ``make mutant-proofs``: with the
 (``fill_schedule``, main draw)                              registers matched by name, all 678 next-state and output
                                                             functions of the module are equal. The proof fails its
