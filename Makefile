@@ -100,16 +100,23 @@ picture-final: gds
 	    --inputs $(BUILD)/final.def flow/picture_final.tcl --outputs $(BUILD)/final.png -- '$(call draw,flow/picture_final.tcl)'
 	@echo "picture: $(BUILD)/final.png"
 
-# The final placement with every standard cell coloured by its RTL unit, and the nets between the units.
-# OpenROAD's pictures take no colour per instance, so KLayout's Python module draws it.
+# A final layout with every standard cell coloured by its RTL unit, and the nets between the units: this build's,
+# or a release's from its build folder (make picture-units UNITS_BUILD=FOLDER UNITS_TITLE="Final layout of release 1.2"),
+# which is drawn as it stands. OpenROAD's pictures take no colour per instance, so KLayout's Python module draws it.
 PYTHON_EXE ?= python3
-picture-units: final
-	@$(STAMP) $(BUILD)/stamps/picture_units.stamp --log $(BUILD)/logs/picture_units.log \
-	    --inputs $(BUILD)/final.def flow/picture_units.py $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	    --outputs $(BUILD)/units.png $(BUILD)/units.txt \
-	    -- $(PYTHON_EXE) flow/picture_units.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	    --output $(BUILD)/units.png --report $(BUILD)/units.txt
-	@echo "picture: $(BUILD)/units.png"
+UNITS_BUILD ?= $(BUILD)
+UNITS_OWN := $(filter $(abspath $(BUILD)),$(abspath $(UNITS_BUILD)))
+UNITS_NAME := $(if $(UNITS_OWN),units,units_$(notdir $(abspath $(UNITS_BUILD))))
+UNITS_OUT := $(BUILD)/$(UNITS_NAME)
+UNITS_TITLE ?= $(if $(UNITS_OWN),Final layout,Final layout of $(abspath $(UNITS_BUILD)))
+picture-units: $(if $(UNITS_OWN),final)
+	@test -f $(UNITS_BUILD)/final.def || { echo "picture-units: no final.def in $(UNITS_BUILD)"; exit 1; }
+	@$(STAMP) $(BUILD)/stamps/picture_$(UNITS_NAME).stamp --log $(BUILD)/logs/picture_$(UNITS_NAME).log \
+	    --inputs $(UNITS_BUILD)/final.def flow/picture_units.py $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --text "$(UNITS_TITLE)" --outputs $(UNITS_OUT).png $(UNITS_OUT).txt \
+	    -- $(PYTHON_EXE) flow/picture_units.py --def $(UNITS_BUILD)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --title '"$(UNITS_TITLE)"' --output $(UNITS_OUT).png --report $(UNITS_OUT).txt
+	@echo "picture: $(UNITS_OUT).png"
 
 # The placed design held to the floorplan and scan targets
 check-floorplan: place

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Picture of the placed design with every standard cell coloured by the RTL unit that it belongs to."""
+"""Picture of a final layout with every standard cell coloured by the RTL unit that it belongs to."""
 
 import argparse
 import collections
 import os
 import re
+import struct
 import sys
 import tempfile
+import zlib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -252,6 +254,11 @@ def draw(arguments, units_per_micron, die, components, masters, units):
         glyphs.move(left + swatch + 2 * units_per_micron, bottom + (swatch - glyphs.bbox().height()) // 2)
         top.shapes(labels).insert(glyphs)
 
+    # Caption under the die
+    glyphs = text.text(caption(arguments), layout.dbu, label_height * 1.4 / (text.height() * text.dbu()))
+    glyphs.move(die[0], die[1] - glyphs.bbox().height() - 4 * units_per_micron)
+    top.shapes(labels).insert(glyphs)
+
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "units.oas")
         layout.write(path)
@@ -276,7 +283,23 @@ def draw(arguments, units_per_micron, die, components, masters, units):
         view.max_hier()
         view.zoom_fit()
         view.save_image(arguments.output, arguments.width, arguments.height)
+    add_png_comment(arguments.output, f"{caption(arguments)}, from {arguments.def_file}")
     return counts
+
+
+def caption(arguments):
+    return f"{arguments.title} by RTL unit, drawn by flow/picture_units.py (make picture-units)"
+
+
+def add_png_comment(path, comment):
+    """Puts a tEXt chunk with the comment behind the PNG's header chunk, so that the file names its generator."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    header_end = 8 + 8 + struct.unpack(">I", data[8:12])[0] + 4
+    body = b"Comment\0" + comment.encode("latin-1", "replace")
+    chunk = struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+    with open(path, "wb") as handle:
+        handle.write(data[:header_end] + chunk + data[header_end:])
 
 
 def edge_of(point, die):
@@ -314,6 +337,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True, help="PNG file")
     parser.add_argument("--report", required=True, help="text file with each unit's place and its nets to others")
+    parser.add_argument("--title", default="Final layout", help="what the picture shows, for its caption")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--height", type=int, default=420)
     arguments = parser.parse_args()
