@@ -126,3 +126,13 @@ NEW_VIEWS ?= $(BUILD)/views
 views-compare:
 	@mkdir -p $(BUILD)
 	$(CHECK_PYTHON) flow/compare_liberty.py --base $(BASE_VIEWS) --new $(NEW_VIEWS) --output $(BUILD)/views_compare.rst
+
+# The comparison on a model cut off inside a table, and on one with a row short of its load index
+OWN_CHECKS += views-compare-bad
+.PHONY: views-compare-bad
+views_compare_bad = $(CHECK_PYTHON) flow/compare_liberty.py --base views/1.2 --new tests/cases/views_compare_bad/$(1) \
+    --models func_ss --output $(BUILD)/views_compare_bad.rst
+views-compare-bad:
+	@mkdir -p $(BUILD)
+	$(call expect_failure,$(call views_compare_bad,truncated))
+	$(call expect_failure,$(call views_compare_bad,short_table))
