@@ -178,6 +178,24 @@ samples. At a source position 4096 samples from the origin, with ``W`` of
 1/64-sample grid of the fractions. Stabilization matrices keep ``W`` within a
 few percent of one.
 
+The coordinate generator computes this in eight registered stages, so a
+sample leaves seven cycles after its ``X``, ``Y`` and ``W`` are stepped:
+
+1. ``X``, ``Y`` and ``W`` accumulated.
+2. ``W`` clamped and normalized.
+3. Seed read, ``Xs`` and ``Ys`` shifted by ``6 - (L - 36)``.
+4. ``t``.
+5. ``r0*t`` as two products with six bits of ``r0`` each.
+6. Their sum, ``rn`` and ``r1``.
+7. ``Xs*r1`` and ``Ys*r1`` as products with the low 12 and the high 13 bits
+   of ``r1``.
+8. Quotients, saturation and the matrix flag.
+
+For the 1.25 GHz grade the Newton product was split over stages 5 and 6. In
+release 1.2 stage 5 held the whole product and stage 6 only the centring.
+The latency did not change (zero cycles), and every sample leaves in the
+same cycle as before.
+
 Taps and fractions
 ~~~~~~~~~~~~~~~~~~
 

@@ -95,9 +95,10 @@ module coord_gen (
   logic               s4_row_last;
   logic               s4_strip_last;
 
-  // stage 5: Newton step
+  // stage 5: Newton product in two parts
   logic               s5_valid;
-  logic [23:0]        s5_newton;
+  logic [41:0]        s5_product_low;
+  logic [41:0]        s5_product_high;
   logic               s5_clamped;
   logic signed [35:0] s5_xs;
   logic signed [35:0] s5_ys;
@@ -105,7 +106,7 @@ module coord_gen (
   logic               s5_row_last;
   logic               s5_strip_last;
 
-  // stage 6: centred reciprocal
+  // stage 6: Newton step and centred reciprocal
   logic               s6_valid;
   logic [24:0]        s6_recip;
   logic               s6_clamped;
@@ -272,16 +273,13 @@ module coord_gen (
     end
   end
 
-  // stage 5: rn = (r0 * t) >> 23, below 2^24
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] newton_product;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign newton_product = 48'(s4_seed) * 48'(s4_correction);
-
+  // Stage 5 registers r0 * t as two products with six bits of r0 each, and
+  // stage 6 adds them ahead of the centring. The whole 12 by 36 product in
+  // one stage was the slowest path of the core at 800 ps.
   always_ff @(posedge clk) begin
     if (advance) begin
-      s5_newton <= newton_product[46:23];
+      s5_product_low <= 42'(s4_seed[5:0]) * 42'(s4_correction);
+      s5_product_high <= 42'(s4_seed[11:6]) * 42'(s4_correction);
       s5_clamped <= s4_clamped;
       s5_xs <= s4_xs;
       s5_ys <= s4_ys;
@@ -291,10 +289,18 @@ module coord_gen (
     end
   end
 
-  // stage 6: r1 = rn + (rn >> 18) + 1, at most 2^24
+  // stage 6: rn = (r0 * t) >> 23, below 2^24, then r1 = rn + (rn >> 18) + 1, at most 2^24
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] newton_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] newton;
+
+  assign newton_product = 48'(s5_product_low) + (48'(s5_product_high) << 6);
+  assign newton = newton_product[46:23];
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      s6_recip <= 25'(s5_newton) + 25'(s5_newton[23:18]) + 25'd1;
+      s6_recip <= 25'(newton) + 25'(newton[23:18]) + 25'd1;
       s6_clamped <= s5_clamped;
       s6_xs <= s5_xs;
       s6_ys <= s5_ys;
