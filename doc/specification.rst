@@ -187,14 +187,15 @@ sample leaves seven cycles after its ``X``, ``Y`` and ``W`` are stepped:
 4. ``t``.
 5. ``r0*t`` as two products with six bits of ``r0`` each.
 6. Their sum, ``rn`` and ``r1``.
-7. ``Xs*r1`` and ``Ys*r1`` as products with the low 12 and the high 13 bits
-   of ``r1``.
-8. Quotients, saturation and the matrix flag.
+7. ``Xs*r1`` and ``Ys*r1`` as products with bits 7 to 0, 15 to 8 and 24 to
+   16 of ``r1``.
+8. The sum of the three, quotients, saturation and the matrix flag.
 
-For the 1.25 GHz grade the Newton product was split over stages 5 and 6. In
-release 1.2 stage 5 held the whole product and stage 6 only the centring.
-The latency did not change (zero cycles), and every sample leaves in the
-same cycle as before.
+For the 1.25 GHz grade two products were split over their stage and the
+next. In release 1.2 stage 5 held the whole Newton product and stage 6 only
+the centring, and stage 7 took each quotient product in two parts of 12 and
+13 bits of ``r1``, which stage 8 added. The latency did not change (zero
+cycles), and every sample leaves in the same cycle as before.
 
 Taps and fractions
 ~~~~~~~~~~~~~~~~~~

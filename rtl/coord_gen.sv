@@ -1,7 +1,7 @@
 // Source position of every output sample, one sample per cycle. Homogeneous
 // X, Y and W are stepped per sample from the row record, W is clamped and
 // normalised, and its reciprocal comes from a seed table and one Newton step.
-// X/W and Y/W are then taken as two half-width products each and saturated.
+// X/W and Y/W are then taken as three partial products each, added and saturated.
 // A row record waits in a one-entry buffer behind a registered ready, and the
 // whole pipeline holds while the window address stage refuses a sample.
 module coord_gen (
@@ -116,12 +116,14 @@ module coord_gen (
   logic               s6_row_last;
   logic               s6_strip_last;
 
-  // stage 7: half products
+  // stage 7: products in three parts
   logic               s7_valid;
-  logic signed [47:0] s7_x_low;
-  logic signed [49:0] s7_x_high;
-  logic signed [47:0] s7_y_low;
-  logic signed [49:0] s7_y_high;
+  logic signed [43:0] s7_x_low;
+  logic signed [43:0] s7_x_middle;
+  logic signed [44:0] s7_x_high;
+  logic signed [43:0] s7_y_low;
+  logic signed [43:0] s7_y_middle;
+  logic signed [44:0] s7_y_high;
   logic               s7_clamped;
   logic signed [13:0] s7_top;
   logic               s7_row_last;
@@ -310,13 +312,18 @@ module coord_gen (
     end
   end
 
-  // stage 7: products with the low 12 and the high 13 bits of r1
+  // Stage 7 takes Xs * r1 and Ys * r1 as products with bits 7:0, 15:8 and
+  // 24:16 of r1, and stage 8 adds the three. With two parts of 12 and 13 bits
+  // stage 7 was the deepest of the unit, and stage 8 had slack for the third
+  // addend.
   always_ff @(posedge clk) begin
     if (advance) begin
-      s7_x_low <= 48'(s6_xs) * 48'($signed({1'b0, s6_recip[11:0]}));
-      s7_x_high <= 50'(s6_xs) * 50'($signed({1'b0, s6_recip[24:12]}));
-      s7_y_low <= 48'(s6_ys) * 48'($signed({1'b0, s6_recip[11:0]}));
-      s7_y_high <= 50'(s6_ys) * 50'($signed({1'b0, s6_recip[24:12]}));
+      s7_x_low <= 44'(s6_xs) * 44'($signed({1'b0, s6_recip[7:0]}));
+      s7_x_middle <= 44'(s6_xs) * 44'($signed({1'b0, s6_recip[15:8]}));
+      s7_x_high <= 45'(s6_xs) * 45'($signed({1'b0, s6_recip[24:16]}));
+      s7_y_low <= 44'(s6_ys) * 44'($signed({1'b0, s6_recip[7:0]}));
+      s7_y_middle <= 44'(s6_ys) * 44'($signed({1'b0, s6_recip[15:8]}));
+      s7_y_high <= 45'(s6_ys) * 45'($signed({1'b0, s6_recip[24:16]}));
       s7_clamped <= s6_clamped;
       s7_top <= s6_top;
       s7_row_last <= s6_row_last;
@@ -324,20 +331,20 @@ module coord_gen (
     end
   end
 
-  // stage 8: quotient and saturation to 19 bits
+  // stage 8: quotient (Xs * r1) >> 30 and saturation to 19 bits
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [49:0] x_quotient;
-  logic signed [49:0] y_quotient;
+  logic signed [61:0] x_product;
+  logic signed [61:0] y_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [31:0] x_full;
   logic signed [31:0] y_full;
   logic               x_saturated;
   logic               y_saturated;
 
-  assign x_quotient = s7_x_high + 50'(s7_x_low >>> 12);
-  assign y_quotient = s7_y_high + 50'(s7_y_low >>> 12);
-  assign x_full = x_quotient[49:18];
-  assign y_full = y_quotient[49:18];
+  assign x_product = 62'(s7_x_low) + (62'(s7_x_middle) <<< 8) + (62'(s7_x_high) <<< 16);
+  assign y_product = 62'(s7_y_low) + (62'(s7_y_middle) <<< 8) + (62'(s7_y_high) <<< 16);
+  assign x_full = x_product[61:30];
+  assign y_full = y_product[61:30];
   assign x_saturated = (x_full < -32'sd262144) || (x_full > 32'sd262143);
   assign y_saturated = (y_full < -32'sd262144) || (y_full > 32'sd262143);
 
