@@ -435,6 +435,16 @@ is lost or repeated at the output. The same replay happens when captured
 data meets a held output register because the resampler is not ready. In
 steady state no refusal happens.
 
+The head is chosen by the push sequence numbers of the queues' oldest words,
+compared before the grant answers for both outcomes of the current head.
+Each queue keeps the sequence numbers of its two oldest words in registers
+of their own beside its entries, written with the same cycle's push and pop,
+so that they always equal the entries at the read pointer and one behind
+it. The comparison then starts at a register and not behind the read
+pointer's eight-way multiplexer, which was the longest path of the fill at
+the 800 ps clock. The head, its cycle and the grant's decisions are exactly
+those of release 1.2, so the fill's latency is unchanged (0 cycles).
+
 A window address reaches registered macro data in four cycles: window
 address, bank grant (macro pins), macro read with word select (capture in
 the pin channel), and tap select. The replay buffer has four entries to

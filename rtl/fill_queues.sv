@@ -3,8 +3,11 @@
 // Every cache word waits in the queue of its column bank. Each cycle the head
 // register is loaded with the oldest queued word whose column bank this
 // cycle's reads left idle, so the grant sees it next cycle; age is a push
-// sequence number kept with each word. Accepted words are counted per row
-// bank, and the resident end moves past a row once all 32 of its words are in.
+// sequence number kept with each word. The sequence numbers of the two oldest
+// words of every queue are also kept in registers of their own, so that the
+// age comparison starts at a register and not behind the read pointer's
+// multiplexer. Accepted words are counted per row bank, and the resident end
+// moves past a row once all 32 of its words are in.
 module fill_queues (
   input  logic               clk,
   input  logic               rst_n,
@@ -53,6 +56,7 @@ module fill_queues (
   logic [3:0]            push_lane;
   logic [ENTRY_BITS-1:0] first_entry [4];
   logic [ENTRY_BITS-1:0] second_entry [4];
+  logic [6:0]            third_sequence [4];
 
   // Queue storage
   always_comb begin
@@ -61,6 +65,7 @@ module fill_queues (
       queue_space[q] = count[q] != 4'(DEPTH);
       first_entry[q] = store[q][read_pointer[q]];
       second_entry[q] = store[q][read_pointer[q] + 3'd1];
+      third_sequence[q] = store[q][read_pointer[q] + 3'd2][76:70];
     end
   end
 
@@ -88,13 +93,16 @@ module fill_queues (
 
   // Head choice
   logic       head_pop;
+  logic [3:0] head_lane;
   logic [3:0] popped;
   logic [3:0] present;
   logic [3:0] eligible;
   logic [3:0] chosen;
-  logic [6:0] age_plain [4];
-  logic [6:0] age_popped [4];
+  logic [6:0] first_sequence [4];
+  logic [6:0] second_sequence [4];
   logic       older_plain [4][4];
+  logic       older_second [4][4];
+  logic       older_than_second [4][4];
   logic       older_popped [4][4];
   logic       older [4][4];
   logic [3:0] full_next;
@@ -105,16 +113,26 @@ module fill_queues (
   assign head_pop = fill_valid && fill_accept;
 
   // Ages for both outcomes of the current head are compared before the
-  // grant answers, because fill_accept and rd_cbank_used arrive late.
+  // grant answers, because fill_accept and rd_cbank_used arrive late. When
+  // the head is taken, its queue competes with its second word, so that
+  // queue's comparisons are made with the second word in advance as well.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      age_plain[q] = first_entry[q][76:70];
-      age_popped[q] = fill_cbank == 2'(q) ? second_entry[q][76:70] : first_entry[q][76:70];
+      for (int r = 0; r < 4; r++) begin
+        older_plain[q][r] = 7'(first_sequence[q] - first_sequence[r]) >= 7'd64;
+        older_second[q][r] = 7'(second_sequence[q] - first_sequence[r]) >= 7'd64;
+        older_than_second[q][r] = 7'(first_sequence[q] - second_sequence[r]) >= 7'd64;
+      end
     end
     for (int q = 0; q < 4; q++) begin
       for (int r = 0; r < 4; r++) begin
-        older_plain[q][r] = 7'(age_plain[q] - age_plain[r]) >= 7'd64;
-        older_popped[q][r] = 7'(age_popped[q] - age_popped[r]) >= 7'd64;
+        if (head_lane[q]) begin
+          older_popped[q][r] = older_second[q][r];
+        end else if (head_lane[r]) begin
+          older_popped[q][r] = older_than_second[q][r];
+        end else begin
+          older_popped[q][r] = older_plain[q][r];
+        end
       end
     end
   end
@@ -141,7 +159,7 @@ module fill_queues (
     lane_next = 2'd0;
     force_next = 1'b0;
     for (int q = 0; q < 4; q++) begin
-      popped[q] = head_pop && fill_cbank == 2'(q);
+      popped[q] = head_pop && head_lane[q];
       present[q] = popped[q] ? count[q] >= 4'd2 : count[q] != 4'd0;
       eligible[q] = full_first ? present[q] && count[q] == 4'(DEPTH) : present[q] && !rd_cbank_used[q];
       full_next[q] = count[q] + {3'd0, push_lane[q]} == 4'(DEPTH) && !popped[q];
@@ -189,6 +207,32 @@ module fill_queues (
     end
   end
 
+  // Sequence numbers of the two oldest words
+  // Each register holds exactly what the store holds at the read pointer and
+  // one entry behind it, after this cycle's push and pop.
+  logic [2:0] first_next [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      first_next[q] = read_pointer[q] + 3'(popped[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (push_lane[q] && write_pointer[q] == first_next[q]) begin
+        first_sequence[q] <= push_sequence;
+      end else if (popped[q]) begin
+        first_sequence[q] <= second_sequence[q];
+      end
+      if (push_lane[q] && write_pointer[q] == first_next[q] + 3'd1) begin
+        second_sequence[q] <= push_sequence;
+      end else if (popped[q]) begin
+        second_sequence[q] <= third_sequence[q];
+      end
+    end
+  end
+
   // Head register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,6 +249,7 @@ module fill_queues (
 
   always_ff @(posedge clk) begin
     fill_cbank <= lane_next;
+    head_lane <= chosen;
     fill_rbank <= head_next[64:63];
     fill_entry <= {head_next[69:65], head_next[62:60]};
     fill_word <= head_next[59:0];
@@ -244,5 +289,21 @@ module fill_queues (
   assign resident_end = resident[13:0];
   assign queues_idle = count[0] == 4'd0 && count[1] == 4'd0 && count[2] == 4'd0 && count[3] == 4'd0 &&
                        row_complete == 4'd0;
+
+  // Sequence register checks
+  for (genvar q = 0; q < 4; q++) begin : g_sequence_check
+    property first_sequence_held;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        count[q] != 4'd0 |-> first_sequence[q] == first_entry[q][76:70];
+    endproperty
+
+    property second_sequence_held;
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+        count[q] >= 4'd2 |-> second_sequence[q] == second_entry[q][76:70];
+    endproperty
+
+    assert property (first_sequence_held);
+    assert property (second_sequence_held);
+  end
 
 endmodule
