@@ -450,6 +450,18 @@ address, bank grant (macro pins), macro read with word select (capture in
 the pin channel), and tap select. The replay buffer has four entries to
 match, each clocked only when a sample is pushed into it.
 
+The window address stage compares each row bank's word with the origin of
+the row that the bank reads, to clamp the columns into that row's 192. The
+difference is formed one stage earlier, in the residency stage, where the
+origin is subtracted within the last addition of the division by six, and
+it is registered with the sample. The address stage then only decodes the
+difference (below the first word, past the last, the last word, one before
+the first) before the word and position selects, which took the carry chain
+off the path from the window address into the replay buffer. The stages and
+their cycles are unchanged, so a window address still reaches registered
+macro data in four cycles and the latency of the window address is
+unchanged (0 cycles).
+
 Envelope
 ~~~~~~~~
 

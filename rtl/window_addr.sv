@@ -287,8 +287,10 @@ module window_addr (
   logic [3:0]         bank_valid;
   logic [3:0][4:0]    bank_slot;
   logic [3:0][11:0]   bank_origin;
-  logic [11:0]        column_word;
+  logic               column_carry;
+  logic [4:0]         column_word;
   logic [2:0]         column_phase;
+  logic [3:0][12:0]   bank_relative;
 
   assign row_span = rows_high[1:0] - rows_low[1:0];
 
@@ -301,13 +303,28 @@ module window_addr (
     end
   end
 
-  assign column_word = 12'((rows_sum + rows_carry) >> 16);
+  // The column word is the division's sum from bit 16 on, and only its low
+  // bits go further as such.
+  assign column_carry = 1'((17'(rows_sum[15:0]) + 17'(rows_carry[15:0])) >> 16);
+  assign column_word = rows_sum[20:16] + rows_carry[20:16] + 5'(column_carry);
   assign column_phase = rows_column_low - {column_word[0], 2'b00} - {column_word[1:0], 1'b0};
+
+  // Word relative to each row's origin
+  // The origin is subtracted inside the division's last addition, so that the
+  // address stage only decodes the difference. The word lies within +-1366
+  // and the origin within +-2048, so 13 bits of the sum hold it exactly.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_relative[b] = rows_sum[28:16] + rows_carry[28:16] + 13'(column_carry) -
+                         13'(signed'(bank_origin[b]));
+    end
+  end
 
   logic [3:0]         address_bank_valid;
   logic [3:0][4:0]    address_slot;
-  logic [3:0][11:0]   address_origin;
-  logic [11:0]        address_word;
+  logic [3:0][4:0]    address_origin;
+  logic [3:0][12:0]   address_relative;
+  logic [4:0]         address_word;
   logic [2:0]         address_phase;
   logic [3:0][1:0]    address_tap_bank;
   logic               address_overrun;
@@ -329,7 +346,10 @@ module window_addr (
     if (rows_advance) begin
       address_bank_valid <= bank_valid;
       address_slot <= bank_slot;
-      address_origin <= bank_origin;
+      for (int b = 0; b < 4; b++) begin
+        address_origin[b] <= bank_origin[b][4:0];
+      end
+      address_relative <= bank_relative;
       address_word <= column_word;
       address_phase <= column_phase;
       address_tap_bank <= rows_tap_bank;
@@ -356,21 +376,21 @@ module window_addr (
       logic               last_word;
       logic               first_miss;
 
-      relative = 13'(signed'(address_word)) - 13'(signed'(address_origin[b]));
+      relative = signed'(address_relative[b]);
       below = relative < 0;
       beyond = !below && relative > 13'sd31;
       last_word = relative == 13'sd31;
       first_miss = relative == -13'sd1;
 
       if (below) begin
-        win_word[b] = address_origin[b][4:0];
-        win_next_entry[b] = 3'((address_origin[b][4:0] + 5'd1) >> 2);
+        win_word[b] = address_origin[b];
+        win_next_entry[b] = 3'((address_origin[b] + 5'd1) >> 2);
       end else if (beyond) begin
-        win_word[b] = address_origin[b][4:0] - 5'd1;
+        win_word[b] = address_origin[b] - 5'd1;
         win_next_entry[b] = address_origin[b][4:2];
       end else begin
-        win_word[b] = address_word[4:0];
-        win_next_entry[b] = 3'((address_word[4:0] + 5'd1) >> 2);
+        win_word[b] = address_word;
+        win_next_entry[b] = 3'((address_word + 5'd1) >> 2);
       end
 
       for (int i = 0; i < 4; i++) begin
