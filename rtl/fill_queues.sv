@@ -95,8 +95,6 @@ module fill_queues (
   logic       head_pop;
   logic [3:0] head_lane;
   logic [3:0] popped;
-  logic [3:0] present;
-  logic [3:0] eligible;
   logic [3:0] chosen;
   logic [6:0] first_sequence [4];
   logic [6:0] second_sequence [4];
@@ -104,7 +102,6 @@ module fill_queues (
   logic       older_second [4][4];
   logic       older_than_second [4][4];
   logic       older_popped [4][4];
-  logic       older [4][4];
   logic [3:0] full_next;
   logic [ENTRY_BITS-1:0] head_next;
   logic [1:0] lane_next;
@@ -154,28 +151,59 @@ module fill_queues (
     full_first = any_full && !any_idle;
   end
 
+  // Each outcome of the grant gets a choice of its own, and fill_accept only
+  // picks one of them at the head's multiplexer, because it is the last
+  // input to arrive. Index 1 is the outcome in which the head is taken.
+  logic [1:0][3:0] present_if;
+  logic [1:0][3:0] eligible_if;
+  logic [1:0][3:0] chosen_if;
+
   always_comb begin
-    head_next = '0;
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int q = 0; q < 4; q++) begin
+        present_if[taken][q] = (taken == 1 && head_lane[q]) ? count[q] >= 4'd2 : count[q] != 4'd0;
+        eligible_if[taken][q] = full_first ? present_if[taken][q] && count[q] == 4'(DEPTH) :
+                                             present_if[taken][q] && !rd_cbank_used[q];
+      end
+      for (int q = 0; q < 4; q++) begin
+        chosen_if[taken][q] = eligible_if[taken][q];
+        for (int r = 0; r < 4; r++) begin
+          if (r != q && eligible_if[taken][r] && !(taken == 1 ? older_popped[q][r] : older_plain[q][r])) begin
+            chosen_if[taken][q] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Head multiplexer
+  // Its inputs are the oldest word of each queue and the second word of the
+  // head's queue, which takes the head's place when the head is taken.
+  logic [3:0]            take_first;
+  logic                  take_second;
+  logic [ENTRY_BITS-1:0] second_head;
+
+  always_comb begin
+    second_head = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (head_lane[q]) begin
+        second_head = second_head | second_entry[q];
+      end
+    end
+
+    chosen = head_pop ? chosen_if[1] : chosen_if[0];
+    take_second = head_pop && (chosen_if[1] & head_lane) != 4'd0;
+    head_next = take_second ? second_head : '0;
     lane_next = 2'd0;
     force_next = 1'b0;
     for (int q = 0; q < 4; q++) begin
       popped[q] = head_pop && head_lane[q];
-      present[q] = popped[q] ? count[q] >= 4'd2 : count[q] != 4'd0;
-      eligible[q] = full_first ? present[q] && count[q] == 4'(DEPTH) : present[q] && !rd_cbank_used[q];
       full_next[q] = count[q] + {3'd0, push_lane[q]} == 4'(DEPTH) && !popped[q];
-      for (int r = 0; r < 4; r++) begin
-        older[q][r] = head_pop ? older_popped[q][r] : older_plain[q][r];
-      end
-    end
-    for (int q = 0; q < 4; q++) begin
-      chosen[q] = eligible[q];
-      for (int r = 0; r < 4; r++) begin
-        if (r != q && eligible[r] && !older[q][r]) begin
-          chosen[q] = 1'b0;
-        end
+      take_first[q] = head_pop ? chosen_if[1][q] && !head_lane[q] : chosen_if[0][q];
+      if (take_first[q]) begin
+        head_next = head_next | first_entry[q];
       end
       if (chosen[q]) begin
-        head_next = head_next | (popped[q] ? second_entry[q] : first_entry[q]);
         lane_next = lane_next | 2'(q);
         force_next = force_next | full_next[q];
       end
