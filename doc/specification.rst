@@ -444,7 +444,7 @@ it. The comparison then starts at a register and not behind the read
 pointer's eight-way multiplexer, which was the longest path of the fill at
 the 800 ps clock. The choice itself is also made for both outcomes, and the
 grant's ``fill_accept``, the last input to arrive, only selects one of them
-at the head's multiplexer. The head, its cycle and the grant's decisions are
+ahead of the head's multiplexer. The head, its cycle and the grant's decisions are
 exactly those of release 1.2, so the fill's latency is unchanged (0 cycles).
 
 A window address reaches registered macro data in four cycles: window

@@ -152,7 +152,7 @@ module fill_queues (
   end
 
   // Each outcome of the grant gets a choice of its own, and fill_accept only
-  // picks one of them at the head's multiplexer, because it is the last
+  // picks one of them ahead of the head's multiplexer, because it is the last
   // input to arrive. Index 1 is the outcome in which the head is taken.
   logic [1:0][3:0] present_if;
   logic [1:0][3:0] eligible_if;
@@ -176,34 +176,16 @@ module fill_queues (
     end
   end
 
-  // Head multiplexer
-  // Its inputs are the oldest word of each queue and the second word of the
-  // head's queue, which takes the head's place when the head is taken.
-  logic [3:0]            take_first;
-  logic                  take_second;
-  logic [ENTRY_BITS-1:0] second_head;
-
   always_comb begin
-    second_head = '0;
-    for (int q = 0; q < 4; q++) begin
-      if (head_lane[q]) begin
-        second_head = second_head | second_entry[q];
-      end
-    end
-
     chosen = head_pop ? chosen_if[1] : chosen_if[0];
-    take_second = head_pop && (chosen_if[1] & head_lane) != 4'd0;
-    head_next = take_second ? second_head : '0;
+    head_next = '0;
     lane_next = 2'd0;
     force_next = 1'b0;
     for (int q = 0; q < 4; q++) begin
       popped[q] = head_pop && head_lane[q];
       full_next[q] = count[q] + {3'd0, push_lane[q]} == 4'(DEPTH) && !popped[q];
-      take_first[q] = head_pop ? chosen_if[1][q] && !head_lane[q] : chosen_if[0][q];
-      if (take_first[q]) begin
-        head_next = head_next | first_entry[q];
-      end
       if (chosen[q]) begin
+        head_next = head_next | (popped[q] ? second_entry[q] : first_entry[q]);
         lane_next = lane_next | 2'(q);
         force_next = force_next | full_next[q];
       end
