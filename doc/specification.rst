@@ -6,7 +6,9 @@ stream. It reads a source frame from memory, maps every output sample through
 a projective matrix that is blended per output row, filters the source with a
 separable 4x4 bicubic kernel and writes the output frame back to memory. The
 SoC has two engines, one per camera stream, and both carry the same block,
-``eis_warp``, hardened once in ASAP7 at 1.06 GHz (943.4 ps) at the SS corner.
+``eis_warp``, hardened once in ASAP7 at 1.25 GHz (800 ps) at the SS corner.
+This is release 2.0, the faster grade. Release 1.2 is the same function,
+outline and pins at 1.06 GHz (943.4 ps) and builds from its own commit.
 
 The engine produces one 10-bit sample per core cycle at its peak. A 4K60
 4:2:0 stream needs 0.70 samples per cycle, and the sustained workload (one
@@ -707,7 +709,7 @@ Clocking
 =============  ===========  ===========  =========================================
 Clock          func         shift        Tree
 =============  ===========  ===========  =========================================
-``core_clk``   943.4 ps     10 ns        From the south-centre pin; skew 80 ps,
+``core_clk``   800 ps       10 ns        From the south-centre pin; skew 80 ps,
                                          insertion 350 ps
 ``ring_clk``   5 ns         10 ns        From the west pin; ring node and the
                                          ring side of the crossings only
@@ -854,12 +856,15 @@ slack of 11.7 ps before repair, against 18.3 ps within a leaf. In the layout
 of commit ``39cbabe`` 95% of the hops (13,721 of 14,487) join flops on one
 leaf.
 
-The start on an early leaf is for the scan inputs' hold. The input ports'
-budgets count from the register nearest the mean clock arrival, which the
-flow, with both corners loaded, takes later at FF than sign-off does (143.4
-against 134.6 ps on release 1.1's layout). An input path repaired to the
-flow's margin therefore keeps less in sign-off. Started at the westmost
-leaf, ``scan_in[3]`` kept +0.2 ps at FF in sign-off.
+The start on an early leaf is for the scan inputs' hold. Started at the
+westmost leaf, ``scan_in[3]`` kept +0.2 ps at FF in sign-off on release
+1.2's layout. The input ports' budgets count from the register nearest the
+mean clock arrival. The flow, with both corners loaded, takes one register
+for both, and it lies within 0.2 ps of the register nearest each corner's
+own mean on every layout measured (Input port hold and the port budgets'
+reference). Against sign-off the flow reads the input ports' hold at FF
+from 9.5 ps lower to 4.0 ps higher, and the hold margin covers the higher
+end.
 
 Hold repair
 ~~~~~~~~~~~

@@ -34,6 +34,17 @@ reason = "the 1.25 GHz grade must drop into the SoC's top level in place of rele
 figure = "period_ns"
 max = 0.8
 
+# Standard-cell power at TT on the workload: release 1.2's 15.5 pJ a cycle and 10% more, at 800 ps
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.4
+
+# Static drop on each rail: release 1.2 leaves the SoC half a point of the specification's 2.5%, and so does the grade
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
 # Throughput of the workload with the queue: about one sample a cycle beyond the strip's start and end.
 [[goal]]
 figure = "bench_samples_per_cycle"
