@@ -8,7 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform prices clock wire at 51 ohm/um; the tree's trunks run on M5 and above, at 19.
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
-set_thread_count $threads
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -64,4 +64,3 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # Placement
 set place_density 0.70
-set threads 8
