@@ -46,7 +46,7 @@ include tools/tools.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-final check-floorplan-bad \
-    equivalence equivalence-final equivalence-final-bad early ci-flow check-tools cases cts route final gds views signoff signoff-run \
+    equivalence equivalence-final equivalence-final-bad leakage slack-compare early ci-flow check-tools cases cts route final gds views signoff signoff-run \
     trace-workload bench-queue bench-queue-bad clean
 
 all: place
@@ -240,6 +240,30 @@ worst-paths: final $(FAST_MACRO_LIBS)
 	    python3 flow/worst_paths.py --output $(BUILD)/worst_paths.rpt $(foreach session,$(WORST_SESSIONS), \
 	    --session "$(strip $(call worst_title,$(session)))" $(WORST_PATHS)/$(session) $(call session_field,$(session),4))'
 	@cat $(BUILD)/worst_paths.rpt
+
+# Standard-cell leakage at TT and the SLVT share of a final database (LAYOUT_DIR, the build folder by default)
+LAYOUT_DIR ?= $(BUILD)
+LEAKAGE_LIBS := $(subst _SS_,_TT_,$(LIB_FILES))
+leakage:
+	@IN_DB=$(LAYOUT_DIR)/final.odb CORNER=TT CORNER_LIBS="$(LEAKAGE_LIBS)" \
+	$(STAMP) $(LAYOUT_DIR)/stamps/leakage.stamp --log $(LAYOUT_DIR)/logs/leakage.log \
+	    --inputs $(LAYOUT_DIR)/final.odb flow/leakage.tcl $(LAYOUT_FILES) --text "$(LEAKAGE_LIBS)" \
+	    -- '$(call layout,flow/leakage.tcl,)'
+	@grep "^leakage: " $(LAYOUT_DIR)/logs/leakage.log
+
+# Slack of the final step against a sign-off run's, endpoint by endpoint, on a final database (LAYOUT_DIR):
+# make slack-compare SIGNOFF_SLACK=build/signoff/slack (from signoff run ... --only slack --out build/signoff/slack)
+SIGNOFF_SLACK ?= build/signoff/slack
+slack-compare: $(FAST_MACRO_LIBS)
+	@mkdir -p $(LAYOUT_DIR)/slack_compare
+	@IN_DB=$(LAYOUT_DIR)/final.odb IN_SPEF=$(LAYOUT_DIR)/final.spef OUT_DIR=$(LAYOUT_DIR)/slack_compare \
+	$(STAMP) $(LAYOUT_DIR)/stamps/endpoint_slacks.stamp --log $(LAYOUT_DIR)/logs/endpoint_slacks.log \
+	    --inputs $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/endpoint_slacks.tcl $(LATE_SETTINGS) \
+	    constraints/func.sdc $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(LAYOUT_DIR)/slack_compare/setup_ss.tsv $(LAYOUT_DIR)/slack_compare/hold_ff.tsv \
+	    -- '$(call layout_corners,flow/endpoint_slacks.tcl,)'
+	python3 flow/compare_slacks.py --flow $(LAYOUT_DIR)/slack_compare --signoff $(SIGNOFF_SLACK) \
+	    --output $(LAYOUT_DIR)/slack_compare/compare.rpt
 
 # GDS: the final DEF streamed with the platform's layer map, the cells' layouts merged in as instances
 GDS_FILES := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
