@@ -39,6 +39,45 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_delay_cells
+
+# Leakage recovery after the last setup repair. Every SLVT cell goes back to its LVT twin, from the most
+# setup slack down, and stays there if the worst path through it keeps the setup margin. An LVT cell is
+# only slower, so hold slack grows, and the pins are the same, so nothing needs placing again. The scan
+# flops come from the scan swap and are barred from repair, so they are freed for the swap alone.
+proc output_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+unset_dont_use {SDF*}
+set candidates {}
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match *_SL $master]} continue
+    set twin [lindex [get_lib_cells -quiet */[regsub {_SL$} $master _L]] 0]
+    set slack [output_slack $inst]
+    if {$twin eq "" || $slack eq "" || $slack < $setup_margin} continue
+    lappend candidates [list $slack $inst $master $twin]
+}
+set returned 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst master twin
+    replace_cell $inst $twin
+    if {[output_slack $inst] < $setup_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+        incr returned
+    }
+}
+set_dont_use $dont_use_cells
+puts [format "route: %d of %d SLVT cells with %.0f ps of setup slack or more returned to LVT" \
+    $returned [llength $candidates] $setup_margin]
+repair_timing -recover_power 100 -setup_margin $setup_margin
+report_corners recovered
+
 source flow/padding.tcl
 detailed_placement
 check_placement -verbose
