@@ -20,18 +20,21 @@ set core_clock core_clk
 set ring_clock ring_clk
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The hold margin covers what the flow's estimates miss against sign-off's extraction, on top of the
-# constraints' 8 ps. On release 1.1's layout the final step read at most 7.8 ps more hold slack at FF than
-# sign-off did, endpoint by endpoint, and at most 6.2 ps where sign-off's slack was under 30 ps (power and area
-# baseline of release 1.1, hold slack of the final step against sign-off). Release 1.1's 20 ps had no such
-# reason and put buffers on 78% of the scan hops, whose slack before repair is near 18 ps at FF.
+# constraints' 8 ps. At 800 ps on release 1.2's RTL the route stage repaired hold to +10.0 ps at FF, the
+# final step read +8.8 ps and sign-off +5.3 ps, and the final step read up to 7.0 ps more slack than
+# sign-off at the endpoints under 30 ps (make slack-compare on the layout of commit afdf654). Release 1.1's
+# 20 ps had no such reason and put buffers on 78% of the scan hops, whose slack before repair is near 18 ps.
 set hold_margin 10
-# Setup is repaired to 20 ps. With no margin the repair stopped at the estimate's zero, and release 1.2's
-# first layout signed off at +23.4 ps at SS, under release 1.1's +28.5 ps. With 20 ps it signed off at
-# +49.0 ps for 2 um2 of cells.
+# Setup is repaired to 20 ps, and the leakage recovery keeps it. At 800 ps the route stage's legalization
+# took up to 6 ps of it back (+19.5 to +13.9 ps at SS on global routes), the final step read +17.8 ps and
+# sign-off +25.0 ps, and the final step read 2.2 to 11.2 ps below sign-off at every endpoint under 30 ps
+# (make slack-compare, commit afdf654). With no margin the repair stops at the estimate's zero.
 set setup_margin 20
-# Hold repair keeps 80 ps of setup slack on the paths that it delays. At the setup margin alone it put 132 and
-# 104 ps of delay cells on two of the ten worst setup paths at SS (replay buffer issue_data from the window
-# address stage), where the endpoint's short path shared the branch.
+# Hold repair keeps 80 ps of setup slack on the paths that it delays. At 943 ps and the setup margin alone
+# it put 132 and 104 ps of delay cells on two of the ten worst setup paths at SS (replay buffer issue_data
+# from the window address stage), where the endpoint's short path shared the branch. At 800 ps none of the
+# ten worst carries one, and 40 ps put in as many delay cells (1,352 + 866 against 1,352 + 869) for a
+# final setup slack of +14.8 ps against +17.8 ps.
 set hold_setup_margin 80
 
 # Corners
