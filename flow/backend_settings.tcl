@@ -28,7 +28,8 @@ set hold_margin 10
 # Setup is repaired to 20 ps, and the leakage recovery keeps it. At 800 ps the route stage's legalization
 # took up to 6 ps of it back (+19.5 to +13.9 ps at SS on global routes), the final step read +17.8 ps and
 # sign-off +25.0 ps, and the final step read 2.2 to 11.2 ps below sign-off at every endpoint under 30 ps
-# (make slack-compare, commit afdf654). With no margin the repair stops at the estimate's zero.
+# (make slack-compare, commit afdf654). At 10 ps the final step read +5.4 ps, and the recovery left as
+# many SLVT cells (2,316 against 2,398) for 1.4% less leakage.
 set setup_margin 20
 # Hold repair keeps 80 ps of setup slack on the paths that it delays. At 943 ps and the setup margin alone
 # it put 132 and 104 ps of delay cells on two of the ten worst setup paths at SS (replay buffer issue_data
