@@ -16,34 +16,10 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # The grid before cells move
 foreach net {VDD VSS} { check_power_grid -net $net -floorplanning }
 
-# Units along the data flow. Synthesis keeps the unit's name on registers alone, so each region holds a
-# unit's registers and the logic between them follows by its connections. The regions only steer global
-# placement and are removed after it, so that repair and legalization later see a free core.
-set regions {}
-foreach {name pattern box} $unit_regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]] && [$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts "place: region $name holds $members registers in $box"
-    lappend regions $region $group
-}
-
 # Global placement
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 source flow/padding.tcl
 global_placement -timing_driven -density $place_density
-foreach {region group} $regions {
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-}
 
 # Scan chains, then buffering of the scan enable and of long nets
 source flow/scan_stitch.tcl

@@ -64,8 +64,3 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # Placement
 set place_density 0.70
-# Regions that hold a unit's registers during global placement, boxes in um: the coordinate generator
-# between the row setup and the window address, the resampler and the packer's data toward the AXI write pins
-set unit_regions {
-    coord_region {^u_coord_gen\.} {60 20 120 66}
-}
