@@ -43,6 +43,11 @@ Release 1.2, macros' second feed           final      +54.9     0         +9.2  
 Release 1.2, whole run with --record       final      +61.8     0         +4.8   0         0    9,877       release_1_2.rst
 Release 1.2                                final      +61.8     0         +4.8   0         0    9,877       release_1_2.rst
 Resampler fence (not adopted)              final      +39.1     0         +10.7  0         --   --          channel_straps_density.rst
+Release 1.2's layout at 800 ps             final      -81.6     -15,383   +4.8   --        --   9,877       timing_baseline_800.rst
+Release 1.2's RTL built at 800 ps          final      +41.8     0         +4.9   0         --   --          closure_800.rst
+Leakage recovery, release 1.2's RTL        final      +25.0     0         +5.3   0         --   --          closure_800.rst
+Coordinate region (not adopted)            final      +18.4     0         +5.6   0         --   --          closure_800.rst
+Retimed RTL, without leakage recovery      final      +46.1     0         +3.2   0         --   --          closure_800.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
