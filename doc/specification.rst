@@ -905,3 +905,22 @@ setup slack on the paths that it delays. With the setup margin alone it put
 from the window address stage into the replay buffer's ``issue_data``,
 whose short paths shared the branch. With 80 ps no delay cell stands on
 the ten worst setup paths (``make worst-paths`` on commit ``e257f98``).
+
+At 800 ps the three margins were measured again and kept (Closing the 800
+ps grade). The final step reads up to 7.0 ps more hold slack at FF than
+sign-off at the endpoints under 30 ps, which the hold margin covers. The
+setup margin is also what the leakage recovery keeps. At 10 ps the final
+step ended at +5.4 ps of setup at SS for 1.4% less leakage. Hold repair
+with 40 ps of setup margin put in as many delay cells and ended 3 ps lower.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+After the last setup and hold repair, ahead of detailed routing, every SLVT
+cell goes back to its LVT twin, from the most setup slack down, and stays
+there where the worst path through it keeps the setup margin. The twins
+have the same pins and only more delay, so nothing moves and hold slack
+only grows. On release 2.0's layout the step returned 7,753 of 9,915 SLVT
+cells, and 3.7% of the routed cells are SLVT, against 15.8% in release
+1.2. ``repair_timing -recover_power`` runs after it for smaller sizes and
+has changed no cell on these layouts.
