@@ -389,3 +389,243 @@ their figures below are those of the commits that made each change.
        passed on the final layout with no router marker.
      - The whole sign-off run with drc and lvs has not been made on this
        layout.
+
+Review of release 2.0's retimed stages
+--------------------------------------
+
+Release 2.0 moves logic inside existing stages of three units for the
+800 ps clock, and claims no change of latency: the coordinate generator
+splits the Newton product over stages 5 and 6 and takes each quotient
+product in three parts, the fill queues keep the sequence numbers of each
+queue's two oldest words in registers and choose the next head for both
+outcomes of the grant, and the window address subtracts each row's origin
+one stage earlier. We read the whole RTL difference against release 1.2
+(``git diff b0d5632 -- rtl/``, commits ``b2461c8`` to ``efe696b``) and the
+three changed modules in full, together with the bank grant, the gate probe,
+the synthesis script's register policy, the flow's hold settings and the
+specification's sections on these units. Each case below was worked through
+that RTL, and each new register was checked for its enable, clock gate,
+reset value and use under reset, stall, hold and scan.
+
+For this review we added lockstep unit benches (``tb/*_lockstep_unit_tb.sv``,
+run by ``tests/cases/retime_lockstep/run.sh``). Each runs one retimed unit
+beside release 1.2's copy of the same module on the same random inputs for
+400,000 cycles, with stalls, holds and core resets of 1 to 5 cycles in
+mid-traffic, and compares every output in every cycle (data under its
+valid). Its bad input is five mutants of the retimed logic
+(``tests/cases/retime_lockstep_bad``), all caught. The runs made for this
+review, all on this tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make release-compare``
+     - 12 runs pass on release 1.2 and on this tree, same transfers in the
+       same order, 0 streams moved
+   * - ``signoff run signoff/eis_warp_2_0.toml --only design,bench``
+     - design 14 of 14, bench 16 of 16, 0.9831 samples per cycle
+   * - ``make unit-benches``
+     - 3 of 3 pass
+   * - ``make unit-benches-bad``
+     - fails: 3 of 4 mutants caught, ``fill_queues_age`` no longer matches
+       the RTL (see below)
+   * - ``make bench-gates``, ``make bench-gates-bad``
+     - 12 of 12 runs pass, 120 register file reports with 7,931,408 writes
+       and 0 entry cycles differing; 11 of 11 cut gates reported
+   * - Lockstep benches, ``run.sh`` and ``run.sh bad``
+     - 3 of 3 pass with 0 differences; 5 of 5 mutants caught
+   * - ``make worst-paths``, ``make reset-x``, ``make scan-shift`` and
+       ``flow/hold_slacks.tcl`` on a layout of this tree
+     - worst setup at SS +40.0 ps, worst hold at FF +6.7 ps (flow's
+       timing); control outputs known after both resets; 16 chains of
+       14,683 scan flops shift
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The locked mutant case of release 1.2's fill queue survivor 27
+       (``tests/cases/unit_mutants/fill_queues_age.json``) names the line
+       ``older_popped[q][r] = 7'(age_popped[q] - age_popped[r]) >= 7'd64;``,
+       which the retimed fill queues no longer hold. ``make
+       unit-benches-bad`` stops with "the case does not match bench
+       fill_queues" and 3 of 4 mutants caught, so this step of CI fails on
+       release 2.0.
+     - medium
+     - Real, outside the RTL. The same mutant in release 2.0's form is in
+       ``tests/cases/unit_mutants_2_0`` (threshold 96 in ``older_second``
+       and in ``older_than_second``). The locked case stays as it is, and
+       ``UNIT_MUTANTS`` in ``flow/unit_benches.mk`` should read
+       ``$(sort $(filter-out tests/cases/unit_mutants/fill_queues_age.json,$(wildcard tests/cases/unit_mutants/*.json)) $(wildcard tests/cases/unit_mutants_2_0/*.json))``.
+       Not changed here.
+     - ``make unit-benches-bad`` with that list: 5 of 5 caught, the two new
+       ones by the locked fill queue unit bench at cycles 5,859 and 18,653.
+   * - A stall in the coordinate generator. Ready falls for several cycles
+       with samples in stages 4 to 8 and a record is taken when it rises. A
+       product register of stage 5 or 7 that loaded outside ``advance``, or
+       a sideband that skipped the split stage, would give a held sample
+       another sample's product or row top.
+     - high
+     - None needed. ``s5_product_low``, ``s5_product_high`` and the six
+       stage 7 parts load under ``advance`` with their stage, and their
+       inputs are registers of the stage before under the same enable.
+       Every sideband (``clamped``, ``xs``, ``ys``, ``top``, row and strip
+       ends) still passes all eight stages.
+     - Lockstep bench: 397,691 samples, 101,438 of them stalled, 89,782
+       saturated, 137 resets, 0 differences. A stage 6 top taken from
+       stage 4 fails it.
+   * - The fill queues' sequence registers against a push and a pop in one
+       cycle: a push into an empty queue, a push into a queue of one whose
+       word is taken, a pop from a queue of two, a pop from a full queue.
+       A register that missed one would order the heads wrongly.
+     - medium
+     - None needed. ``write_pointer == read_pointer + popped`` holds
+       exactly when the push lands in the new first place, and ``+ 1`` in
+       the second. A pop moves the second to the first and the third to the
+       second, and no push is made at full (``queue_space``).
+     - The two sequence assertions, which the bench's simulator evaluates
+       (the mutant that keeps ``second_sequence`` on a pop fails them in its
+       13th cycle); fill queue unit bench (117,014 pushes); lockstep bench
+       (292,070 heads, 233,359 pops, 41,580 forced).
+   * - A core reset with words in all four queues, then a push in the first
+       cycle after it. ``first_sequence``, ``second_sequence`` and
+       ``head_lane`` have no reset, where release 1.2 compared entries that
+       the open gates reload during the reset.
+     - medium
+     - None needed. After the reset every count is 0, an empty queue is
+       never eligible and masks its comparisons, and the first push writes
+       ``first_sequence`` because both pointers are 0. ``head_lane`` is read
+       only under ``head_pop``, which the reset ``fill_valid`` gates. A ring
+       reset alone reaches none of the three units.
+     - Lockstep bench: 144 resets of 1 to 5 cycles, 11 of them with four
+       queues busy. ``core_reset``, ``ring_reset`` and ``both_resets`` in
+       ``make release-compare``.
+   * - Unknown values after reset. The sequence registers stay unknown in a
+       four-state simulation until their queue's first push, so a
+       pessimistic gate structure could make the head valid unknown.
+     - medium
+     - None needed so far. On the final netlist ``fill_valid`` and
+       ``head_lane`` are known in every cycle after the core reset, while
+       ``first_sequence[0][0]`` stays unknown, as expected.
+     - ``make reset-x``: 1,921 samples of the control outputs known. The
+       same run with a probe of the queue registers (not kept): 268 cycles
+       checked. Not covered: a four-state run of the netlist with traffic,
+       in which some queues hold words and others unknown sequence numbers.
+   * - The bank grant's one cycle. ``fill_accept`` now selects between two
+       choices made in advance, and it also forms the sequence registers'
+       next values through ``read_pointer + popped`` and a pointer compare.
+     - medium
+     - None needed. No register was added between the grant and the macro
+       pins, and the grant still answers in its cycle. On the layout the
+       fill unit's worst setup slack at SS is +48.3 ps, the line cache's
+       +50.0 ps, and none of their paths is among the ten worst.
+     - ``make worst-paths`` on this tree's layout; the grant's assertions in
+       every bench run.
+   * - A held sample in the window address whose row origin is rewritten.
+       The replay buffer holds the address stage (``win_hold``) for several
+       cycles while the fill writes the origin of a row that the held
+       sample reads.
+     - high
+     - None needed. ``address_relative`` loads under ``rows_advance`` with
+       the other address registers. In both releases the origin is read in
+       the residency stage when the sample advances, so a held sample keeps
+       the origin it was issued with.
+     - Lockstep bench: 281,961 samples, 56,247 held, origins written in
+       every fourth cycle near the samples' rows. Loading
+       ``address_relative`` in every cycle fails it.
+   * - The width of the relative word. Release 1.2 sign-extended the 12-bit
+       word, release 2.0 takes bits 28 to 16 of the division's sum. Case: a
+       column near -8192 or 8191 against an origin near -2048 or 2047.
+     - medium
+     - None needed. For every 14-bit column the word lies within -1366 and
+       1365, so bit 28 of the 29-bit sum equals bit 27, and a difference
+       within 3,414 either way fits 13 bits.
+     - Lockstep bench over the whole range of ``smp_x`` and of the origin,
+       1,547 bank words on a window edge (-1 or 31). Leaving out the low
+       carry fails it.
+   * - A replay after a forced fill write. A sample is refused, and it and
+       every younger sample in flight replay from the four-entry buffer.
+     - high
+     - None needed. No register was added between the window address's
+       registers and the macro pins or between the macros and the capture,
+       so a window address still reaches registered macro data in four
+       cycles, and the fill's force flag is release 1.2's in every cycle.
+     - ``fill`` run in ``make release-compare`` (forced writes and
+       replays); lockstep bench (41,580 forced heads, equal force flags).
+   * - A retimed register behind the wrong clock gate, or a gated group
+       whose enable no longer covers a register that it holds.
+     - high
+     - None needed. No new register is behind a gate, and synthesis infers
+       none. The gated groups of the three units (record and row, skid
+       second entry, origin entries, queue entries) keep their enables and
+       data. ``address_origin`` keeps five bits of the origin, read under
+       the same enable.
+     - ``make bench-gates`` and ``make bench-gates-bad`` as above. The probe
+       compares no new register, since none is gated.
+   * - Scan shift through the new registers, and the chain lengths.
+     - low
+     - None needed for the shift. The new registers are scan flops on the
+       ungated clock. The longest chain grows from 925 flops (release 1.2)
+       to 939 on this layout (14,683 scan flops), which the integration
+       notes of release 2.0 must give.
+     - ``make scan-shift``: 4,096 bits through 16 chains of at most 939
+       flops.
+   * - Hold at FF on the new short paths (``second_sequence`` into
+       ``first_sequence``, a queue entry into ``second_sequence``, and each
+       register's enable feedback), with the flow's 10 ps margin on top of
+       the constraints' 8 ps.
+     - medium
+     - None needed. Worst hold at FF of the flow on this layout:
+       ``first_sequence`` +38.0 ps, ``second_sequence`` +34.0 ps,
+       ``head_lane`` +80.2 ps, stage 5 products +27.3 ps, ``s6_recip``
+       +33.6 ps, stage 7 parts +28.4 ps, ``address_relative`` +25.2 ps.
+       The block's worst is +6.7 ps (``fill_word`` into a cache macro, as
+       in release 1.2).
+     - ``flow/hold_slacks.tcl`` (``make baseline-hold-slacks``) on this
+       tree's layout. Sign-off's hold check was not run on it.
+   * - Registers that carry no information. From the specification's seed
+       error, ``t`` stays below 2^35 (1 + 2^-8), so ``s5_product_low``
+       stays below 2^41 and its bit 41 is always 0. With ``r1`` at most
+       2^24, ``Xs * r1[24:16]`` lies within 2^43 either way, so bit 44 of
+       ``s7_x_high`` and ``s7_y_high`` always equals bit 43. Synthesis
+       keeps these three flops (``s5_product_high[41]`` it drops, since it
+       only reaches the unused bit 47).
+     - low
+     - Optional: ``s5_product_low`` as ``[40:0]`` loaded with ``41'(...)``,
+       and ``s7_x_high``, ``s7_y_high`` as ``signed [43:0]`` loaded with
+       ``44'(...)``.
+     - Both narrower copies pass the lockstep bench, as equivalent mutants
+       must (run for this review, not kept in its bad input).
+   * - The specification says that the sequence registers "always equal"
+       the entries at the read pointer and one behind it. They do so only
+       while the queue holds one or two words, and hold stale values after
+       a reset.
+     - low
+     - Say "while the queue holds at least one (two) words", which is what
+       the assertions check.
+     - The two sequence assertions.
+
+One finding is real, and it lies outside the RTL: the locked mutant case
+that no longer matches, which leaves ``make unit-benches-bad`` failing until
+its list takes the release 2.0 cases. No RTL change is needed for function.
+Narrowing the three registers that carry no information is optional, and
+the integration notes and the specification need the two corrections above.
+
+What was not read or run. Only the three changed modules, the bank grant
+and the probe were read in full. The replay buffer, the line cache, the
+resampler and the rest of the fill unit were read only where they meet the
+changed signals, and the model was not read. The layout above was built
+for this review by ``make worst-paths`` and is not a sign-off layout.
+Sign-off's timing, electrical, coverage, mutant and gate-level checks were
+not run on it, so the hold figures are the flow's, with its 10 ps margin,
+and not sign-off's. The four-state check ran only through reset on an idle
+engine. The lockstep benches are random and their ranges are set by hand,
+so they show equal outputs over the cases they reached (counted above),
+not over every input.
