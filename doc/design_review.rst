@@ -437,6 +437,14 @@ review, all on this tree:
        and 0 entry cycles differing; 11 of 11 cut gates reported
    * - Lockstep benches, ``run.sh`` and ``run.sh bad``
      - 3 of 3 pass with 0 differences; 5 of 5 mutants caught
+   * - ``signoff run signoff/eis_warp_2_0.toml --only rtl,equiv``
+     - equiv 6 of 6; rtl 7 of 7, with 709 of 45,778 compare points resting
+       on random cycles (see below)
+   * - ``signoff run signoff/eis_warp_2_0.toml --only mutants``
+     - 27 of 30 caught (at least 85% needed), control 20 of 20; one new
+       survivor in the fill queues (see below)
+   * - ``make equivalence-final``
+     - EQUIVALENT: the final netlist against the RTL, a complete proof
    * - ``make worst-paths``, ``make reset-x``, ``make scan-shift`` and
        ``flow/hold_slacks.tcl`` on a layout of this tree
      - worst setup at SS +40.0 ps, worst hold at FF +6.7 ps (flow's
@@ -465,8 +473,22 @@ review, all on this tree:
        ``UNIT_MUTANTS`` in ``flow/unit_benches.mk`` should read
        ``$(sort $(filter-out tests/cases/unit_mutants/fill_queues_age.json,$(wildcard tests/cases/unit_mutants/*.json)) $(wildcard tests/cases/unit_mutants_2_0/*.json))``.
        Not changed here.
-     - ``make unit-benches-bad`` with that list: 5 of 5 caught, the two new
-       ones by the locked fill queue unit bench at cycles 5,859 and 18,653.
+     - ``make unit-benches-bad`` with that list: 6 of 6 caught, the two
+       threshold mutants by the locked fill queue unit bench at cycles
+       5,859 and 18,653.
+   * - Sign-off's mutant draw on this tree leaves a new survivor (26): bit
+       0 of a constant write address inverted in the logic of
+       ``second_sequence``, so that a pop of queue 1 writes its third
+       sequence number into queue 0's register. The heads then come in
+       another order, which no port stream shows, and the mutant netlist
+       carries none of the RTL's assertions, which would catch it.
+     - low
+     - Real as a gap of the bench, not of the RTL. The same mutant in the
+       RTL (``tests/cases/unit_mutants_2_0/fill_queues_second_pop_index.json``)
+       is caught by the locked fill queue unit bench, by its assertion in
+       cycle 102 and, with the assertions taken out of a copy, by its head
+       model in cycle 494 (the lockstep bench in cycle 287).
+     - ``make unit-benches-bad`` with the release 2.0 list: 6 of 6 caught.
    * - A stall in the coordinate generator. Ready falls for several cycles
        with samples in stages 4 to 8 and a record is taken when it rises. A
        product register of stage 5 or 7 that loaded outside ``advance``, or
@@ -603,6 +625,17 @@ review, all on this tree:
        ``44'(...)``.
      - Both narrower copies pass the lockstep bench, as equivalent mutants
        must (run for this review, not kept in its bad input).
+   * - Sign-off's rtl check proves fewer registers. It leaves 709 of
+       45,778 compare points to 64 random runs of 20,000 cycles, against
+       444 of 45,238 in release 1.2's record. Of the 709, the stage 7 parts
+       are 234, the stage 5 products 73, ``fill_word`` 54 and
+       ``address_relative`` 11.
+     - low
+     - None needed. The project's own proof of the final netlist against
+       the RTL is complete, so those registers rest on a proof and not
+       only on random cycles.
+     - ``signoff run --only rtl`` (7 of 7, 0 differences in the random
+       runs) and ``make equivalence-final`` (EQUIVALENT, 21 s).
    * - The specification says that the sequence registers "always equal"
        the entries at the read pointer and one behind it. They do so only
        while the queue holds one or two words, and hold stale values after
@@ -612,20 +645,23 @@ review, all on this tree:
        the assertions check.
      - The two sequence assertions.
 
-One finding is real, and it lies outside the RTL: the locked mutant case
+Two findings are real, and both lie outside the RTL: the locked mutant case
 that no longer matches, which leaves ``make unit-benches-bad`` failing until
-its list takes the release 2.0 cases. No RTL change is needed for function.
-Narrowing the three registers that carry no information is optional, and
-the integration notes and the specification need the two corrections above.
+its list takes the release 2.0 cases, and the new mutant survivor, which
+only the unit benches see and which the release 2.0 cases now answer. No
+RTL change is needed for function. Narrowing the three registers that carry
+no information is optional, and the integration notes and the
+specification need the two corrections above.
 
 What was not read or run. Only the three changed modules, the bank grant
-and the probe were read in full. The replay buffer, the line cache, the
-resampler and the rest of the fill unit were read only where they meet the
-changed signals, and the model was not read. The layout above was built
-for this review by ``make worst-paths`` and is not a sign-off layout.
-Sign-off's timing, electrical, coverage, mutant and gate-level checks were
+and the gate probe were read in full. The replay buffer, the line cache,
+the resampler, the rest of the fill unit and the reference model were not
+read, and enter this review only through the bench runs. The layout above
+was built for this review by ``make worst-paths`` and is not a sign-off
+layout. Sign-off's timing, electrical, coverage and gate-level checks were
 not run on it, so the hold figures are the flow's, with its 10 ps margin,
-and not sign-off's. The four-state check ran only through reset on an idle
-engine. The lockstep benches are random and their ranges are set by hand,
-so they show equal outputs over the cases they reached (counted above),
-not over every input.
+and not sign-off's. Sign-off's mutant draw ran once, with its default seed.
+The four-state check ran only through reset on an idle engine. The
+lockstep benches are random and their ranges are set by hand, so they show
+equal outputs over the cases that they reached (counted above), not over
+every input.
