@@ -9,7 +9,10 @@ UNIT_BENCHES := \
     --bench coord_gen=rtl/clock_gate.sv,rtl/mul_pipe.sv,rtl/recip_seed.sv,rtl/recip_norm.sv,rtl/coord_gen.sv \
     --bench resampler=rtl/clock_gate.sv,rtl/weight_gen.sv,rtl/resampler.sv \
     --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv
-UNIT_MUTANTS := $(sort $(wildcard tests/cases/unit_mutants/*.json))
+# fill_queues_age.json names release 1.2's age compare after a pop, which release 2.0's fill queues no longer
+# hold; tests/cases/unit_mutants_2_0 has the same threshold in the retimed compares.
+UNIT_MUTANTS := $(sort $(filter-out tests/cases/unit_mutants/fill_queues_age.json,$(wildcard tests/cases/unit_mutants/*.json)) \
+    $(wildcard tests/cases/unit_mutants_2_0/*.json))
 unit_benches = python3 flow/unit_benches.py --build '$(call bench_build,{folder},{top},{files},$(CELL_MODELS),)' \
     --folder $(UNIT_BENCH) $(UNIT_BENCHES)
 
@@ -33,7 +36,15 @@ mutant-proofs:
 mutant-proofs-bad:
 	$(call expect_failure,python3 flow/prove_mutants.py --folder build/mutant_proofs_bad $(MUTANT_PROOFS_BAD))
 
-OWN_CHECKS += unit-benches unit-benches-bad mutant-proofs mutant-proofs-bad
+# Release 2.0's retimed units beside release 1.2's, output for output (tests/cases/retime_lockstep/run.sh)
+.PHONY: retime-lockstep retime-lockstep-bad
+retime-lockstep: $(CELL_MODELS)
+	bash tests/cases/retime_lockstep/run.sh THREADS=$(THREADS)
+
+retime-lockstep-bad: $(CELL_MODELS)
+	bash tests/cases/retime_lockstep/run.sh bad THREADS=$(THREADS)
+
+OWN_CHECKS += unit-benches unit-benches-bad mutant-proofs mutant-proofs-bad retime-lockstep retime-lockstep-bad
 
 # The row queue under a vertical downscale (tests/cases/row_queue_downscale, written by
 # model/gen_row_queue_cases.py). The bench copy gets one more test from the patch beside the case, and the row
