@@ -441,8 +441,9 @@ The head is chosen by the push sequence numbers of the queues' oldest words,
 compared before the grant answers for both outcomes of the current head.
 Each queue keeps the sequence numbers of its two oldest words in registers
 of their own beside its entries, written with the same cycle's push and pop,
-so that they always equal the entries at the read pointer and one behind
-it. The comparison then starts at a register and not behind the read
+so that they equal the entries at the read pointer and one behind it
+whenever the queue holds one or two words. With fewer words the register
+is not read. The comparison then starts at a register and not behind the read
 pointer's eight-way multiplexer, which was the longest path of the fill at
 the 800 ps clock. The choice itself is also made for both outcomes, and the
 grant's ``fill_accept``, the last input to arrive, only selects one of them
