@@ -603,6 +603,42 @@ macro pins to the capture registers, and the captured rows run east to the
 tap registers beside the last stack and on to the resampler, on M5 to M7,
 over the macros where needed, since the macros block only M1 to M4.
 
+.. figure:: images/units_2_0.png
+
+   Release 2.0's final placement by RTL unit (the layout of commit
+   ``d1d0f90``, built again unchanged on commit ``f60b5ce``), drawn by
+   ``make picture-units`` (``flow/picture_units.py``). Release 1.2's
+   picture is ``images/units_1_2.png`` and release 1.0's
+   ``images/units.png``.
+
+Release 2.0 keeps the die, macros, pins and placer settings, with no
+placement regions. In its final layout (the figure, middle 80% of each
+unit's cells, in um from the die's south-west corner):
+
+- The coordinate generator fills the south-west corner (x 19 to 68, y 20 to
+  60), which release 1.2's layout left empty, and the row setup lies north
+  and east of it (x 12 to 92, y 23 to 86), so the row setup's products and
+  the generator's reciprocal sit side by side. The frame control, the
+  configuration, the ring node and the matrix table's logic keep the west
+  column under the table.
+- The window address runs up stack 1's pin channel from below (x 115 to
+  150, y 41 to 121), beside the replay buffer in the channels of stacks 1
+  and 2, so it lies between the coordinate generator and the cache.
+- The fill unit spreads along the south middle (x 88 to 194, y 7 to 49),
+  under stacks 1 to 3 and by the AXI read pins; the resampler is in the
+  east (x 207 to 237, y 26 to 55), and most of the packer lies between it
+  and the AXI write pins (centre x 204, y 20).
+- The east strip beside bank column 3 stays empty north of the resampler.
+  The strip meets only the ring and scan outputs, and at the placer's target
+  density of 0.70 the cells take about 40% of the free rows. A trial that
+  held the resampler there, with the coordinate generator and the packer in
+  regions of their own, lost 33.5 ps at placement and lengthened the placed
+  wire by 28%, so no region is set (the record of the 800 ps closure in
+  ``runs/``).
+
+Release 1.0's final placement by RTL unit, from the same script, was as
+follows.
+
 .. figure:: images/units.png
 
    Release 1.0's final placement by RTL unit (the layout of commit
