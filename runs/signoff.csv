@@ -41,3 +41,18 @@ eis_warp_1_2,setup_slack_ns,0.061814
 eis_warp_1_2,synth_cells,48871
 eis_warp_1_2,timed_endpoints,61754
 eis_warp_1_2,wire_length_um,427545
+eis_warp_2_0,bench_samples_per_cycle,0.9831
+eis_warp_2_0,cell_area_um2,10244.3
+eis_warp_2_0,cell_power_mw,19.923
+eis_warp_2_0,core_area_um2,46705.6
+eis_warp_2_0,die_area_um2,48709.4
+eis_warp_2_0,excepted_endpoints,2125
+eis_warp_2_0,exceptions,13
+eis_warp_2_0,hold_slack_ns,0.007678
+eis_warp_2_0,max_delays_ns,14.35
+eis_warp_2_0,period_ns,0.8
+eis_warp_2_0,power_mw,111.844
+eis_warp_2_0,setup_slack_ns,0.025536
+eis_warp_2_0,synth_cells,51312
+eis_warp_2_0,timed_endpoints,62594
+eis_warp_2_0,wire_length_um,439971
