@@ -3,10 +3,12 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
-They describe release 1.2, which recovers power and area on release 1.1's
-outline, pins and constraints, with the same function. Release 1.1 had added
-the row information queue to release 1.0 as an ECO on the same outline, pins
-and constraints. The last two sections list what changed for an integrator.
+They describe release 2.0, the 1.25 GHz grade, which keeps release 1.2's
+function, outline, pins and scan and runs the core clock at 800 ps. Release
+1.2 stays the 1.06 GHz grade and builds from its own commit. Release 1.2 had
+recovered power and area on release 1.1's outline, pins and constraints, and
+release 1.1 had added the row information queue to release 1.0. The last
+sections list what changed for an integrator.
 
 Placement and pins
 ------------------
@@ -64,9 +66,10 @@ on every strap.
 
 The static drop limit is 2.5% of the supply on each rail, counted from the
 SoC's bumps to the cells, so the block's share and the SoC's share add. With
-ideal supplies on its M9 straps, the block's own drop in release 1.2's
-sign-off is 1.38% on VDD and 1.52% on VSS, at 99.7 mW from the workload's
-activity at TT. Both rest on the macros' estimated power, so they are
+ideal supplies on its M9 straps, the block's own drop in release 2.0's
+sign-off is 1.47% on VDD and 1.55% on VSS, at 111.8 mW from the workload's
+activity at TT (release 1.2: 1.38% and 1.52% at 99.7 mW). The grade's
+sign-off holds VDD to 2.0%, so the SoC keeps at least half a point. Both rest on the macros' estimated power, so they are
 estimates. The SoC's grid, from the bumps to the block's straps, may take
 the rest of the 2.5% on each rail.
 
@@ -82,7 +85,7 @@ Floorplan, Power grid.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.06 GHz and ``ring_clk`` at 200 MHz, asynchronous to
+``core_clk`` runs at 1.25 GHz (1.06 GHz in release 1.2) and ``ring_clk`` at 200 MHz, asynchronous to
 each other. Both must run while their resets are asserted. ``core_rst_n`` is
 also ARESETn of both AXI ports: the fabric bridge must reset its engine-side
 ports with it, because a bridge left running would deliver the remaining
@@ -96,29 +99,28 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. Release 1.2 drives each macro
-clock pin from a ``BUFx12``, feeds the matrix table ahead of the clock gate
-of its write registers, and has many new clock gates in the tree, so its insertion
-differs from release 1.1's. An SoC run must read release 1.2's models. For
-a rising edge with 20 ps of input transition, its functional-mode models
+paths, over the input transition at the port. Release 2.0's tree is built
+again for the faster clock, so its insertion differs from release 1.2's,
+and an SoC run must read release 2.0's models. Its functional-mode models
 give:
 
 ========  ======  ========  ========  ==============  ==============
-Clock     Corner  Min (ps)  Max (ps)  Min, 1.1 (ps)   Max, 1.1 (ps)
+Clock     Corner  Min (ps)  Max (ps)  Min, 1.2 (ps)   Max, 1.2 (ps)
 ========  ======  ========  ========  ==============  ==============
-core_clk  SS      162.9     292.4     189.5           310.4
-core_clk  TT      125.7     228.2     140.5           235.9
-core_clk  FF      104.6     189.9     113.2           190.2
-ring_clk  SS      99.2      168.3     88.8            154.2
-ring_clk  TT      75.0      134.7     68.4            121.1
-ring_clk  FF      61.0      113.0     56.2            100.4
+core_clk  SS      191.8     327.7     162.9           292.4
+core_clk  TT      146.6     251.1     125.7           228.2
+core_clk  FF      120.8     205.6     104.6           189.9
+ring_clk  SS      100.6     166.7     99.2            168.3
+ring_clk  TT      75.9      133.3     75.0            134.7
+ring_clk  FF      61.9      111.9     61.0            113.0
 ========  ======  ========  ========  ==============  ==============
 
 These are the smallest and largest entries of the minimum and maximum clock
 tree paths over the models' transition range, as ``make views-compare``
-reads them (Timing model changes of release 1.2, from the whole run with
-``--record`` of commit ``635344a``), so they span more than the 20 ps edge
-of release 1.1's table below.
+reads them (Timing model changes of release 2.0, ``runs/views_2_0_vs_1_2.rst``),
+so they span more than the 20 ps edge of release 1.1's table below. On the
+registers and macros themselves, with the constraints' port driver,
+``make clock-skew`` reads 238.5 to 311.8 ps at SS on release 2.0's layout.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)
 gave, for the same edge and with release 1.0's for comparison:
@@ -179,13 +181,14 @@ Scan is full scan over 16 chains, shifted at 100 MHz with ``scan_mode`` and
 ``scan_en`` at 1. In functional mode the SoC must hold both at 0, which the
 block's constraints assume. No chain mixes the two clock domains: chain 0
 holds the ring domain and chains 1 to 15 the core, which share the core's
-flops evenly. In release 1.2 the longest chain has 925 flops (release 1.1:
-927), and two chained engines give 16 chains of twice that at most, each
+flops evenly. In release 2.0 the longest chain has 939 flops (release 1.2:
+925, release 1.1: 927), and two chained engines give 16 chains of twice that at most, each
 still in one domain.
 
-Release 1.2 stitches the chains again once the clock tree stands, leaf after
-leaf from west to east, so the order of the flops in every chain differs from
-release 1.1's, and patterns made for release 1.1 do not apply. The ASAP7
+The chains are stitched once the clock tree stands, leaf after leaf from
+west to east, so the order of the flops in every chain follows each
+release's tree. Release 2.0's order differs from release 1.2's, and
+patterns made for an earlier release do not apply. The ASAP7
 scan flop has only an inverted output, so the chains invert between their
 flops. The pattern generator must take the chain order and inversions from
 the scan definition that the flow writes. In scan mode
@@ -195,11 +198,14 @@ synchronizers, so the tester controls reset during capture.
 Views
 -----
 
-``make views`` builds release 1.2's layout to GDS and writes every view from
-its final database into ``build/eis_warp/views/``. Release 1.2's LEF
-abstract and Liberty models go under ``views/1.2/`` from its release run,
-and sign-off compares them with the views that it rebuilds. Release 1.1's
-are committed under ``views/1.1/`` and release 1.0's under ``views/``. The
+``make views`` builds release 2.0's layout to GDS and writes every view from
+its final database into ``build/eis_warp/views/``. Release 2.0's LEF
+abstract and Liberty models are committed under ``views/2.0/``, and sign-off
+compares them with the views that it rebuilds. Release 1.2's are under
+``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
+``views/``. Each timing model is written in a session of its own, with only
+its corner's libraries loaded, and without the port driver on the clock
+inputs. The
 targets of release 1.1 with the ``eco-`` prefix no longer exist. Its views
 are rebuilt from its own commit: in a checkout of commit ``8dcbd48``, ``make
 signoff`` builds release 1.0's final database as its start, then builds and
@@ -238,8 +244,8 @@ Two targets read the views back as an integrator would. ``make
 abstract-check`` holds the LEF abstract to the pin order, the supply pins
 and the reserved tracks, and ``make views-read`` reads the abstract into the
 placer and every Liberty model into the timing tool, and fails when a model's
-pins differ from the abstract's. Two more compare them with release 1.1's.
-``make abstract-compare`` fails when a pin differs from release 1.1's
+pins differ from the abstract's. Two more compare them with release 1.2's.
+``make abstract-compare`` fails when a pin differs from release 1.2's
 abstract, and ``make views-compare`` reports how the timing models moved.
 
 Estimates
@@ -254,8 +260,41 @@ estimates:
   is an estimate, and so is any figure of the Liberty models that a path
   through a macro sets.
 - The static drop and the power rest on an estimated macro power of 2.0 mW
-  for each of the 16 cache macros and 0.5 mW for the matrix table, 32.5 mW
-  of the block's 99.7 mW.
+  for each of the 16 cache macros and 0.5 mW for the matrix table on top of
+  their Liberty power. With their Liberty power the macros take 91.9 mW of
+  release 2.0's 111.8 mW.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+Release 2.0 runs the core clock at 800 ps in place of 943.4 ps, inside
+release 1.2's outline and pins. It changes nothing that the SoC connects to
+but the clock, the timing models and the scan order:
+
+- The ports, registers and protocols are unchanged, and so is the latency
+  of every port transaction in core cycles. ``make release-compare`` runs
+  the bench on release 1.2's RTL and on release 2.0's, and every run gives
+  the same transfers in the same order on every port stream, with no cycle
+  stamp moved. The retimed units moved logic between existing stages and
+  added none.
+- The outline and all 460 pins are equal to release 1.2's (``make
+  abstract-compare``). The constraints put the core clock at 800 ps. The
+  port budgets stay in absolute time (AXI 377 ps, frame start and done
+  425 ps, ring 2.75 ns), so they are now a larger share of the period.
+- The timing models' port arcs moved by up to +205 ps at SS (clock to
+  ``axi_awlen[0]`` at the tables' common loads), and the core clock's
+  insertion by up to +35.3 ps (``runs/views_2_0_vs_1_2.rst``). An SoC run
+  must read release 2.0's models.
+- The scan chains are stitched again on the new tree. The longest chain
+  has 939 flops (925), and patterns must come from release 2.0's scan
+  definition.
+- Power on the workload is 111.8 mW (99.7 mW), of which the standard cells
+  take 19.9 mW (16.5 mW), an estimate. The block's static drop on VDD is
+  1.47% (1.38%). The share of SLVT cells fell from 15.8% to 3.7%, and the
+  models' leakage with it, to 3.07, 2.29 and 2.25 mW at SS, TT and FF
+  (3.36, 2.34 and 2.28 mW).
+- The worst hold slack in sign-off is +7.7 ps at FF (+4.8 ps), with 2,206
+  hold buffers (2,106).
 
 Release 1.2 against release 1.1
 -------------------------------

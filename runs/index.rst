@@ -48,6 +48,8 @@ Release 1.2's RTL built at 800 ps          final      +41.8     0         +4.9  
 Leakage recovery, release 1.2's RTL        final      +25.0     0         +5.3   0         --   --          closure_800.rst
 Coordinate region (not adopted)            final      +18.4     0         +5.6   0         --   --          closure_800.rst
 Retimed RTL, without leakage recovery      final      +46.1     0         +3.2   0         --   --          closure_800.rst
+Release 2.0, whole run with --record       final      +25.5     0         +7.7   0         0    10,244      release_2_0.rst
+Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --     0         --   --          release_2_0.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
