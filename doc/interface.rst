@@ -12,7 +12,7 @@ Ports
 =====================  =====  ======  =========  ==============================================
 Port                   Dir    Width   Clock      Function
 =====================  =====  ======  =========  ==============================================
-``core_clk``           in     1                  Core clock, 943.4 ps
+``core_clk``           in     1                  Core clock, 800 ps (release 1.2: 943.4 ps)
 ``core_rst_n``         in     1                  Core reset, low active; also ARESETn of both AXI ports
 ``frame_start``        in     1       core       Start request, sampled every cycle
 ``frame_done``         out    1       core       One-cycle pulse when a frame has completed

@@ -655,24 +655,36 @@ it.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-On this tree ``signoff run signoff/eis_warp_2_0.toml --only mutants -j 4``
-catches 27 of 30 and 20 of 20, and with ``--seed 1`` 30 of 30 and 17 of
-20, with the survivors of release 1.2. Each now has a test that fails with
-it, a proof, or an argument:
+In the whole run with ``--record`` on commit ``f60b5ce`` the main draw
+catches 27 of 30 and 20 of 20 control mutants. The second draw
+(``signoff run signoff/eis_warp_2_0.toml --only mutants --seed 1``) catches
+SEED_ALL and SEED_CONTROL. The retimed fill queues brought one new survivor
+into each draw, both in the sequence registers. Every survivor of release
+1.2's draws and of release 2.0's now has a test that fails with it or a
+proof, except the table request's, which rests on an argument:
 
 ==========================================================  =========================================================
 Survivor                                                    Answer
 ==========================================================  =========================================================
-``table_request_sync.q`` stuck at 0 for ``table_seen``      Equivalent at the ports, by the argument below, which
-(``cfg_regs``, main draw)                                   is not machine-checked. All twelve runs of a build with
-                                                            the mutant give the same port records as this RTL, cycle
-                                                            for cycle (``make mutant-compare``, not a check).
+``table_request_sync.q`` stuck at 0 for ``table_seen``      An argument (below), not machine-checked. All twelve runs
+(``cfg_regs``, main draw, survivor 2)                       of a build with the mutant give the same port records as
+                                                            this RTL, cycle for cycle (``make mutant-compare``, not a
+                                                            check). A proof on the crossing with both clocks free
+                                                            found a difference only with a ring period longer than a
+                                                            core reset; bounded to the stated clocks it is undecided.
 Bit 7 of ``next_row`` forced to 1 in ``next_row >= 0``      Proved equivalent by ``make mutant-proofs``: with the
-(``fill_schedule``, main draw)                              registers matched by name, all 678 next-state and output
+(``fill_schedule``, main draw, survivor 8)                  registers matched by name, all 678 next-state and output
                                                             functions of the module are equal. The proof fails its
                                                             bad input, bit 14 forced to 0 (40 unproven).
-Age threshold 64 read as 96 in ``older_popped``             ``tb/fill_queues_unit_tb.sv``: no head in cycle 2,516,
-(``fill_queues``, main draw)                                where a word was eligible.
+Queue 1's pop writes ``second_sequence`` of queue 0         ``tb/fill_queues_unit_tb.sv``: ``second_sequence_held``
+(``fill_queues``, main draw, survivor 26)                   fails for queue 0 in cycle 102. Case
+                                                            ``fill_queues_second_pop_index``.
+A push into an empty queue 0 loads ``first_sequence``       ``tb/fill_queues_unit_tb.sv``: ``first_sequence_held``
+with the queue's second number (``fill_queues``, second     fails for queue 0 in cycle 9. Case
+draw, survivor 29)                                          ``fill_queues_first_sequence_push``.
+Age threshold 64 read as 96 (release 1.2's                  ``tb/fill_queues_unit_tb.sv``: no head in cycle 5,859
+``older_popped``; in release 2.0 ``older_second`` and       (``older_second``) and 18,653 (``older_than_second``),
+``older_than_second``)                                      where a word was eligible.
 ``any_full`` never set (``fill_queues``, second draw)       ``tb/fill_queues_unit_tb.sv``: no head in cycle 33, with
                                                             a full queue and no word on an idle bank.
 ``smp_valid`` stuck at 1 in ``!smp_valid || smp_ready``     ``tb/coord_gen_unit_tb.sv``: no sample is offered in 64
@@ -680,6 +692,34 @@ Age threshold 64 read as 96 in ``older_popped``             ``tb/fill_queues_uni
 ``s3_strip_last`` loaded in every cycle (``resampler``,     ``tb/resampler_unit_tb.sv``: output sample 29 carries a
 second draw)                                                strip end that its input did not have.
 ==========================================================  =========================================================
+
+The two sequence register survivors only change which word the head takes
+next. One queue's oldest word then carries a wrong age, so the age
+comparison can present a younger word ahead of an older one, and the fill
+writes reach the line cache in another order. Every word still goes to its
+own entry, which is why all twelve runs pass. The module's own assertions
+(``first_sequence_held``, ``second_sequence_held``) catch both in the unit
+bench, and with the assertions left out of the build the bench's head
+model catches them too (cycles 494 and 43). The sign-off command's mutant
+runs take the design as synthesis reads it, without assertions, and
+compare the ports only.
+
+``make crossing-proofs`` runs a miter of ``cfg_regs`` and ``matrix_table``
+against the same pair with the mutant, both clocks and resets free in one
+global clock, with the row setup's runs of at most 16 table reads, the
+resets' minimum length and the ring period as assumptions. With the ring
+period bounded from below only, ABC's PDR found after 30 minutes a trace in
+which ``reg_status`` differs at step 312. That trace needs one ring period
+of 18.5 core periods, long enough for the ring's request to stay up across
+a whole core reset, so that the mutant takes the first table write again
+after the reset and its late done pulse acknowledges the next write. The
+stated clocks give 5 or 6 core edges a ring period at 943.4 ps and 6 or 7
+at 800 ps, and the mechanism needs more than about seven. With the period
+bounded at 6 edges the proof was undecided after 45 minutes, and it has not
+been run at 7. The targets are therefore not among the own checks, and the
+survivor rests on the argument below, which holds only for the stated
+clocks. If an SoC ran the ring clock much slower than 5 ns against the
+core clock, the mutant would not be equivalent (``runs/table_crossing_proof.rst``).
 
 The unit benches drive one unit from its ports. The fill queues' bench
 holds the head register to the rule of the module, against a model of the
@@ -691,10 +731,13 @@ until each row's first sample is offered, and the resampler's bench passes
 20,000 flat patches under random gaps and back-pressure and checks every
 output's value and end bits in order. ``make unit-benches`` runs the three
 in about 25 s, and ``make unit-benches-bad`` applies each mutant of
-``tests/cases/unit_mutants`` to a copy of its unit and requires its bench
-to fail. The sign-off command takes extra benches of the top only, so these
-benches do not change its score, and it still lists the five mutants as
-survivors.
+``tests/cases/unit_mutants`` and ``tests/cases/unit_mutants_2_0`` to a
+copy of its unit and requires its bench to fail (7 of 7 in the whole run
+with ``--record``). Release 1.2's case ``fill_queues_age`` names a line that
+the retimed fill queues no longer hold, so the list leaves it out and takes
+its two release 2.0 forms. The sign-off command takes extra benches of the
+top only, so these benches do not change its score, and it still lists
+these mutants as survivors.
 
 The argument for ``table_seen``: with it never set, the core takes the
 table write in every cycle while the synchronized request and the ring

@@ -46,6 +46,27 @@ retime-lockstep-bad: $(CELL_MODELS)
 
 OWN_CHECKS += unit-benches unit-benches-bad mutant-proofs mutant-proofs-bad retime-lockstep retime-lockstep-bad
 
+# The table request survivor, table_seen never set, changes the core side of its crossing, so a proof runs on
+# cfg_regs and matrix_table together: both clocks and both resets free in one global clock, with the stated ring
+# clock (5 to 7 core edges a ring period), the row setup's longest run of table reads and the resets' minimum
+# length as assumptions (formal/table_crossing_miter.sv). These targets are not among the own checks: the proof
+# has not been decided (runs/table_crossing_proof.rst), and an undecided proof fails.
+CROSSING_PROOFS := tests/cases/mutant_compare/table_seen.json
+CROSSING_PROOFS_BAD := $(sort $(wildcard tests/cases/crossing_proofs_bad/*.json))
+CROSSING_SECONDS ?= 3600
+prove_crossing = python3 flow/prove_crossing.py --seconds $(CROSSING_SECONDS)
+
+.PHONY: crossing-proofs crossing-proofs-bad
+
+crossing-proofs:
+	$(prove_crossing) --folder build/crossing_proofs --read-runs 16 $(CROSSING_PROOFS)
+
+crossing-proofs-bad:
+	$(call expect_failure,$(prove_crossing) --folder build/crossing_proofs_bad --read-runs 15 $(CROSSING_PROOFS_BAD))
+	@grep -q "DONE (FAIL" build/crossing_proofs_bad/row_setup_reads/proof.log
+	@for case in $(basename $(notdir $(CROSSING_PROOFS_BAD))); do \
+	    grep -q "DONE (FAIL" build/crossing_proofs_bad/$$case/proof.log || { echo "$$case did not fail"; exit 1; }; done
+
 # The row queue under a vertical downscale (tests/cases/row_queue_downscale, written by
 # model/gen_row_queue_cases.py). The bench copy gets one more test from the patch beside the case, and the row
 # queue probe and its profile by output row (tb/row_queue_profile.sv) are bound in. The run must pass, which

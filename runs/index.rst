@@ -50,6 +50,7 @@ Coordinate region (not adopted)            final      +18.4     0         +5.6  
 Retimed RTL, without leakage recovery      final      +46.1     0         +3.2   0         --   --          closure_800.rst
 Release 2.0, whole run with --record       final      +25.5     0         +7.7   0         0    10,244      release_2_0.rst
 Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --     0         --   --          release_2_0.rst
+Table crossing proof, ring period bounded  RTL proof  --        --        --     --        --   --          table_crossing_proof.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
