@@ -14,6 +14,31 @@ passed and three with nothing to judge (antenna, levels, faults), and
 wrote release 2.0's rows of ``runs/signoff.csv``. Every own check passed
 and failed its bad input. Commit ``9e52e93`` holds those rows.
 
+The release run followed on commit ``9e52e93``. From a clean clone, an
+empty build folder and an environment with only ``PATH`` set (an empty
+``HOME``), ``make signoff SIGNOFF_ARGS="--release -j 8" THREADS=8`` took 87
+minutes and ended in **SIGNOFF PASS** with 30 checks passed, the record
+check among them (17 of 17 items against ``runs/signoff.csv``), and four
+with nothing to judge (lock, antenna, levels, faults). Every own check
+passed and failed its bad input again.
+
+Excerpt of the release run's sign-off summary (commit ``9e52e93``):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  coverage     3 of 3 items passed, 316 s
+   PASS  frozen       4 of 4 items passed, 320 s
+   PASS  lvs          7 of 7 items passed, 745 s
+   PASS  slack        36 of 36 items passed, 961 s
+   PASS  power        4 of 4 items passed, 1382 s
+   PASS  ir           2 of 2 items passed, 2530 s
+   PASS  drc          3 of 3 items passed, 3237 s
+   PASS  mutants      2 of 2 items passed, 3303 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eis_warp_2_0: 30 passed; not applicable: lock, antenna, levels, faults
+
 The layout is the one of commit ``d1d0f90``. The machine was replaced
 between the two, and the empty build folder gave the same final database:
 the LEF abstract and the five timing models came out equal, byte for byte,
@@ -137,6 +162,12 @@ Other runs
 Run                                                      Result
 =======================================================  ===========================================
 Mutants, main draw (whole run with ``--record``)         27 of 30 (90%), control 20 of 20
+Mutants, second draw (``--seed 1``, with design,         29 of 30 (2 more proved equivalent), control
+bench and coverage, ``-j 4``)                            18 of 20
+DRC, seeds 0, 1 and 2 (``--only drc --seed N``)          0 markers judged in each draw, 103 of 512
+                                                         windows a draw (48,952 and 49,217 markers
+                                                         of the 13 rules that stock blocks break,
+                                                         not judged, in draws 1 and 2)
 Coverage (whole run with ``--record``)                   99.74% of lines, 99.39% of branches
 ``make release-compare`` (same run)                      12 runs pass on release 1.2's and this RTL
                                                          with the same transfers in the same order
@@ -153,5 +184,12 @@ Coverage (whole run with ``--record``)                   99.74% of lines, 99.39%
 The main draw's survivors are 2 (``table_seen`` never set, ``cfg_regs``),
 8 (the fill schedule's row compare, proved equivalent by ``make
 mutant-proofs``) and 26 (the fill queues' second sequence register, caught
-by the fill queue unit bench). The draws' answers are in the verification
+by the fill queue unit bench). The second draw's are 29 (the fill queues'
+first sequence register takes the pop write in the cycle of a push into
+queue 0, caught by the same bench) and the control mutants 98 (the
+coordinate generator's ``advance``) and 99 (the resampler's
+``s3_strip_last``), which the unit benches catch. Survivor 2 stays open: a
+proof on its crossing found a difference only with a ring period longer
+than a core reset, and bounded to the stated clocks it was undecided
+(``runs/table_crossing_proof.rst``). The draws' answers are in the verification
 plan (Mutant survivors).

@@ -39,7 +39,11 @@ and every own check passed and failed its bad input. It wrote release 2.0's
 rows of `runs/signoff.csv`. The release run on commit `9e52e93`, from a
 clean clone, an empty build folder and an empty environment (`make signoff
 SIGNOFF_ARGS="--release -j 8" THREADS=8`), is recorded in
-`runs/release_2_0.rst`. Later commits change documents and records only.
+`runs/release_2_0.rst`: it took 87 minutes and ended in **SIGNOFF PASS**
+with 30 checks passed, the record check among them, and every own check
+passed and failed its bad input. Later commits change documents and records,
+and add `make crossing-proofs`, a proof attempt on the table request's
+mutant survivor that is not among the own checks.
 
 ### Release notes for integrators, 1.2 to 2.0
 
@@ -83,12 +87,12 @@ matrix table on top of their Liberty power).
 | Above-leaf clock wire on M6 and M7 | at least 95% | 97.9% of 11,548 um | met | record (own check) |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds | met | record (own check) |
 | Scan | 16 chains, full scan | 16 chains of at most 939 flops, flushed | met | record (own check) |
-| Routing and DRC | no marker | no router marker; DRC clean on the sampled windows in each of three draws (seeds 0, 1, 2) | met, sampled | record, `runs/release_2_0.rst` |
+| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows in each of three draws (seeds 0, 1, 2) | met, sampled | record, `runs/release_2_0.rst` |
 | Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.47% on VDD, 1.55% on VSS (*estimate*) | met | record |
 | Standard-cell power at TT on the workload | at most 21.4 mW | 19.92 mW | met | record |
 | Power at TT on the workload | none | 111.8 mW (*estimate*) | -- | record |
 | Mutants, main draw | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 | met | record |
-| Mutants, second draw (`--seed 1`) | the same | see `runs/release_2_0.rst` | met | `runs/release_2_0.rst` |
+| Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `runs/release_2_0.rst` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | met | record |
 
 `signoff/pending` lists no open item.
@@ -125,8 +129,8 @@ SS, TT and FF at 800 ps, and the hand-off views.
 
 Open, or judged in part:
 
-- DRC is sampled: the deck runs on a sample of the die's 512 windows a
-  draw, three draws on release 2.0's GDS.
+- DRC is sampled: the deck runs on 103 of the die's 512 windows a draw,
+  three draws on release 2.0's GDS.
 - The sign-off command's RTL proof leaves 709 of 45,778 compare points to
   20,000 random cycles (release 1.2: 444 of 45,238), most of them in the
   coordinate generator's products. The project's own proof of the final
@@ -137,9 +141,11 @@ Open, or judged in part:
   marked above. Hold at FF is +7.7 ps, at a cache macro's write data, where
   the flow read 10.9 ps.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
-  rests on an argument that is not machine-checked. A proof on the crossing
-  with both clocks free was tried and found a difference in `reg_status`
-  at step 312, which is not yet explained (`doc/verification.rst`).
+  rests on an argument that is not machine-checked. A proof on its crossing
+  found a difference only with a ring period longer than a core reset,
+  which the stated clocks do not allow; bounded to them it was undecided
+  after 45 minutes (`runs/table_crossing_proof.rst`). If the SoC ran the
+  ring clock far slower than 5 ns, the mutant would not be equivalent.
 - The sign-off command's mutant score counts no unit bench, so survivors
   caught only by the unit benches (`make unit-benches-bad`) still count as
   survivors there, and one proved equivalent (`make mutant-proofs`) too.
