@@ -93,12 +93,18 @@ picture: place
 	    --inputs $(BUILD)/place.def flow/picture.tcl --outputs $(BUILD)/place.png -- '$(call draw,flow/picture.tcl)'
 	@echo "picture: $(BUILD)/place.png"
 
-# The routed design, wires up to M7
-picture-final: gds
-	@IN_DEF=$(BUILD)/final.def OUT_PNG=$(BUILD)/final.png \
-	$(STAMP) $(BUILD)/stamps/picture_final.stamp --log $(BUILD)/logs/picture_final.log \
-	    --inputs $(BUILD)/final.def flow/picture_final.tcl --outputs $(BUILD)/final.png -- '$(call draw,flow/picture_final.tcl)'
-	@echo "picture: $(BUILD)/final.png"
+# The routed design, wires up to M7: this build's, or a release's from its build folder, which is drawn as it
+# stands (make picture-final FINAL_BUILD=FOLDER FINAL_NAME=final_2_0 writes $(BUILD)/final_2_0.png)
+FINAL_BUILD ?= $(BUILD)
+FINAL_OWN := $(filter $(abspath $(BUILD)),$(abspath $(FINAL_BUILD)))
+FINAL_NAME ?= $(if $(FINAL_OWN),final,final_$(notdir $(abspath $(FINAL_BUILD))))
+FINAL_PNG := $(BUILD)/$(FINAL_NAME).png
+picture-final: $(if $(FINAL_OWN),gds)
+	@test -f $(FINAL_BUILD)/final.def || { echo "picture-final: no final.def in $(FINAL_BUILD)"; exit 1; }
+	@IN_DEF=$(FINAL_BUILD)/final.def OUT_PNG=$(FINAL_PNG) \
+	$(STAMP) $(BUILD)/stamps/picture_$(FINAL_NAME).stamp --log $(BUILD)/logs/picture_$(FINAL_NAME).log \
+	    --inputs $(FINAL_BUILD)/final.def flow/picture_final.tcl --outputs $(FINAL_PNG) -- '$(call draw,flow/picture_final.tcl)'
+	@echo "picture: $(FINAL_PNG)"
 
 # A final layout with every standard cell coloured by its RTL unit, and the nets between the units: this build's,
 # or a release's from its build folder (make picture-units UNITS_BUILD=FOLDER UNITS_TITLE="Final layout of release 1.2"),

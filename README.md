@@ -10,13 +10,14 @@ the same function, outline, pins and scan: release 2.0 at 1.25 GHz and
 release 1.2 at 1.06 GHz. Release 2.0 has 51,312 synthesized standard cells
 and 17 SRAM macros: a 16-macro line cache and a matrix table.
 
-![Routed layout](doc/images/final.png)
+![Routed layout](doc/images/final_2_0.png)
 
-The picture is release 1.2's routed layout (`make picture-final` on its
-release run's build), with the wires up to M7: the cache stacks in the
-north, the matrix table in the north-west, the AXI pins on the south edge.
-Release 2.0 keeps that floorplan. Its placement by unit is
-`doc/images/units_2_0.png`.
+The picture is release 2.0's routed layout, drawn from its release run's
+final DEF (`make picture-final FINAL_BUILD=FOLDER FINAL_NAME=final_2_0`),
+with the wires up to M7: the cache stacks in the north, the matrix table in
+the north-west, the AXI pins on the south edge. Release 1.2 has the same
+floorplan, and its routed layout is `doc/images/final_1_2.png`. Release
+2.0's placement by unit is `doc/images/units_2_0.png`.
 
 ## Releases
 
