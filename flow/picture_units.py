@@ -29,7 +29,9 @@ UNITS = [
     ("fill_unit", r"u_fill_unit\.", "#2ca02c"),
     ("resampler", r"u_resampler\.", "#ffbb78"),
     ("out_pack", r"u_out_pack\.", "#98df8a"),
+    ("spares", r"spare_", "#ff00ff"),
 ]
+SPARES = "spares"
 CLOCK_TREE = ("clock tree", "#000000")
 UNPLACED_UNIT = ("no unit found", "#c7c7c7")
 SKIPPED_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -176,8 +178,10 @@ def assign_units(components, nets, masters):
         elif any(net in clock_nets for net in outputs[instance]):
             units[instance] = CLOCK_TREE[0]
 
-    # Logic takes the unit of the nearest register or macro that it feeds, else of the nearest that feeds it
-    queue = collections.deque(units)
+    # Logic takes the unit of the nearest register or macro that it feeds, else of the nearest that feeds it.
+    # Spares pass their unit to no other cell, because their flops share the scan chains and the scan enable
+    # net with the registers of the design.
+    queue = collections.deque(instance for instance, unit in units.items() if unit != SPARES)
     while queue:
         instance = queue.popleft()
         for net in loads[instance]:
@@ -188,7 +192,7 @@ def assign_units(components, nets, masters):
                 continue
             units[driver] = units[instance]
             queue.append(driver)
-    queue = collections.deque(units)
+    queue = collections.deque(instance for instance, unit in units.items() if unit != SPARES)
     while queue:
         instance = queue.popleft()
         for net in outputs[instance]:
