@@ -21,6 +21,8 @@ GATE_KINDS = ("inv_a", "inv_b", "nand2", "nor2", "aoi21", "oai21", "ao22", "xnor
 TIE_KIND = "tie"
 KINDS = FLOP_KINDS + GATE_KINDS + (TIE_KIND,)
 
+# Registers are told by master name, because the kit's LEF marks flops, latches and clock gates alike, by a
+# clock pin.
 FLOP_MASTER = re.compile(r"(DFF|SDF)")
 NOT_COUNTED_MASTER = re.compile(r"(FILLER|TAPCELL|DECAP)")
 NOT_COUNTED_CLASS = {"SPACER", "WELLTAP"}
@@ -33,7 +35,8 @@ class Failure(Exception):
 
 
 def read_components(path):
-    """Placed components of a DEF as (name, master, x, y, orientation), in DEF units, with the DEF's units."""
+    """Placed components of a DEF as (name, master, x, y, orientation) in DEF units, and the DEF's units. Unlike the
+    reader of check_floorplan.py, it stops at the first component that it can't read and leaves the nets unread."""
     scale = None
     components = []
     expected = None
@@ -57,7 +60,7 @@ def read_components(path):
         if scale is None:
             raise Failure(f"{path} gives no UNITS DISTANCE MICRONS ahead of its components")
 
-        # A statement may run over several lines; it ends at its semicolon
+        # Statements may run over several lines and end at a semicolon
         statement, first = [], None
         for line in handle:
             number += 1
