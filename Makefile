@@ -81,7 +81,7 @@ place: floorplan
 	@IN_DB=$(BUILD)/floorplan.odb OUT_DB=$(BUILD)/place.odb OUT_DEF=$(BUILD)/place.def OUT_NETLIST=$(BUILD)/place.v \
 	PADDED_MASTERS=$(BUILD)/soc_rules/padded_masters.tcl \
 	$(STAMP) $(BUILD)/stamps/place.stamp --log $(BUILD)/logs/place.log \
-	    --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/padding.tcl $(LAYOUT_SETTINGS) \
+	    --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/padding.tcl $(LAYOUT_SETTINGS) \
 	    constraints/func.sdc $(LAYOUT_FILES) \
 	    --outputs $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v \
 	    -- '$(call layout,flow/place.tcl,placement power_grid clocked timed)'

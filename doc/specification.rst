@@ -961,3 +961,66 @@ only grows. On release 2.0's layout the step returned 7,753 of 9,915 SLVT
 cells, and 3.7% of the routed cells are SLVT, against 15.8% in release
 1.2. ``repair_timing -recover_power`` runs after it for smaller sizes and
 has changed no cell on these layouts.
+
+Spare cells and ECOs
+~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the base layers carry spare cells, so that a change of
+function found after the masks are made can be fixed in the metal and via
+layers alone. The spares sit in clusters spread over the rows, and the ECO
+stage (``make eco``) maps a changed RTL's new logic onto them.
+
+Each cluster holds the cells that a small fix in this block most often
+needs. All are LVT, as most of the logic is, and every input is tied low
+through the cluster's own tie cell. Outputs are left open.
+
+==========  ===================  =====  ==================================================
+Kind        Cell                 Count  Intended use
+==========  ===================  =====  ==================================================
+flop        ``SDFHx1`` (L)       1      a new register bit, such as a flag or a counter
+                                        bit in the frame control or the fill unit
+ring_flop   ``SDFHx1`` (L)       0-1    a new configuration or status bit on the ring
+                                        clock, in clusters over the ring's registers
+inv_a/b     ``INVx1``            2      an inverted condition, or the flops' QN polarity
+nand2       ``NAND2x1``          1      an added term of an enable or a condition
+nor2        ``NOR2x1``           1      the same in the other polarity, a gated condition
+aoi21       ``AOI21x1``          1      a set or clear term of a sticky flag
+oai21       ``OAI21x1``          1      a synchronous reset or clear in front of a flop
+ao22        ``AO22x1``           1      a multiplexer leg (window address, output packer)
+xnor2       ``XNOR2x2``          1      one bit of a compare, or a counter's toggle
+buf         ``BUFx2``            1      a long new net, or a fanout split
+delay       ``HB2xp67``          1      hold repair, since an ECO can add no delay cell
+tie         ``TIELOx1``          1      drives every spare input of the cluster
+==========  ===================  =====  ==================================================
+
+The spare flops are the design's own scan flop. Each joins a scan chain
+like any register, with its data input tied, so that a flop taken by an ECO
+keeps full scan. The design has no asynchronous reset, and a new register's
+reset is a gate in front of its data input, as in the RTL. The core spares
+hang on the core clock's root net before the tree is built, so the tree
+balances them as ungated leaves. A fix keeps each flop on its leaf, which
+keeps the skew and insertion delay and routes no new clock wire, so the
+trunk layers and the SoC's clock layer rule stay as built. A new register
+behind a clock gate takes its enable as a hold multiplexer (``ao22`` with
+an inverter) in front of the data input, never a new clock connection.
+
+The gates are kept from every repair and recovery step (``dont_touch``
+from insertion: no sizing, buffering, removal or flavour swap), and the
+leakage recovery skips them by name. The flops are held the same way from
+the moment the tree stands, because the tree builder refuses a held sink.
+Like every cell with five or more signal pins, ``ao22`` is padded by a site
+on each side, and fill runs round the spares as round any other cell.
+
+Cluster sites lie on a diamond lattice over the rows with a reach of 14 um,
+moved onto the nearest row, with a site added wherever a row near a macro
+is still out of reach. The lattice covers every row, the channels between
+the cache stacks included, so every place that a register can take lies
+within 14 um of a site. Legalization and the cluster's own spread use up
+to 6 um of the plan's 20 um. Clusters whose site lies within 5 um of the
+ring clock's registers' bounding box get the ring flop. ``make
+spare-reach`` measures the reach on the final layout, from each register's
+centre to the centre of the nearest cluster that holds a flop and eight
+gates, and fails beyond 20 um.
+
+The spares are inserted by the placement step after global placement, so
+the starting utilization counts them from the placed layout.

@@ -21,6 +21,7 @@ TARGETS = {
     "stack_pitch_y": 43.2,
 }
 UTILIZATION_TOLERANCE = 0.01
+SPARE_PREFIX = "spare_"
 STACK_PATTERN = re.compile(r"u_bank_([0-3])_([0-3])\.u_macro$")
 TABLE_PATTERN = re.compile(r"u_table\.u_macro$")
 RAM_MASTER = "fakeram_256x64"
@@ -292,7 +293,7 @@ def pending_keys(path):
         return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
 
-def check_utilization(report, design, masters, target, waived=False):
+def check_utilization(report, design, masters, target, waived=False, spares=None):
     core = core_box(design)
     if core is None:
         report.check("utilization", ["no rows"])
@@ -307,12 +308,27 @@ def check_utilization(report, design, masters, target, waived=False):
             macros += area
         elif master["class"] == ["CORE"]:
             cells += area
+    # Spare cells are placed after the floorplan, so they are counted from the placed layout
+    spare_area = 0.0
+    spare_count = 0
+    if spares is not None:
+        for name, component in spares["components"].items():
+            master = masters.get(component["master"])
+            if name.startswith(SPARE_PREFIX) and master is not None and name not in design["components"]:
+                spare_area += master["width"] * master["height"]
+                spare_count += 1
+        if not spare_count:
+            report.check("utilization", ["no spare cells in the placed layout"])
+            return
+        cells += spare_area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cells + macros) / core_area
     faults = []
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"start utilization {100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     detail = f"{100 * utilization:.2f}% of {core_area:.0f} um2 ({cells:.0f} um2 cells, {macros:.0f} um2 macros)"
+    if spare_count:
+        detail += f", {spare_count} spare cells of {spare_area:.1f} um2 counted"
     # A release on a frozen die can't resize it, so a miss listed as pending is reported as waived.
     if faults and waived:
         report.waive("utilization", faults, f"{detail}; the die is frozen, and the miss is listed in signoff/pending")
@@ -684,7 +700,8 @@ def main():
     if arguments.frozen_outline:
         check_frozen_outline(report, design, read_def(arguments.frozen_outline))
     waived = bool(arguments.frozen_outline) and "outline_utilization" in pending_keys(arguments.pending)
-    check_utilization(report, start, masters, TARGETS["utilization"], waived)
+    check_utilization(report, start, masters, TARGETS["utilization"], waived,
+                      spares=design if arguments.floorplan_def else None)
     macros = check_macros(report, design, masters, settings)
     check_keep_outs(report, design, masters, macros, settings)
     check_pins(report, design, groups, partners, settings)

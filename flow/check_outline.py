@@ -15,9 +15,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--frozen-outline", help="DEF of the release whose die and pins are kept")
     parser.add_argument("--pending", help="list of open items; outline_utilization there waives a utilization miss")
+    parser.add_argument("--spares-def", help="placed DEF whose spare cells count towards the starting utilization")
     arguments = parser.parse_args()
 
-    for path in [arguments.layout, *arguments.lef, *([arguments.frozen_outline] if arguments.frozen_outline else [])]:
+    optional = [path for path in [arguments.frozen_outline, arguments.spares_def] if path]
+    for path in [arguments.layout, *arguments.lef, *optional]:
         if not os.path.isfile(path):
             sys.exit(f"outline: missing file {path}")
     masters = read_lef(arguments.lef)
@@ -29,7 +31,8 @@ def main():
     if arguments.frozen_outline:
         check_frozen_outline(report, design, read_def(arguments.frozen_outline))
     waived = bool(arguments.frozen_outline) and "outline_utilization" in pending_keys(arguments.pending)
-    check_utilization(report, design, masters, TARGETS["utilization"], waived)
+    spares = read_def(arguments.spares_def) if arguments.spares_def else None
+    check_utilization(report, design, masters, TARGETS["utilization"], waived, spares=spares)
     print(f"outline: {report.passed} passed, {report.failed} failed" + (f", {report.waived} waived" if report.waived else ""))
     sys.exit(1 if report.failed else 0)
 

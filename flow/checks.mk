@@ -71,10 +71,11 @@ slvt-share-bad:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,$(call slvt_share,tests/cases/slvt_share_bad/netlist.v,$(CHECKS)/slvt_counts_bad.txt))
 
-# Outline and starting utilization, on the die of the release that the SoC holds (FROZEN_OUTLINE)
-outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS) $(if $(2),--frozen-outline $(2) --pending signoff/pending)
+# Outline and starting utilization with the spares counted, on the die of the release that the SoC holds (FROZEN_OUTLINE)
+outline_check = $(CHECK_PYTHON) flow/check_outline.py --def $(1) --lef $(CELL_LEFS) $(if $(2),--frozen-outline $(2) --pending signoff/pending) \
+    $(if $(3),--spares-def $(3))
 outline:
-	$(call outline_check,$(FLOORPLAN_DEF),$(FROZEN_OUTLINE))
+	$(call outline_check,$(FLOORPLAN_DEF),$(FROZEN_OUTLINE),$(BUILD)/place.def)
 outline-bad:
 	$(call expect_failure,$(call outline_check,tests/cases/outline_bad/floorplan.def))
 	$(call expect_failure,$(call outline_check,$(FLOORPLAN_DEF),tests/cases/outline_bad/floorplan.def))

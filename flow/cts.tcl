@@ -134,6 +134,16 @@ puts "clock tree: rule $clock_trunk_rule on $trunks trunk nets"
 # Scan chains along the leaves (flow/scan_order.tcl)
 source flow/scan_order.tcl
 
+# The spare flops are leaves of the tree now, so no repair may touch them from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "clock tree: $spare_flops spare flops held from repair"
+
 # Port budgets now count from the registers' mean arrival, which the constraints read once the tree stands
 estimate_parasitics -placement
 set ::clock_tree_built 1

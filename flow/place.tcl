@@ -21,6 +21,9 @@ set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 source flow/padding.tcl
 global_placement -timing_driven -density $place_density
 
+# Spare cells, whose flops join the chains below
+source flow/spares.tcl
+
 # Scan chains, then buffering of the scan enable and of long nets
 source flow/scan_stitch.tcl
 estimate_parasitics -placement

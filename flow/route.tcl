@@ -43,7 +43,8 @@ set_dont_use $hold_delay_cells
 # Leakage recovery after the last setup repair. Every SLVT cell goes back to its LVT twin, from the most
 # setup slack down, and stays there if the worst path through it keeps the setup margin. An LVT cell is
 # only slower, so hold slack grows, and the pins are the same, so nothing needs placing again. The scan
-# flops come from the scan swap and are barred from repair, so they are freed for the swap alone.
+# flops come from the scan swap and are barred from repair, so they are freed for the swap alone. Spares
+# keep their flavor.
 proc output_slack {inst} {
     set worst ""
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -56,7 +57,7 @@ unset_dont_use {SDF*}
 set candidates {}
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {![string match *_SL $master]} continue
+    if {![string match *_SL $master] || [string match ${spare_prefix}* [get_full_name $inst]]} continue
     set twin [lindex [get_lib_cells -quiet */[regsub {_SL$} $master _L]] 0]
     set slack [output_slack $inst]
     if {$twin eq "" || $slack eq "" || $slack < $setup_margin} continue

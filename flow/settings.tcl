@@ -64,3 +64,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # Placement
 set place_density 0.70
+
+# Spares: clusters whose sites leave every row within spare_site_reach, so that a register stays within
+# the plan's 20 um of a cluster after legalization spreads it. All LVT, as most of the logic is.
+set spare_prefix spare_
+set spare_site_reach 14.0
+set spare_sample_rows 4
+set spare_sample_step 2.0
+set spare_core_clock core_clk
+set spare_ring_clock ring_clk
+set spare_ring_margin 5.0
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_kinds {
+    flop SDFHx1_ASAP7_75t_L inv_a INVx1_ASAP7_75t_L inv_b INVx1_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L
+    xnor2 XNOR2x2_ASAP7_75t_L buf BUFx2_ASAP7_75t_L delay HB2xp67_ASAP7_75t_L
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
