@@ -351,7 +351,7 @@ FROZEN_OUTLINE ?= views/1.2/$(TOP)_outline.def
 # Include files add their targets to OWN_CHECKS.
 OWN_CHECKS += check-floorplan check-floorplan-final check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG ?= signoff/$(TOP)_2_0.toml
+SIGNOFF_CONFIG ?= signoff/$(TOP)_2_1.toml
 signoff: signoff-run
 
 signoff-run: gds views bench-copy
