@@ -56,3 +56,18 @@ eis_warp_2_0,setup_slack_ns,0.025536
 eis_warp_2_0,synth_cells,51312
 eis_warp_2_0,timed_endpoints,62594
 eis_warp_2_0,wire_length_um,439971
+eis_warp_2_1,bench_samples_per_cycle,0.9831
+eis_warp_2_1,cell_area_um2,10468.7
+eis_warp_2_1,cell_power_mw,20.4179
+eis_warp_2_1,core_area_um2,46705.6
+eis_warp_2_1,die_area_um2,48709.4
+eis_warp_2_1,excepted_endpoints,2125
+eis_warp_2_1,exceptions,13
+eis_warp_2_1,hold_slack_ns,0.006714
+eis_warp_2_1,max_delays_ns,14.35
+eis_warp_2_1,period_ns,0.8
+eis_warp_2_1,power_mw,112.339
+eis_warp_2_1,setup_slack_ns,0.022629
+eis_warp_2_1,synth_cells,51312
+eis_warp_2_1,timed_endpoints,62884
+eis_warp_2_1,wire_length_um,445656
