@@ -1,18 +1,19 @@
-# Unit benches and mutant proofs for the survivors of release 1.2's mutant draws. Include after flow/checks.mk.
+# Unit benches and mutant proofs for the survivors of the mutant draws. Include after flow/checks.mk.
 
 # Each unit bench (tb/UNIT_unit_tb.sv) runs its unit alone, with no cycle count of the whole engine in it, so that
 # added pipeline stages only need the RTL lists below kept up to date. Every bench must pass on the RTL. The bad
 # inputs are the mutants in tests/cases/unit_mutants, each applied to a copy of its unit, and each bench must
-# fail with its mutants. The three benches build and run in about 30 s.
+# fail with its mutants. The four benches build and run in about 40 s.
 UNIT_BENCH := build/unit_benches
 UNIT_BENCHES := \
     --bench coord_gen=rtl/clock_gate.sv,rtl/mul_pipe.sv,rtl/recip_seed.sv,rtl/recip_norm.sv,rtl/coord_gen.sv \
     --bench resampler=rtl/clock_gate.sv,rtl/weight_gen.sv,rtl/resampler.sv \
-    --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv
+    --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv \
+    --bench table_crossing=rtl/sync_bit.sv,rtl/reset_sync.sv,rtl/clock_gate.sv,tb/models/fakeram7_64x256.sv,rtl/sram_64x256.sv,rtl/cfg_regs.sv,rtl/matrix_table.sv
 # fill_queues_age.json names release 1.2's age compare after a pop, which release 2.0's fill queues no longer
 # hold; tests/cases/unit_mutants_2_0 has the same threshold in the retimed compares.
 UNIT_MUTANTS := $(sort $(filter-out tests/cases/unit_mutants/fill_queues_age.json,$(wildcard tests/cases/unit_mutants/*.json)) \
-    $(wildcard tests/cases/unit_mutants_2_0/*.json))
+    $(wildcard tests/cases/unit_mutants_2_0/*.json) $(wildcard tests/cases/unit_mutants_2_1/*.json))
 unit_benches = python3 flow/unit_benches.py --build '$(call bench_build,{folder},{top},{files},$(CELL_MODELS),)' \
     --folder $(UNIT_BENCH) $(UNIT_BENCHES)
 
