@@ -3,12 +3,13 @@
 # Each unit bench (tb/UNIT_unit_tb.sv) runs its unit alone, with no cycle count of the whole engine in it, so that
 # added pipeline stages only need the RTL lists below kept up to date. Every bench must pass on the RTL. The bad
 # inputs are the mutants in tests/cases/unit_mutants, each applied to a copy of its unit, and each bench must
-# fail with its mutants. The four benches build and run in about 40 s.
+# fail with its mutants. The five benches build and run in about 55 s.
 UNIT_BENCH := build/unit_benches
 UNIT_BENCHES := \
     --bench coord_gen=rtl/clock_gate.sv,rtl/mul_pipe.sv,rtl/recip_seed.sv,rtl/recip_norm.sv,rtl/coord_gen.sv \
     --bench resampler=rtl/clock_gate.sv,rtl/weight_gen.sv,rtl/resampler.sv \
     --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv \
+    --bench window_addr=rtl/clock_gate.sv,rtl/window_addr.sv \
     --bench table_crossing=rtl/sync_bit.sv,rtl/reset_sync.sv,rtl/clock_gate.sv,tb/models/fakeram7_64x256.sv,rtl/sram_64x256.sv,rtl/cfg_regs.sv,rtl/matrix_table.sv
 # fill_queues_age.json names release 1.2's age compare after a pop, which release 2.0's fill queues no longer
 # hold; tests/cases/unit_mutants_2_0 has the same threshold in the retimed compares.
