@@ -70,3 +70,27 @@ timing-baseline: $(FAST_MACRO_LIBS)
 	    "flow/worst_paths.py (make timing-baseline)"; echo; cat $(TIMING_BASELINE)/slacks.rpt; echo; \
 	    cat $(TIMING_BASELINE)/paths.rpt; } >$(BASELINE)/timing.rpt
 	@echo "timing baseline: $(BASELINE)/timing.rpt"
+
+# Hold into every output port of a layout at FF (or OUTPUT_HOLD_CORNER=ss), with the hold buffers in front of
+# each port and without them. The session loads that corner alone, as sign-off does, or both corners
+# (OUTPUT_HOLD_SESSION=both), as the flow's repairs do. The final database is timed on its extracted
+# parasitics, an earlier one (OUTPUT_HOLD_STAGE=cts) on wires estimated from the placement.
+# OUTPUT_HOLD_AGAINST names the label and folder of another layout's run, to be set beside it.
+# make output-hold BASE_BUILD=build/release_2_0 BASELINE=build/baseline_2_0 OUTPUT_HOLD_AGAINST="1.2 FOLDER"
+OUTPUT_HOLD_STAGE ?= final
+OUTPUT_HOLD_CORNER ?= ff
+OUTPUT_HOLD_SESSION ?= alone
+OUTPUT_HOLD = $(BASELINE)/output_hold_$(OUTPUT_HOLD_STAGE)_$(OUTPUT_HOLD_CORNER)_$(OUTPUT_HOLD_SESSION)
+OUTPUT_HOLD_LABEL ?= $(notdir $(abspath $(BASE_BUILD)))
+OUTPUT_HOLD_AGAINST ?=
+.PHONY: output-hold
+output-hold: $(FAST_MACRO_LIBS)
+	@rm -rf $(OUTPUT_HOLD) && mkdir -p $(OUTPUT_HOLD)
+	@CORNER=$(OUTPUT_HOLD_CORNER) SESSION=$(OUTPUT_HOLD_SESSION) IN_DB=$(BASE_BUILD)/$(OUTPUT_HOLD_STAGE).odb OUT_DIR=$(OUTPUT_HOLD) \
+	    $(if $(filter final,$(OUTPUT_HOLD_STAGE)),IN_SPEF=$(BASE_BUILD)/final.spef) \
+	    $(call layout_corners,flow/output_hold.tcl,) >$(OUTPUT_HOLD)/session.log 2>&1 \
+	    || { tail -5 $(OUTPUT_HOLD)/session.log; exit 1; }
+	@grep "^output_hold " $(OUTPUT_HOLD)/session.log
+	python3 flow/output_hold.py --layout $(OUTPUT_HOLD_LABEL) $(OUTPUT_HOLD) \
+	    $(if $(OUTPUT_HOLD_AGAINST),--layout $(OUTPUT_HOLD_AGAINST)) --output $(OUTPUT_HOLD)/output_hold.rpt >/dev/null
+	@echo "output hold: $(OUTPUT_HOLD)/output_hold.rpt"

@@ -179,6 +179,7 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale, each with its bad input |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 1.2's; the timing models' changes |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
+| `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
 | `make check-floorplan-final` | the floorplan check, scan chain rules included, on the final layout |
 | `make checks` | the own checks: scan shift, four-state reset, SoC rules, SLVT share, outline, clock skew |
