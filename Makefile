@@ -218,14 +218,16 @@ final: route
 	@grep -E "^final |check_drc: " $(BUILD)/logs/final.log
 
 # Worst paths of the final database: func setup at SS and hold at FF, the same in shift. Each corner and
-# mode has a session of its own, and a second one that times the same paths on ideal wires.
+# mode has a session of its own, and a second one that times the same paths on ideal wires. The func sessions
+# also give the slack around the worst setup paths' registers, which bounds a change of their clocks.
 WORST_PATHS := $(BUILD)/worst_paths
 WORST_SESSIONS := func_ss_max_10 func_ff_min_10 shift_ss_max_1 shift_ff_min_1
 WORST_UNITS := u_ring_node u_cfg_regs u_frame_ctrl u_matrix_table u_row_setup u_coord_gen u_line_cache.u_window_addr \
     u_line_cache.u_replay_buffer u_line_cache u_fill_unit u_resampler u_out_pack
 session_field = $(word $(2),$(subst _, ,$(1)))
 worst_inputs = UNITS="$(WORST_UNITS)" CORNER=$(call session_field,$(1),2) MODE_SDC=constraints/$(call session_field,$(1),1).sdc \
-    CHECK=$(call session_field,$(1),3) PATH_COUNT=$(call session_field,$(1),4) OUT_DIR=$(WORST_PATHS)/$(1) IN_DB=$(BUILD)/final.odb
+    CHECK=$(call session_field,$(1),3) PATH_COUNT=$(call session_field,$(1),4) OUT_DIR=$(WORST_PATHS)/$(1) IN_DB=$(BUILD)/final.odb \
+    $(if $(filter func,$(call session_field,$(1),1)),SKEW_ROOM=$(WORST_PATHS)/skew_room.txt)
 worst_session = mkdir -p $(WORST_PATHS)/$(1) && \
     $(call worst_inputs,$(1)) IN_SPEF=$(BUILD)/final.spef $(call layout_corners,flow/worst_paths.tcl,) && \
     $(call worst_inputs,$(1)) IDEAL_PATHS=$(WORST_PATHS)/$(1)/pairs.txt $(call layout_estimates,flow/worst_paths.tcl,)
@@ -238,7 +240,8 @@ worst-paths: final $(FAST_MACRO_LIBS)
 	    --outputs $(BUILD)/worst_paths.rpt \
 	    -- 'rm -rf $(WORST_PATHS) && $(foreach session,$(WORST_SESSIONS),$(call worst_session,$(session)) &&) \
 	    python3 flow/worst_paths.py --output $(BUILD)/worst_paths.rpt $(foreach session,$(WORST_SESSIONS), \
-	    --session "$(strip $(call worst_title,$(session)))" $(WORST_PATHS)/$(session) $(call session_field,$(session),4))'
+	    --session "$(strip $(call worst_title,$(session)))" $(WORST_PATHS)/$(session) $(call session_field,$(session),4)) \
+	    --skew $(WORST_PATHS)/skew_room.txt $(WORST_PATHS)/func_ff_min_10/skew_hold.txt'
 	@cat $(BUILD)/worst_paths.rpt
 
 # Standard-cell leakage at TT and the SLVT share of a final database (LAYOUT_DIR, the build folder by default)

@@ -54,6 +54,15 @@ def data_delay(check):
     return source[-1]["arrival"] - launch_time
 
 
+def clock_cells(clock):
+    """Buffers and clock gates on a clock path, from the clock port to the register."""
+    cells = []
+    for point in clock[:-1]:
+        if point["instance"] and (not cells or cells[-1] != point["instance"]):
+            cells.append(point["instance"])
+    return cells
+
+
 def analyse(check, ideal):
     source = check["source_path"]
     if not source:
@@ -88,6 +97,12 @@ def analyse(check, ideal):
     capture_latency = capture_clock[-1]["arrival"] - capture_clock[0]["arrival"] if capture_clock else None
     gates = "".join(side for side, clock in (("L", launch_clock), ("C", capture_clock))
                     if any(CLOCK_GATE.match(point["cell"]) for point in clock))
+    launch_cells, capture_cells = clock_cells(launch_clock), clock_cells(capture_clock)
+    shared = 0
+    for launch_cell, capture_cell in zip(launch_cells, capture_cells):
+        if launch_cell != capture_cell:
+            break
+        shared += 1
     kinds = [point["cell"] for previous, point in zip(source, source[1:])
              if point["instance"] != previous["instance"] and point is not last]
     arithmetic = sum(bool(ARITHMETIC_CELL.match(cell)) for cell in kinds)
@@ -130,6 +145,7 @@ def analyse(check, ideal):
         "launch_latency": launch_latency * PS if launch_latency is not None else None,
         "capture_latency": capture_latency * PS if capture_latency is not None else None,
         "gates": gates or "-",
+        "clock_cells": f"{len(launch_cells)}/{len(capture_cells)}/{shared}" if launch_clock and capture_clock else "--",
         "arithmetic": arithmetic,
         "selection": selection,
         "port": not first["instance"] or not last["instance"],
@@ -220,17 +236,63 @@ def group_table(title, folder):
     return "\n".join(lines) + "\n"
 
 
+def read_pairs(path):
+    """Start, end and two slacks (ps, or None where no path exists) a line."""
+    found = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip():
+                    continue
+                try:
+                    start, end, first, second = line.split()
+                    values = [None if value == "--" else float(value) for value in (first, second)]
+                except ValueError:
+                    sys.exit(f"worst_paths: {path}:{number}: unparsed line")
+                found[(start.strip("{}"), end.strip("{}"))] = values
+    except OSError as error:
+        sys.exit(f"worst_paths: {error}")
+    if not found:
+        sys.exit(f"worst_paths: {path} holds no path")
+    return found
+
+
+def skew_table(setup_path, hold_path):
+    setup = read_pairs(setup_path)
+    hold = read_pairs(hold_path)
+    lines = ["Room for useful skew on the worst setup paths", "=" * 45,
+             "Later capture: the worst setup slack at SS out of the capturing register and the worst hold slack at FF "
+             "into it. Earlier launch: the worst setup slack at SS into the launching register and the worst hold "
+             "slack at FF out of it. A clock moved by d takes d from both."]
+    header = ("#", "startpoint", "endpoint", "capture: setup out", "hold in", "launch: setup in", "hold out")
+    body = []
+    value = lambda number: "--" if number is None else f"{number:.1f}"
+    for rank, (key, (out_of_capture, into_launch)) in enumerate(setup.items(), 1):
+        if key not in hold:
+            sys.exit(f"worst_paths: {hold_path} has no hold slack for {key[0]} to {key[1]}")
+        into_capture, out_of_launch = hold[key]
+        body.append((str(rank), key[0], key[1], value(out_of_capture), value(into_capture), value(into_launch),
+                     value(out_of_launch)))
+    widths = [max(len(cells[column]) for cells in [header] + body) for column in range(len(header))]
+    for cells in [header] + body:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
+    return "\n".join(lines) + "\n"
+
+
 def table(title, rows):
     lines = [title, "=" * len(title)]
     header = ("#", "slack", "group", "startpoint", "endpoint", "start unit", "end unit", "cells", "data",
-              "clk-out", "hold cells", "net", "wire", "wire%", "span", "skew", "limit")
+              "clk-out", "hold cells", "net", "wire", "wire%", "span", "launch", "capture", "skew", "clock cells",
+              "gated", "limit")
     body = []
     for rank, row in enumerate(rows, 1):
-        skew = "--" if row["skew"] is None else f"{row['skew']:.1f}"
+        latency = lambda value: "--" if value is None else f"{value:.1f}"
         body.append((str(rank), f"{row['slack']:.1f}", row["group"], row["start"], row["end"], row["start_unit"],
                      row["end_unit"], str(row["cells"]), f"{row['data']:.1f}", f"{row['clock_to_output']:.1f}",
                      f"{row['delay_cells']:.1f}", f"{row['net']:.1f}", f"{row['wire']:.1f}",
-                     f"{100 * row['wire_share']:.0f}", f"{row['span']:.0f}", skew, row["limit"]))
+                     f"{100 * row['wire_share']:.0f}", f"{row['span']:.0f}", latency(row["launch_latency"]),
+                     latency(row["capture_latency"]), latency(row["skew"]), row["clock_cells"], row["gates"],
+                     row["limit"]))
     widths = [max(len(cells[column]) for cells in [header] + body) for column in range(len(header))]
     for cells in [header] + body:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
@@ -243,17 +305,23 @@ def main():
                         help="a session's title, its folder and how many of its worst paths to show")
     parser.add_argument("--groups", nargs=2, action="append", default=[], metavar=("TITLE", "FOLDER"),
                         help="a session whose group_*.json paths to tabulate")
+    parser.add_argument("--skew", nargs=2, metavar=("SETUP", "HOLD"),
+                        help="the setup and hold slack around the worst setup paths' registers, from the func sessions")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     text = ["Times in ps. data: launch clock pin (or input port) to endpoint. clk-out: clock-to-output of the "
             "launching register or macro. hold cells: delay of the hold delay cells on the path. net: delay on the nets alone. wire: what the extracted wires add to the "
             "data delay over ideal wires, loads included. span: Manhattan length of the path from pin to pin, in um. "
-            "skew: capture minus launch clock arrival.\n"]
+            "launch, capture: clock latency at the launching and capturing register, from the clock port. skew: capture minus "
+            "launch clock arrival. clock cells: buffers and clock gates on the launch and the capture clock path, and how "
+            "many of them the two share from the root. gated: a clock gate on the launch (L) or capture (C) clock path.\n"]
     for title, folder, count in arguments.session:
         text.extend(session(title, folder, int(count)))
     for title, folder in arguments.groups:
         text.append(group_table(title, folder))
+    if arguments.skew:
+        text.append(skew_table(*arguments.skew))
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(text))
     sys.stdout.write("\n".join(text))

@@ -55,6 +55,49 @@ set paths [list -path_delay $check -corner $corner -group_path_count $count -end
 report_checks {*}$paths -format json > $::env(OUT_DIR)/paths.json
 report_checks {*}$paths -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(OUT_DIR)/paths.txt
 
+# Room for useful skew on the worst setup paths: a later capture clock costs setup on the paths out of the
+# capturing register, an earlier launch clock costs setup on the paths into the launching register
+proc register_of {name} {
+    set pin [get_pins -quiet $name]
+    expr {[llength $pin] ? [get_cells -of_objects $pin] : {}}
+}
+if {$check eq "max" && [info exists ::env(SKEW_ROOM)]} {
+    set room [open $::env(SKEW_ROOM) w]
+    set worst [list -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    foreach end [lrange [find_timing_paths {*}$paths] 0 [expr {$count - 1}]] {
+        set start [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        set launch [register_of $start]
+        set capture [register_of $finish]
+        set out_of_capture [expr {[llength $capture] ? [find_timing_paths -from $capture {*}$worst] : {}}]
+        set into_launch [expr {[llength $launch] ? [find_timing_paths -to $launch {*}$worst] : {}}]
+        puts $room [list $start $finish \
+            [expr {[llength $out_of_capture] ? [get_property [lindex $out_of_capture 0] slack] : "--"}] \
+            [expr {[llength $into_launch] ? [get_property [lindex $into_launch 0] slack] : "--"}]]
+    }
+    close $room
+}
+
+# Hold on the same registers: a later capture clock costs hold into the capturing register, an earlier launch
+# clock costs hold on the paths out of the launching register
+if {$check eq "min" && [info exists ::env(SKEW_ROOM)] && [file exists $::env(SKEW_ROOM)]} {
+    set room [open $::env(SKEW_ROOM)]
+    set held [open [file join $::env(OUT_DIR) skew_hold.txt] w]
+    set worst [list -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    while {[gets $room line] >= 0} {
+        lassign $line start finish
+        set launch [register_of $start]
+        set capture [register_of $finish]
+        set into_capture [expr {[llength $capture] ? [find_timing_paths -to $capture {*}$worst] : {}}]
+        set out_of_launch [expr {[llength $launch] ? [find_timing_paths -from $launch {*}$worst] : {}}]
+        puts $held [list $start $finish \
+            [expr {[llength $into_capture] ? [get_property [lindex $into_capture 0] slack] : "--"}] \
+            [expr {[llength $out_of_launch] ? [get_property [lindex $out_of_launch 0] slack] : "--"}]]
+    }
+    close $room
+    close $held
+}
+
 # Worst path into each endpoint named in GROUP_ENDPOINTS, such as the worst register of each failing group
 set group_ends {}
 if {[info exists ::env(GROUP_ENDPOINTS)]} {
