@@ -1,5 +1,5 @@
 # Synthesis of eis_warp with gatesyn
-# Words: out=DIR top=NAME files=LIST sdc=FILE libs=LIST lefs=LIST params=LIST threads=N
+# Words: out=DIR top=NAME files=LIST sdc=FILE libs=LIST lefs=LIST params=LIST threads=N [only=PATTERNS]
 
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
@@ -14,7 +14,20 @@ foreach lef $option(lefs) { read_lef $lef }
 set_thread_count $option(threads)
 
 source flow/settings.tcl
-set_dont_use $dont_use_cells
+
+# An ECO's synthesis (word only=PATTERNS) keeps to the masters that its spare cells offer, and bars every other cell
+set barred $dont_use_cells
+if {[info exists option(only)]} {
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        set allowed 0
+        foreach pattern $option(only) {
+            if {[string match $pattern $name]} { set allowed 1 }
+        }
+        if {!$allowed} { lappend barred $name }
+    }
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers keep the names and polarity of the RTL, for the sign-off checks and the equivalence proof.

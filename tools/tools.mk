@@ -6,6 +6,11 @@ SYNTH_FILES := tools/synth.tcl
 synthesize = gatesyn tools/synth.tcl "out=$(1)" top=$(TOP) "files=$(RTL_FILES)" sdc=constraints/func.sdc \
     "libs=$(LIB_FILES)" "lefs=$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" "params=WEIGHT_BITS=$(WEIGHT_BITS)" threads=$(THREADS)
 
+# Synthesis of the RTL files $(2) into the folder $(1) with the cells $(3) alone, for a metal-only ECO
+synthesize_only = gatesyn tools/synth.tcl "out=$(1)" top=$(TOP) "files=$(2)" sdc=constraints/func.sdc \
+    "libs=$(LIB_FILES)" "lefs=$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" "params=WEIGHT_BITS=$(WEIGHT_BITS)" \
+    threads=$(THREADS) "only=$(3)"
+
 # Layout step: the script $(1), judged at its end by the checks $(2). Under --no-guess laypnr also stops
 # at a constraint that matches nothing, and at anything else that it would drop or guess.
 LAYOUT_FILES := tools/run_step.tcl
