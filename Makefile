@@ -43,6 +43,7 @@ include tools/tools.mk
 -include flow/baseline.mk
 -include flow/release_compare.mk
 -include flow/unit_benches.mk
+-include flow/eco.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-final check-floorplan-bad \

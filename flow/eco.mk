@@ -1,0 +1,98 @@
+# Metal-only ECO on a released final database, with spare cells only:
+#   make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER
+# ECO_BASE holds the final database (final.odb, final.def, final.spef), ECO_PATCH changes rtl/ in a copy,
+# and ECO_OUT receives the patched RTL, its synthesis, the edit list, the routed database, timing and views.
+
+ECO_BASE ?= build/eis_warp
+ECO_PATCH ?= eco/trial/response_count.patch
+ECO_OUT ?= build/eco_trial
+ECO_REACH ?= 20
+# Synthesis keeps to the spares' masters, and to the flop that the spare scan flops stand for
+ECO_CELLS := INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L \
+    AO22x1_ASAP7_75t_L XNOR2x2_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L \
+    TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L fakeram*
+ECO_RTL = $(addprefix $(ECO_OUT)/,$(RTL_FILES))
+ECO_WORK := $(ECO_OUT)/eco
+ECO_MODES := func shift
+ECO_CORNERS := ss tt ff
+
+.PHONY: eco eco-rtl eco-synth eco-patch eco-layout eco-compare eco-timing eco-views eco-bad
+
+eco:
+	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
+	@$(MAKE) --no-print-directory eco-rtl eco-synth eco-patch eco-layout eco-compare eco-timing eco-views
+	@echo "eco: stage $$(( $$(date +%s) - $$(cat $(ECO_WORK)/started) )) s" | tee $(ECO_WORK)/run_time.txt
+
+# The patched RTL, and a design description that names it
+eco-rtl:
+	@mkdir -p $(ECO_OUT)
+	@$(STAMP) $(ECO_OUT)/stamps/rtl.stamp --log $(ECO_OUT)/rtl.log --inputs $(DESIGN) $(RTL_FILES) $(ECO_PATCH) flow/eco_design.py \
+	    --outputs $(ECO_RTL) $(ECO_OUT)/design.json \
+	    -- 'rm -rf $(ECO_OUT)/rtl && cp -r rtl $(ECO_OUT)/ && patch -s -d $(ECO_OUT) -p1 --no-backup-if-mismatch <$(ECO_PATCH) && \
+	    python3 flow/eco_design.py --design $(DESIGN) --folder $(ECO_OUT) --output $(ECO_OUT)/design.json'
+
+eco-synth: eco-rtl
+	@$(STAMP) $(ECO_OUT)/stamps/synth.stamp --log $(ECO_OUT)/logs/synth.log \
+	    --inputs $(ECO_RTL) constraints/func.sdc flow/settings.tcl $(SYNTH_FILES) \
+	    --outputs $(ECO_OUT)/synth/synth.v --text "$(WEIGHT_BITS) $(LIB_FILES) $(ECO_CELLS)" \
+	    -- '$(call synthesize_only,$(ECO_OUT)/synth,$(ECO_RTL),$(ECO_CELLS))'
+
+# Changed and new registers, their cones, and the spares that take them; fails naming a gate without a spare
+eco_patch = python3 flow/eco_patch.py --netlist $(1) --def $(2)/final.def --liberty $(LIB_FILES) \
+    --lef $(SC_LEFS) $(MACRO_LEFS) --reach $(3) --edits $(4)/edits.txt --record $(4)/patch.rst --pins $(4)/pins.txt
+eco-patch: eco-synth
+	@mkdir -p $(ECO_WORK)
+	@$(STAMP) $(ECO_OUT)/stamps/patch.stamp --log $(ECO_OUT)/logs/patch.log \
+	    --inputs $(ECO_OUT)/synth/synth.v $(ECO_BASE)/final.def flow/eco_patch.py --text "$(ECO_REACH) $(LIB_FILES)" \
+	    --outputs $(ECO_WORK)/edits.txt $(ECO_WORK)/patch.rst \
+	    -- '$(call eco_patch,$(ECO_OUT)/synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
+	@grep -E "^eco patch: (cone|compared|[0-9]+ spares)" $(ECO_OUT)/logs/patch.log
+
+# The edits on the base database, the touched nets routed again, extraction
+eco-layout: eco-patch $(FAST_MACRO_LIBS)
+	@IN_DB=$(ECO_BASE)/final.odb EDITS=$(ECO_WORK)/edits.txt OUT_DIR=$(ECO_WORK) OUT_DB=$(ECO_OUT)/final.odb \
+	OUT_DEF=$(ECO_OUT)/final.def OUT_NETLIST=$(ECO_OUT)/final.v OUT_SPEF=$(ECO_OUT)/final.spef \
+	$(STAMP) $(ECO_OUT)/stamps/layout.stamp --log $(ECO_OUT)/logs/layout.log \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_WORK)/edits.txt flow/eco.tcl flow/clock_nets.tcl $(LATE_SETTINGS) \
+	    constraints/func.sdc $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
+	    --outputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef \
+	    -- '$(call layout_corners,flow/eco.tcl,routed)'
+	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
+
+# Cells, connections and wires against the base
+eco-compare: eco-layout
+	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
+	    --output $(ECO_WORK)/compare.txt
+
+# Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO
+eco_session = mkdir -p $(2) && IN_DB=$(1)/final.odb IN_SPEF=$(1)/final.spef MODE=$(3) CORNER=$(4) \
+    MODE_SDC=constraints/$(3).sdc CORNER_LIBS="$(subst _SS_,_$(VIEW_CORNER_$(4))_,$(LIB_FILES))" ECO_PINS=$(5) \
+    $(call layout,flow/eco_timing.tcl,) >$(2)/$(3)_$(4).log
+eco_timing = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_session,$(1),$(2),$(mode),$(corner),$(3)) &&)) true
+eco-timing: eco-layout
+	@$(STAMP) $(ECO_OUT)/stamps/timing_base.stamp --log $(ECO_OUT)/logs/timing_base.log \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing_base/func_ss.log \
+	    -- '$(call eco_timing,$(ECO_BASE),$(ECO_WORK)/timing_base,)'
+	@$(STAMP) $(ECO_OUT)/stamps/timing.stamp --log $(ECO_OUT)/logs/timing.log \
+	    --inputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef $(ECO_WORK)/pins.txt flow/eco_timing.tcl $(CONSTRAINTS) \
+	    $(LAYOUT_FILES) --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing/func_ss.log \
+	    -- '$(call eco_timing,$(ECO_OUT),$(ECO_WORK)/timing,$(ECO_WORK)/pins.txt)'
+	@grep -h "^timing: .* wns" $(ECO_WORK)/timing_base/*.log | sed 's/^timing:/before:/'
+	@grep -h "^timing: " $(ECO_WORK)/timing/*.log | sed 's/^timing:/after:/'
+
+# GDS and hand-off views of the ECO's database, by the main flow's own targets on the ECO's folder. The
+# final stage is taken as made (-o), so that nothing before it runs there.
+eco-views: eco-layout
+	@mkdir -p $(ECO_OUT)/soc_rules
+	@$(MAKE) --no-print-directory -o final BUILD=$(ECO_OUT) gds views
+
+# A request whose gates find no free spare within reach must stop before any layout work, naming the gate
+ECO_BAD := build/eco_no_spare
+eco-bad:
+	@$(MAKE) --no-print-directory eco-synth ECO_PATCH=tests/cases/eco_no_spare/compare.patch ECO_OUT=$(ECO_BAD)
+	@mkdir -p $(ECO_BAD)/eco
+	$(call expect_failure,$(call eco_patch,$(ECO_BAD)/synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_BAD)/eco) \
+	    >$(ECO_BAD)/eco/patch.log 2>&1)
+	@grep -E "FAILED: no free spare within .* of gate " $(ECO_BAD)/eco/patch.log || \
+	    { tail -3 $(ECO_BAD)/eco/patch.log; echo "$@: the stage failed without naming a gate"; exit 1; }
