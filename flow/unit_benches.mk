@@ -104,3 +104,37 @@ bench-queue-downscale-bad: downscale-copy $(CELL_MODELS)
 	@grep -q "records waited, expected 34 or more" $(DOWNSCALE_BENCH)/depth_1/run.log
 
 OWN_CHECKS += bench-queue-downscale bench-queue-downscale-bad
+
+# The same bound on an 8-sample chroma strip at 1.10 source rows a row (tests/cases/row_queue_downscale_narrow),
+# where the newest record runs furthest ahead of the fill's current one. Its test comes from the patch beside the
+# case, applied after the downscale patch to a copy of its own. The run must reach 38 records and stay within 40;
+# the bad input is again the one-deep queue.
+NARROW_BENCH := build/bench_downscale_narrow
+NARROW_PATCH := tests/cases/row_queue_downscale_narrow_test/eis_warp_tb.patch
+NARROW_FILES = $(subst $(DOWNSCALE_BENCH)/,$(NARROW_BENCH)/,$(DOWNSCALE_FILES))
+narrow_bench = $(STAMP) $(NARROW_BENCH)/$(1)/bench.stamp --log $(NARROW_BENCH)/$(1)/build.log \
+    --inputs $(2) $(NARROW_FILES) $(CELL_MODELS) --outputs $(NARROW_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(NARROW_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(NARROW_FILES),$(CELL_MODELS),)'
+narrow_run = $(NARROW_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=row_queue_downscale_narrow +period_ns=$(BENCH_PERIOD) \
+    >$(NARROW_BENCH)/$(1)/run.log 2>&1; grep "^row queue" $(NARROW_BENCH)/$(1)/run.log; \
+    tail -n 6 $(NARROW_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+
+.PHONY: narrow-copy bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
+
+narrow-copy: bench-copy
+	rm -rf $(NARROW_BENCH)/tb && mkdir -p $(NARROW_BENCH) && cp -r $(BENCH_COPY)/tb $(NARROW_BENCH)/
+	patch -s -d $(NARROW_BENCH) -p1 --no-backup-if-mismatch <$(DOWNSCALE_PATCH)
+	patch -s -d $(NARROW_BENCH) -p1 --no-backup-if-mismatch <$(NARROW_PATCH)
+
+bench-queue-downscale-narrow: narrow-copy $(CELL_MODELS)
+	@$(call narrow_bench,release,$(RTL_FILES))
+	$(call narrow_run,release)
+
+bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
+	python3 flow/compare_benches.py parameter --design $(DESIGN) --root . --output $(NARROW_BENCH)/depth_1_copy \
+	    --name ROW_QUEUE_DEPTH --default 48 --value 1
+	@$(call narrow_bench,depth_1,$(addprefix $(NARROW_BENCH)/depth_1_copy/,$(RTL_FILES)))
+	$(call expect_failure,{ $(call narrow_run,depth_1); })
+	@grep -q "records waited, expected 38 or more" $(NARROW_BENCH)/depth_1/run.log
+
+OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
