@@ -1,139 +1,170 @@
-Worst paths of the signed-off layout
-====================================
+Worst paths of release 2.1
+==========================
 
-These are the worst paths of the final database that main commit
-``c350524`` built (the layout is unchanged since ``01e430c``), read with
-its extracted parasitics (``final.odb``, ``final.spef``). The command is
-``make worst-paths -o final THREADS=3``, which writes
-``build/eis_warp/worst_paths.rpt``. Each corner and mode gets a session of
-its own, so that one corner's clock latencies never reach the other's
-figures, and a second session times the same paths again on wires of a
+These are the worst paths of release 2.1's final database, the layout with
+spare cells that commit ``4495b5c`` built (the hand-off views of commit
+``77e0170`` come from it), read with its extracted parasitics
+(``final.odb``, ``final.spef``). The folder was copied to
+``build/eis_warp`` and read with
+
+.. code-block:: text
+
+   make -o final worst-paths BUILD=build/eis_warp THREADS=4
+
+which writes ``build/eis_warp/worst_paths.rpt``. The ``-o final`` keeps the
+copied layout as it is: this branch's layout scripts predate the spares,
+and their stamps would build it again. Each corner and mode gets a session
+of its own, and a second session times the same paths again on wires of a
 millionth of the usual resistance and capacitance. The difference is what
-the wires cost, loads included. The delay on the nets alone is only 3 to
-42 ps of it on the setup paths below.
+the wires cost, loads included. Release 2.0's final database was read the
+same way for the comparison below.
 
-The slow corner agrees with the final step. Its worst func setup slack is
-+30.5 ps on the same path, and the next four are the same as well. At the
-fast corner the worst register-to-register path reads +16.1 ps, as in the
-final step, but two input port paths read +15.2 ps, 0.9 ps below it. The
-port budgets count from the register nearest the mean clock arrival, and a
-session with both corners loaded picks one register for both, while the
-fast-only session picks it for the fast corner alone. Sign-off times one
-corner at a time, so the +15.2 ps is the nearer figure.
-
-The macros have a typical Liberty view only, which the flow also loads at
-SS and FF with twice the cells' derate (1.10 late, 0.90 early), so every
-figure on a path through a macro is an estimate.
+The flow's timer reads 7.4 ps less setup slack than sign-off at SS (+15.2
+against +22.6 ps from sign-off's slack check on the same layout, commit
+``77e0170``) and 0.7 ps less hold slack at FF (+6.0 against +6.7 ps). The macros have a typical
+Liberty view only, loaded at SS and FF with twice the cells' derate, so
+every figure on a path through a macro is an estimate.
 
 Setup at SS, func mode
 ----------------------
 
 Wire is what the extracted wires add to the data delay, in ps and as a
-share of it. Skew is the capture clock's arrival minus the launch clock's.
-Register names are given without the ``$_DFFE_PP_`` or ``$_DFF_P_`` that
-synthesis appends.
+share of it. Launch and capture are the clock latencies at the two
+registers, from the clock pin, and Late is the launch's arrival less the
+capture's. Register names are given without the ``$_DFFE_PP_`` or
+``$_DFF_P_`` that synthesis appends.
 
-===  ======  ===============================================  =========================================  =====  ==========  =====  ========================
-#    Slack   Startpoint                                       Endpoint                                   Cells  Wire        Skew   Limit
-===  ======  ===============================================  =========================================  =====  ==========  =====  ========================
-1    30.5    ``u_frame_ctrl.active_dst_stride[0]``            ``u_out_pack.row_addr[37]``                24     52 (6%)     -48.0  logic depth
-2    36.7    ``u_frame_ctrl.active_dst_stride[0]``            ``u_out_pack.row_addr[38]``                23     53 (6%)     -50.6  logic depth
-3    37.1    ``u_line_cache.u_replay_buffer.issue_data[29]``  ``u_fill_unit.u_queues.fill_data[14]``     26     85 (10%)    -43.3  hold delay cells, 106 ps
-4    37.5    ``u_coord_gen.s6_ys[12]``                        ``u_coord_gen.s7_y_low[44]``               15     113 (14%)   -35.2  logic depth
-5    38.8    ``u_coord_gen.s1_w[10]``                         ``u_coord_gen.s1_w[47]``                   21     46 (5%)     -36.4  logic depth
-6    38.8    ``u_coord_gen.s6_ys[0]``                         ``u_coord_gen.s7_y_low[38]``               21     91 (11%)    -35.7  logic depth
-7    39.5    ``u_line_cache.u_replay_buffer.issue_data[29]``  ``u_fill_unit.u_queues.fill_data[27]``     24     106 (13%)   -45.5  hold delay cells, 106 ps
-8    40.5    ``u_coord_gen.s6_ys[12]``                        ``u_coord_gen.s7_y_low[47]``               15     112 (13%)   -34.6  logic depth
-9    41.2    ``u_coord_gen.s6_recip[13]``                     ``u_coord_gen.s7_x_high[37]``              19     89 (11%)    -31.4  logic depth
-10   41.4    ``u_coord_gen.s1_w[10]``                         ``u_coord_gen.s1_w[46]``                   20     46 (5%)     -36.2  logic depth
-===  ======  ===============================================  =========================================  =====  ==========  =====  ========================
+==  =====  ==============================================  ======================================  =====  ========  ======  =======  ====
+#   Slack  Startpoint                                      Endpoint                                Cells  Wire      Launch  Capture  Late
+==  =====  ==============================================  ======================================  =====  ========  ======  =======  ====
+1   15.2   ``u_fill_unit.u_queues.first_sequence[3][1]``   ``u_fill_unit.u_queues.fill_word[31]``  19     71 (10%)  234.0   201.9    33.9
+2   16.8   ``u_fill_unit.u_queues.second_sequence[1][0]``  ``u_fill_unit.u_queues.fill_word[3]``   21     80 (11%)  232.6   202.6    31.8
+3   17.3   ``u_fill_unit.u_queues.second_sequence[1][0]``  ``u_fill_unit.u_queues.fill_word[56]``  21     66 (9%)   232.6   201.7    32.7
+4   17.7   ``u_fill_unit.u_queues.second_sequence[1][0]``  ``u_fill_unit.u_queues.fill_word[53]``  21     67 (9%)   232.6   200.4    34.0
+5   18.5   ``u_resampler.s2_weight_y[2]``                  ``u_resampler.s3_pair[0][20]``          17     47 (7%)   237.8   201.2    38.4
+6   19.7   ``u_resampler.s2_weight_y[2]``                  ``u_resampler.s3_pair[0][16]``          16     43 (6%)   237.8   201.7    37.9
+7   19.8   ``u_resampler.s2_weight_y[2]``                  ``u_resampler.s3_pair[0][21]``          16     47 (7%)   237.8   201.2    38.4
+8   20.1   ``u_resampler.s2_row[2][5]``                    ``u_resampler.s3_pair[1][20]``          17     49 (7%)   234.4   203.4    32.8
+9   20.7   ``u_fill_unit.u_queues.second_sequence[1][0]``  ``u_fill_unit.u_queues.fill_word[7]``   20     66 (9%)   232.6   201.1    33.3
+10  20.8   ``u_resampler.s2_row[2][5]``                    ``u_resampler.s3_pair[1][19]``          17     49 (7%)   234.4   203.4    32.8
+==  =====  ==============================================  ======================================  =====  ========  ======  =======  ====
 
-Every one of them is logic. The data delay is 814 to 848 ps over 15 to 26
-cells, and the wires add 46 to 113 ps of it. None starts at a macro: the
-worst read path, from ``u_bank_0_1`` to ``u_line_cache.capture_window[50]``,
-has +409.9 ps, with 240 ps of macro clock-to-output, and the worst path
-into a macro has +231.9 ps. Two things add to the logic on every path.
-Each launches 31 to 51 ps later in the clock tree than it captures. The
-launching registers sit on slower branches: path 1 launches through the
-clock gate ``u_frame_ctrl.u_active_gate`` and a buffer behind it, and path
-4 through ``clkbuf_leaf_0_core_clk``, a leaf buffer that drives seven
-further tree buffers. And paths
-3 and 7 carry two hold delay cells, ``hold7271`` (HB3, 61 ps) and
-``hold7210`` (HB2, 45 ps), which hold repair put on a branch of
-``issue_data[29]`` that the setup path shares with a short one. The same
-two paths cross from the replay buffer in the stack channels to the fill
-queues in the south (120 and 145 um from pin to pin), and the wire adds 85
-and 106 ps.
+Every one of them is logic depth. The data delay is 697 to 715 ps over 16
+to 21 cells, and the wires add 43 to 80 ps of it. The fill queues' paths
+run from the sequence registers that release 2.0 added, through the choice
+of the next head, into ``fill_word``. The resampler's run from the vertical
+weights and a row word into the vertical pair products. None starts or
+ends at a macro or a port: the worst read path, from ``u_bank_1_1`` to
+``u_line_cache.capture_window[149]``, has +300.5 ps with 240 ps of macro
+clock-to-output, and the worst path into a macro has +118.7 ps.
 
-The paths within the coordinate generator (4, 6, 8, 9) lose most to
-loading. ``u_coord_gen.s6_ys[12]`` is an ``SDFHx1`` that drives 10.6 fF
-(99 ps clock-to-output at a 120 ps slew) into a buffer that drives 19
-loads, ahead of four ``FAx1`` cells of 61 to 82 ps each. Paths 5 and 10
-are the carry of the 48-bit ``W`` accumulator.
+Every path still launches after it captures, by 31.8 to 38.4 ps. On
+release 1.2's layout at 800 ps the worst groups launched 20 to 51 ps late
+through clock gates and deep leaf buffers, and on release 2.0's by 38.7 to
+55.8 ps, with the row setup's multiplier launching through one level more
+than it captured (seven tree cells against six). On release 2.1 neither
+holds. No clock gate stands on either side, both clocks pass five tree
+cells, and they part after one to three of them. The launching branches
+are slower at each level. Path 1 launches through ``clkbuf_2_3__f``,
+``clkbuf_leaf_18``, ``clkbuf_4_4__f`` and ``clkbuf_leaf_236`` (96, 143,
+198 and 245 ps at their outputs) and captures through ``clkbuf_2_1__f``,
+``clkbuf_leaf_12``, ``clkbuf_4_3__f`` and ``clkbuf_leaf_203`` (85, 126, 171
+and 212 ps). In paths 5 and 7 the launch passes ``clkbuf_leaf_19`` and
+``clkbuf_leaf_45`` (a ``BUFx8`` of 60 ps) and the capture
+``clkbuf_leaf_21`` and ``clkbuf_leaf_47`` (44 ps). The final step reads
+the tree's skew at SS as 65.9 ps against the 50 ps that it was built for,
+and the setup repair closes
+every path to its margin, so the paths left at the margin are those with
+the largest share of that skew against them.
+
+What the clock tree could do
+----------------------------
+
+The slack around the registers bounds how far their clocks could move.
+Moving the capture clock later by d takes d from setup on the paths out of
+the capturing register and from hold into it. Moving the launch clock
+earlier takes it from setup into the launching register and from hold
+out of it.
+
+============  ===================================  ===================  ============  =================  =============
+Paths         Registers                            Setup out (capture)  Hold in (FF)  Setup in (launch)  Hold out (FF)
+============  ===================================  ===================  ============  =================  =============
+1             ``first_sequence`` to ``fill_word``  232.2                28.9          76.7               34.2
+2 to 4, 9     ``second_sequence`` to               312.0 to 419.1       15.3 to 31.4  46.2               12.5
+              ``fill_word``
+5 to 7        ``s2_weight_y`` to ``s3_pair``       235.9 to 293.4       21.5 to 23.8  458.9              22.8
+8, 10         ``s2_row`` to ``s3_pair``            210.2 to 283.2       24.1 to 24.8  175.0              17.0
+============  ===================================  ===================  ============  =================  =============
+
+- Useful skew on the capturing leaves. The ``fill_word`` registers
+  (``clkbuf_leaf_199``, ``202`` and ``203``) and the ``s3_pair`` registers
+  (``clkbuf_leaf_284``, ``305`` and ``308``) keep over 210 ps of setup on
+  the paths out of them, so a delay of 20 to 30 ps in front of each of
+  those leaves gives these paths that much, at the cost of hold into them
+  (15.3 ps or more at FF), which the hold repair that follows makes good.
+  It is done after the tree and ahead of the repairs, with
+  ``insert_buffer -load_pins`` on each leaf net, since the tree builder
+  ignores ``set_clock_latency`` on pins.
+- Earlier launch suits the resampler's weight registers (459 ps of setup
+  into them) but not the fill queues' sequence registers, which have only
+  46.2 ps into them and 12.5 ps of hold out.
+- Evening out the tree. A skew target nearer what the tree reaches, or
+  stronger buffers at the level that parts these branches
+  (``clkbuf_4_4__f`` and ``clkbuf_leaf_45`` are ``BUFx8``), would take
+  some of the 32 to 38 ps back from every group at once, at the cost of
+  clock power. Neither was tried.
 
 Hold at FF, func mode
 ---------------------
 
-===  ======  ===================================================  =========================================  =====  ====  ===================
-#    Slack   Startpoint                                           Endpoint                                   Cells  Skew  Delay cells on path
-===  ======  ===================================================  =========================================  =====  ====  ===================
-1    15.2    ``axi_rdata[25]``                                    ``u_fill_unit.u_repack.capture_data[25]``  2      14.8  24
-2    15.2    ``scan_in[5]``                                       ``u_frame_ctrl.waiting_set[138]`` (SI)     2      24.6  36
-3    16.1    ``u_fill_unit.u_repack.beat_store[0][75]``           ``u_out_pack.axi_wdata[0]`` (SI)           0      21.5  0
-4    16.3    ``u_frame_ctrl.waiting_set[235]``                    ``u_frame_ctrl.active_strip_step[15]``     1      24.0  0
-5    16.4    ``ring_in_valid``                                    ``u_ring_node.word_index[0]``              3      8.9   0
-6    16.7    ``u_line_cache.u_replay_buffer.entry_data[3][110]``  ``u_line_cache.read_pos[57]`` (SI)         0      19.6  0
-7    17.2    ``ring_in_data[5]``                                  ``u_cfg_regs.coef[6][5]``                  2      9.5   0
-8    17.2    ``scan_in[12]``                                      ``u_row_setup.u_mul.addend_q[5]`` (SI)     2      21.9  36
-9    17.3    ``ring_in_data[6]``                                  ``u_cfg_regs.coef[0][6]``                  2      9.5   0
-10   17.4    ``ring_in_data[5]``                                  ``u_cfg_regs.coef[1][5]``                  2      9.0   0
-===  ======  ===================================================  =========================================  =====  ====  ===================
+Skew is the capture clock's arrival less the launch clock's, where a port's
+launch is the register that the port budgets count from. Delay cells are
+the hold delay cells on the path, in ps.
 
-The hold paths are the short ones that hold repair left: 0 to 3 cells, with
-the capture clock 9 to 25 ps after the launch. All ten lie between +15.2
-and +17.4 ps, a little below the repair's 20 ps target after extraction.
-Four end on a scan input (SI), and seven start at an input port. The worst path
-into a macro has +17.9 ps (``u_fill_unit.u_queues.fill_data[41]`` into
-``u_bank_3_1``), with 45 ps of skew against it.
+==  =====  ================================================================================  =====================================================================================  =====  ====  ===========
+#   Slack  Startpoint                                                                        Endpoint                                                                               Cells  Skew  Delay cells
+==  =====  ================================================================================  =====================================================================================  =====  ====  ===========
+1   6.0    ``axi_rdata[9]``                                                                  ``u_fill_unit.u_repack.capture_data[9]``                                               2      22.8  24
+2   6.5    ``axi_rdata[10]``                                                                 ``u_fill_unit.u_repack.capture_data[10]``                                              2      20.8  22
+3   6.7    ``scan_in[0]``                                                                    ``u_cfg_regs.u_set_waiting_sync.first_stage`` (SI)                                     1      7.0   0
+4   8.1    ``axi_rdata[13]``                                                                 ``u_fill_unit.u_repack.capture_data[13]``                                              2      22.9  25
+5   8.2    ``frame_start``                                                                   ``u_frame_ctrl.start_request``                                                         2      16.4  0
+6   8.3    ``axi_rdata[14]``                                                                 ``u_fill_unit.u_repack.capture_data[14]``                                              2      22.8  25
+7   8.6    ``scan_in[11]``                                                                   ``u_row_setup.ys_last[15]`` (SI)                                                       1      13.5  29
+8   8.7    ``spare_026_ring_flop``                                                           ``u_cfg_regs.cfg_dst_y_base[3]`` (SI)                                                  0      11.1  0
+9   9.0    ``u_line_cache.u_window_addr.g_origin_bank[3].g_origin_entry[10].entry_word[8]``  ``u_line_cache.u_window_addr.g_origin_bank[3].g_origin_entry[29].entry_word[9]`` (SI)  0      24.0  0
+10  9.2    ``axi_rdata[23]``                                                                 ``u_fill_unit.u_repack.capture_data[23]``                                              2      22.0  28
+==  =====  ================================================================================  =====================================================================================  =====  ====  ===========
+
+The hold paths are the short ones that the hold repair left at its margin:
+0 to 2 cells, with the capture clock 7 to 24 ps after the launch. Eight of
+the ten start at an input port, five of them on the AXI read data into the
+fill repack, which the repair padded with 22 to 28 ps of delay cells. Four
+end on a scan input, one of them from a spare flop on the ring clock
+(``spare_026_ring_flop``), whose scan hop is as short as any other. The
+worst path into a macro has +11.6 ps (``u_fill_unit.u_queues.fill_word[27]``
+into ``u_bank_2_0``), with 29.6 ps of skew against it.
 
 Shift mode
 ----------
 
-======  =======  ==================  ========================================================  =====================================
-Check   Slack    Startpoint          Endpoint                                                  Limit
-======  =======  ==================  ========================================================  =====================================
-Setup   +3585.0  ``core_rst_n``      ``u_frame_ctrl.u_waiting_gate.u_cell`` (ENA)              9 cells, wire 183 ps (42%)
-Hold    +15.2    ``axi_rdata[25]``   ``u_fill_unit.u_repack.capture_data[25]``                 as in func mode
-======  =======  ==================  ========================================================  =====================================
+======  =======  ===================  ================================================  =============================
+Check   Slack    Startpoint           Endpoint                                          Limit
+======  =======  ===================  ================================================  =============================
+Setup   +3573.0  ``core_rst_n``       ``u_out_pack.u_row_gate.u_cell`` (ENA)            10 cells, wire 172 ps (38%)
+Hold    +6.0     ``axi_rdata[9]``     ``u_fill_unit.u_repack.capture_data[9]``          as in func mode
+======  =======  ===================  ================================================  =============================
 
-Shift runs at 10 ns, so setup has a wide margin; the worst path is the core
-reset port into a clock gate's enable, behind its 5.5 ns port budget. The
-data pins of the scan flops stay timed in shift, so the worst hold path is
-the func one.
+Shift runs at 10 ns, so setup has a wide margin. The worst path is the
+core reset port into a clock gate's enable, behind its 5.5 ns port budget.
+The data pins of the scan flops stay timed in shift, so the worst hold
+path is the func one.
 
-What to try next
-----------------
+Not checked
+-----------
 
-For setup, in the order of what each would gain:
-
-- Take ``hold7271`` and ``hold7210`` off the branch of
-  ``u_line_cache.u_replay_buffer.issue_data[29]`` that paths 3 and 7 share,
-  and put the delay on the hold-critical load pins alone. That gives back
-  up to 106 ps on both.
-- Pull the capture clock of ``u_out_pack.row_addr[37]`` and ``[38]`` later
-  by one leaf buffer, or hang ``u_frame_ctrl.active_dst_stride[*]`` nearer
-  the root, to use the 48 ps by which the launch trails. Their hold slack
-  must be checked first.
-- Upsize the chain of ``OR3x1`` cells on paths 1 and 2 (``_101052_``,
-  ``_101056_``, ``_101060_``, ``_101067_``, 34 to 37 ps each) to ``OR3x2``,
-  and the last gate ``_104812_`` (``AO332x1``, 47 ps) to ``AO332x2``.
-- Give ``u_coord_gen.s6_ys[12]`` and ``s6_ys[0]`` a stronger drive: a
-  second copy of each register, or ``SDFHx2``. The dont-use list bars every
-  ``SDF*`` cell from repair, so the scan swap would have to size it.
-- Bring the head of the fill queues (``u_fill_unit.u_queues``) nearer the
-  bank grant, as the floorplan section of the specification proposes, to
-  shorten the 120 to 145 um of paths 3 and 7.
-
-The carry of the ``W`` accumulator (paths 5 and 10) is beyond the layout.
-Hold needs no action at these figures. Nothing here was tried, and the
-figures above are those of the reports alone.
+The figures are the flow's timer on the final database. The useful skew
+and the evened tree were not tried, so their cost in hold buffers and clock
+power is not known. The slack around the registers is read for the ten
+worst paths only, and the capturing leaves hold other registers whose
+paths out of them were not read one by one.
