@@ -665,3 +665,200 @@ The four-state check ran only through reset on an idle engine. The
 lockstep benches are random and their ranges are set by hand, so they show
 equal outputs over the cases that they reached (counted above), not over
 every input.
+
+Review of the spare cells and the metal-only ECO stage
+------------------------------------------------------
+
+Release 2.1 puts spare cells into the base layers, and a new stage maps a
+changed RTL onto them in the metal and via layers alone. We read
+``flow/spares.tcl`` and what commit ``4495b5c`` changed in the placement,
+clock tree and routing stages and the settings, the specification's section
+on spare cells and ECOs, and the ECO stage at commit ``36c74ad``
+(``flow/eco_patch.py``, ``flow/eco.tcl``, ``flow/eco_timing.tcl``,
+``flow/eco_compare.py``, ``flow/eco.mk``). Each case was worked through
+those scripts, on release 2.1's layout with spares and on the trial ECO
+(``eco/trial/response_count.patch``: 17 spares, 38 nets routed again) that
+the stage built on an earlier layout with 100 clusters. Every fix below is
+proposed. None of those scripts was changed.
+
+The runs made for this review, all on copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - Netlist and DEF of release 2.1's final layout, read by a scratch
+       script
+     - 1,608 spares in 133 clusters, 145 of them flops (12 on the ring
+       clock), all LVT. Every flop's ``D`` is on its cluster's tie net, no
+       flop sits behind a clock gate, 9 take their ``SI`` and 18 give
+       their ``QN`` through hold buffers. 1,330 gate outputs are open, and
+       each tie cell drives 21 or 22 pins.
+   * - Clock arrival of every register at FF, and the registers within
+       20 um of each core spare flop
+     - 95 of the 133 core spare flops have a register within 20 um. The
+       latest of them is clocked 29.9 ps (median) to 40.6 ps after the
+       spare flop, and 47 flops have one over 30 ps later.
+   * - A scratch session that joins ``spare_060_flop/QN`` to
+       ``u_line_cache.u_replay_buffer.entry_data[130]/D``, 20 um away
+     - hold at FF -19.0 ps. The register's own path carries three hold
+       buffers (38 ps) and has +32.5 ps.
+   * - The trial ECO's database: slew limits at SS, and its DEF against
+       its base's
+     - ``spare_031_ao22/A1`` 320.5 ps against 320 ps. 28 clock nets have
+       new wires, among them the core trunks ``clknet_2_2__f_core_clk``
+       and ``clknet_4_1__f_core_clk``, and 94 signal nets outside the
+       patch. The SoC rules pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A spare flop's clock. A flop on a gated net, or an ECO that moves
+       a flop to another clock net, would add clock wire and change the
+       tree's balance after the masks.
+     - high
+     - None needed. The core flops hang on the root net before the tree
+       is built, so the tree takes them as ungated leaves (145 of 145),
+       and they are held from every repair once it stands. The patch
+       script maps a flop by its ``D`` alone and no edit names a ``CLK``
+       pin, so a used flop keeps its leaf.
+     - ``make spare-reach``; ``make clock-skew``; the edit list of
+       ``make eco``.
+   * - A new register in a gated group, such as a bit added beside the
+       replay buffer's gated entries. The specification takes its enable
+       as a hold multiplexer, but the patch script stops at any new
+       register that is not clocked from a clock port ("no spare flop
+       sits behind a clock gate"). Since the spare flop gives ``QN`` only,
+       the multiplexer also needs both of the cluster's inverters, not
+       one.
+     - medium
+     - Proposed. The patch script maps such a register onto a free spare
+       flop with ``D = ENA ? D : !QN`` from ``ao22``, ``inv_a`` and
+       ``inv_b``, where ``ENA`` is the base net on the gate's ``ENA`` pin
+       (enable or reset, so the reset still loads it). Otherwise the
+       specification says that such a change is refused.
+     - A patch case in ``tests/cases`` that adds one bit to a gated
+       group, through ``make eco`` and sign-off's equivalence check.
+   * - Hold at FF after a reroute. A used spare flop keeps its ungated
+       leaf, up to 40.6 ps ahead of the registers around it, and the
+       patch joins each input to the nearest copy of a base net, ahead of
+       any hold buffers that the old path had. ``spare_060_flop`` feeding
+       ``entry_data[130]`` of the replay buffer misses hold at FF by
+       19.0 ps. The stage cannot add a delay cell, never uses the
+       cluster's ``delay`` spare for hold (it spends it as a stand-in
+       buffer), and ``make eco`` reports slack but fails on none, so the
+       miss first shows in sign-off with no way left to mend it.
+     - high
+     - Proposed. ``eco_timing.tcl`` fails on a negative setup or hold
+       slack in either mode at any corner, and on a patched pin under the
+       flow's 10 ps hold margin at FF. A hold pass then splices the
+       nearest free ``delay`` spare, then ``buf``, then the inverter pair,
+       in front of each such pin within reach, and routes again. The
+       ``delay`` spare stops standing in for a buffer, and a load whose
+       old path had hold buffers takes the copy of the net behind them.
+     - A patch case whose new register feeds a gated register's next
+       state across 40 ps of skew: ``make eco`` must fail without the
+       hold pass and pass with it.
+   * - A long new net on a spare of the smallest drive. In the trial the
+       flag crosses the die from the packer to the frame control on
+       ``eco_3``, 199 um of M6 and M7 driven by ``spare_065_nand2``, and
+       ``spare_031_ao22/A1`` sees 320.5 ps of slew at SS against the
+       320 ps limit. The specification plans the ``buf`` spare for such
+       nets, but the patch script inserts none, and ``make eco`` checks
+       no slew or capacitance.
+     - medium
+     - Proposed. The patch script splits a new net whose pins lie more
+       than 100 um apart with the free ``buf`` spare nearest its middle,
+       and ``eco_timing.tcl`` fails on any slew or capacitance violator.
+     - The trial patch must end with no violator; sign-off's electrical
+       check on the trial's configuration.
+   * - The clock layer rule after the ECO's routes. The router moves
+       neighbours of the touched nets, clock nets among them: in the
+       trial 28 clock nets got new wires, two core trunks and 26 roots of
+       gated subtrees, such as ``clknet_2_2__f_core_clk`` with 3.1 um
+       more on M6. Their layers and rule held (97.8% of 11,689 um above
+       the leaves on M6 and M7), but no clock latency or skew was measured
+       again, and ``eco_compare.py`` counts them among other nets.
+     - medium
+     - Proposed. ``eco_compare.py`` fails on any clock net whose wires
+       changed, and the stage holds every clock net while it routes, by
+       making them special nets in a scratch session from the DEF and
+       splicing the new routes into the patched DEF. ``make clock-skew``
+       runs on the ECO's database.
+     - ``make eco-compare`` on the trial (28 clock nets, 0 allowed);
+       ``make clock-skew BUILD=`` the ECO's folder.
+   * - The reserved M6 and M7 tracks after the ECO's routes.
+     - high
+     - None needed. The tracks are obstructions in the database, which
+       the ECO reads and its router keeps clear, and ``make views`` runs
+       the rules on the ECO's final DEF and fails the stage on a wire
+       there.
+     - The trial's rules report: 91,708 shapes clear of the tracks.
+   * - Spares against the hold repair. A repair that buffered a tie net,
+       or took a spare, would leave an ECO without it.
+     - medium
+     - None needed. The tie nets and gates are held from insertion and
+       the flops from the tree on. The hold repair still pads the flops'
+       scan hops like any other, and an ECO joins a used flop's loads to
+       its ``QN`` net ahead of those buffers, so the hop keeps its delay.
+     - The netlist read above; ``make spare-reach``.
+   * - Spares against the leakage recovery, fill and padding. A flavour
+       swap or a move would change the spares' timing or sites.
+     - low
+     - None needed. The recovery skips the spares by name and the repair
+       leaves held cells, so all 1,608 are LVT. ``ao22`` is padded at
+       every legalization, fill runs round the spares, and the ECO moves
+       no cell, fill included (``eco.tcl`` compares all 783,492).
+     - ``make check-floorplan-final`` (padding, 18,567 cells);
+       ``eco.tcl``'s cell check; sign-off's frozen check of the base
+       layers.
+   * - A spare flop's reset and scan pins, in shift and after an ECO.
+     - medium
+     - None needed for the edits. ``SE`` is on ``scan_en`` and ``SI``
+       and ``QN`` are stitched like any register (16 chains of 621 to
+       948 flops). With ``D`` tied the flop is known after one edge, and
+       a used flop's synchronous reset is a gate of the cone that the
+       patch copies, as in the RTL. No edit names ``SI`` or ``SE``. Proposed: ``make eco`` runs the scan shift,
+       four-state reset and clock skew checks on its database, which it
+       does not do now.
+     - ``make scan-shift`` and ``make reset-x`` on release 2.1; on an
+       ECO once added.
+   * - Tie cells under scan. A tie cell with no drive limit, or one that
+       an ECO removes from under the cluster's other inputs.
+     - low
+     - None needed. Each ``TIELOx1`` drives 21 or 22 pins, has no timing
+       arc and no output limit in the kit's Liberty, and the flop loads
+       its 0 in capture. A used spare leaves its unused inputs on the
+       tie, a 1 comes from an inverter whose input stays tied, and a
+       constant 1 from synthesis has no spare and stops the patch by
+       name.
+     - ``make scan-shift``; the patch script's stop.
+   * - The integration notes give release 2.0's longest chain, 939 flops.
+       With the spare flops release 2.1's reaches 948, and its patterns
+       must come from its own scan definition.
+     - low
+     - Proposed: the notes give release 2.1's chains.
+     - ``make check-floorplan-final`` (16 chains of 621 to 948 flops).
+
+Four findings are real, and all lie in the ECO stage: a new register in a
+gated group, which the specification promises and the script refuses; hold
+after a reroute, which nothing in the stage checks or mends; long new nets
+on the smallest spares, which the trial already shows over the slew limit;
+and the router's moves of clock nets, which the rules check passes but no
+skew check sees. The spare insertion itself needs no change. The stage
+should also run the own checks on its database, and the integration notes
+need release 2.1's chain lengths.
+
+What was not read or run. ``scan_stitch.tcl`` and the sign-off
+configuration of the trial were read only through their results. We ran no
+ECO for this review: the trial is the ECO stage's own run, on an earlier
+layout with 100 clusters, and sign-off was not run on it. The hold miss
+above comes from a scratch edit timed with the joined net on estimated
+wire, and the skew figures are the flow's timer at FF.
