@@ -52,6 +52,7 @@ Release 2.0, whole run with --record       final      +25.5     0         +7.7  
 Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --     0         --   --          release_2_0.rst
 Table crossing proof, ring period bounded  RTL proof  --        --        --     --        --   --          table_crossing_proof.rst
 Release 2.0, output port hold buffers      final      --        --        +11.1  --        --   --          output_hold_buffers.rst
+Release 2.1, worst paths (spare cells)     final      +15.2     0         +6.0   --        --   --          worst_paths.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
