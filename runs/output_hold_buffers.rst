@@ -120,8 +120,8 @@ Cause
 No port needed its buffer. Without them the 34 ports keep 11.1 to 18.2 ps
 at FF on the final layout, and they had 12.6 to 17.0 ps when the repairs
 ran, all above the flow's hold margin of 10 ps. The layout tool's hold
-repair also pads ends that meet the margin narrowly (``tools/README.rst``),
-and these ports fell in the band that it padded. In the clock tree stage it
+repair also pads ends that meet the margin narrowly (Tools of the flow,
+Notes), and these ports fell in the band that it padded. In the clock tree stage it
 padded the ports up to 15.0 ps and left ``axi_wdata[30]`` at 15.6 ps, and
 on global routes it padded up to 17.0 ps and left ``axi_wdata[16]`` at
 17.1 ps. In release 1.2 the same ports had 19.5 ps or more on the final
@@ -159,7 +159,7 @@ What could change it
 --------------------
 
 - The repair's padding. The layout tool can keep nothing in hand at ends
-  that meet the margin (``tools/README.rst``), which would leave these
+  that meet the margin (Tools of the flow, Notes), which would leave these
   ports at 11.1 ps or more. It acts on every endpoint, scan hops
   included, and sign-off reads up to 7 ps less hold slack than the flow
   near the margin, so it needs a whole run and sign-off's hold check
