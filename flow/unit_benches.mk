@@ -138,3 +138,35 @@ bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
 	@grep -q "records waited, expected 38 or more" $(NARROW_BENCH)/depth_1/run.log
 
 OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
+
+# Bench case of the trial ECO (a write response with no burst due, eco/trial/README.rst): the test eco_response
+# from the patch in tests/cases/eco_trial_response_test, on this RTL and on a copy with the trial's patch. The
+# frame must hang on this RTL, which the bench reports at its frame time-out, and pass on the patched copy with
+# the exact output, write_error alone, and a clean frame after it.
+ECO_TRIAL_BENCH := build/bench_eco_trial
+ECO_TRIAL_PATCH ?= eco/trial/response_count.patch
+ECO_TRIAL_TEST := tests/cases/eco_trial_response_test/eis_warp_tb.patch
+ECO_TRIAL_FILES = $(MACRO_MODELS) $(subst $(BENCH_COPY)/,$(ECO_TRIAL_BENCH)/,$(call json_files,$(DESIGN),['bench']['files']))
+eco_trial_bench = $(STAMP) $(ECO_TRIAL_BENCH)/$(1)/bench.stamp --log $(ECO_TRIAL_BENCH)/$(1)/build.log \
+    --inputs $(2) $(ECO_TRIAL_FILES) $(CELL_MODELS) --outputs $(ECO_TRIAL_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(ECO_TRIAL_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(ECO_TRIAL_FILES),$(CELL_MODELS),)'
+eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=eco_response +seed=14 +period_ns=$(BENCH_PERIOD) \
+    >$(ECO_TRIAL_BENCH)/$(1)/run.log 2>&1; grep -E "^(extra write|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/run.log; \
+    tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+
+.PHONY: bench-eco-trial
+
+bench-eco-trial: bench-copy $(CELL_MODELS)
+	test -f $(ECO_TRIAL_PATCH)
+	rm -rf $(ECO_TRIAL_BENCH)/tb $(ECO_TRIAL_BENCH)/trial_copy && mkdir -p $(ECO_TRIAL_BENCH)/trial_copy
+	cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
+	patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_TEST)
+	cp -r rtl $(ECO_TRIAL_BENCH)/trial_copy/
+	patch -s -d $(ECO_TRIAL_BENCH)/trial_copy -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
+	@$(call eco_trial_bench,release,$(RTL_FILES))
+	@$(call eco_trial_bench,trial,$(addprefix $(ECO_TRIAL_BENCH)/trial_copy/,$(RTL_FILES)))
+	@echo "$@: release RTL"
+	$(call expect_failure,{ $(call eco_trial_run,release); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release/run.log
+	@echo "$@: trial RTL"
+	$(call eco_trial_run,trial)
