@@ -248,7 +248,9 @@ stayed in the draw, and the score fell to 26 of 30, still enough. With
 the cases of the second draw below, two runs of ``signoff run
 signoff/eis_warp.toml --only mutants -j 3`` on a loaded machine gave the
 same survivors: 26 of 30 with that analysis cut off, then 27 of 30 with it
-finished, and 19 of 20 in the control draw both times.
+finished, and 19 of 20 in the control draw both times. Both this survivor
+and the ``table_seen`` one now have unit benches that fail with them
+(Release 2.0, Mutant survivors below).
 
 Second draw
 ~~~~~~~~~~~
@@ -662,17 +664,21 @@ catches 27 of 30 and 20 of 20 control mutants. The second draw
 (``-j 4``, 13 minutes). The retimed fill queues brought one new survivor
 into each draw, both in the sequence registers. Every survivor of release
 1.2's draws and of release 2.0's now has a test that fails with it or a
-proof, except the table request's, which rests on an argument:
+proof:
 
 ==========================================================  =========================================================
 Survivor                                                    Answer
 ==========================================================  =========================================================
-``table_request_sync.q`` stuck at 0 for ``table_seen``      An argument (below), not machine-checked. All twelve runs
-(``cfg_regs``, main draw, survivor 2)                       of a build with the mutant give the same port records as
-                                                            this RTL, cycle for cycle (``make mutant-compare``, not a
-                                                            check). A proof on the crossing with both clocks free
-                                                            found a difference only with a ring period longer than a
-                                                            core reset; bounded to the stated clocks it is undecided.
+``table_request_sync.q`` stuck at 0 for ``table_seen``      ``tb/table_crossing_unit_tb.sv``: with one ring period
+(``cfg_regs``, main draw, survivor 2)                       stretched to 20 to 21.75 core periods across a core
+                                                            reset, the acknowledge rises while the macro does not yet
+                                                            hold the requested word, in 6 of 1,424 stretched cases.
+                                                            Case ``table_seen_never_set``. Steady ring clocks of 6.25
+                                                            to 40 core periods never separate it, and all twelve runs
+                                                            give the same port records (``make mutant-compare``).
+Bit 2 of the clamped origin's next word stuck at 1 under    ``tb/window_addr_unit_tb.sv``: the second word of a row
+``if (below)`` (``window_addr``, main draw, survivor 28     bank is not word ``wf+1`` in cycle 16. Case
+when sign-off's analysis does not end in time)              ``window_addr_below_next_entry``.
 Bit 7 of ``next_row`` forced to 1 in ``next_row >= 0``      Proved equivalent by ``make mutant-proofs``: with the
 (``fill_schedule``, main draw, survivor 8)                  registers matched by name, all 678 next-state and output
                                                             functions of the module are equal. The proof fails its
@@ -709,18 +715,27 @@ compare the ports only.
 against the same pair with the mutant, both clocks and resets free in one
 global clock, with the row setup's runs of at most 16 table reads, the
 resets' minimum length and the ring period as assumptions. With the ring
-period bounded from below only, ABC's PDR found after 30 minutes a trace in
-which ``reg_status`` differs at step 312. That trace needs one ring period
-of 18.5 core periods, long enough for the ring's request to stay up across
-a whole core reset, so that the mutant takes the first table write again
-after the reset and its late done pulse acknowledges the next write. The
-stated clocks give 5 or 6 core edges a ring period at 943.4 ps and 6 or 7
-at 800 ps, and the mechanism needs more than about seven. With the period
-bounded at 6 edges the proof was undecided after 45 minutes, and it has not
-been run at 7. The targets are therefore not among the own checks, and the
-survivor rests on the argument below, which holds only for the stated
-clocks. If an SoC ran the ring clock much slower than 5 ns against the
-core clock, the mutant would not be equivalent (``runs/table_crossing_proof.rst``).
+period bounded from below only, ABC's PDR found a trace in which
+``reg_status`` differs at step 312. That trace has one ring period of 18.5
+core periods and the others of 4.5 to 6, and bounded to 5 or 6 core edges
+a ring period the proof was undecided after 45 minutes
+(``runs/table_crossing_proof.rst``). The targets are not among the own
+checks.
+
+The table crossing's unit bench follows that trace. A ring period that
+spans a whole core reset lets the ring's first synchronizer flop take the
+acknowledge before the reset and its clearing after it, while the request
+is still up. The ring then drops the request and reads its crossing idle
+at once, and the core takes the write again after its reset. A table write
+accepted at the next ring edge is seen by the core two ring periods after
+the old request fell, and when a run of row setup reads holds the mutant's
+repeated copy of the old word until then, that copy's done pulse raises
+the acknowledge of the new write before its word is in the macro. This
+needs the long period (at least the reset's 16 cycles and the three stages
+of its synchronizer) followed by two short ones (together within the
+16-cycle run of reads), so a ring clock of any steady rate cannot produce
+it, and a ring clock that pauses or changes rate in the middle of a table
+write can (``runs/table_seen_ring_clock.rst``).
 
 The unit benches drive one unit from its ports. The fill queues' bench
 holds the head register to the rule of the module, against a model of the
@@ -730,29 +745,39 @@ queue and 139 follow a pop with eligible heads 33 to 45 pushes apart,
 which the bench requires. The coordinate generator's bench holds ready low
 until each row's first sample is offered, and the resampler's bench passes
 20,000 flat patches under random gaps and back-pressure and checks every
-output's value and end bits in order. ``make unit-benches`` runs the three
-in about 25 s, and ``make unit-benches-bad`` applies each mutant of
-``tests/cases/unit_mutants`` and ``tests/cases/unit_mutants_2_0`` to a
-copy of its unit and requires its bench to fail (7 of 7 in the whole run
-with ``--record``). Release 1.2's case ``fill_queues_age`` names a line that
+output's value and end bits in order. The window address bench holds every
+sample to the request format (words ``wf`` and ``wf+1`` in each row bank, no
+tap position past 8) over 64,277 samples, 81,255 of their bank words left
+of the row's window. The table crossing bench runs ``cfg_regs`` and
+``matrix_table`` with their reset synchronizers and checks, at every rise
+of the core's table acknowledge, that the macro holds the staged word at
+the staged index. It runs 300 table writes under core resets and row setup
+reads at each of five steady ring periods (6.25, 20, 25, 32 and 40 core
+periods), then 1,424 directed cases with one ring period stretched to 8 to
+30 core periods, of which 128 let the second table write in at the ring's
+single idle edge. ``make unit-benches`` runs the five in about 65 s, and
+``make unit-benches-bad`` applies each mutant of
+``tests/cases/unit_mutants``, ``tests/cases/unit_mutants_2_0`` and
+``tests/cases/unit_mutants_2_1`` to a copy of its unit and requires its
+bench to fail (9 of 9). Release 1.2's case ``fill_queues_age`` names a line that
 the retimed fill queues no longer hold, so the list leaves it out and takes
 its two release 2.0 forms. The sign-off command takes extra benches of the
 top only, so these benches do not change its score, and it still lists
 these mutants as survivors.
 
-The argument for ``table_seen``: with it never set, the core takes the
-table write in every cycle while the synchronized request and the ring
-reset port are high. Every take copies the same staging word and index,
-because the ring writes them only while no request is up. Reads of the
-table go first, but the row setup reads at most two words in a row's
-schedule, so each pending write reaches the macro within a few cycles and
-stores the data that the first write stored. The first write's done pulse
-sets the acknowledge in the same cycle as before, and it stays set while
-the request is up. A done pulse after the request has fallen is ignored,
-and the next request comes only after the ring has seen the acknowledge
-fall and written its staging registers again, which takes many ring
-cycles. The table's contents, its reads and the acknowledge are therefore
-the same in every cycle, and so are the ports.
+The argument that stood for ``table_seen`` before the table crossing
+bench: with it never set, the core takes the table write in every cycle
+while the synchronized request and the ring reset port are high. Every
+take copies the same staging word and index, because the ring writes them
+only while no request is up, so each pending write stores the data that
+the first write stored, and the first write's done pulse sets the
+acknowledge in the same cycle as before. A done pulse after the request
+has fallen is ignored. The argument fails in one place: it takes the next
+request to come only after the ring has seen the acknowledge fall, many
+ring cycles after the old request fell. With a ring period stretched
+across a core reset the ring sees the acknowledge fall from the reset
+before the old request falls, and the next request can come within a run
+of row setup reads, as above.
 
 Row queue under a vertical downscale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -786,4 +811,3 @@ Source rows per chroma row  Largest occupancy
 So the bound holds with three records to spare at the rate where the fill
 just falls behind the row setup, which lies between 1.00 and 1.10 in this
 bench's memory rather than at the derivation's 1.15.
-

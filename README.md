@@ -141,14 +141,17 @@ Open, or judged in part:
   marked above. Hold at FF is +7.7 ps, at a cache macro's write data, where
   the flow read 10.9 ps.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
-  rests on an argument that is not machine-checked. A proof on its crossing
-  found a difference only with a ring period longer than a core reset,
-  which the stated clocks do not allow; bounded to them it was undecided
-  after 45 minutes (`runs/table_crossing_proof.rst`). If the SoC ran the
-  ring clock far slower than 5 ns, the mutant would not be equivalent.
+  is caught by the table crossing unit bench only with a ring period
+  stretched across a core reset (20 to 21.75 core periods, then 5 ns); a
+  ring clock of any steady rate, 6.25 to 40 core periods in the bench,
+  leaves it equivalent (`runs/table_seen_ring_clock.rst`). The
+  specification says nothing on a ring clock that pauses, nor on its
+  shortest period. The crossing proof stays undecided
+  (`runs/table_crossing_proof.rst`).
 - The sign-off command's mutant score counts no unit bench, so survivors
-  caught only by the unit benches (`make unit-benches-bad`) still count as
-  survivors there, and one proved equivalent (`make mutant-proofs`) too.
+  caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
+  count as survivors there, and one proved equivalent (`make
+  mutant-proofs`) too.
 - The case for the specification's bound of 40 records under a vertical
   downscale peaks at 37 (`make bench-queue-downscale`).
 - The clock gate probe (`make bench-gates`) compares the per-entry register
