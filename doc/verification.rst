@@ -808,6 +808,25 @@ Source rows per chroma row  Largest occupancy
 1.50                        28
 ==========================  =============================================
 
-So the bound holds with three records to spare at the rate where the fill
-just falls behind the row setup, which lies between 1.00 and 1.10 in this
-bench's memory rather than at the derivation's 1.15.
+The fill falls behind the row setup at 1.10 source rows a row in this
+bench's memory, not at the derivation's 1.15, because it issues a chroma
+row every 50.0 cycles rather than every 48. Over about 140 variants of the
+case (1.06 to 1.16 source rows a row, strips of 8 to 24 chroma samples,
+vertical and horizontal offsets) the largest occupancy was 38, reached on
+narrow strips, where the coordinate generator runs furthest ahead of the
+window stage. ``make bench-queue-downscale-narrow`` runs one of them, the
+case ``row_queue_downscale_narrow`` (an 8-sample strip at 1.10 source rows
+a row, from the generator's ``--width`` and ``--name``): 38 records wait
+from output row 47 of each pass on, and the run requires a peak of 38 to
+40. Its one-deep queue (``make bench-queue-downscale-narrow-bad``) fails
+with a peak of 1 and a wait of 1,945 cycles.
+
+Measured at the fill's record takes in these runs, the fill had three to
+five rows in flight (three only where a row of the four outstanding bursts
+is split at 4 KB), and the newest committed record lay at most two rows
+past the row that the window stage worked on. With these, the bound comes
+out at 40 again, from a different count than the specification's
+(``runs/row_queue_downscale_bound.rst``). Neither of the two single records
+between 38 and 40, a split row in flight at the take and a record committed
+two rows ahead, came at the longest span in any run.
+

@@ -52,6 +52,7 @@ Release 2.0, whole run with --record       final      +25.5     0         +7.7  
 Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --     0         --   --          release_2_0.rst
 Table crossing proof, ring period bounded  RTL proof  --        --        --     --        --   --          table_crossing_proof.rst
 Table request survivor, ring clock         RTL bench  --        --        --     --        --   --          table_seen_ring_clock.rst
+Row queue bound, vertical downscale        RTL bench  --        --        --     --        --   --          row_queue_downscale_bound.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the

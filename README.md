@@ -152,8 +152,11 @@ Open, or judged in part:
   caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
   count as survivors there, and one proved equivalent (`make
   mutant-proofs`) too.
-- The case for the specification's bound of 40 records under a vertical
-  downscale peaks at 37 (`make bench-queue-downscale`).
+- The specification's bound of 40 records under a vertical downscale holds
+  by a new count, and the cases reach 38 (`make
+  bench-queue-downscale-narrow`) and 37 (`make bench-queue-downscale`);
+  the specification's derivation still names a rate of 48 cycles a row
+  where the fill takes 50 (`runs/row_queue_downscale_bound.rst`).
 - The clock gate probe (`make bench-gates`) compares the per-entry register
   files only; the group gates rest on the bench runs and `make
   release-compare`.
@@ -179,7 +182,7 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make views` | the hand-off views from the final database |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.0's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
-| `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale, each with its bad input |
+| `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 1.2's; the timing models' changes |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
