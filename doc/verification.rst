@@ -830,3 +830,33 @@ out at 40 again, from a different count than the specification's
 between 38 and 40, a split row in flight at the take and a record committed
 two rows ahead, came at the longest span in any run.
 
+Release 2.1
+-----------
+
+Trial ECO
+~~~~~~~~~
+
+The trial metal-only ECO (Trial metal-only ECO: unexpected write responses)
+drops a write response that no burst is waiting for from the packer's count
+and reports it as ``write_error``. ``make bench-eco-trial`` adds the test
+``eco_response`` to a copy of the bench, from the patch in
+``tests/cases/eco_trial_response_test``, and builds it on this RTL and on a
+copy with the trial's patch (``ECO_TRIAL_PATCH``). The test runs the
+workload case with one extra OKAY response one cycle after the accepted
+start, before the packer addresses its first burst, and then the same frame
+again without it. The bench's own count of answered bursts takes only the
+memory's responses, so ``frame_done`` is still checked against them.
+
+==================  ===========================================================================
+RTL                 Result
+==================  ===========================================================================
+This release        The count wraps to 63, no burst is addressed, and the frame is not done
+                    after 1,410,720 cycles: BENCH FAIL, which the target requires
+Trial patch         Both frames end in 33,330 cycles with the exact output; ``STATUS`` shows
+                    ``write_error`` alone after the first and no flag after the second: BENCH PASS
+==================  ===========================================================================
+
+The target takes about 2.5 minutes, most of it the two builds. An extra
+response while a burst is outstanding is not tested, since the trial
+counts it in place of that burst's own.
+
