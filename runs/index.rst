@@ -53,6 +53,8 @@ Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --    
 Table crossing proof, ring period bounded  RTL proof  --        --        --     --        --   --          table_crossing_proof.rst
 Release 2.0, output port hold buffers      final      --        --        +11.1  --        --   --          output_hold_buffers.rst
 Release 2.1, worst paths (spare cells)     final      +15.2     0         +6.0   --        --   --          worst_paths.rst
+Table request survivor, ring clock         RTL bench  --        --        --     --        --   --          table_seen_ring_clock.rst
+Row queue bound, vertical downscale        RTL bench  --        --        --     --        --   --          row_queue_downscale_bound.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the

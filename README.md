@@ -142,16 +142,22 @@ Open, or judged in part:
   marked above. Hold at FF is +7.7 ps, at a cache macro's write data, where
   the flow read 10.9 ps.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
-  rests on an argument that is not machine-checked. A proof on its crossing
-  found a difference only with a ring period longer than a core reset,
-  which the stated clocks do not allow; bounded to them it was undecided
-  after 45 minutes (`runs/table_crossing_proof.rst`). If the SoC ran the
-  ring clock far slower than 5 ns, the mutant would not be equivalent.
+  is caught by the table crossing unit bench only with a ring period
+  stretched across a core reset (20 to 21.75 core periods, then 5 ns); a
+  ring clock of any steady rate, 6.25 to 40 core periods in the bench,
+  leaves it equivalent (`runs/table_seen_ring_clock.rst`). The
+  specification says nothing on a ring clock that pauses, nor on its
+  shortest period. The crossing proof stays undecided
+  (`runs/table_crossing_proof.rst`).
 - The sign-off command's mutant score counts no unit bench, so survivors
-  caught only by the unit benches (`make unit-benches-bad`) still count as
-  survivors there, and one proved equivalent (`make mutant-proofs`) too.
-- The case for the specification's bound of 40 records under a vertical
-  downscale peaks at 37 (`make bench-queue-downscale`).
+  caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
+  count as survivors there, and one proved equivalent (`make
+  mutant-proofs`) too.
+- The specification's bound of 40 records under a vertical downscale holds
+  by a new count, and the cases reach 38 (`make
+  bench-queue-downscale-narrow`) and 37 (`make bench-queue-downscale`);
+  the specification's derivation still names a rate of 48 cycles a row
+  where the fill takes 50 (`runs/row_queue_downscale_bound.rst`).
 - The clock gate probe (`make bench-gates`) compares the per-entry register
   files only; the group gates rest on the bench runs and `make
   release-compare`.
@@ -177,7 +183,8 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make views` | the hand-off views from the final database |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.0's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
-| `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale, each with its bad input |
+| `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
+| `make bench-eco-trial` | the trial ECO's bench case on this RTL, where it must fail, and on the copy with the trial's patch, where it must pass |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 1.2's; the timing models' changes |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
