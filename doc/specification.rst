@@ -381,22 +381,39 @@ the coordinate generator, and that happens at a strip start. The fill takes
 the strip's second record only after it has fetched the ``D + 1 = 49`` rows
 from ``top(0)``, while the coordinate generator starts as soon as the rows
 of row 0's first taps are resident. With the memory of the verification plan
-the fill needs 32 cycles a luma row (one cache word a cycle) and 48 cycles a
-chroma row (48 read beats of interleaved chroma), so the lead takes up to
-49 x 48 = 2,352 cycles. The row setup commits at most one row every 55
+the fill needs 32 cycles a luma row (one cache word a cycle) and 50 cycles a
+chroma row (48 or 49 read beats of interleaved chroma and the turn of its
+schedule, measured on the downscale cases), so the lead takes up to
+49 x 50 = 2,450 cycles. The row setup commits at most one row every 55
 cycles (its schedule of 54 steps and the commit), a rate that it reaches on
-strips narrower than 55 samples. At most 1 + 2,352 / 55 = 43 records are
+strips narrower than 55 samples. At most 1 + 2,450 / 55 = 45 records are
 committed before the fill takes the second one, and the fill holds two of
-them, so the queue holds at most 41 at the start of a chroma strip 8 to 54
+them, so the queue holds at most 43 at the start of a chroma strip 8 to 54
 samples wide. Rotation and perspective only lower this, since each output
 row then needs more source rows before it can finish, and the fill is no
-faster. Over the rest of a tall strip the fill takes records faster than the
-row setup makes them whenever an output row needs fewer than 55 / 48 = 1.15
-new source rows. With more (a vertical downscale), the coordinate generator
-waits for rows, and the records waiting are those of the output rows whose
-first rows lie within the fill's lead, at most ``(D - 4) / 1.15 + 2 = 40``.
-A pass change starts like a strip. We chose 48 entries, the fill's lead in
-rows, which covers these with a margin of seven.
+faster.
+
+Over the rest of a tall strip the fill takes records faster than the row
+setup makes them while an output row needs fewer new source rows than the
+fill fetches in the row setup's 55 cycles, that is below 55 / 50 = 1.10
+source rows an output row. With more (a vertical downscale), the coordinate
+generator waits for rows. When the fill makes its next record current, it
+has just issued row ``top(c) + D`` of its current record ``c``, and its four
+outstanding bursts hold at least three rows (a row that crosses 4 KB takes
+two), so rows up to ``top(c) + D - 3`` at most are resident. The window
+address stage starts output row ``v`` only once row ``top(v) + 3`` is
+resident, so ``top(v) - top(c) <= D - 6 = 42``, and at 1.10 source rows a
+row ``v - c <= 39``. The coordinate generator reaches row ``v + 1`` less than
+the row setup's 55 cycles before the window stage leaves row ``v``, so the
+newest committed record is at most ``v + 2``. The fill holds ``c`` and
+``c + 1``, which leaves at most ``v - c + 1 = 40`` records in the queue. A
+steeper downscale only lowers this. The step to ``v + 2`` rests on the runs,
+where it was never exceeded, not on a proof. The narrow downscale case
+(``make bench-queue-downscale-narrow``, 1.10 source rows a row on an
+8-sample strip) reaches 38 and the 24-sample case 37, and about 140
+variants of rate, width and offset reached no more than 38 (Row queue bound
+under a vertical downscale). A pass change starts like a strip. We chose 48
+entries, the fill's lead in rows, which covers these with a margin of five.
 
 With a memory slower than the verification plan's, the same residency bound
 holds for one or more source rows per output row: the waiting records belong
