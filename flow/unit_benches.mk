@@ -1,18 +1,20 @@
-# Unit benches and mutant proofs for the survivors of release 1.2's mutant draws. Include after flow/checks.mk.
+# Unit benches and mutant proofs for the survivors of the mutant draws. Include after flow/checks.mk.
 
 # Each unit bench (tb/UNIT_unit_tb.sv) runs its unit alone, with no cycle count of the whole engine in it, so that
 # added pipeline stages only need the RTL lists below kept up to date. Every bench must pass on the RTL. The bad
 # inputs are the mutants in tests/cases/unit_mutants, each applied to a copy of its unit, and each bench must
-# fail with its mutants. The three benches build and run in about 30 s.
+# fail with its mutants. The five benches build and run in about 55 s.
 UNIT_BENCH := build/unit_benches
 UNIT_BENCHES := \
     --bench coord_gen=rtl/clock_gate.sv,rtl/mul_pipe.sv,rtl/recip_seed.sv,rtl/recip_norm.sv,rtl/coord_gen.sv \
     --bench resampler=rtl/clock_gate.sv,rtl/weight_gen.sv,rtl/resampler.sv \
-    --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv
+    --bench fill_queues=rtl/clock_gate.sv,rtl/fill_queues.sv \
+    --bench window_addr=rtl/clock_gate.sv,rtl/window_addr.sv \
+    --bench table_crossing=rtl/sync_bit.sv,rtl/reset_sync.sv,rtl/clock_gate.sv,tb/models/fakeram7_64x256.sv,rtl/sram_64x256.sv,rtl/cfg_regs.sv,rtl/matrix_table.sv
 # fill_queues_age.json names release 1.2's age compare after a pop, which release 2.0's fill queues no longer
 # hold; tests/cases/unit_mutants_2_0 has the same threshold in the retimed compares.
 UNIT_MUTANTS := $(sort $(filter-out tests/cases/unit_mutants/fill_queues_age.json,$(wildcard tests/cases/unit_mutants/*.json)) \
-    $(wildcard tests/cases/unit_mutants_2_0/*.json))
+    $(wildcard tests/cases/unit_mutants_2_0/*.json) $(wildcard tests/cases/unit_mutants_2_1/*.json))
 unit_benches = python3 flow/unit_benches.py --build '$(call bench_build,{folder},{top},{files},$(CELL_MODELS),)' \
     --folder $(UNIT_BENCH) $(UNIT_BENCHES)
 
@@ -102,3 +104,69 @@ bench-queue-downscale-bad: downscale-copy $(CELL_MODELS)
 	@grep -q "records waited, expected 34 or more" $(DOWNSCALE_BENCH)/depth_1/run.log
 
 OWN_CHECKS += bench-queue-downscale bench-queue-downscale-bad
+
+# The same bound on an 8-sample chroma strip at 1.10 source rows a row (tests/cases/row_queue_downscale_narrow),
+# where the newest record runs furthest ahead of the fill's current one. Its test comes from the patch beside the
+# case, applied after the downscale patch to a copy of its own. The run must reach 38 records and stay within 40;
+# the bad input is again the one-deep queue.
+NARROW_BENCH := build/bench_downscale_narrow
+NARROW_PATCH := tests/cases/row_queue_downscale_narrow_test/eis_warp_tb.patch
+NARROW_FILES = $(subst $(DOWNSCALE_BENCH)/,$(NARROW_BENCH)/,$(DOWNSCALE_FILES))
+narrow_bench = $(STAMP) $(NARROW_BENCH)/$(1)/bench.stamp --log $(NARROW_BENCH)/$(1)/build.log \
+    --inputs $(2) $(NARROW_FILES) $(CELL_MODELS) --outputs $(NARROW_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(NARROW_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(NARROW_FILES),$(CELL_MODELS),)'
+narrow_run = $(NARROW_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=row_queue_downscale_narrow +period_ns=$(BENCH_PERIOD) \
+    >$(NARROW_BENCH)/$(1)/run.log 2>&1; grep "^row queue" $(NARROW_BENCH)/$(1)/run.log; \
+    tail -n 6 $(NARROW_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+
+.PHONY: narrow-copy bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
+
+narrow-copy: bench-copy
+	rm -rf $(NARROW_BENCH)/tb && mkdir -p $(NARROW_BENCH) && cp -r $(BENCH_COPY)/tb $(NARROW_BENCH)/
+	patch -s -d $(NARROW_BENCH) -p1 --no-backup-if-mismatch <$(DOWNSCALE_PATCH)
+	patch -s -d $(NARROW_BENCH) -p1 --no-backup-if-mismatch <$(NARROW_PATCH)
+
+bench-queue-downscale-narrow: narrow-copy $(CELL_MODELS)
+	@$(call narrow_bench,release,$(RTL_FILES))
+	$(call narrow_run,release)
+
+bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
+	python3 flow/compare_benches.py parameter --design $(DESIGN) --root . --output $(NARROW_BENCH)/depth_1_copy \
+	    --name ROW_QUEUE_DEPTH --default 48 --value 1
+	@$(call narrow_bench,depth_1,$(addprefix $(NARROW_BENCH)/depth_1_copy/,$(RTL_FILES)))
+	$(call expect_failure,{ $(call narrow_run,depth_1); })
+	@grep -q "records waited, expected 38 or more" $(NARROW_BENCH)/depth_1/run.log
+
+OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
+
+# Bench case of the trial ECO (a write response with no burst due, eco/trial/README.rst): the test eco_response
+# from the patch in tests/cases/eco_trial_response_test, on this RTL and on a copy with the trial's patch. The
+# frame must hang on this RTL, which the bench reports at its frame time-out, and pass on the patched copy with
+# the exact output, write_error alone, and a clean frame after it.
+ECO_TRIAL_BENCH := build/bench_eco_trial
+ECO_TRIAL_PATCH ?= eco/trial/response_count.patch
+ECO_TRIAL_TEST := tests/cases/eco_trial_response_test/eis_warp_tb.patch
+ECO_TRIAL_FILES = $(MACRO_MODELS) $(subst $(BENCH_COPY)/,$(ECO_TRIAL_BENCH)/,$(call json_files,$(DESIGN),['bench']['files']))
+eco_trial_bench = $(STAMP) $(ECO_TRIAL_BENCH)/$(1)/bench.stamp --log $(ECO_TRIAL_BENCH)/$(1)/build.log \
+    --inputs $(2) $(ECO_TRIAL_FILES) $(CELL_MODELS) --outputs $(ECO_TRIAL_BENCH)/$(1)/obj/bench \
+    -- '$(call bench_build,$(ECO_TRIAL_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(ECO_TRIAL_FILES),$(CELL_MODELS),)'
+eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=eco_response +seed=14 +period_ns=$(BENCH_PERIOD) \
+    >$(ECO_TRIAL_BENCH)/$(1)/run.log 2>&1; grep -E "^(extra write|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/run.log; \
+    tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+
+.PHONY: bench-eco-trial
+
+bench-eco-trial: bench-copy $(CELL_MODELS)
+	test -f $(ECO_TRIAL_PATCH)
+	rm -rf $(ECO_TRIAL_BENCH)/tb $(ECO_TRIAL_BENCH)/trial_copy && mkdir -p $(ECO_TRIAL_BENCH)/trial_copy
+	cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
+	patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_TEST)
+	cp -r rtl $(ECO_TRIAL_BENCH)/trial_copy/
+	patch -s -d $(ECO_TRIAL_BENCH)/trial_copy -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
+	@$(call eco_trial_bench,release,$(RTL_FILES))
+	@$(call eco_trial_bench,trial,$(addprefix $(ECO_TRIAL_BENCH)/trial_copy/,$(RTL_FILES)))
+	@echo "$@: release RTL"
+	$(call expect_failure,{ $(call eco_trial_run,release); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release/run.log
+	@echo "$@: trial RTL"
+	$(call eco_trial_run,trial)
