@@ -3,12 +3,11 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
-They describe release 2.0, the 1.25 GHz grade, which keeps release 1.2's
-function, outline, pins and scan and runs the core clock at 800 ps. Release
-1.2 stays the 1.06 GHz grade and builds from its own commit. Release 1.2 had
-recovered power and area on release 1.1's outline, pins and constraints, and
-release 1.1 had added the row information queue to release 1.0. The last
-sections list what changed for an integrator.
+They describe release 2.1, the 1.25 GHz grade's tape-out base: release
+2.0's function, outline, pins, constraints and 800 ps core clock, with
+spare cells in its base layers for fixes in the metal and via layers alone.
+Release 2.0 keeps building from its own commit, and release 1.2 stays the
+1.06 GHz grade. The last sections list what changed for an integrator.
 
 Placement and pins
 ------------------
@@ -66,9 +65,10 @@ on every strap.
 
 The static drop limit is 2.5% of the supply on each rail, counted from the
 SoC's bumps to the cells, so the block's share and the SoC's share add. With
-ideal supplies on its M9 straps, the block's own drop in release 2.0's
-sign-off is 1.47% on VDD and 1.55% on VSS, at 111.8 mW from the workload's
-activity at TT (release 1.2: 1.38% and 1.52% at 99.7 mW). The grade's
+ideal supplies on its M9 straps, the block's own drop in release 2.1's
+sign-off is 1.51% on VDD and 1.56% on VSS, at 112.3 mW from the workload's
+activity at TT (release 2.0: 1.47% and 1.55% at 111.8 mW; release 1.2:
+1.38% and 1.52% at 99.7 mW). The grade's
 sign-off holds VDD to 2.0%, so the SoC keeps at least half a point. Both rest on the macros' estimated power, so they are
 estimates. The SoC's grid, from the bumps to the block's straps, may take
 the rest of the 2.5% on each rail.
@@ -99,28 +99,29 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. Release 2.0's tree is built
-again for the faster clock, so its insertion differs from release 1.2's,
-and an SoC run must read release 2.0's models. Its functional-mode models
-give:
+paths, over the input transition at the port. Release 2.1's tree is built
+again with the spare flops among its leaves, so its insertion differs from
+release 2.0's, and an SoC run must read release 2.1's models. Its
+functional-mode models give:
 
 ========  ======  ========  ========  ==============  ==============
-Clock     Corner  Min (ps)  Max (ps)  Min, 1.2 (ps)   Max, 1.2 (ps)
+Clock     Corner  Min (ps)  Max (ps)  Min, 2.0 (ps)   Max, 2.0 (ps)
 ========  ======  ========  ========  ==============  ==============
-core_clk  SS      191.8     327.7     162.9           292.4
-core_clk  TT      146.6     251.1     125.7           228.2
-core_clk  FF      120.8     205.6     104.6           189.9
-ring_clk  SS      100.6     166.7     99.2            168.3
-ring_clk  TT      75.9      133.3     75.0            134.7
-ring_clk  FF      61.9      111.9     61.0            113.0
+core_clk  SS      171.7     303.7     191.8           327.7
+core_clk  TT      131.1     235.6     146.6           251.1
+core_clk  FF      107.7     193.7     120.8           205.6
+ring_clk  SS      97.2      168.9     100.6           166.7
+ring_clk  TT      72.5      135.2     75.9            133.4
+ring_clk  FF      58.2      114.0     61.9            112.0
 ========  ======  ========  ========  ==============  ==============
 
 These are the smallest and largest entries of the minimum and maximum clock
 tree paths over the models' transition range, as ``make views-compare``
-reads them (Timing model changes of release 2.0, ``runs/views_2_0_vs_1_2.rst``),
+reads them (Timing model changes of release 2.1, ``runs/views_2_1_vs_2_0.rst``),
 so they span more than the 20 ps edge of release 1.1's table below. On the
 registers and macros themselves, with the constraints' port driver,
-``make clock-skew`` reads 238.5 to 311.8 ps at SS on release 2.0's layout.
+``make clock-skew`` reads 220.2 to 294.8 ps at SS on release 2.1's layout.
+Release 1.2's models gave 162.9 to 292.4 ps for the core clock at SS.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)
 gave, for the same edge and with release 1.0's for comparison:
@@ -181,14 +182,15 @@ Scan is full scan over 16 chains, shifted at 100 MHz with ``scan_mode`` and
 ``scan_en`` at 1. In functional mode the SoC must hold both at 0, which the
 block's constraints assume. No chain mixes the two clock domains: chain 0
 holds the ring domain and chains 1 to 15 the core, which share the core's
-flops evenly. In release 2.0 the longest chain has 939 flops (release 1.2:
-925, release 1.1: 927), and two chained engines give 16 chains of twice that at most, each
-still in one domain.
+flops evenly. In release 2.1 the longest chain has 948 flops (release 2.0:
+939, release 1.2: 925), the spare flops among them, and two chained engines
+give 16 chains of twice that at most, each still in one domain.
 
 The chains are stitched once the clock tree stands, leaf after leaf from
 west to east, so the order of the flops in every chain follows each
-release's tree. Release 2.0's order differs from release 1.2's, and
-patterns made for an earlier release do not apply. The ASAP7
+release's tree. Release 2.1's order differs from release 2.0's, and
+patterns made for an earlier release do not apply. A metal-only fix keeps
+the chains as they are, since a spare flop that it uses is already on one. The ASAP7
 scan flop has only an inverted output, so the chains invert between their
 flops. The pattern generator must take the chain order and inversions from
 the scan definition that the flow writes. In scan mode
@@ -198,10 +200,11 @@ synchronizers, so the tester controls reset during capture.
 Views
 -----
 
-``make views`` builds release 2.0's layout to GDS and writes every view from
-its final database into ``build/eis_warp/views/``. Release 2.0's LEF
-abstract and Liberty models are committed under ``views/2.0/``, and sign-off
-compares them with the views that it rebuilds. Release 1.2's are under
+``make views`` builds release 2.1's layout to GDS and writes every view from
+its final database into ``build/eis_warp/views/``. Release 2.1's LEF
+abstract and Liberty models are committed under ``views/2.1/``, and sign-off
+compares them with the views that it rebuilds. Release 2.0's are under
+``views/2.0/``, release 1.2's under
 ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
 ``views/``. Each timing model is written in a session of its own, with only
 its corner's libraries loaded, and without the port driver on the clock
@@ -244,9 +247,10 @@ Two targets read the views back as an integrator would. ``make
 abstract-check`` holds the LEF abstract to the pin order, the supply pins
 and the reserved tracks, and ``make views-read`` reads the abstract into the
 placer and every Liberty model into the timing tool, and fails when a model's
-pins differ from the abstract's. Two more compare them with release 1.2's.
-``make abstract-compare`` fails when a pin differs from release 1.2's
-abstract, and ``make views-compare`` reports how the timing models moved.
+pins differ from the abstract's. Two more compare them with release 2.0's.
+``make abstract-compare`` fails when a pin differs from release 2.0's
+abstract, whose pins are release 1.2's, and ``make views-compare`` reports
+how the timing models moved.
 
 Estimates
 ---------
@@ -262,7 +266,62 @@ estimates:
 - The static drop and the power rest on an estimated macro power of 2.0 mW
   for each of the 16 cache macros and 0.5 mW for the matrix table on top of
   their Liberty power. With their Liberty power the macros take 91.9 mW of
-  release 2.0's 111.8 mW.
+  release 2.1's 112.3 mW.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 2.1's base layers carry 1,608 spare cells in 133 clusters, placed
+over every row of the core, the channels between the cache stacks
+included. Each cluster holds a scan flop on the core clock, two inverters,
+a NAND2, NOR2, AOI21, OAI21, AO22 and XNOR2, a buffer, a hold delay cell
+and the tie cell that holds all their inputs low. Twelve clusters over the
+ring's registers also hold a scan flop on the ring clock. Every register of
+the design lies within 14.5 um of a cluster (Manhattan, centre to centre;
+8.5 um on average), and the spares take 182.8 um2 and 0.21 mW on the
+workload. They are LVT, as most of the logic is.
+
+A fix after tape-out can then be made in the wires and vias from V1 to M7.
+The cells, M1 inside them, the fill and the supply straps stay as they are,
+and so do the ports, pins, outline and the clock tree. The project's ECO
+stage (``make eco``) synthesizes the changed RTL onto the spares' cell
+kinds, copies the cones of the registers that changed, maps each new gate
+onto the nearest free spare within 20 um of where it connects, and routes
+the touched nets again. Its trial is recorded in the project's run records
+(Trial metal-only ECO on release 2.1). The spare flops are ungated leaves
+of the core tree and stay on them, so a fix adds no clock wire. A new
+register that the RTL puts behind a clock gate needs its enable made from
+spare gates in front of its data input.
+
+A fix cannot change a macro, a port or a pin, add or resize a cell, add a
+clock gate, or take more spares than the clusters near its logic hold
+(about ten gates and one flop each; a wide compare or a new datapath does
+not fit). Its timing repair is limited to the clusters' buffers and delay
+cells. After a fix the SoC gets new timing models, a new netlist and new
+parasitics; the LEF abstract and the pins stay as they are.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 adds the spare cells to release 2.0's design, inside the same
+outline and pins. Nothing that the SoC connects to changes:
+
+- The RTL, constraints and the core clock of 800 ps are release 2.0's, and
+  the outline and all 460 pins are equal to release 2.0's (``make
+  abstract-compare``).
+- The spares raise the starting utilization from 47.68% to 48.08% and the
+  standard-cell area from 10,244 to 10,469 um2. Power on the workload is
+  112.3 mW (111.8 mW), of which the standard cells take 20.4 mW (19.9 mW),
+  an estimate. The block's static drop on VDD is 1.51% (1.47%).
+- The core clock's insertion in the models is 20 to 24 ps shorter at SS
+  (171.7 to 303.7 ps), and the port arcs move by -125 to +78 ps at SS
+  (``runs/views_2_1_vs_2_0.rst``). An SoC run must read release 2.1's
+  models.
+- Setup at SS is +22.6 ps (+25.5 ps) and hold at FF +6.7 ps (+7.7 ps) in
+  sign-off.
+- The scan chains are stitched again on the new tree and hold the spare
+  flops. The longest chain has 948 flops (939), and patterns must come from
+  release 2.1's scan definition.
 
 Release 2.0 against release 1.2
 -------------------------------

@@ -6,45 +6,92 @@ projective matrix blended per output row, for stabilization and
 rolling-shutter correction, with a separable 4x4 bicubic filter, one 10-bit
 sample per cycle. The block is hardened once in ASAP7 and placed twice in
 the SoC, one engine per camera stream. It comes in two speed grades with
-the same function, outline, pins and scan: release 2.0 at 1.25 GHz and
-release 1.2 at 1.06 GHz. Release 2.0 has 51,312 synthesized standard cells
-and 17 SRAM macros: a 16-macro line cache and a matrix table.
+the same function, outline, pins and scan: release 2.1 at 1.25 GHz, the
+grade's tape-out base with spare cells in its base layers, and release 1.2
+at 1.06 GHz. Release 2.1 has 51,312 synthesized standard cells, 1,608
+spare cells and 17 SRAM macros: a 16-macro line cache and a matrix table.
 
-![Routed layout](doc/images/final_2_0.png)
+![Routed layout](doc/images/final_2_1.png)
 
-The picture is release 2.0's routed layout, drawn from its release run's
-final DEF (`make picture-final FINAL_BUILD=FOLDER FINAL_NAME=final_2_0`),
-with the wires up to M7: the cache stacks in the north, the matrix table in
-the north-west, the AXI pins on the south edge. Release 1.2 has the same
-floorplan, and its routed layout is `doc/images/final_1_2.png`. Release
-2.0's placement by unit is `doc/images/units_2_0.png`.
+The picture is release 2.1's routed layout, drawn from the final DEF of its
+record run's build (`make picture-final`), with the wires up to M7: the
+cache stacks in the north, the matrix table in the north-west, the AXI pins
+on the south edge. Releases 1.2, 2.0 and 2.1 share this floorplan, and the
+routed pictures of the earlier two are `doc/images/final_1_2.png` and
+`doc/images/final_2_0.png`. The placement by unit, with the spare clusters
+as a unit of their own, is below (`make picture-units`).
+
+![Final layout by unit](doc/images/units_2_1.png)
 
 ## Releases
 
 | Release | Core clock at SS | Commit | Sign-off configuration | Record | Builds with |
 |---|---|---|---|---|---|
-| 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `make signoff` on this tree |
+| 2.1 | 800.0 ps (1.25 GHz), spare cells | `bfaba1d` | `signoff/eis_warp_2_1.toml` | `runs/release_2_1.rst` | `make signoff` on this tree |
+| 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `git checkout 9e52e93 && make signoff` |
 | 1.2 | 943.4 ps (1.06 GHz) | `b0d5632` | `signoff/eis_warp_1_2.toml` in that commit | `runs/release_1_2.rst` | `git checkout b0d5632 && make signoff` |
 | 1.1 | 943.4 ps | `8dcbd48` | in that commit | `runs/release_1_1.rst` | `git checkout 8dcbd48 && make signoff` |
 | 1.0 | 943.4 ps | `b1a3fb5` | in that commit | `runs/release.rst` | `git checkout b1a3fb5 && make signoff-run` |
 
 Each release builds and signs off from its own commit, since each commit
 holds its own RTL, constraints, flow and sign-off configuration. Release
-1.2's commit builds its layout again unchanged: its final database from an
-empty build folder has the same 55,112 cells and 9,876.8 um2 of cell area.
+2.0 is the 1.25 GHz grade without spares; its commit stays as it is, and
+release 2.1 replaces it for tape-out. Release 1.2's commit builds its
+layout again unchanged: its final database from an empty build folder has
+the same 55,112 cells and 9,876.8 um2 of cell area.
 
-Release 2.0 is commit `9e52e93`. The whole run with `--record` on commit
-`f60b5ce`, the same design, flow and layout, ended in **SIGNOFF PASS** with
+Release 2.1 is commit `bfaba1d`. The whole run with `--record` on commit
+`77e0170`, the same design, flow and layout, ended in **SIGNOFF PASS** with
 30 checks passed and three with nothing to judge (antenna, levels, faults),
-and every own check passed and failed its bad input. It wrote release 2.0's
-rows of `runs/signoff.csv`. The release run on commit `9e52e93`, from a
-clean clone, an empty build folder and an empty environment (`make signoff
-SIGNOFF_ARGS="--release -j 8" THREADS=8`), is recorded in
-`runs/release_2_0.rst`: it took 87 minutes and ended in **SIGNOFF PASS**
-with 30 checks passed, the record check among them, and every own check
-passed and failed its bad input. Later commits change documents and records,
-and add `make crossing-proofs`, a proof attempt on the table request's
-mutant survivor that is not among the own checks.
+and every own check passed and failed its bad input. It wrote release 2.1's
+rows of `runs/signoff.csv`. The release run, from a clean clone, an empty
+build folder and an empty environment (`make signoff SIGNOFF_ARGS="--release
+-j 8" THREADS=8`), is recorded in `runs/release_2_1.rst`.
+
+### Metal-only fixes on release 2.1
+
+Release 2.1's base layers hold 133 clusters of spare cells, spread over
+every row of the core, the channels between the cache stacks included. A
+fix of the engine's function after the masks are made can use them and
+change only the wires and vias from V1 to M7: the cells, M1 inside them,
+the fill and the supply grid stay as they are. `make eco` takes a released
+final database and a patch to the RTL, maps the new logic onto the spares
+and routes the touched nets (Spare cells and ECOs in the specification).
+
+| Spares in each cluster | Cell | Use |
+|---|---|---|
+| 1 scan flop on the core clock, on a scan chain | `SDFHx1` (LVT) | a new register bit, kept in full scan |
+| 1 scan flop on the ring clock, in 12 clusters over the ring's registers | `SDFHx1` | a new configuration or status bit |
+| 2 inverters, NAND2, NOR2, AOI21, OAI21, AO22, XNOR2 | `INVx1`, `NAND2x1`, `NOR2x1`, `AOI21x1`, `OAI21x1`, `AO22x1`, `XNOR2x2` | conditions, enables, a multiplexer leg, a compare bit |
+| 1 buffer, 1 hold delay cell | `BUFx2`, `HB2xp67` | a long new net, a hold repair |
+
+Every register lies within 14.5 um of a cluster (8.5 um on average), and a
+fix takes its spares from within 20 um of where its gates connect. A fix
+can add register bits, change the next state of existing registers, and
+reconnect a register or port to new logic. It cannot change a macro, a
+port, a pin or the clock tree, move or resize a cell, add a clock gate, or
+use more spares than the clusters near its logic hold (about ten gates and
+one flop each), and a timing repair is limited to the spare buffers and
+delay cells. The spare flops are ungated leaves of the core tree, so a new
+register behind a clock gate needs its enable built from spare gates. The
+trial of the stage is in `runs/eco_trial.rst`.
+
+### Release notes for integrators, 2.0 to 2.1
+
+| Item | Release 2.0 | Release 2.1 |
+|---|---|---|
+| Function, ports, registers, constraints, core clock | | unchanged: the RTL is release 2.0's |
+| Outline, pins | 312.120 x 156.060 um, 460 pins | equal: `make abstract-compare` finds 0 of 460 pins differing |
+| Spare cells | none | 1,608 in 133 clusters, 182.8 um2 (1.75% of the standard-cell area) |
+| Standard-cell area, routed | 10,244 um2, 58,500 cells (starting utilization 47.68%) | 10,469 um2, 60,258 cells (48.08%, spares counted) |
+| Power at TT on the workload (estimate) | 111.8 mW, standard cells 19.9 mW | 112.3 mW, standard cells 20.4 mW (the spares 0.21 mW) |
+| Setup at SS, hold at FF (sign-off) | +25.5 ps, +7.7 ps | +22.6 ps, +6.7 ps |
+| Core clock insertion in the models at SS, min to max | 191.8 to 327.7 ps | 171.7 to 303.7 ps |
+| Port arcs | | move by -125 to +78 ps at SS; every port meets its budget (`runs/views_2_1_vs_2_0.rst`) |
+| Leakage in the models, SS / TT / FF | 3.07 / 2.29 / 2.25 mW | 3.08 / 2.29 / 2.25 mW |
+| Block's static drop, VDD / VSS (estimate) | 1.47% / 1.55% | 1.51% / 1.56% |
+| Scan | 16 chains of at most 939 flops | 16 chains of at most 948 flops, the spare flops among them, in a new order: patterns must come from release 2.1's scan definition |
+| Views | `views/2.0/` | `views/2.1/` |
 
 ### Release notes for integrators, 1.2 to 2.0
 
@@ -56,21 +103,14 @@ mutant survivor that is not among the own checks.
 | Outline, pins | 312.120 x 156.060 um, 460 pins | equal: `make abstract-compare` finds 0 of 460 pins differing |
 | Constraints | | core clock 800 ps; port budgets unchanged in absolute time (AXI 377 ps, frame 425 ps, ring 2.75 ns) |
 | Power at TT on the workload (estimate) | 99.7 mW, standard cells 16.5 mW | 111.8 mW, standard cells 19.9 mW (15.9 pJ a cycle against 15.5) |
-| Standard-cell leakage at TT (sign-off) | 0.194 mW | 0.118 mW |
-| Leakage in the models, SS / TT / FF | 3.36 / 2.34 / 2.28 mW | 3.07 / 2.29 / 2.25 mW |
 | SLVT share of the routed cells | 15.8% | 3.7% |
-| Standard-cell area, routed | 9,877 um2, 55,112 cells | 10,241 um2, 58,418 cells (starting utilization 47.68%, was 47.04%) |
 | Hold buffers | 2,106 | 2,206 |
-| Port arcs | | move by up to +205 ps at SS (clock to `axi_awlen[0]`); every port meets its budget (`runs/views_2_0_vs_1_2.rst`) |
-| Core clock insertion in the models at SS, min to max | 162.9 to 292.4 ps | 191.8 to 327.7 ps |
-| Block's static drop, VDD / VSS (estimate) | 1.38% / 1.52% | 1.47% / 1.55%, at least 0.5 point left to the SoC on VDD |
-| Scan | 16 chains of 609 to 925 flops | 16 chains of at most 939 flops, in a new order: patterns must come from release 2.0's scan definition |
 | Views | `views/1.2/` | `views/2.0/` |
 
 ## Targets and results
 
-Every figure below is release 2.0's, from the whole run with `--record`
-of commit `f60b5ce` (`runs/release_2_0.rst`) unless its row names another
+Every figure below is release 2.1's, from the whole run with `--record`
+of commit `77e0170` (`runs/release_2_1.rst`) unless its row names another
 run. Figures marked *estimate* rest on the SRAM macros' typical-only
 Liberty view (slack at their pins and through their clock-to-output) or on
 their estimated power (2.0 mW for each cache macro and 0.5 mW for the
@@ -78,23 +118,31 @@ matrix table on top of their Liberty power).
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 800.0 ps | +25.5 ps slack, extracted (release 1.2 at 943.4 ps: +61.8) | met | record |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +22.9 / +15.4 / +7.7 ps, the worst into a cache macro's write data (*estimate*) | met | record |
+| Core clock, setup at SS 0.63 V 100 C | 800.0 ps | +22.6 ps slack, extracted (release 2.0: +25.5) | met | record |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +16.5 / +12.2 / +6.7 ps, the worst from `scan_in[3]` into the coordinate generator | met | record |
 | Sustained workload, 128 x 256 strip at 5 degrees | 0.98 samples per cycle | 0.9831 on the RTL | met | record |
-| Standard cells | about 50,000, `WEIGHT_BITS` 8 to 12 | 51,312 synthesized at 8; 58,418 routed, with the tree, scan and repairs | met | record |
-| Outline | release 1.0's die, 2:1, 48% starting utilization | 312.120 x 156.060 um (48,709.4 um2), frozen to release 1.2's; 47.68% starting utilization | met | record |
-| SLVT share | at most 28% | 3.7% of the routed cells | met | record (own check) |
-| Core skew, insertion | 80 ps, 350 ps | 73.3 ps, insertion 238.5 to 311.8 ps at SS | met | record (own check) |
-| Above-leaf clock wire on M6 and M7 | at least 95% | 97.9% of 11,548 um | met | record (own check) |
-| Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds | met | record (own check) |
-| Scan | 16 chains, full scan | 16 chains of at most 939 flops, flushed | met | record (own check) |
-| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows in each of three draws (seeds 0, 1, 2) | met, sampled | record, `runs/release_2_0.rst` |
-| Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.47% on VDD, 1.55% on VSS (*estimate*) | met | record |
-| Standard-cell power at TT on the workload | at most 21.4 mW | 19.92 mW | met | record |
-| Power at TT on the workload | none | 111.8 mW (*estimate*) | -- | record |
-| Mutants, main draw | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 | met | record |
-| Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `runs/release_2_0.rst` |
+| Standard cells | about 50,000, `WEIGHT_BITS` 8 to 12 | 51,312 synthesized at 8; 60,258 routed, with the tree, scan, repairs and 1,608 spares | met | record |
+| Spare cells | at least 1% of the routed standard-cell area; every register within 20 um of a cluster with a flop and eight gates | 1.75%; worst 14.46 um, mean 8.53 um | met | record (`make spare-reach`) |
+| Outline | release 1.0's die, 2:1, 48% starting utilization | 312.120 x 156.060 um (48,709.4 um2), frozen to release 1.2's; 48.08% starting utilization with the spares | met | record |
+| SLVT share | at most 28% | 3.5% of the routed cells | met | record (own check) |
+| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS | met | record (own check) |
+| Above-leaf clock wire on M6 and M7 | at least 95% | 97.7% of 12,093 um | met | record (own check) |
+| Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds, spares included | met | record (own check) |
+| Scan | 16 chains, full scan | 16 chains of at most 948 flops, spare flops included, flushed | met | record (own check) |
+| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows (0 judged markers) | met, sampled | record |
+| Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.51% on VDD, 1.56% on VSS (*estimate*) | met | record |
+| Standard-cell power at TT on the workload | at most 21.4 mW | 20.42 mW, spares counted | met | record |
+| Power at TT on the workload | none | 112.3 mW (*estimate*) | -- | record |
+| Mutants, main draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 (27 of 30 in runs where survivor 28 is set aside in time) | met | record |
+| Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `runs/release_2_1.rst` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | met | record |
+
+The main draw reads 26 or 27 of 30 from run to run. Its mutant 28 (the
+window address origin's next word, bit 2 stuck at 1) is set aside as
+equivalent only when sign-off's proof of it ends within 20 s, which it did
+in release 2.0's record run and not in its release run nor in release 2.1's
+record run. The window address unit bench catches it (`make
+unit-benches-bad`). Either figure meets the specification's 26.
 
 `signoff/pending` lists no open item.
 
@@ -103,16 +151,16 @@ matrix table on top of their Liberty power).
 `make views` builds the layout to GDS and writes each view from its final
 database into `build/eis_warp/views/`. `make signoff` builds them before the
 sign-off command, whose `rebuilt` check holds the committed LEF abstract and
-timing models under `views/2.0/` to the ones just built. The integration
+timing models under `views/2.1/` to the ones just built. The integration
 notes (`doc/integration.rst`) describe each view, the pin table, the power
 feed, clock insertion and the reserved tracks.
 
 | View | File in `build/eis_warp/views/` | Committed | Check |
 |---|---|---|---|
 | GDS | `eis_warp.gds` | no | sign-off's `drc` and `lvs` on the same layout |
-| LEF abstract | `eis_warp.lef` | `views/2.0/eis_warp.lef` | `make abstract-check`, `make abstract-compare` (pins equal to release 1.2's), `make views-read`, sign-off's `rebuilt` |
-| Liberty, functional mode at SS, TT, FF | `eis_warp_func_{ss,tt,ff}.lib` | `views/2.0/` | `make views-read`, sign-off's `rebuilt`; `make views-compare` against release 1.2's |
-| Liberty, shift mode at SS, FF | `eis_warp_shift_{ss,ff}.lib` | `views/2.0/` | the same |
+| LEF abstract | `eis_warp.lef` | `views/2.1/eis_warp.lef` | `make abstract-check`, `make abstract-compare` (pins equal to release 2.0's), `make views-read`, sign-off's `rebuilt` |
+| Liberty, functional mode at SS, TT, FF | `eis_warp_func_{ss,tt,ff}.lib` | `views/2.1/` | `make views-read`, sign-off's `rebuilt`; `make views-compare` against release 2.0's |
+| Liberty, shift mode at SS, FF | `eis_warp_shift_{ss,ff}.lib` | `views/2.1/` | the same |
 | Netlist, without and with supply pins | `eis_warp.v`, `eis_warp_supplies.v` | no | `make equivalence-final` proves the final netlist equal to the RTL |
 | SPEF at the slow and the fast RC corner | `eis_warp_slow.spef`, `eis_warp_fast.spef` | no | equal to the flow's extraction |
 | SDC, functional and shift mode | `eis_warp_func.sdc`, `eis_warp_shift.sdc` | no | read by OpenSTA alone |
@@ -125,45 +173,55 @@ cases, the Murphi models of the window, the grant and the row information
 queue, the RTL with its clock gates and the retimed stages of release 2.0,
 the testbench (twelve runs, all passing), coverage and two mutant draws,
 the constraints of both modes, the flow to a routed GDS with scan, the SoC
-rules and the power grid, the leakage recovery, signed off in both modes at
-SS, TT and FF at 800 ps, and the hand-off views.
+rules and the power grid, the leakage recovery, the spare cells and their
+reach, signed off in both modes at SS, TT and FF at 800 ps, and the
+hand-off views.
 
 Open, or judged in part:
 
-- DRC is sampled: the deck runs on 103 of the die's 512 windows a draw,
-  three draws on release 2.0's GDS.
-- The sign-off command's RTL proof leaves 709 of 45,778 compare points to
-  20,000 random cycles (release 1.2: 444 of 45,238), most of them in the
-  coordinate generator's products. The project's own proof of the final
-  netlist against the RTL (`make equivalence-final`) leaves none.
+- The metal-only ECO stage ran its trial (`runs/eco_trial.rst`), but the
+  design review of the spares and the stage (`doc/design_review.rst`)
+  found cases that it does not yet handle; the review lists each with its
+  fix and state.
+- DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
+- The sign-off command's RTL proof leaves 710 of 45,873 compare points to
+  20,000 random cycles, most of them in the coordinate generator's
+  products. The project's own proof of the final netlist against the RTL
+  (`make equivalence-final`) leaves none.
 - LVS traces the GDS's wires to the cells' pins without device
   extraction, since the kit has no LVS deck. The kit has no antenna rules.
 - Slack at the SRAM pins, the static drop and the power are estimates, as
-  marked above. Hold at FF is +7.7 ps, at a cache macro's write data, where
-  the flow read 10.9 ps.
+  marked above.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
   is caught by the table crossing unit bench only with a ring period
   stretched across a core reset (20 to 21.75 core periods, then 5 ns); a
   ring clock of any steady rate, 6.25 to 40 core periods in the bench,
   leaves it equivalent (`runs/table_seen_ring_clock.rst`). The
-  specification says nothing on a ring clock that pauses, nor on its
-  shortest period. The crossing proof stays undecided
+  specification states the ring clock at 5 ns and says nothing on a ring
+  clock that pauses or changes rate. The crossing proof stays undecided
   (`runs/table_crossing_proof.rst`).
+- A ring clock far faster than the stated one lost one table word in two of
+  three exploratory runs of 2,000 table writes at 1.3 ns (1.62 core
+  periods), and none from 1.5 ns up. Those runs were not kept, the cause
+  was not found, and the specification gives no shortest ring period.
 - The sign-off command's mutant score counts no unit bench, so survivors
   caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
   count as survivors there, and one proved equivalent (`make
-  mutant-proofs`) too.
+  mutant-proofs`) too. The main draw reads 26 or 27 of 30 from run to run
+  (Targets and results).
 - The specification's bound of 40 records under a vertical downscale holds
-  by a new count, and the cases reach 38 (`make
-  bench-queue-downscale-narrow`) and 37 (`make bench-queue-downscale`);
-  the specification's derivation still names a rate of 48 cycles a row
-  where the fill takes 50 (`runs/row_queue_downscale_bound.rst`).
+  by a new count, one of whose steps rests on the runs; the cases reach 38
+  (`make bench-queue-downscale-narrow`) and 37 (`make
+  bench-queue-downscale`), and about 140 variants reached no more than 38
+  (`runs/row_queue_downscale_bound.rst`).
 - The clock gate probe (`make bench-gates`) compares the per-entry register
   files only; the group gates rest on the bench runs and `make
   release-compare`.
 - Three flops of the coordinate generator carry no information
   (`s5_product_low[41]`, `s7_x_high[44]`, `s7_y_high[44]`), found by the
-  design review of release 2.0, and are left as they are.
+  design review of release 2.0. They stay in release 2.1, whose RTL is
+  release 2.0's unchanged, so that the tape-out base differs from the
+  signed-off 2.0 only by its spares; they cost three flops.
 - The timing models carry no path exceptions, so the ring reset port's
   bound into the core comes from the standalone SDC
   (`doc/integration.rst`).
@@ -181,11 +239,13 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make bench-copy` | the bench under `build/bench_copy/`, with the two bench patches in `eco/` applied |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS under `build/` |
 | `make views` | the hand-off views from the final database |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.0's configuration, the project's own checks and their bad inputs |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.1's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
 | `make bench-eco-trial` | the trial ECO's bench case on this RTL, where it must fail, and on the copy with the trial's patch, where it must pass |
-| `make abstract-compare`, `make views-compare` | the abstract's pins against release 1.2's; the timing models' changes |
+| `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
+| `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
+| `make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`, `make eco-bad` | the metal-only ECO stage on a released build folder and a patch to the RTL, and its bad input, a patch with too few spares in reach |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
@@ -193,7 +253,7 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make checks` | the own checks: scan shift, four-state reset, SoC rules, SLVT share, outline, clock skew |
 | `make abstract-check`, `make views-read`, `make equivalence-final` | the LEF abstract's pins and reserved tracks, the views read back, the final netlist proved against the RTL |
 | `make worst-paths` | the worst setup and hold paths of the final layout by mode and corner (`runs/worst_paths.rst`) |
-| `make picture`, `make picture-final`, `make picture-units` | the placed, the routed and the by-unit pictures |
+| `make picture`, `make picture-final`, `make picture-units` | the placed, the routed and the by-unit pictures, of this build or of another build folder's final DEF (`FINAL_BUILD`, `UNITS_BUILD`) |
 | `make trace-workload` | the workload's cycles traced from a waveform dump |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make model`, `make model-bad` | the Murphi models (outside CI), and the queue model's planted fault |
