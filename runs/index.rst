@@ -55,6 +55,7 @@ Release 2.0, output port hold buffers      final      --        --        +11.1 
 Release 2.1, worst paths (spare cells)     final      +15.2     0         +6.0   --        --   --          worst_paths.rst
 Table request survivor, ring clock         RTL bench  --        --        --     --        --   --          table_seen_ring_clock.rst
 Row queue bound, vertical downscale        RTL bench  --        --        --     --        --   --          row_queue_downscale_bound.rst
+Release 2.1, whole run with --record       final      +22.6     0         +6.7   0         0    10,469      release_2_1.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
