@@ -1041,3 +1041,22 @@ gates, and fails beyond 20 um.
 
 The spares are inserted by the placement step after global placement, so
 the starting utilization counts them from the placed layout.
+
+The ECO stage (``make eco``) starts from a released build folder and a
+patch to the RTL, which it applies to a copy. It synthesizes the copy with
+only the spares' cell kinds and the design's flop, so that every new gate
+has a spare of its kind. It then finds the registers, clock-gate enables,
+macro inputs and output ports whose next state differs from the base's
+final netlist, by random simulation of both, and copies the fan-in cone of
+each, by register name, down to registers, ports and nets that the base
+already carries. A copied gate whose function a base net already computes
+is replaced by that net, after an exhaustive comparison over its inputs.
+Each new gate goes onto the nearest free spare of its kind within 20 um of
+the median of what it connects to. Where none is free, the stage takes a
+stated stand-in (an AOI21 or OAI21 with one input tied for a NAND2 or NOR2,
+an AO22 with an inverter for a NOR2), and it fails, naming the gate, when
+no spare or stand-in lies within reach. The layout step makes the
+connections by editing the database, destroys the wires of the touched
+nets, and routes them again, and the stage then proves that no cell was
+added, removed, resized or moved, fill included. It extracts the result,
+times both modes at SS, TT and FF, and writes the GDS and the views.
