@@ -1050,12 +1050,14 @@ macro inputs and output ports whose next state differs from the base's
 final netlist, by random simulation of both, and copies the fan-in cone of
 each, by register name, down to registers, ports and nets that the base
 already carries. A copied gate whose function a base net already computes
-is replaced by that net, after an exhaustive comparison over its inputs.
-Each new gate goes onto the nearest free spare of its kind within 20 um of
-the median of what it connects to. Where none is free, the stage takes a
-stated stand-in (an AOI21 or OAI21 with one input tied for a NAND2 or NOR2,
-an AO22 with an inverter for a NOR2), and it fails, naming the gate, when
-no spare or stand-in lies within reach. The layout step makes the
+over the same leaves is replaced by that net, after a comparison that is
+exhaustive up to a set number of leaves and random beyond. Each new gate
+goes onto the nearest free spare of its kind within 20 um of the median of
+what it connects to. Where none is free, the stage takes a stated stand-in
+or a chain of two spares (a NAND2 as an OAI21 with its A inputs joined, or
+as an AO22 and an inverter; a NOR2 as an AOI21, or as an AO22 and an
+inverter; an inverter as a NOR2 or XNOR2 with one input tied low), and it
+fails, naming the gate, when no spare or stand-in lies within reach. The layout step makes the
 connections by editing the database, destroys the wires of the touched
 nets, and routes them again, and the stage then proves that no cell was
 added, removed, resized or moved, fill included. It extracts the result,
