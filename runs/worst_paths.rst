@@ -2,9 +2,9 @@ Worst paths of release 2.1
 ==========================
 
 These are the worst paths of release 2.1's final database, the layout with
-spare cells that commit ``4495b5c`` built (the hand-off views of commit
-``77e0170`` come from it), read with its extracted parasitics
-(``final.odb``, ``final.spef``). The folder was copied to
+spare cells that commit ``4495b5c`` built and the whole run with
+``--record`` on commit ``77e0170`` signed off (Release 2.1), read with its
+extracted parasitics (``final.odb``, ``final.spef``). The folder was copied to
 ``build/eis_warp`` and read with
 
 .. code-block:: text
@@ -20,8 +20,8 @@ the wires cost, loads included. Release 2.0's final database was read the
 same way for the comparison below.
 
 The flow's timer reads 7.4 ps less setup slack than sign-off at SS (+15.2
-against +22.6 ps from sign-off's slack check on the same layout, commit
-``77e0170``) and 0.7 ps less hold slack at FF (+6.0 against +6.7 ps). The macros have a typical
+against +22.6 ps in that run) and 0.7 ps less hold slack at FF (+6.0
+against +6.7 ps). The macros have a typical
 Liberty view only, loaded at SS and FF with twice the cells' derate, so
 every figure on a path through a macro is an estimate.
 
