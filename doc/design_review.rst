@@ -673,13 +673,14 @@ Release 2.1 puts spare cells into the base layers, and a new stage maps a
 changed RTL onto them in the metal and via layers alone. We read
 ``flow/spares.tcl`` and what commit ``4495b5c`` changed in the placement,
 clock tree and routing stages and the settings, the specification's section
-on spare cells and ECOs, and the ECO stage at commit ``36c74ad``
-(``flow/eco_patch.py``, ``flow/eco.tcl``, ``flow/eco_timing.tcl``,
-``flow/eco_compare.py``, ``flow/eco.mk``). Each case was worked through
+on spare cells and ECOs as of commit ``95211e6``, and the ECO stage at
+commit ``36c74ad``, the same as on main since (``flow/eco_patch.py``,
+``flow/eco.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_compare.py``,
+``flow/eco.mk``). Each case was worked through
 those scripts, on release 2.1's layout with spares and on the trial ECO
 (``eco/trial/response_count.patch``: 17 spares, 38 nets routed again) that
-the stage built on an earlier layout with 100 clusters. Every fix below is
-proposed. None of those scripts was changed.
+the stage built on an earlier layout with 100 clusters. Every fix to those
+scripts below is proposed, and none of them was changed.
 
 The runs made for this review, all on copies:
 
@@ -737,13 +738,17 @@ The runs made for this review, all on copies:
        register that is not clocked from a clock port ("no spare flop
        sits behind a clock gate"). Since the spare flop gives ``QN`` only,
        the multiplexer also needs both of the cluster's inverters, not
-       one.
+       one. In the same way the specification has the stage copy the cone
+       of a changed clock-gate enable, macro input or output port, where
+       the script stops at each ("changed points that no spare can
+       take").
      - medium
      - Proposed. The patch script maps such a register onto a free spare
        flop with ``D = ENA ? D : !QN`` from ``ao22``, ``inv_a`` and
        ``inv_b``, where ``ENA`` is the base net on the gate's ``ENA`` pin
-       (enable or reset, so the reset still loads it). Otherwise the
-       specification says that such a change is refused.
+       (enable or reset, so the reset still loads it). A changed gate
+       enable, macro input or port takes its cone like a register's D.
+       Otherwise the specification says that such changes are refused.
      - A patch case in ``tests/cases`` that adds one bit to a gated
        group, through ``make eco`` and sign-off's equivalence check.
    * - Hold at FF after a reroute. A used spare flop keeps its ungated
@@ -840,11 +845,12 @@ The runs made for this review, all on copies:
        constant 1 from synthesis has no spare and stops the patch by
        name.
      - ``make scan-shift``; the patch script's stop.
-   * - The integration notes give release 2.0's longest chain, 939 flops.
+   * - The integration notes gave release 2.0's longest chain, 939 flops.
        With the spare flops release 2.1's reaches 948, and its patterns
        must come from its own scan definition.
      - low
-     - Proposed: the notes give release 2.1's chains.
+     - Made: the integration notes of release 2.1 (commit ``25e0ed9``) give
+       948 flops and release 2.1's scan definition.
      - ``make check-floorplan-final`` (16 chains of 621 to 948 flops).
 
 Four findings are real, and all lie in the ECO stage: a new register in a
@@ -853,11 +859,13 @@ after a reroute, which nothing in the stage checks or mends; long new nets
 on the smallest spares, which the trial already shows over the slew limit;
 and the router's moves of clock nets, which the rules check passes but no
 skew check sees. The spare insertion itself needs no change. The stage
-should also run the own checks on its database, and the integration notes
-need release 2.1's chain lengths.
+should also run the own checks on its database. The integration notes
+already give release 2.1's chain lengths.
 
 What was not read or run. ``scan_stitch.tcl`` and the sign-off
-configuration of the trial were read only through their results. We ran no
+configuration of the trial were read only through their results, and the
+ECO stage's uncommitted work (an equivalence step of its own) was not
+read. We ran no
 ECO for this review: the trial is the ECO stage's own run, on an earlier
 layout with 100 clusters, and sign-off was not run on it. The hold miss
 above comes from a scratch edit timed with the joined net on estimated
