@@ -1018,8 +1018,10 @@ hang on the core clock's root net before the tree is built, so the tree
 balances them as ungated leaves. A fix keeps each flop on its leaf, which
 keeps the skew and insertion delay and routes no new clock wire, so the
 trunk layers and the SoC's clock layer rule stay as built. A new register
-behind a clock gate takes its enable as a hold multiplexer (``ao22`` with
-an inverter) in front of the data input, never a new clock connection.
+behind a clock gate must take its enable as a hold multiplexer in front of
+the data input, never a new clock connection. Since the spare flop gives
+only ``QN``, that needs the cluster's ``ao22`` and both inverters
+(``D = ENA ? D : !QN``); the ECO stage does not yet build it.
 
 The gates are kept from every repair and recovery step (``dont_touch``
 from insertion: no sizing, buffering, removal or flavour swap), and the
@@ -1045,11 +1047,15 @@ the starting utilization counts them from the placed layout.
 The ECO stage (``make eco``) starts from a released build folder and a
 patch to the RTL, which it applies to a copy. It synthesizes the copy with
 only the spares' cell kinds and the design's flop, so that every new gate
-has a spare of its kind. It then finds the registers, clock-gate enables,
-macro inputs and output ports whose next state differs from the base's
+has a spare of its kind. It then compares the registers, clock-gate
+enables, macro inputs and output ports of the new netlist with the base's
 final netlist, by random simulation of both, and copies the fan-in cone of
-each, by register name, down to registers, ports and nets that the base
-already carries. A copied gate whose function a base net already computes
+each register whose next state differs, by register name, down to
+registers, ports and nets that the base already carries. A change that
+reaches a clock gate's enable, a macro input or an output port other than
+through a register, or a new register behind a clock gate, stops the stage
+with its name, since no spare takes it (the design review lists the hold
+multiplexer for the last as a proposed fix). A copied gate whose function a base net already computes
 over the same leaves is replaced by that net, after a comparison that is
 exhaustive up to a set number of leaves and random beyond. Each new gate
 goes onto the nearest free spare of its kind within 20 um of the median of
