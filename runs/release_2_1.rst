@@ -16,6 +16,34 @@ and wrote release 2.1's rows of ``runs/signoff.csv``. Every own check passed
 and failed its bad input, ``make spare-reach`` and ``make spare-reach-bad``
 among them. Commit ``bfaba1d`` holds those rows.
 
+The release run followed on commit ``ae5fc48``, which holds the record's
+rows and the same design, flow and layout. From a clean clone, an empty
+build folder and an environment with only ``PATH`` set (an empty ``HOME``),
+``make signoff SIGNOFF_ARGS="--release -j 8" THREADS=8`` took 94 minutes
+and ended in **SIGNOFF PASS** with 30 checks passed, the record check among
+them (17 of 17 items against ``runs/signoff.csv``), and four with nothing
+to judge (lock, antenna, levels, faults). Every own check passed and failed
+its bad input again. The LEF abstract and the five timing models that it
+built are equal, byte for byte, to the committed ``views/2.1``, and its
+main mutant draw read 26 of 30 as the record's did.
+
+Excerpt of the release run's sign-off summary (commit ``ae5fc48``):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  coverage     3 of 3 items passed, 302 s
+   PASS  frozen       4 of 4 items passed, 305 s
+   PASS  lvs          7 of 7 items passed, 767 s
+   PASS  slack        36 of 36 items passed, 820 s
+   PASS  power        4 of 4 items passed, 1666 s
+   PASS  ir           2 of 2 items passed, 2858 s
+   PASS  drc          3 of 3 items passed, 3353 s
+   PASS  mutants      2 of 2 items passed, 3434 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eis_warp_2_1: 30 passed; not applicable: lock, antenna, levels, faults
+
 Excerpt of the record run's sign-off summary (commit ``77e0170``):
 
 .. code-block:: text
@@ -137,8 +165,11 @@ Mutants, main draw (whole run with ``--record``)         26 of 30 (86.7%), contr
 Mutants, second draw (``--seed 1``, with design,         29 of 30 (2 more proved equivalent), control
 bench and coverage, ``-j 4``, on commit ``77e0170``)     18 of 20
 Coverage (whole run with ``--record``)                   99.74% of lines, 99.39% of branches
-DRC (whole run with ``--record``)                        0 markers judged, 47,730 markers of the 14
-                                                         rules that stock blocks break, not judged
+DRC (whole run with ``--record``, seed 0)                0 markers judged, 103 of 512 windows
+                                                         (47,730 markers of the 14 rules that stock
+                                                         blocks break, not judged)
+DRC, seed 1 (``--only drc --seed 1 -j 2``)               0 markers judged, 103 of 512 windows
+                                                         (49,303 not judged)
 ``make release-compare`` (same run)                      12 runs pass on release 1.2's and this RTL
                                                          with the same transfers in the same order
                                                          on every port stream, 0 streams moved

@@ -27,7 +27,7 @@ as a unit of their own, is below (`make picture-units`).
 
 | Release | Core clock at SS | Commit | Sign-off configuration | Record | Builds with |
 |---|---|---|---|---|---|
-| 2.1 | 800.0 ps (1.25 GHz), spare cells | `bfaba1d` | `signoff/eis_warp_2_1.toml` | `runs/release_2_1.rst` | `make signoff` on this tree |
+| 2.1 | 800.0 ps (1.25 GHz), spare cells | `ae5fc48` | `signoff/eis_warp_2_1.toml` | `runs/release_2_1.rst` | `make signoff` on this tree |
 | 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `git checkout 9e52e93 && make signoff` |
 | 1.2 | 943.4 ps (1.06 GHz) | `b0d5632` | `signoff/eis_warp_1_2.toml` in that commit | `runs/release_1_2.rst` | `git checkout b0d5632 && make signoff` |
 | 1.1 | 943.4 ps | `8dcbd48` | in that commit | `runs/release_1_1.rst` | `git checkout 8dcbd48 && make signoff` |
@@ -40,13 +40,17 @@ release 2.1 replaces it for tape-out. Release 1.2's commit builds its
 layout again unchanged: its final database from an empty build folder has
 the same 55,112 cells and 9,876.8 um2 of cell area.
 
-Release 2.1 is commit `bfaba1d`. The whole run with `--record` on commit
+Release 2.1 is commit `ae5fc48`. The whole run with `--record` on commit
 `77e0170`, the same design, flow and layout, ended in **SIGNOFF PASS** with
 30 checks passed and three with nothing to judge (antenna, levels, faults),
 and every own check passed and failed its bad input. It wrote release 2.1's
-rows of `runs/signoff.csv`. The release run, from a clean clone, an empty
-build folder and an empty environment (`make signoff SIGNOFF_ARGS="--release
--j 8" THREADS=8`), is recorded in `runs/release_2_1.rst`.
+rows of `runs/signoff.csv`. The release run on commit `ae5fc48`, from a
+clean clone, an empty build folder and an empty environment (`make signoff
+SIGNOFF_ARGS="--release -j 8" THREADS=8`), took 94 minutes and ended in
+**SIGNOFF PASS** with 30 checks passed, the record check among them, and
+every own check passed and failed its bad input (`runs/release_2_1.rst`).
+Later commits change documents and records, and the ECO stage and its
+trial, which do not touch the released layout.
 
 ### Metal-only fixes on release 2.1
 
@@ -129,7 +133,7 @@ matrix table on top of their Liberty power).
 | Above-leaf clock wire on M6 and M7 | at least 95% | 97.7% of 12,093 um | met | record (own check) |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds, spares included | met | record (own check) |
 | Scan | 16 chains, full scan | 16 chains of at most 948 flops, spare flops included, flushed | met | record (own check) |
-| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows (0 judged markers) | met, sampled | record |
+| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows in each of two draws (seeds 0 and 1) | met, sampled | record, `runs/release_2_1.rst` |
 | Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.51% on VDD, 1.56% on VSS (*estimate*) | met | record |
 | Standard-cell power at TT on the workload | at most 21.4 mW | 20.42 mW, spares counted | met | record |
 | Power at TT on the workload | none | 112.3 mW (*estimate*) | -- | record |
