@@ -16,7 +16,7 @@ ECO_WORK := $(ECO_OUT)/eco
 ECO_MODES := func shift
 ECO_CORNERS := ss tt ff
 
-.PHONY: eco eco-rtl eco-synth eco-patch eco-layout eco-compare eco-timing eco-views eco-bad
+.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-views eco-bad
 
 eco:
 	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
@@ -31,11 +31,17 @@ eco-rtl:
 	    -- 'rm -rf $(ECO_OUT)/rtl && cp -r rtl $(ECO_OUT)/ && patch -s -d $(ECO_OUT) -p1 --no-backup-if-mismatch <$(ECO_PATCH) && \
 	    python3 flow/eco_design.py --design $(DESIGN) --folder $(ECO_OUT) --output $(ECO_OUT)/design.json'
 
-eco-synth: eco-rtl
-	@$(STAMP) $(ECO_OUT)/stamps/synth.stamp --log $(ECO_OUT)/logs/synth.log \
+# Two syntheses of the patched RTL. The project's own gives files.synth for sign-off and the hints of the
+# equivalence proof, and matches the base layout wherever the RTL is unchanged. The other keeps to the spares'
+# masters, and the patch is taken from it.
+eco-synth: eco-reference eco-spare-synth
+eco-reference: eco-rtl
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_OUT) DESIGN=$(ECO_OUT)/design.json
+eco-spare-synth: eco-rtl
+	@$(STAMP) $(ECO_OUT)/stamps/spare_synth.stamp --log $(ECO_OUT)/logs/spare_synth.log \
 	    --inputs $(ECO_RTL) constraints/func.sdc flow/settings.tcl $(SYNTH_FILES) \
-	    --outputs $(ECO_OUT)/synth/synth.v --text "$(WEIGHT_BITS) $(LIB_FILES) $(ECO_CELLS)" \
-	    -- '$(call synthesize_only,$(ECO_OUT)/synth,$(ECO_RTL),$(ECO_CELLS))'
+	    --outputs $(ECO_OUT)/spare_synth/synth.v --text "$(WEIGHT_BITS) $(LIB_FILES) $(ECO_CELLS)" \
+	    -- '$(call synthesize_only,$(ECO_OUT)/spare_synth,$(ECO_RTL),$(ECO_CELLS))'
 
 # Changed and new registers, their cones, and the spares that take them; fails naming a gate without a spare
 eco_patch = python3 flow/eco_patch.py --netlist $(1) --def $(2)/final.def --liberty $(LIB_FILES) \
@@ -43,9 +49,9 @@ eco_patch = python3 flow/eco_patch.py --netlist $(1) --def $(2)/final.def --libe
 eco-patch: eco-synth
 	@mkdir -p $(ECO_WORK)
 	@$(STAMP) $(ECO_OUT)/stamps/patch.stamp --log $(ECO_OUT)/logs/patch.log \
-	    --inputs $(ECO_OUT)/synth/synth.v $(ECO_BASE)/final.def flow/eco_patch.py --text "$(ECO_REACH) $(LIB_FILES)" \
+	    --inputs $(ECO_OUT)/spare_synth/synth.v $(ECO_BASE)/final.def flow/eco_patch.py --text "$(ECO_REACH) $(LIB_FILES)" \
 	    --outputs $(ECO_WORK)/edits.txt $(ECO_WORK)/patch.rst \
-	    -- '$(call eco_patch,$(ECO_OUT)/synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
+	    -- '$(call eco_patch,$(ECO_OUT)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
 	@grep -E "^eco patch: (cone|compared|[0-9]+ spares)" $(ECO_OUT)/logs/patch.log
 
 # The edits on the base database, the touched nets routed again, extraction
@@ -81,6 +87,11 @@ eco-timing: eco-layout
 	@grep -h "^timing: .* wns" $(ECO_WORK)/timing_base/*.log | sed 's/^timing:/before:/'
 	@grep -h "^timing: " $(ECO_WORK)/timing/*.log | sed 's/^timing:/after:/'
 
+# The ECO's final netlist against the patched RTL, as the main flow proves its own. Not part of make eco:
+# on the trial the proof ends undecided, where the same proof on the base layout passes in under a minute.
+eco-equivalence: eco-layout
+	@$(MAKE) --no-print-directory -o final BUILD=$(ECO_OUT) DESIGN=$(ECO_OUT)/design.json equivalence-final
+
 # GDS and hand-off views of the ECO's database, by the main flow's own targets on the ECO's folder. The
 # final stage is taken as made (-o), so that nothing before it runs there.
 eco-views: eco-layout
@@ -90,9 +101,9 @@ eco-views: eco-layout
 # A request whose gates find no free spare within reach must stop before any layout work, naming the gate
 ECO_BAD := build/eco_no_spare
 eco-bad:
-	@$(MAKE) --no-print-directory eco-synth ECO_PATCH=tests/cases/eco_no_spare/compare.patch ECO_OUT=$(ECO_BAD)
+	@$(MAKE) --no-print-directory eco-spare-synth ECO_PATCH=tests/cases/eco_no_spare/compare.patch ECO_OUT=$(ECO_BAD)
 	@mkdir -p $(ECO_BAD)/eco
-	$(call expect_failure,$(call eco_patch,$(ECO_BAD)/synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_BAD)/eco) \
+	$(call expect_failure,$(call eco_patch,$(ECO_BAD)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_BAD)/eco) \
 	    >$(ECO_BAD)/eco/patch.log 2>&1)
 	@grep -E "FAILED: no free spare within .* of gate " $(ECO_BAD)/eco/patch.log || \
 	    { tail -3 $(ECO_BAD)/eco/patch.log; echo "$@: the stage failed without naming a gate"; exit 1; }

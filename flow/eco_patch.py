@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import gzip
-import os
 import random
 import re
 import statistics
@@ -61,10 +60,6 @@ def master_base(master):
 def register_key(name):
     """A register's name without the synthesis suffix ($_DFF_P_ and the like) and without DEF escapes."""
     return name.replace("\\", "").split("$")[0]
-
-
-def def_escape(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def open_text(path):
@@ -464,7 +459,7 @@ def endpoints_of(graph):
     return points
 
 
-def build_graphs(arguments, cells, layout, netlist):
+def build_graphs(cells, layout, netlist):
     # Base: DEF names, ports by their nets
     base_port_of_net = {}
     base_inputs, base_outputs = [], []
@@ -720,7 +715,7 @@ def run(arguments):
     netlist = read_netlist(arguments.netlist, cells)
     log(f"base {len(layout.instances)} cells and {len(layout.nets)} nets, new netlist {len(netlist.instances)} cells "
         f"({time.time() - started:.0f} s)")
-    base, new = build_graphs(arguments, cells, layout, netlist)
+    base, new = build_graphs(cells, layout, netlist)
 
     # Registers whose next state differs, by random simulation over the registers and ports of both
     held = {}
