@@ -248,6 +248,26 @@ pins differ from the abstract's. Two more compare them with release 1.2's.
 ``make abstract-compare`` fails when a pin differs from release 1.2's
 abstract, and ``make views-compare`` reports how the timing models moved.
 
+Metal-only changes
+------------------
+
+A fix after tape-out can be made in the metal layers alone, on the spare
+cells that release 2.1 places in clusters over the rows. ``make eco
+ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`` takes a released final
+database and an RTL patch, synthesizes the patched copy of ``rtl/``, finds
+the registers whose next state changed, and builds their cones from free
+spares within 20 um of where each gate is needed. Only connections, wires and
+vias change: every cell keeps its master and place, fill included, and the
+pins and outline stay as they are. Every view is written again into
+``ECO_OUT/views/``: the LEF abstract keeps its pins, and only its
+obstructions follow the new wires. A change that needs more spares of a kind than lie within
+reach, or a register behind a clock gate, stops the stage with the gate's
+name, and then needs a new placement. These ``eco-`` targets are new in
+release 2.1 and have nothing to do with release 1.1's. Each ECO is signed off
+with a configuration of its own whose ``[frozen]`` table starts from the
+release's final DEF (``signoff/eis_warp_2_1_trial.toml`` is the trial's, in
+``runs/eco_trial.rst``).
+
 Estimates
 ---------
 
