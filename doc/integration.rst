@@ -252,26 +252,6 @@ pins differ from the abstract's. Two more compare them with release 2.0's.
 abstract, whose pins are release 1.2's, and ``make views-compare`` reports
 how the timing models moved.
 
-Metal-only changes
-------------------
-
-A fix after tape-out can be made in the metal layers alone, on the spare
-cells that release 2.1 places in clusters over the rows. ``make eco
-ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`` takes a released final
-database and an RTL patch, synthesizes the patched copy of ``rtl/``, finds
-the registers whose next state changed, and builds their cones from free
-spares within 20 um of where each gate is needed. Only connections, wires and
-vias change: every cell keeps its master and place, fill included, and the
-pins and outline stay as they are. Every view is written again into
-``ECO_OUT/views/``: the LEF abstract keeps its pins, and only its
-obstructions follow the new wires. A change that needs more spares of a kind than lie within
-reach, or a register behind a clock gate, stops the stage with the gate's
-name, and then needs a new placement. These ``eco-`` targets are new in
-release 2.1 and have nothing to do with release 1.1's. Each ECO is signed off
-with a configuration of its own whose ``[frozen]`` table starts from the
-release's final DEF (``signoff/eis_warp_2_1_trial.toml`` is the trial's, in
-``runs/eco_trial.rst``).
-
 Estimates
 ---------
 
@@ -316,9 +296,15 @@ spare gates in front of its data input.
 A fix cannot change a macro, a port or a pin, add or resize a cell, add a
 clock gate, or take more spares than the clusters near its logic hold
 (about ten gates and one flop each; a wide compare or a new datapath does
-not fit). Its timing repair is limited to the clusters' buffers and delay
-cells. After a fix the SoC gets new timing models, a new netlist and new
-parasitics; the LEF abstract and the pins stay as they are.
+not fit). Such a change stops the stage with the gate's name, and then
+needs a new placement. Its timing repair is limited to the clusters'
+buffers and delay cells. The stage writes every view again into
+``ECO_OUT/views/``: the SoC gets new timing models, a new netlist and new
+parasitics, and the LEF abstract keeps its pins, with only its obstructions
+following the new wires. Each fix is signed off with a configuration of its
+own whose frozen start is the release's final DEF
+(``signoff/eis_warp_2_1_trial.toml`` is the trial's). The ``eco-`` targets
+of release 2.1 have nothing to do with release 1.1's.
 
 Release 2.1 against release 2.0
 -------------------------------
