@@ -208,9 +208,8 @@ compares them with the views that it rebuilds. Release 2.0's are under
 ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
 ``views/``. Each timing model is written in a session of its own, with only
 its corner's libraries loaded, and without the port driver on the clock
-inputs. The
-targets of release 1.1 with the ``eco-`` prefix no longer exist. Its views
-are rebuilt from its own commit: in a checkout of commit ``8dcbd48``, ``make
+inputs. Release 1.1's own ``eco-`` targets are gone, and its views are
+rebuilt from its own commit: in a checkout of commit ``8dcbd48``, ``make
 signoff`` builds release 1.0's final database as its start, then builds and
 signs off release 1.1, and writes its views into
 ``build/eis_warp_1_1/views/``. The block is one cell, ``eis_warp``, in every
