@@ -83,7 +83,19 @@ foreach net $reroute {
 }
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
+# Every other net is dont_touch through the detailed route, which makes the router move fewer of them
+# to make way (on the trial 43 nets against 94), though not none: 33 of the 43 were clock nets.
+set rerouted [dict create]
+foreach net $reroute { dict set rerouted [$net getName] 1 }
+set kept {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $rerouted [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend kept $net
+}
+puts "eco: [llength $kept] other nets dont_touch during the detailed route"
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
+foreach net $kept { $net setDoNotTouch 0 }
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations left by the router"
 if {$violations > 0} { error "eco: the router left $violations violations, listed in $::env(OUT_DIR)/route_drc.rpt" }

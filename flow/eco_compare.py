@@ -120,10 +120,8 @@ def main():
                      f"{other_before:.1f} {other_after:.1f} {other_after - other_before:+.1f}")
     for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
                          ("connections changed", connections), ("rerouted outside the touched nets", outside)):
-        for name in names[:50]:
+        for name in names:
             lines.append(f"{title}: {name}")
-        if len(names) > 50:
-            lines.append(f"{title}: {len(names) - 50} more")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[:3 + len(layers)]))
