@@ -98,29 +98,31 @@ Routing
 The layout step connected 57 spare and register pins, destroyed the wires
 of the 22 touched nets that had any, and routed the 38 touched nets (16 new
 ones, the 4 tie nets of the used clusters, 2 old D nets and 16 nets that
-gained a load). The detailed router took 49 s and left no violation. It
-also changed the wires of 94 nets that the edits did not touch. 28 of them
-are clock nets: two trunk nets of the core clock (``clknet_2_2__f_core_clk``
-and ``clknet_4_1__f_core_clk``), 18 root nets of clock gates and 8 leaf
-nets. Those changes are small: 56 of the 94 nets changed by less than 0.5 um
-of wire, and the largest by 6.9 um. The layout step's own comparison of
-every cell's master, place and orientation, fill included, found no cell
-added, removed, resized or moved.
+gained a load). The detailed router took about a minute and left no
+violation. It also changed the wires of 43 nets that the edits did not
+touch, although every other net was dont_touch during the route. The first
+runs, without that, changed 94. Of the 43, 33 are clock nets: the core
+clock's trunk nets ``clknet_2_2__f_core_clk`` and ``clknet_4_1__f_core_clk``,
+two of its leaf nets, and 29 nets of the gated clocks behind the fill
+queues' clock gates. The changes are small: 20 of the 43 nets changed by less
+than 0.5 um of wire, and the largest, the core clock's trunk net, by 6.9 um.
+The layout step's own comparison of every cell's master, place and
+orientation, fill included, found no cell added, removed, resized or moved.
 
 =====  ============================  ==========================
 Layer  Touched nets, before / after  Other nets, change (um)
 =====  ============================  ==========================
-M2     40.9 / 78.8 um                +1.8
-M3     54.0 / 106.6 um               +3.7
-M4     104.6 / 270.8 um              -7.6
-M5     62.0 / 164.2 um               -0.6
-M6     35.7 / 471.3 um               +10.0
-M7     1.0 / 114.5 um                -1.6
+M2     40.9 / 78.8 um                +0.4
+M3     54.0 / 106.6 um               -0.8
+M4     104.6 / 270.8 um              -5.4
+M5     62.0 / 164.2 um               +2.1
+M6     35.7 / 471.3 um               +9.7
+M7     1.0 / 114.5 um                -0.5
 =====  ============================  ==========================
 
 Most of the new wire is the 150 um net from the packer to ``frame_ctrl``.
 The views were written again from the ECO's database. The LEF abstract's 460
-pins equal release 2.1's, and 891 lines of its obstructions differ. The SoC
+pins equal release 2.1's, and 883 lines of its obstructions differ. The SoC
 rules report on the ECO's layout passes all three rules (no wire on the
 reserved tracks, 97.8% of the clock wire above the leaves on M6 and M7, the
 padding).
@@ -128,44 +130,46 @@ padding).
 Sign-off
 --------
 
-``signoff run signoff/eis_warp_2_1_trial.toml --only frozen,slack -j 4``
-gave (the layout of the later runs of ``make eco`` is the same, byte for
-byte in its DEF):
+``signoff run signoff/eis_warp_2_1_trial.toml --only frozen,slack,equiv -j 4``
+on the last layout gave:
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 292 s
-   PASS  slack        36 of 36 items passed, 807 s
-   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 132
+   PASS  frozen       5 of 5 items passed, 254 s
+   PASS  equiv        6 of 6 items passed, 461 s
+   PASS  slack        36 of 36 items passed, 777 s
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 81
 
 The verdict line of such a run reads SIGNOFF PARTIAL, since ``--only``
 leaves the other checks out. Every check that ran passed, slack in both
-modes at SS, TT and FF. The 132 rerouted nets are the 38 touched and the 94 others above. Worst
-slack in ps, before (release 2.1) and after the ECO, from the stage's own
-timing (one corner a session on its extraction) and from sign-off's slack
-check (the release's figures from ``signoff run signoff/eis_warp_2_0.toml
---only slack -D build=build/eis_warp``, whose modes and constraints are the
-release's):
+modes at SS, TT and FF. The 81 rerouted nets are the 38 touched and the 43
+others above; on the first layout, without the other nets held, frozen
+counted 132. Worst slack in ps, before (release 2.1) and after the ECO,
+from the stage's own timing (one corner a session on its extraction) and
+from sign-off's slack check (the release's figures from ``signoff run
+signoff/eis_warp_2_0.toml --only slack -D build=build/eis_warp``, whose
+modes and constraints are the release's):
 
 =====  ======  ===============  =============  ===============  =============
 Mode   Corner  Setup, stage     Hold, stage    Setup, sign-off  Hold, sign-off
 =====  ======  ===============  =============  ===============  =============
-func   SS      17.0 / 17.0      22.5 / 21.6    25.6 / 24.2      21.4 / 20.8
-func   TT      137.0 / 133.6    12.6 / 12.6    138.8 / 135.9    13.9 / 13.9
-func   FF      194.0 / 192.1    7.1 / 6.9      195.6 / 193.0    5.3 / 4.3
-shift  SS      3575.9 / 3548.9  22.5 / 21.6    3582.3 / 3557.8  21.4 / 20.8
-shift  TT      3755.8 / 3738.7  12.6 / 12.6    3760.5 / 3745.0  13.9 / 13.9
-shift  FF      3858.6 / 3848.0  7.1 / 6.9      3861.9 / 3851.5  5.3 / 4.3
+func   SS      17.0 / 17.0      22.5 / 21.0    25.6 / 24.3      21.4 / 22.3
+func   TT      137.0 / 133.3    12.6 / 12.6    138.8 / 135.1    13.9 / 13.9
+func   FF      194.0 / 191.6    7.1 / 6.9      195.6 / 192.7    5.3 / 4.3
+shift  SS      3575.9 / 3548.2  22.5 / 21.0    3582.3 / 3559.2  21.4 / 22.3
+shift  TT      3755.8 / 3738.4  12.6 / 12.6    3760.5 / 3744.2  13.9 / 13.9
+shift  FF      3858.6 / 3847.4  7.1 / 6.9      3861.9 / 3851.2  5.3 / 4.3
 =====  ======  ===============  =============  ===============  =============
 
-The only loss that sign-off sees, 1.0 ps of hold at FF, is on a path that
-the ECO did not touch (``u_fill_unit.u_queues.fill_cbank[0]`` to the enable
-of macro ``u_bank_0_0``). The router moved the core clock's trunk net
-``clknet_2_2__f_core_clk`` (29.18 fF before, 29.07 fF after), and the launch
-clock of that path now arrives 0.7 ps earlier.
+The loss of 1.0 ps of hold at FF that sign-off sees is on a path that the
+ECO did not touch (``u_fill_unit.u_queues.fill_cbank[0]`` to the enable of
+macro ``u_bank_0_0``). The router moved the core clock's trunk net
+``clknet_2_2__f_core_clk`` (29.18 fF before, 29.20 fF after; 29.07 fF on the
+first layout), and the launch clock of that path now arrives 0.7 ps earlier.
+Holding the other nets did not spare that net.
 
 The new paths keep a wide margin: at the patched pins the least setup slack
-is +107.8 ps at SS (``response_valid``'s D) and the least hold slack +17.6 ps
+is +107.2 ps at SS (``response_valid``'s D) and the least hold slack +17.6 ps
 at FF (the new flop's output).
 
 Function
@@ -184,7 +188,7 @@ Spare-cell synthesis against the patched RTL (eqcheck)  equivalent, 36 s
 Release 2.1's final netlist against its RTL (eqcheck)   equivalent, 41 s
 ECO's final netlist against the patched RTL (eqcheck)   inconclusive, no register relation
 Sign-off equiv, files.synth the spare-cell synthesis    ERROR, 397 of 14,768 undecided
-Sign-off equiv, files.synth the project's synthesis     pass, 6 of 6 items, 109 s
+Sign-off equiv, files.synth the project's synthesis     pass, 6 of 6 items, 109 s and 461 s
 ======================================================  ==================================
 
 The eqcheck proof of the ECO's netlist (``make eco-equivalence``) ended
@@ -203,37 +207,35 @@ all behind multipliers: 252 in the coordinate generator
 resampler (``s1_pair``, ``s3_pair``). That synthesis builds the multipliers
 from quite different gates than the release's. ``files.synth`` is now the
 project's own synthesis of the patched RTL, which matches the layout
-wherever the RTL is unchanged, and the check then passed:
-
-.. code-block:: text
-
-   PASS  equiv        6 of 6 items passed, 109 s
-           note: compared only with scan_en = 0
+wherever the RTL is unchanged, and the check then passed in 109 s on the
+first layout and in 461 s on the last, with scan_en held at 0.
 
 Run time
 --------
 
-The whole stage took 716 s from an empty output folder, on four threads
-(``make eco THREADS=4``), while no other heavy tool ran:
+The whole stage took 767 s from an empty output folder, on four threads
+(``make eco THREADS=4``), while no other heavy tool of ours ran (other work
+shared the machine):
 
 =====================================  ========
 Step                                   Time (s)
 =====================================  ========
 Patched RTL copy                       1
-Project's synthesis                    47
-Spare-cell synthesis                   197
+Project's synthesis                    82
+Spare-cell synthesis                   264
 Patch step                             31
-Layout step (edits to extraction)      67
-DEF comparison                         34
-Timing before, 6 sessions              43
-Timing after, 6 sessions               55
-GDS                                    28
-Views                                  213
-Whole stage                            716
+Layout step (edits to extraction)      74
+DEF comparison                         33
+Timing before, 6 sessions              41
+Timing after, 6 sessions               41
+GDS                                    22
+Views                                  179
+Whole stage                            767
 =====================================  ========
 
-Each run of the stage gave the same final DEF, byte for byte. The first
-one, before the project's synthesis was added, took 707 s.
+The same stage without the other nets held took 716 s and 707 s in two
+earlier runs. Runs with the same inputs gave the same final DEF, byte for
+byte.
 
 The bad input
 -------------
@@ -258,5 +260,6 @@ The trial's whole sign-off run is scheduled separately. Here only frozen,
 slack and equiv were run, and the bench case of the fault is still to be
 written from ``eco/trial/README.rst``. The other wires were not held: the
 closing notes' method of making every other net special in a scratch DEF
-session was not tried, so 94 untouched nets, 28 of them clock nets, changed
-by up to 6.9 um each, at a cost of 1.0 ps of hold at FF.
+session was not tried. Holding them by dont_touch left 43 untouched nets,
+33 of them clock nets, changed by up to 6.9 um each, at a cost of 1.0 ps of
+hold at FF.

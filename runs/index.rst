@@ -51,7 +51,7 @@ Retimed RTL, without leakage recovery      final      +46.1     0         +3.2  
 Release 2.0, whole run with --record       final      +25.5     0         +7.7   0         0    10,244      release_2_0.rst
 Release 2.0, no leakage recovery (copy)    groute     +30.5     0         --     0         --   --          release_2_0.rst
 Table crossing proof, ring period bounded  RTL proof  --        --        --     --        --   --          table_crossing_proof.rst
-Trial ECO on release 2.1 (not released)    eco        +24.2     0         +4.3   --        --   --          eco_trial.rst
+Trial ECO on release 2.1 (not released)    eco        +24.3     0         +4.3   --        --   --          eco_trial.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
