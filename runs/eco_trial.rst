@@ -26,28 +26,33 @@ Register                           Unit        Change
 ``frame_ctrl``'s flag sits about 150 um west and 50 um north of the packer's
 response registers. The flag is read over the ring in ``STATUS`` bit 11. The
 existing bench passes on the patched RTL (12 of 12 runs, built with the
-project's bench options on a copy). The bench case of the fault itself is
-not written yet.
+project's bench options on a copy). The fault's own bench case is ``make
+bench-eco-trial`` (Release 2.1 in the verification plan): on release 2.1's
+RTL the frame is not done after 1,410,720 cycles, and on the patched copy
+both frames end in 33,330 cycles with exact output and ``write_error`` set
+after the first alone.
 
 How the stage ran
 -----------------
 
-The base was a copy of release 2.1's build folder (final DEF sha256
-``234081ab5c3c``, 1,212 spare cells in 100 clusters), and the command was::
+The base was release 2.1's final database, the one that the whole run with
+``--record`` on commit ``77e0170`` signed off and that the release run on
+``ae5fc48`` built again to the same views. The stage was that of commit
+``225e0fc``, and the command was::
 
-    make eco ECO_BASE=build/eis_warp ECO_PATCH=eco/trial/response_count.patch ECO_OUT=build/eco_trial THREADS=4
+    make eco ECO_BASE=build/eis_warp ECO_PATCH=eco/trial/response_count.patch ECO_OUT=build/eco_trial_21 THREADS=8
 
 The patched RTL is synthesized twice. The project's own synthesis gives the
 netlist that sign-off compares the layout with (``files.synth``). A second
 synthesis uses only the spares' masters and the flop that the spare scan
 flops stand for, and the patch is taken from it. The patch step compared
 16,697 points (register next states, clock-gate enables, macro inputs and
-output ports) against the base's final netlist on 2,048 random patterns. It found two
-changed registers and one new one, and no other difference once the scan
-outputs were set aside. Each cone was copied down to registers, ports and
-nets that the base already carries. Six such nets took the place of new
-gates, each after an exhaustive comparison over its inputs, so the reset
-mux and the response handshake were not built again.
+output ports) against the base's final netlist on 2,048 random patterns. It
+found two changed registers and one new one, and no other difference once
+the scan outputs were set aside. Each cone was copied down to registers,
+ports and nets that the base already carries. Six such nets took the place
+of new gates after an exhaustive comparison over their inputs, so the reset
+multiplexer and the response handshake were not built again.
 
 =====================================  =======  =====  ======  ================
 Register                               Change   Gates  Inputs  Nets of the base
@@ -62,35 +67,36 @@ one flop, and ``frame_ctrl`` took two gates. One gate of the
 ``core_flags[3]`` cone (the OR of the two packer flags) was placed beside
 the packer, where its inputs are. The packer's response count lies 9 to
 12 um from the die's south edge, so half of the 20 um diamond around it
-falls off the core, and only clusters 065 and 068 and a few cells of 069 lie
-within reach. They hold too few NOR2 and NAND2 spares, so two NOR2 gates
-were built as an AO22 and an inverter, and three NAND2 gates and one NOR2
-gate took AOI21 and OAI21 spares.
+falls off the core, and clusters 080, 083 and 084 are the ones within
+reach. They hold too few NOR2 and NAND2 spares, so two NOR2 gates were
+built as an AO22 and an inverter, and three NAND2 gates and one NOR2 gate
+took AOI21 and OAI21 spares.
 
 =======================================  ========  ===============  =============  =============
 New cell                                 Function  Spare            Distance (um)  Note
 =======================================  ========  ===============  =============  =============
-``_120489_``                             AO22      spare_031_ao22   6.6
-``_106808_``                             NOR2      spare_031_nor2   7.5
-``_093209_``                             NAND2     spare_065_nand2  7.9
-``_120571_``                             NOR2      spare_065_ao22   6.5            chain of two
-``_120571_``                             NOR2      spare_065_inv_a  7.9            chain of two
-``_112761_``                             NAND2     spare_065_oai21  7.4            stands in
-``_112760_``                             NOR2      spare_068_nor2   17.8
-``_120569_``                             NOR2      spare_068_aoi21  17.0           stands in
-``_120568_``                             NAND2     spare_065_aoi21  7.1            stands in
-``_120567_``                             NOR2      spare_069_nor2   19.6
-``_113056_``                             NAND2     spare_068_oai21  18.3           stands in
-``_094238_``                             NAND2     spare_068_nand2  16.8
-``_112562_``                             NOR2      spare_065_nor2   5.9
-``_120576_``                             NOR2      spare_068_ao22   17.5           chain of two
-``_120576_``                             NOR2      spare_065_inv_b  8.0            chain of two
-``_120570_``                             INV       spare_068_inv_a  16.6
-``u_out_pack.flag_response_error``       flop      spare_065_flop   7.9
+``_120489_``                             AO22      spare_031_ao22   7.2
+``_106808_``                             NOR2      spare_031_nor2   7.4
+``_093209_``                             NAND2     spare_080_nand2  7.7
+``_120571_``                             NOR2      spare_080_ao22   6.1            chain of two
+``_120571_``                             NOR2      spare_080_inv_a  7.7            chain of two
+``_112761_``                             NAND2     spare_080_oai21  7.0            stands in
+``_112760_``                             NOR2      spare_083_nor2   18.2
+``_120569_``                             NOR2      spare_083_aoi21  17.4           stands in
+``_120568_``                             NAND2     spare_080_aoi21  7.1            stands in
+``_120567_``                             NOR2      spare_084_nor2   20.0
+``_113056_``                             NAND2     spare_083_oai21  18.3           stands in
+``_094238_``                             NAND2     spare_083_nand2  17.2
+``_112562_``                             NOR2      spare_080_nor2   5.5
+``_120576_``                             NOR2      spare_083_ao22   17.9           chain of two
+``_120576_``                             NOR2      spare_080_inv_b  8.2            chain of two
+``_120570_``                             INV       spare_083_inv_a  17.0
+``u_out_pack.flag_response_error``       flop      spare_080_flop   7.6
 =======================================  ========  ===============  =============  =============
 
 Distances run from the place of the new cell (the median of what it
-connects to) to the spare's centre. 17 of the 1,112 free spares were used.
+connects to) to the spare's centre. 17 of the 1,475 free spares were used,
+at 5.5 to 20.0 um.
 
 Routing
 -------
@@ -98,40 +104,63 @@ Routing
 The layout step connected 57 spare and register pins, destroyed the wires
 of the 22 touched nets that had any, and routed the 38 touched nets (16 new
 ones, the 4 tie nets of the used clusters, 2 old D nets and 16 nets that
-gained a load). The detailed router took about a minute and left no
-violation. It also changed the wires of 43 nets that the edits did not
-touch, although every other net was dont_touch during the route. The first
-runs, without that, changed 94. Of the 43, 33 are clock nets: the core
-clock's trunk nets ``clknet_2_2__f_core_clk`` and ``clknet_4_1__f_core_clk``,
-two of its leaf nets, and 29 nets of the gated clocks behind the fill
-queues' clock gates. The changes are small: 20 of the 43 nets changed by less
-than 0.5 um of wire, and the largest, the core clock's trunk net, by 6.9 um.
-The layout step's own comparison of every cell's master, place and
-orientation, fill included, found no cell added, removed, resized or moved.
+gained a load). The detailed router left no violation. It also changed the
+wires of 68 nets that the edits did not touch, 18 of them clock nets: the
+core clock's trunk net ``clknet_2_3__f_core_clk``, its leaf net
+``clknet_leaf_18_core_clk``, and 16 nets of gated clocks. The layout
+step's own comparison of every cell's master, place and orientation, fill
+included, found no cell added, removed, resized or moved.
 
 =====  ============================  ==========================
 Layer  Touched nets, before / after  Other nets, change (um)
 =====  ============================  ==========================
-M2     40.9 / 78.8 um                +0.4
-M3     54.0 / 106.6 um               -0.8
-M4     104.6 / 270.8 um              -5.4
-M5     62.0 / 164.2 um               +2.1
-M6     35.7 / 471.3 um               +9.7
-M7     1.0 / 114.5 um                -0.5
+M2     43.6 / 68.3 um                +1.7
+M3     48.9 / 119.0 um               +0.2
+M4     102.7 / 321.3 um              -3.9
+M5     51.3 / 131.7 um               +7.0
+M6     69.1 / 463.1 um               -2.1
+M7     14.5 / 135.5 um               -3.5
 =====  ============================  ==========================
 
-Most of the new wire is the 150 um net from the packer to ``frame_ctrl``.
-The views were written again from the ECO's database. The LEF abstract's 460
-pins equal release 2.1's, and 883 lines of its obstructions differ. The SoC
-rules report on the ECO's layout passes all three rules (no wire on the
-reserved tracks, 97.8% of the clock wire above the leaves on M6 and M7, the
-padding).
+Most of the new wire is the 150 um net from the packer to ``frame_ctrl`` on
+M6 and M7. The views were written again from the ECO's database, and the
+SoC rules report on its layout passes. ``make clock-skew`` on the ECO's
+database reads the release's figures (74.6 ps at SS), but it times the
+tree on placement estimates and so does not see the moved clock wires.
 
-Sign-off
---------
+Timing
+------
 
-``signoff run signoff/eis_warp_2_1_trial.toml --only frozen,slack,equiv -j 4``
-on the last layout gave:
+Worst slack in ps, before (release 2.1) and after the ECO, from the stage's
+own timing (one mode and corner a session, on its extraction):
+
+=====  ======  =================  ===============
+Mode   Corner  Setup              Hold
+=====  ======  =================  ===============
+func   SS      15.2 / 16.7        18.4 / 18.3
+func   TT      152.5 / 153.7      11.8 / 12.7
+func   FF      208.7 / 209.5      6.0 / 6.7
+shift  SS      3572.7 / 3538.6    18.4 / 18.3
+shift  TT      3752.3 / 3731.9    11.8 / 12.7
+shift  FF      3855.5 / 3840.9    6.0 / 6.7
+=====  ======  =================  ===============
+
+At the patched pins the least setup slack is +106.0 ps at SS and the least
+hold slack +18.9 ps at FF, both in cluster 080 (``spare_080_ao22`` and the
+new flop's output).
+
+SIGNOFF_PLACEHOLDER
+
+Earlier runs on a layout with 100 clusters
+------------------------------------------
+
+The stage was first built and run on an earlier layout of release 2.1,
+with 1,212 spares in 100 clusters (final DEF sha256 ``234081ab5c3c``),
+before the cluster sites were sampled at every row height. Those runs gave
+the same cones and 17 spares at 5.9 to 19.6 um. The figures below are
+theirs. In the last of them every other net was held dont_touch during the
+detailed route, and ``signoff run signoff/eis_warp_2_1_trial.toml --only
+frozen,slack,equiv -j 4`` gave:
 
 .. code-block:: text
 
@@ -142,9 +171,11 @@ on the last layout gave:
 
 The verdict line of such a run reads SIGNOFF PARTIAL, since ``--only``
 leaves the other checks out. Every check that ran passed, slack in both
-modes at SS, TT and FF. The 81 rerouted nets are the 38 touched and the 43
-others above; on the first layout, without the other nets held, frozen
-counted 132. Worst slack in ps, before (release 2.1) and after the ECO,
+modes at SS, TT and FF. The 81 rerouted nets are the 38 touched and 43
+others, 33 of them clock nets (the core clock's trunk nets
+``clknet_2_2__f_core_clk`` and ``clknet_4_1__f_core_clk`` among them),
+changed by up to 6.9 um each; without the other nets held, frozen counted
+132. Worst slack in ps, before (release 2.1) and after the ECO,
 from the stage's own timing (one corner a session on its extraction) and
 from sign-off's slack check (the release's figures from ``signoff run
 signoff/eis_warp_2_0.toml --only slack -D build=build/eis_warp``, whose
@@ -173,7 +204,7 @@ is +107.2 ps at SS (``response_valid``'s D) and the least hold slack +17.6 ps
 at FF (the new flop's output).
 
 Function
---------
+~~~~~~~~
 
 The ECO's final layout was compared with the spare-cell synthesis of the
 patched RTL by the patch step's own simulation, with ``spare_065_flop``
@@ -211,9 +242,9 @@ wherever the RTL is unchanged, and the check then passed in 109 s on the
 first layout and in 461 s on the last, with scan_en held at 0.
 
 Run time
---------
+~~~~~~~~
 
-The whole stage took 767 s from an empty output folder, on four threads
+On the earlier layout the whole stage took 767 s from an empty output folder, on four threads
 (``make eco THREADS=4``), while no other heavy tool of ours ran (other work
 shared the machine):
 
@@ -242,24 +273,24 @@ The bad input
 
 ``make eco-bad`` runs the stage's synthesis and patch step on
 ``tests/cases/eco_no_spare/compare.patch``, a 12-bit address compare in the
-packer. The patch step stops before any layout work:
+packer. On release 2.1's final database the patch step stops before any
+layout work (4 minutes 41 s, most of it synthesis, so it is not one of the
+own checks):
 
 .. code-block:: text
 
    eco patch: FAILED: no free spare within 20.0 um of gate _085232_ (AO22x1_ASAP7_75t_L, cone of
    u_out_pack.address_repeat) at (87.5, 58.7) after 200 orders; the spares of its ways (ao22) nearest
-   it: spare_037_ao22 13.7 um, spare_034_ao22 14.4 um, spare_031_ao22 27.6 um, spare_040_ao22 28.2 um
-
-It takes about 5 minutes, most of it synthesis, so it is not one of the own
-checks.
+   it: spare_043_ao22 13.7 um, spare_037_ao22 14.4 um, spare_046_ao22 28.2 um, spare_031_ao22 28.3 um
 
 Not run
 -------
 
-The trial's whole sign-off run is scheduled separately. Here only frozen,
-slack and equiv were run, and the bench case of the fault is still to be
-written from ``eco/trial/README.rst``. The other wires were not held: the
-closing notes' method of making every other net special in a scratch DEF
-session was not tried. Holding them by dont_touch left 43 untouched nets,
-33 of them clock nets, changed by up to 6.9 um each, at a cost of 1.0 ps of
-hold at FF.
+The closing notes' method of holding every other net, as special nets in a
+scratch DEF session, was not tried, so the router still moves some wires
+that the edits do not touch (68 nets on the final layout; 43 with the other
+nets held dont_touch, on the earlier layout). The dont_touch hold came into
+the stage (commit ``3c021d5``) after the run on the final layout and was
+not run on it. The eqcheck proof of the ECO's netlist stays undecided, and
+sign-off's equivalence check stands for it. The design review of the spares
+and the stage lists what the stage does not yet do.
