@@ -16,7 +16,7 @@ ECO_WORK := $(ECO_OUT)/eco
 ECO_MODES := func shift
 ECO_CORNERS := ss tt ff
 
-.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-views eco-bad
+.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-timing-bad eco-views eco-bad
 
 eco:
 	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
@@ -70,22 +70,37 @@ eco-compare: eco-layout
 	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
 	    --output $(ECO_WORK)/compare.txt
 
-# Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO
+# Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
+# sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default
+# the flow's), and on a slew or capacitance violator among the touched nets at SS.
+ECO_HOLD_MARGIN ?=
 eco_session = mkdir -p $(2) && IN_DB=$(1)/final.odb IN_SPEF=$(1)/final.spef MODE=$(3) CORNER=$(4) \
     MODE_SDC=constraints/$(3).sdc CORNER_LIBS="$(subst _SS_,_$(VIEW_CORNER_$(4))_,$(LIB_FILES))" ECO_PINS=$(5) \
-    $(call layout,flow/eco_timing.tcl,) >$(2)/$(3)_$(4).log
-eco_timing = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_session,$(1),$(2),$(mode),$(corner),$(3)) &&)) true
+    ECO_EDITS=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/eco_timing.tcl,) >$(2)/$(3)_$(4).log
+eco_timing = failed=0 && $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+    { $(call eco_session,$(1),$(2),$(mode),$(corner),$(3),$(4)) || failed=1; } &&)) test $$failed = 0
+eco_failures = { grep -h "^timing: FAILED" $(1)/*.log || tail -3 $(1)/*.log; exit 1; }
 eco-timing: eco-layout
 	@$(STAMP) $(ECO_OUT)/stamps/timing_base.stamp --log $(ECO_OUT)/logs/timing_base.log \
 	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
 	    --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing_base/func_ss.log \
-	    -- '$(call eco_timing,$(ECO_BASE),$(ECO_WORK)/timing_base,)'
+	    -- '$(call eco_timing,$(ECO_BASE),$(ECO_WORK)/timing_base,,)'
 	@$(STAMP) $(ECO_OUT)/stamps/timing.stamp --log $(ECO_OUT)/logs/timing.log \
-	    --inputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef $(ECO_WORK)/pins.txt flow/eco_timing.tcl $(CONSTRAINTS) \
-	    $(LAYOUT_FILES) --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing/func_ss.log \
-	    -- '$(call eco_timing,$(ECO_OUT),$(ECO_WORK)/timing,$(ECO_WORK)/pins.txt)'
+	    --inputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef $(ECO_WORK)/pins.txt $(ECO_WORK)/edits.txt \
+	    flow/eco_timing.tcl flow/backend_settings.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    --text "$(LIB_FILES) $(ECO_HOLD_MARGIN)" --outputs $(ECO_WORK)/timing/func_ss.log \
+	    -- '$(call eco_timing,$(ECO_OUT),$(ECO_WORK)/timing,$(ECO_WORK)/pins.txt,$(ECO_WORK)/edits.txt)' \
+	    || $(call eco_failures,$(ECO_WORK)/timing)
 	@grep -h "^timing: .* wns" $(ECO_WORK)/timing_base/*.log | sed 's/^timing:/before:/'
 	@grep -h "^timing: " $(ECO_WORK)/timing/*.log | sed 's/^timing:/after:/'
+
+# A patched pin under the hold margin at FF must fail the ECO's timing, naming the pin. The trial's least
+# hold there is 18.9 ps, so a margin of 25 ps stands in for a bad input, timed in the func session at FF.
+eco-timing-bad: ECO_HOLD_MARGIN := 25
+eco-timing-bad: eco-layout
+	$(call expect_failure,$(call eco_session,$(ECO_OUT),$(ECO_WORK)/timing_bad,func,ff,$(ECO_WORK)/pins.txt,$(ECO_WORK)/edits.txt))
+	@grep -E "^timing: FAILED func ff hold slack .* at patched pin " $(ECO_WORK)/timing_bad/func_ff.log || \
+	    { tail -3 $(ECO_WORK)/timing_bad/func_ff.log; echo "$@: the step failed without naming a patched pin"; exit 1; }
 
 # The ECO's final netlist against the patched RTL, as the main flow proves its own. Not part of make eco:
 # on the trial the proof ends undecided, where the same proof on the base layout passes in under a minute.

@@ -15,15 +15,72 @@ foreach {check side} {setup -max hold -min} {
         [worst_slack $side] [total_negative_slack $side]]
 }
 
-# Slack at the pins that the patch connected, when it names them
-if {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""} {
-    set file [open $::env(ECO_PINS)]
-    set names [split [string trim [read $file]] "\n"]
-    close $file
-    foreach name $names {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} { error "timing: no pin $name" }
-        puts [format "timing: %s %s pin %s setup %s hold %s" $::env(MODE) $::env(CORNER) $name \
-            [get_property $pin slack_max] [get_property $pin slack_min]]
+# Only the ECO's own database is judged. The base is timed for comparison and names no patched pins.
+set judged [expr {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""}]
+if {!$judged} return
+
+# Limits after the ECO
+source flow/backend_settings.tcl
+set slack_limit 0.0
+set pin_hold_limit $hold_margin
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} { set pin_hold_limit $::env(ECO_HOLD_MARGIN) }
+set pin_hold_corner ff
+set electrical_corner ss
+set failures {}
+
+# Worst setup and hold endpoint
+foreach {check side} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { error "timing: no $check path found" }
+    set slack [get_property $path slack]
+    if {$slack < $slack_limit} {
+        lappend failures [format "%s slack %.1f ps at %s, under %.1f ps" $check $slack \
+            [get_full_name [get_property $path endpoint]] $slack_limit]
     }
+}
+
+# Slack at the pins that the patch connected
+set file [open $::env(ECO_PINS)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "timing: no pin $name" }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts [format "timing: %s %s pin %s setup %s hold %s" $::env(MODE) $::env(CORNER) $name $setup $hold]
+    if {$::env(CORNER) eq $pin_hold_corner && $hold < $pin_hold_limit} {
+        lappend failures [format "hold slack %.1f ps at patched pin %s, under the margin of %.1f ps" $hold $name \
+            $pin_hold_limit]
+    }
+}
+
+# Liberty's slew and capacitance limits on the touched nets
+if {$::env(CORNER) eq $electrical_corner} {
+    set file [open $::env(ECO_EDITS)]
+    set names [lsort -unique [regexp -all -inline -line {(?:^net|^reroute) \S+$} [read $file]]]
+    close $file
+    set names [lsort -unique [lmap line $names { lindex $line 1 }]]
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} { error "timing: no net $name" }
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -net $net -digits 1
+        set report [sta::redirect_string_end]
+        set check ""
+        foreach row [split $report "\n"] {
+            if {[regexp {^max (slew|capacitance)$} [string trim $row] -> check]} continue
+            if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)$} [string trim $row] -> pin limit value]} {
+                lappend failures "max $check $value against $limit at $pin on net $name"
+            } elseif {[string trim $row] ne "" && ![regexp {^(Pin\s|-+$)} [string trim $row]]} {
+                error "timing: unparsed line in the slew report of net $name: $row"
+            }
+        }
+    }
+    puts "timing: $::env(MODE) $::env(CORNER) slew and capacitance checked on [llength $names] touched nets"
+}
+
+foreach failure $failures { puts "timing: FAILED $::env(MODE) $::env(CORNER) $failure" }
+if {[llength $failures]} {
+    error "timing: $::env(MODE) $::env(CORNER) [llength $failures] failures after the ECO, first: [lindex $failures 0]"
 }
