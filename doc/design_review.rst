@@ -680,7 +680,9 @@ commit ``36c74ad``, the same as on main since (``flow/eco_patch.py``,
 those scripts, on release 2.1's layout with spares and on the trial ECO
 (``eco/trial/response_count.patch``: 17 spares, 38 nets routed again) that
 the stage built on an earlier layout with 100 clusters. Every fix to those
-scripts below is proposed, and none of them was changed.
+scripts below was proposed by the review. The timing step's fail rules have
+been made since, as the rows on hold and on long nets say, and the other
+fixes are still proposed.
 
 The runs made for this review, all on copies:
 
@@ -761,16 +763,25 @@ The runs made for this review, all on copies:
        buffer), and ``make eco`` reports slack but fails on none, so the
        miss first shows in sign-off with no way left to mend it.
      - high
-     - Proposed. ``eco_timing.tcl`` fails on a negative setup or hold
-       slack in either mode at any corner, and on a patched pin under the
-       flow's 10 ps hold margin at FF. A hold pass then splices the
-       nearest free ``delay`` spare, then ``buf``, then the inverter pair,
-       in front of each such pin within reach, and routes again. The
-       ``delay`` spare stops standing in for a buffer, and a load whose
-       old path had hold buffers takes the copy of the net behind them.
-     - A patch case whose new register feeds a gated register's next
-       state across 40 ps of skew: ``make eco`` must fail without the
-       hold pass and pass with it.
+     - Made: ``eco_timing.tcl`` fails the ECO's timing on a negative setup
+       or hold slack in either mode at any corner, naming the worst
+       endpoint, and on a patched pin with less hold at FF than the
+       flow's hold margin (10 ps), naming the pin. Each session lists all
+       of its failures, and the step fails once every session has run.
+       Proposed: a hold pass that splices the nearest free ``delay``
+       spare, then ``buf``, then the inverter pair, in front of each such
+       pin within reach, and routes again. The ``delay`` spare stops
+       standing in for a buffer, and a load whose old path had hold
+       buffers takes the copy of the net behind them.
+     - ``make eco-timing-bad`` times a routed ECO with the margin raised
+       to 25 ps and must fail. On the trial patch routed on release 2.1's
+       layout (133 clusters, 38 nets routed again) it fails in 9 s,
+       naming ``spare_080_flop/QN`` at 18.9 ps, the least patched-pin hold
+       at FF. With the flow's margin that ECO passes every setup, hold and
+       patched-pin rule (hold +6.7 ps at FF, setup +16.7 ps at SS on the
+       flow's timer). Once the hold pass is made, a patch case whose new
+       register feeds a gated register's next state across 40 ps of skew
+       must fail ``make eco`` without the pass and pass with it.
    * - A long new net on a spare of the smallest drive. In the trial the
        flag crosses the die from the packer to the frame control on
        ``eco_3``, 199 um of M6 and M7 driven by ``spare_065_nand2``, and
@@ -779,11 +790,17 @@ The runs made for this review, all on copies:
        nets, but the patch script inserts none, and ``make eco`` checks
        no slew or capacitance.
      - medium
-     - Proposed. The patch script splits a new net whose pins lie more
-       than 100 um apart with the free ``buf`` spare nearest its middle,
-       and ``eco_timing.tcl`` fails on any slew or capacitance violator.
-     - The trial patch must end with no violator; sign-off's electrical
-       check on the trial's configuration.
+     - Made: ``eco_timing.tcl`` reads the Liberty slew and capacitance
+       limits on every net that the edit list creates or routes again,
+       at SS in both modes, and fails naming each violating pin.
+       Proposed: the patch script splits a new net whose pins lie more
+       than 100 um apart with the free ``buf`` spare nearest its middle.
+     - The timing step of the trial patch on release 2.1's layout now
+       fails on this rule alone, with ``spare_031_ao22/A1`` on ``eco_3``
+       (driven by ``spare_080_nand2``) at 360.8 ps against 320 ps at SS in
+       both modes, after checking 38 touched nets. Once the split is
+       made, the trial must end with no violator, and sign-off's
+       electrical check must pass on the trial's configuration.
    * - The clock layer rule after the ECO's routes. The router moves
        neighbours of the touched nets, clock nets among them: in the
        trial 28 clock nets got new wires, two core trunks and 26 roots of
@@ -855,9 +872,9 @@ The runs made for this review, all on copies:
 
 Four findings are real, and all lie in the ECO stage: a new register in a
 gated group, which the specification promises and the script refuses; hold
-after a reroute, which nothing in the stage checks or mends; long new nets
-on the smallest spares, which the trial already shows over the slew limit;
-and the router's moves of clock nets, which the rules check passes but no
+after a reroute, which the stage now checks but cannot mend; long new nets
+on the smallest spares, which the trial shows over the slew limit and the
+stage now fails on; and the router's moves of clock nets, which the rules check passes but no
 skew check sees. The spare insertion itself needs no change. The stage
 should also run the own checks on its database. The integration notes
 already give release 2.1's chain lengths.
