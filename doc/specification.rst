@@ -1067,4 +1067,9 @@ fails, naming the gate, when no spare or stand-in lies within reach. The layout 
 connections by editing the database, destroys the wires of the touched
 nets, and routes them again, and the stage then proves that no cell was
 added, removed, resized or moved, fill included. It extracts the result,
-times both modes at SS, TT and FF, and writes the GDS and the views.
+times both modes at SS, TT and FF, and writes the GDS and the views. The
+timing step fails on a negative setup or hold slack in either mode at any
+corner, on a patched pin with less than the flow's 10 ps hold margin at FF,
+and on a slew or capacitance violation of a touched net at SS. It cannot
+mend them yet: splicing a spare delay cell in front of a short path and a
+spare buffer into a long new net are proposed in the design review.
