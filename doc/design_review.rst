@@ -813,7 +813,13 @@ The runs made for this review, all on copies:
        changed, and the stage holds every clock net while it routes, by
        making them special nets in a scratch session from the DEF and
        splicing the new routes into the patched DEF. ``make clock-skew``
-       runs on the ECO's database.
+       runs on the ECO's database. Still proposed: on release 2.1's final
+       layout the trial moved 18 clock nets, the trunk
+       ``clknet_2_3__f_core_clk`` among them. ``make clock-skew
+       CLOCK_DB=`` the ECO's database read the release's 74.6 ps at SS,
+       but it times the tree on placement estimates, so it cannot see
+       these moves; sign-off's clocks and slack checks on the trial, on
+       its extraction, passed.
      - ``make eco-compare`` on the trial (28 clock nets, 0 allowed);
        ``make clock-skew BUILD=`` the ECO's folder.
    * - The reserved M6 and M7 tracks after the ECO's routes.

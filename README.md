@@ -77,8 +77,21 @@ port, a pin or the clock tree, move or resize a cell, add a clock gate, or
 use more spares than the clusters near its logic hold (about ten gates and
 one flop each), and a timing repair is limited to the spare buffers and
 delay cells. The spare flops are ungated leaves of the core tree, so a new
-register behind a clock gate needs its enable built from spare gates. The
-trial of the stage is in `runs/eco_trial.rst`.
+register behind a clock gate needs its enable built from spare gates, which
+the stage does not yet build.
+
+The stage's trial (`runs/eco_trial.rst`, not released) fixes a write
+response that no burst is waiting for: a new flag register and 12 gates in
+the output packer and a changed status flag in the frame control, about
+150 um away, read over the ring as `write_error`. On release 2.1's final
+database it used 17 spares at 5.5 to 20.0 um, added, removed, resized and
+moved no cell, and routed 38 touched nets, while the router also moved 68
+others, 18 of them clock nets. Its sign-off run (`signoff/eis_warp_2_1_trial.toml`)
+ended in **SIGNOFF FAIL** on one check, electrical: the 150 um net to the
+frame control, driven by a spare NAND2, reaches 376 ps of slew at SS against
+320 ps. Setup, hold in both modes at SS, TT and FF, the frozen base layers
+and the equivalence passed. The stage's timing step now fails on that
+slew; splicing a spare buffer into such a net is proposed, not built.
 
 ### Release notes for integrators, 2.0 to 2.1
 
@@ -183,10 +196,16 @@ hand-off views.
 
 Open, or judged in part:
 
-- The metal-only ECO stage ran its trial (`runs/eco_trial.rst`), but the
-  design review of the spares and the stage (`doc/design_review.rst`)
-  found cases that it does not yet handle; the review lists each with its
-  fix and state.
+- The metal-only ECO stage's trial fails sign-off on one slew violation
+  (Metal-only fixes on release 2.1). The stage fails on slack, patched-pin
+  hold and slew, but mends none of them: the hold pass with spare delay
+  cells and the buffer split of long nets are proposed, as is the hold
+  multiplexer for a new register behind a clock gate. The router moves
+  some nets that the edits do not touch, clock nets among them, and the
+  project's clock skew check times the tree on estimates, so it does not
+  see those moves. The eqcheck proof of an ECO's netlist ends undecided,
+  and sign-off's equivalence check stands for it. The design review
+  (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
 - The sign-off command's RTL proof leaves 710 of 45,873 compare points to
   20,000 random cycles, most of them in the coordinate generator's
