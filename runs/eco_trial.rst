@@ -149,7 +149,63 @@ At the patched pins the least setup slack is +106.0 ps at SS and the least
 hold slack +18.9 ps at FF, both in cluster 080 (``spare_080_ao22`` and the
 new flop's output).
 
-SIGNOFF_PLACEHOLDER
+Sign-off
+--------
+
+The whole run on the trial's configuration, ``signoff run
+signoff/eis_warp_2_1_trial.toml -D build=build/eco_trial_21 -j 8``
+(55 minutes, beside other runs), ended in **SIGNOFF FAIL**:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 387 s
+   PASS  frozen       5 of 5 items passed, 520 s
+   PASS  lvs          7 of 7 items passed, 776 s
+   FAIL  electrical   11 of 13 items passed, 1286 s
+           fail slew/func/SS: 1 pins over; worst spare_031_ao22/A1 0.3763 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst spare_031_ao22/A1 0.3763 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1290 s
+   PASS  drc          3 of 3 items passed, 3247 s
+   PASS  mutants      2 of 2 items passed, 3256 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL eis_warp_2_1_trial (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Two checks failed. The electrical check found one pin over the slew limit
+in both modes at SS: ``spare_031_ao22/A1`` in the frame control, at the far
+end of the 150 um net ``eco_3`` from the packer, which a spare NAND2x1
+drives (376 ps against 320 ps). The stage chose the nearest spares of each
+kind and inserts no buffer into a long net, so nothing in it prevented
+this. Its timing step now fails on such a slew (``make eco-timing`` on this
+trial: 360.8 ps at the same pin in the flow's timer), and the fix, the
+cluster buffer nearest the net's middle spliced in, is proposed in the
+design review and not built. The record check failed because the trial's
+figures are not in ``runs/signoff.csv``: the trial is not released and was
+not run with ``--record``.
+
+Every other check passed. The frozen check found no cell added, removed,
+resized or moved, and 106 nets rerouted (the 38 touched and 68 others), with
+the base layers, ports, pins, pin order and outline kept. Equivalence of the
+final netlist with the project's synthesis of the patched RTL passed, and so
+did the bench (0.9831 samples per cycle), coverage and both mutant scores on
+the patched RTL (27 of 30 and 20 of 20).
+
+Worst slack in ps, release 2.1 (its record run) against the trial, in
+sign-off:
+
+=====  ======  =================  ===============
+Mode   Corner  Setup              Hold
+=====  ======  =================  ===============
+func   SS      22.6 / 24.1        16.5 / 17.3
+func   TT      152.7 / 151.6      12.2 / 11.6
+func   FF      209.4 / 209.1      6.7 / 6.8
+shift  SS      3583.0 / 3549.9    16.5 / 17.3
+shift  TT      3760.7 / 3738.6    12.2 / 11.6
+shift  FF      3862.0 / 3846.8    6.7 / 6.8
+=====  ======  =================  ===============
+
+Sign-off's core clock skew is 39.1 ps on both layouts, and the power on the
+workload 112.34 mW on both. The stage took 753 s on eight threads, from an
+empty output folder to the views.
 
 Earlier runs on a layout with 100 clusters
 ------------------------------------------

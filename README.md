@@ -86,11 +86,14 @@ the output packer and a changed status flag in the frame control, about
 150 um away, read over the ring as `write_error`. On release 2.1's final
 database it used 17 spares at 5.5 to 20.0 um, added, removed, resized and
 moved no cell, and routed 38 touched nets, while the router also moved 68
-others, 18 of them clock nets. Its sign-off run (`signoff/eis_warp_2_1_trial.toml`)
-ended in **SIGNOFF FAIL** on one check, electrical: the 150 um net to the
-frame control, driven by a spare NAND2, reaches 376 ps of slew at SS against
-320 ps. Setup, hold in both modes at SS, TT and FF, the frozen base layers
-and the equivalence passed. The stage's timing step now fails on that
+others, 18 of them clock nets. Its whole sign-off run
+(`signoff/eis_warp_2_1_trial.toml`) ended in **SIGNOFF FAIL** with 28
+checks passed. The electrical check failed: the 150 um net to the frame
+control, driven by a spare NAND2, reaches 376 ps of slew at SS against
+320 ps. The record check failed too, since the trial is not released and
+its figures are not recorded. Setup and hold in both modes at SS, TT and
+FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
+removed, resized or moved, 106 nets rerouted) and the equivalence passed. The stage's timing step now fails on that
 slew; splicing a spare buffer into such a net is proposed, not built.
 
 ### Release notes for integrators, 2.0 to 2.1
