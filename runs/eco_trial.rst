@@ -268,23 +268,23 @@ taken as ``flag_response_error``: all 16,697 points agreed on three draws of
 4,096 random patterns, from the final DEF and from the final netlist alike.
 The equivalence proofs gave:
 
-======================================================  ==================================
-Proof                                                   Result
-======================================================  ==================================
-Spare-cell synthesis against the patched RTL (eqcheck)  equivalent, 36 s
-Release 2.1's final netlist against its RTL (eqcheck)   equivalent, 41 s
-ECO's final netlist against the patched RTL (eqcheck)   inconclusive, no register relation
-Sign-off equiv, files.synth the spare-cell synthesis    ERROR, 397 of 14,768 undecided
-Sign-off equiv, files.synth the project's synthesis     pass, 6 of 6 items, 109 s and 461 s
-======================================================  ==================================
+==========================================================  ==================================
+Proof                                                       Result
+==========================================================  ==================================
+Spare-cell synthesis against the patched RTL (own proof)    equivalent, 36 s
+Release 2.1's final netlist against its RTL (own proof)     equivalent, 41 s
+ECO's final netlist against the patched RTL (own proof)     inconclusive, no register relation
+Sign-off equiv, files.synth the spare-cell synthesis        ERROR, 397 of 14,768 undecided
+Sign-off equiv, files.synth the project's synthesis         pass, 6 of 6 items, 109 s and 461 s
+==========================================================  ==================================
 
-The eqcheck proof of the ECO's netlist (``make eco-equivalence``) ended
+The project's equivalence proof of the ECO's netlist (``make eco-equivalence``) ended
 undecided after 5 minutes in every form we tried: with the hints of either
 synthesis, and on a copy whose used spare flop carries the register's name.
 It names the fill unit's ``axi_araddr`` registers as suspects, which the
 edits do not reach, and finds no trace. Sign-off's own proof of the same
 netlist against the project's synthesis of the patched RTL passes, so we
-take this as a limit of the eqcheck proof on this netlist, not a fault of
+take this as a limit of that proof on this netlist, not a fault of
 the patch. It stays open, and ``make eco`` leaves that proof out.
 
 Sign-off's own check first ran with ``files.synth`` set to the spare-cell
@@ -347,6 +347,6 @@ scratch DEF session, was not tried, so the router still moves some wires
 that the edits do not touch (68 nets on the final layout; 43 with the other
 nets held dont_touch, on the earlier layout). The dont_touch hold came into
 the stage (commit ``3c021d5``) after the run on the final layout and was
-not run on it. The eqcheck proof of the ECO's netlist stays undecided, and
+not run on it. The project's equivalence proof of the ECO's netlist stays undecided, and
 sign-off's equivalence check stands for it. The design review of the spares
 and the stage lists what the stage does not yet do.

@@ -206,7 +206,7 @@ Open, or judged in part:
   multiplexer for a new register behind a clock gate. The router moves
   some nets that the edits do not touch, clock nets among them, and the
   project's clock skew check times the tree on estimates, so it does not
-  see those moves. The eqcheck proof of an ECO's netlist ends undecided,
+  see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
   and sign-off's equivalence check stands for it. The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
