@@ -74,7 +74,11 @@ addressed ahead of their data, and at most 32 responses are outstanding.
 Bursts are written in output order. The address and data channels each carry
 at most one transfer every other cycle, well above the sample rate's need of
 one beat in eight cycles. ``axi_bready`` is always 1 outside reset. A response other than
-OKAY sets the ``write_error`` flag. A luma beat carries eight samples (byte
+OKAY sets the ``write_error`` flag. So does a response that arrives while no
+burst is waiting for one (a fault of the fabric). The engine takes such a
+response and leaves it out of its count of outstanding responses, so the
+frame goes on and ends as usual, and software finds ``write_error`` set in
+``STATUS`` after ``frame_done``. A luma beat carries eight samples (byte
 ``2i`` and ``2i+1`` hold sample ``i``) with all strobes set. A chroma beat
 carries four samples of its component, at bytes ``4i + 2k`` and
 ``4i + 2k + 1`` for component ``k`` (0 for Cb, 1 for Cr), with only those

@@ -540,7 +540,7 @@ Flag                    Set by
 ``overrun``             A tap row or column clamped into the window.
 ``matrix``              A clamped ``W``, a saturated ``x`` or ``y``, or a first row that would move up.
 ``read_error``          A read response other than OKAY. The data is used as delivered.
-``write_error``         A write response other than OKAY.
+``write_error``         A write response other than OKAY, or a response with no burst waiting for it.
 ``start_ignored``       ``frame_start`` while a frame is running.
 ======================  ==================================================================
 

@@ -172,6 +172,7 @@ module eis_warp #(
   logic        flag_sample_matrix;
   logic        flag_read_error;
   logic        flag_write_error;
+  logic        flag_response_error;
 
   frame_ctrl u_frame_ctrl (
     .clk                (core_clk),
@@ -213,7 +214,7 @@ module eis_warp #(
     .flag_overrun       (flag_overrun),
     .flag_matrix        (flag_row_matrix | flag_sample_matrix),
     .flag_read_error    (flag_read_error),
-    .flag_write_error   (flag_write_error),
+    .flag_write_error   (flag_write_error | flag_response_error),
     .core_running       (core_running),
     .core_set_waiting   (core_set_waiting),
     .core_flags         (core_flags)
@@ -481,7 +482,8 @@ module eis_warp #(
     .axi_bresp          (axi_bresp),
     .strip_samples_done (strip_samples_done),
     .write_idle         (write_idle),
-    .flag_write_error   (flag_write_error)
+    .flag_write_error   (flag_write_error),
+    .flag_response_error (flag_response_error)
   );
 
 endmodule

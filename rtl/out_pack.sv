@@ -42,7 +42,8 @@ module out_pack (
   // Status
   output logic         strip_samples_done,
   output logic         write_idle,
-  output logic         flag_write_error
+  output logic         flag_write_error,
+  output logic         flag_response_error
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -365,16 +366,24 @@ module out_pack (
     end
   end
 
-  // Write responses
+  // Write responses. A response that no burst is waiting for is left out of
+  // the count, which would otherwise wrap to 63 and stop the planner for good,
+  // and is reported as a write error instead.
+  logic response_expected;
+
+  assign response_expected = responses_due > {5'd0, response_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
       response_valid <= 1'b0;
       flag_write_error <= 1'b0;
+      flag_response_error <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
-      response_valid <= axi_bvalid && axi_bready;
+      response_valid <= axi_bvalid && axi_bready && response_expected;
       flag_write_error <= axi_bvalid && axi_bready && axi_bresp != 2'd0;
+      flag_response_error <= axi_bvalid && axi_bready && !response_expected;
     end
   end
 
