@@ -1,10 +1,11 @@
 # Metal-only ECO on a released final database, with spare cells only:
 #   make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER
-# ECO_BASE holds the final database (final.odb, final.def, final.spef), ECO_PATCH changes rtl/ in a copy,
-# and ECO_OUT receives the patched RTL, its synthesis, the edit list, the routed database, timing and views.
+# ECO_BASE holds the final database (final.odb, final.def, final.spef), ECO_PATCH changes rtl/ in a copy (left
+# empty, the copy is rtl/ as it stands), and ECO_OUT receives the RTL, its synthesis, the edit list, the routed
+# database, timing and views.
 
 ECO_BASE ?= build/eis_warp
-ECO_PATCH ?= eco/trial/response_count.patch
+ECO_PATCH ?=
 ECO_OUT ?= build/eco_trial
 ECO_REACH ?= 20
 # Synthesis keeps to the spares' masters, and to the flop that the spare scan flops stand for
@@ -16,11 +17,12 @@ ECO_WORK := $(ECO_OUT)/eco
 ECO_MODES := func shift
 ECO_CORNERS := ss tt ff
 
-.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-timing-bad eco-views eco-bad
+.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-mend eco-mend-timing \
+    eco-compare eco-timing eco-timing-bad eco-views eco-bad eco-slew-bad eco-hold-bad eco-gated-bad
 
 eco:
 	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
-	@$(MAKE) --no-print-directory eco-rtl eco-synth eco-patch eco-layout eco-compare eco-timing eco-views
+	@$(MAKE) --no-print-directory eco-rtl eco-synth eco-patch eco-layout eco-mend eco-compare eco-timing eco-views
 	@echo "eco: stage $$(( $$(date +%s) - $$(cat $(ECO_WORK)/started) )) s" | tee $(ECO_WORK)/run_time.txt
 
 # The patched RTL, and a design description that names it
@@ -28,7 +30,8 @@ eco-rtl:
 	@mkdir -p $(ECO_OUT)
 	@$(STAMP) $(ECO_OUT)/stamps/rtl.stamp --log $(ECO_OUT)/rtl.log --inputs $(DESIGN) $(RTL_FILES) $(ECO_PATCH) flow/eco_design.py \
 	    --outputs $(ECO_RTL) $(ECO_OUT)/design.json \
-	    -- 'rm -rf $(ECO_OUT)/rtl && cp -r rtl $(ECO_OUT)/ && patch -s -d $(ECO_OUT) -p1 --no-backup-if-mismatch <$(ECO_PATCH) && \
+	    -- 'rm -rf $(ECO_OUT)/rtl && cp -r rtl $(ECO_OUT)/ && \
+	    $(if $(ECO_PATCH),patch -s -d $(ECO_OUT) -p1 --no-backup-if-mismatch <$(ECO_PATCH) &&) \
 	    python3 flow/eco_design.py --design $(DESIGN) --folder $(ECO_OUT) --output $(ECO_OUT)/design.json'
 
 # Two syntheses of the patched RTL. The project's own gives files.synth for sign-off and the hints of the
@@ -43,15 +46,18 @@ eco-spare-synth: eco-rtl
 	    --outputs $(ECO_OUT)/spare_synth/synth.v --text "$(WEIGHT_BITS) $(LIB_FILES) $(ECO_CELLS)" \
 	    -- '$(call synthesize_only,$(ECO_OUT)/spare_synth,$(ECO_RTL),$(ECO_CELLS))'
 
-# Changed and new registers, their cones, and the spares that take them; fails naming a gate without a spare
+# Changed and new registers, their cones, and the spares that take them; fails naming a gate without a spare.
+# The layout step reads edits.txt, which starts as the patch's own list and which the mend step extends.
 eco_patch = python3 flow/eco_patch.py --netlist $(1) --def $(2)/final.def --liberty $(LIB_FILES) \
-    --lef $(SC_LEFS) $(MACRO_LEFS) --reach $(3) --edits $(4)/edits.txt --record $(4)/patch.rst --pins $(4)/pins.txt
+    --lef $(SC_LEFS) $(MACRO_LEFS) --reach $(3) --edits $(4)/patch_edits.txt --record $(4)/patch.rst \
+    --pins $(4)/patch_pins.txt
 eco-patch: eco-synth
 	@mkdir -p $(ECO_WORK)
 	@$(STAMP) $(ECO_OUT)/stamps/patch.stamp --log $(ECO_OUT)/logs/patch.log \
 	    --inputs $(ECO_OUT)/spare_synth/synth.v $(ECO_BASE)/final.def flow/eco_patch.py --text "$(ECO_REACH) $(LIB_FILES)" \
-	    --outputs $(ECO_WORK)/edits.txt $(ECO_WORK)/patch.rst \
-	    -- '$(call eco_patch,$(ECO_OUT)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
+	    --outputs $(ECO_WORK)/patch_edits.txt $(ECO_WORK)/patch_pins.txt $(ECO_WORK)/patch.rst \
+	    -- '$(call eco_patch,$(ECO_OUT)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK)) && \
+	    cp $(ECO_WORK)/patch_edits.txt $(ECO_WORK)/edits.txt && cp $(ECO_WORK)/patch_pins.txt $(ECO_WORK)/pins.txt'
 	@grep -E "^eco patch: (cone|compared|[0-9]+ spares)" $(ECO_OUT)/logs/patch.log
 
 # The edits on the base database, the touched nets routed again, extraction
@@ -65,6 +71,50 @@ eco-layout: eco-patch $(FAST_MACRO_LIBS)
 	    -- '$(call layout_corners,flow/eco.tcl,routed)'
 	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
 
+# Spare buffers into every touched net over the slew or capacitance limit at SS, on a failing setup path, or
+# whose pins span more than ECO_WIRE_BOUND, and spare delay cells in front of each patched pin under the hold
+# margin at FF. Each round lays the whole edit list out again from the base and times it at SS and FF in both
+# modes, for at most ECO_MEND_ROUNDS rounds after the first; the step fails naming what still violates.
+ECO_MEND_ROUNDS ?= 3
+ECO_WIRE_BOUND ?= 100
+ECO_DELAY_CHAIN ?= 4
+eco_mend = python3 flow/eco_mend.py --patch-edits $(ECO_WORK)/patch_edits.txt --patch-pins $(ECO_WORK)/patch_pins.txt \
+    --edits $(ECO_WORK)/edits.txt --pins $(ECO_WORK)/pins.txt --def $(ECO_OUT)/final.def --liberty $(LIB_FILES) \
+    --lef $(SC_LEFS) $(MACRO_LEFS) --reach $(ECO_REACH) --wire-bound $(ECO_WIRE_BOUND) --delay-chain $(ECO_DELAY_CHAIN) \
+    --folder $(ECO_WORK)/mend
+eco-mend: eco-layout
+	@$(STAMP) $(ECO_OUT)/stamps/mend.stamp --log $(ECO_OUT)/logs/mend.log \
+	    --inputs $(ECO_WORK)/patch_edits.txt $(ECO_WORK)/patch_pins.txt $(ECO_BASE)/final.odb $(ECO_BASE)/final.def \
+	    flow/eco_mend.py flow/eco_patch.py flow/eco.tcl flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    --text "$(LIB_FILES) $(ECO_REACH) $(ECO_WIRE_BOUND) $(ECO_DELAY_CHAIN) $(ECO_MEND_ROUNDS) $(ECO_HOLD_MARGIN)" \
+	    --outputs $(ECO_WORK)/mend.rst $(ECO_WORK)/edits.txt $(ECO_OUT)/final.odb \
+	    -- '$(eco_mend) --rounds $(ECO_MEND_ROUNDS) --record $(ECO_WORK)/mend.rst \
+	    --layout "$(MAKE) --no-print-directory eco-layout" \
+	    --timing "$(MAKE) --no-print-directory eco-mend-timing ECO_MEND_FOLDER={folder}"' \
+	    || { grep -h "^eco mend: FAILED" $(ECO_OUT)/logs/mend.log; exit 1; }
+	@grep -h "^eco mend: " $(ECO_OUT)/logs/mend.log
+
+# The mend's sessions: SS and FF in both modes, reporting their failures without stopping
+eco-mend-timing: ECO_MEND := 1
+eco-mend-timing:
+	@$(foreach mode,$(ECO_MODES),$(foreach corner,ss ff,\
+	    $(call eco_session,$(ECO_OUT),$(ECO_MEND_FOLDER),$(mode),$(corner),$(ECO_WORK)/pins.txt,$(ECO_WORK)/edits.txt) &&)) true
+
+# A touched net still over the slew limit with no round left must fail the mend, naming the net. The first
+# round of the trial, judged again with no round left, stands in for a bad input.
+eco-slew-bad:
+	$(call expect_failure,$(eco_mend) --review $(ECO_WORK)/mend/round_1 >$(ECO_WORK)/mend_slew_bad.log 2>&1)
+	@grep -E "^eco mend: FAILED: still violating .* net \S+ \(slew " $(ECO_WORK)/mend_slew_bad.log || \
+	    { tail -3 $(ECO_WORK)/mend_slew_bad.log; echo "$@: the mend failed without naming a net over the slew limit"; exit 1; }
+
+# A patched pin whose hold needs more delay cells than a chain may hold must fail the mend, naming the pin. The
+# mend's last round, judged again with a hold margin of 100 ps, stands in for a bad input.
+eco-hold-bad:
+	$(call expect_failure,$(eco_mend) --review $$(ls -d $(ECO_WORK)/mend/round_* | sort -t_ -k2 -n | tail -1) \
+	    --hold-margin 100 >$(ECO_WORK)/mend_hold_bad.log 2>&1)
+	@grep -E "^eco mend: FAILED: patched pin \S+: hold .* beyond the [0-9]+ allowed" $(ECO_WORK)/mend_hold_bad.log || \
+	    { tail -3 $(ECO_WORK)/mend_hold_bad.log; echo "$@: the mend failed without naming a patched pin"; exit 1; }
+
 # Cells, connections and wires against the base
 eco-compare: eco-layout
 	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
@@ -76,11 +126,12 @@ eco-compare: eco-layout
 ECO_HOLD_MARGIN ?=
 eco_session = mkdir -p $(2) && IN_DB=$(1)/final.odb IN_SPEF=$(1)/final.spef MODE=$(3) CORNER=$(4) \
     MODE_SDC=constraints/$(3).sdc CORNER_LIBS="$(subst _SS_,_$(VIEW_CORNER_$(4))_,$(LIB_FILES))" ECO_PINS=$(5) \
-    ECO_EDITS=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,flow/eco_timing.tcl,) >$(2)/$(3)_$(4).log
+    ECO_EDITS=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MEND=$(ECO_MEND) $(call layout,flow/eco_timing.tcl,) \
+    >$(2)/$(3)_$(4).log
 eco_timing = failed=0 && $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
     { $(call eco_session,$(1),$(2),$(mode),$(corner),$(3),$(4)) || failed=1; } &&)) test $$failed = 0
 eco_failures = { grep -h "^timing: FAILED" $(1)/*.log || tail -3 $(1)/*.log; exit 1; }
-eco-timing: eco-layout
+eco-timing: eco-mend
 	@$(STAMP) $(ECO_OUT)/stamps/timing_base.stamp --log $(ECO_OUT)/logs/timing_base.log \
 	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
 	    --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing_base/func_ss.log \
@@ -122,3 +173,14 @@ eco-bad:
 	    >$(ECO_BAD)/eco/patch.log 2>&1)
 	@grep -E "FAILED: no free spare within .* of gate " $(ECO_BAD)/eco/patch.log || \
 	    { tail -3 $(ECO_BAD)/eco/patch.log; echo "$@: the stage failed without naming a gate"; exit 1; }
+
+# A new register behind a clock gate must stop the patch step before any layout work, naming the register
+ECO_GATED_BAD := build/eco_gated_register
+eco-gated-bad:
+	@$(MAKE) --no-print-directory eco-spare-synth ECO_PATCH=tests/cases/eco_gated_register/waiting_replaced.patch \
+	    ECO_OUT=$(ECO_GATED_BAD)
+	@mkdir -p $(ECO_GATED_BAD)/eco
+	$(call expect_failure,$(call eco_patch,$(ECO_GATED_BAD)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),\
+	    $(ECO_GATED_BAD)/eco) >$(ECO_GATED_BAD)/eco/patch.log 2>&1)
+	@grep -E "FAILED: new register \S+ sits behind clock gate " $(ECO_GATED_BAD)/eco/patch.log || \
+	    { tail -3 $(ECO_GATED_BAD)/eco/patch.log; echo "$@: the stage failed without naming the register"; exit 1; }

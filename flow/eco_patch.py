@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import random
 import re
 import statistics
@@ -793,6 +794,14 @@ def run(arguments):
             cell_kind[register] = "flop"
         elif leaf == ("port", "ring_clk"):
             cell_kind[register] = "ring_flop"
+        elif leaf is not None and leaf[0] == "pin" and new.cells[new.instances[new.driver[clock][0]]["master"]].kind \
+                == "clock_gate":
+            # The spare flops are ungated leaves, so such a register needs D = enable ? D : Q from spare gates,
+            # which the stage does not build.
+            gate = new.driver[clock][0]
+            enable = new.instances[gate]["pins"].get("ENA")
+            raise PatchError(f"new register {register} sits behind clock gate {register_key(gate)} (enable {enable}), "
+                             "and the spare flops are ungated leaves; its hold multiplexer is not built")
         else:
             raise PatchError(f"new register {register} is clocked by {clock}, not by a clock port, "
                              "and no spare flop sits behind a clock gate")
@@ -905,27 +914,76 @@ def run(arguments):
             break
         place = updated
 
-    # Spares: the cell with the fewest ways left within reach chooses first, its best way with the nearest
-    # free spares. A few orders drawn at random follow if that leaves a cell without spares.
-    def options(name, taken, generator):
+    # Spares: the cell with the fewest ways left within reach chooses first. Of the spares within reach of
+    # its place, each way takes those with the least estimated wire: the star of its spares to the drivers
+    # of its inputs and to its loads, at the spares of cells already chosen and at the places of the others.
+    # A few orders drawn at random follow if that leaves a cell without spares.
+    fanout = {name: [] for name in movable}
+    for name in movable:
+        for pin, (kind, item) in inputs[name]:
+            if kind == "new":
+                fanout[item].append(("new", name))
+    for base_name, (kind, item) in root_loads.items():
+        if kind == "new":
+            instance = layout.instances[base_name]
+            fanout[item].append(("fixed", (instance["x"], instance["y"])))
+
+    def spare_place(spare_name):
+        return (free[spare_name]["x"], free[spare_name]["y"])
+
+    def input_point(source, here, result):
+        kind, item = source
+        if kind == "new":
+            return spare_place(result[item][0][-1]) if item in result else place[item]
+        if leaf_nets[item][0] is None:
+            return None
+        return leaf_position(item, here)
+
+    def load_points(name, result):
+        points = []
+        for kind, item in fanout[name]:
+            if kind == "fixed":
+                points.append(item)
+            elif item in result:
+                chosen = result[item][0]
+                points.append((sum(spare_place(spare)[0] for spare in chosen) / len(chosen),
+                               sum(spare_place(spare)[1] for spare in chosen) / len(chosen)))
+            else:
+                points.append(place[item])
+        return points
+
+    def way_wire(name, way, chosen, result):
+        total = 0.0
+        for index, (kinds, pin_map) in enumerate(way):
+            here = spare_place(chosen[index])
+            for pin, source in inputs[name]:
+                if pin in pin_map:
+                    point = input_point(source, here, result)
+                    if point is not None:
+                        total += distance(here, point)
+            total += sum(distance(here, spare_place(chosen[step])) for step in range(index) if f"_{step}" in pin_map)
+        output = spare_place(chosen[-1])
+        return total + sum(distance(output, point) for point in load_points(name, result))
+
+    def options(name, taken, result, generator):
         found = []
         for rank, way in enumerate(WAYS[cell_kind[name]]):
-            chosen = []
-            gaps = []
+            candidates = []
             for kinds, _ in way:
-                best = None
-                for spare_name, spare in free.items():
-                    if spare["kind"] not in kinds or spare_name in taken or spare_name in chosen:
-                        continue
-                    gap = distance(place[name], (spare["x"], spare["y"]))
-                    if gap <= arguments.reach and (best is None or gap < best[0]):
-                        best = (gap, spare_name)
-                if best is None:
-                    break
-                chosen.append(best[1])
-                gaps.append(best[0])
-            if len(chosen) == len(way):
-                found.append((rank + (generator.random() if generator else 0), max(gaps), chosen, way, gaps))
+                near = sorted((distance(place[name], spare_place(spare_name)), spare_name)
+                              for spare_name, spare in free.items()
+                              if spare["kind"] in kinds and spare_name not in taken)
+                candidates.append([spare_name for gap, spare_name in near if gap <= arguments.reach][:6])
+            best = None
+            for chosen in itertools.product(*candidates):
+                if len(set(chosen)) < len(chosen):
+                    continue
+                wire = way_wire(name, way, list(chosen), result)
+                if best is None or wire < best[0]:
+                    best = (wire, list(chosen))
+            if best is not None:
+                gaps = [distance(place[name], spare_place(spare_name)) for spare_name in best[1]]
+                found.append((rank + (generator.random() if generator else 0), best[0], best[1], way, gaps))
         return sorted(found, key=lambda option: option[:2])
 
     def assign(generator):
@@ -933,15 +991,15 @@ def run(arguments):
         result = {}
         pending = list(movable)
         while pending:
-            counts = {name: options(name, taken, generator) for name in pending}
+            counts = {name: options(name, taken, result, generator) for name in pending}
             order = sorted(pending, key=lambda item: (len(counts[item]), generator.random() if generator else item))
             name = order[0]
             if not counts[name]:
                 return None, name
-            rank, gap, chosen, way, gaps = counts[name][0]
+            rank, wire, chosen, way, gaps = counts[name][0]
             for spare_name in chosen:
                 taken[spare_name] = name
-            result[name] = (chosen, way, gaps, int(rank))
+            result[name] = (chosen, way, gaps, int(rank), wire)
             pending.remove(name)
         return result, None
 
@@ -975,7 +1033,7 @@ def run(arguments):
 
     internal = {}
     for name in movable:
-        chosen, way, gaps, rank = assignment[name]
+        chosen, way, gaps, rank, wire = assignment[name]
         if name in new_registers:
             output_net[name] = spares[chosen[0]]["pins"].get("QN")
             if output_net[name] is None:
@@ -1000,7 +1058,7 @@ def run(arguments):
     touched = set(output_net.values())
     eco_pins = []
     for name in movable:
-        chosen, way, gaps, rank = assignment[name]
+        chosen, way, gaps, rank, wire = assignment[name]
         for index, (spare_name, (kinds, pin_map)) in enumerate(zip(chosen, way)):
             spare = spares[spare_name]
             touched.add(low_nets[spare["cluster"]])
@@ -1020,6 +1078,23 @@ def run(arguments):
         eco_pins.append(f"{base_name}/D")
     touched.discard(None)
 
+    # Estimated wire of each new net: half-perimeter of its pins, and the star from its driver
+    net_pins = {}
+    for edit in edits:
+        if edit[0] == "connect" and edit[3].startswith("eco_"):
+            instance = spares.get(edit[1]) or layout.instances[edit[1]]
+            net_pins.setdefault(edit[3], []).append((edit[1], edit[2], (instance["x"], instance["y"])))
+    net_rows = []
+    for net in sorted(net_pins, key=lambda item: int(item.split("_")[1])):
+        pins = net_pins[net]
+        driver = [pin for pin in pins if pin[1] == OUTPUT_PIN][0]
+        loads = [pin for pin in pins if pin is not driver]
+        xs = [pin[2][0] for pin in pins]
+        ys = [pin[2][1] for pin in pins]
+        half_perimeter = max(xs) - min(xs) + max(ys) - min(ys)
+        star = sum(distance(driver[2], pin[2]) for pin in loads)
+        net_rows.append([net, f"{driver[0]}/{driver[1]}", str(len(loads)), f"{half_perimeter:.1f}", f"{star:.1f}"])
+
     with open(arguments.edits, "w") as handle:
         for edit in edits:
             handle.write(" ".join(edit) + "\n")
@@ -1037,21 +1112,28 @@ def run(arguments):
     rows = []
     used = 0
     for name in movable:
-        chosen, way, gaps, rank = assignment[name]
+        chosen, way, gaps, rank, wire = assignment[name]
         note = "" if rank == 0 else ("stands in" if len(chosen) == 1 else "chain of two")
         for spare_name, gap in zip(chosen, gaps):
             spare = spares[spare_name]
             rows.append([name, master_base(new.instances[name]["master"]), spare_name,
                          f"{place[name][0]:.1f}, {place[name][1]:.1f}", f"{spare['x']:.1f}, {spare['y']:.1f}",
-                         f"{gap:.1f}", note])
+                         f"{gap:.1f}", f"{wire:.1f}", note])
             used += 1
-    lines += table(["New cell", "Function", "Spare", "Place (um)", "Spare at (um)", "Distance (um)", "Note"], rows)
+    lines += table(["New cell", "Function", "Spare", "Place (um)", "Spare at (um)", "Distance (um)", "Wire (um)", "Note"],
+                   rows)
     lines += ["", f"Reach {arguments.reach:.1f} um. {used} spares used for {len(movable)} new cells, of {len(free)} free; "
-              f"{len(touched)} nets to reroute.", ""]
+              f"{len(touched)} nets to reroute. The wire is the estimate that chose the cell's spares.", ""]
+    lines += ["New nets", "~~~~~~~~", ""]
+    lines += table(["Net", "Driver", "Loads", "Half-perimeter (um)", "Star (um)"], net_rows)
+    lines += [""]
     with open(arguments.record, "w") as handle:
         handle.write("\n".join(lines))
     for row in rows:
-        log(f"{row[0]} ({row[1]}) on {row[2]}, {row[5]} um from its place {row[3]}{' (' + row[6] + ')' if row[6] else ''}")
+        log(f"{row[0]} ({row[1]}) on {row[2]}, {row[5]} um from its place {row[3]}, wire {row[6]} um"
+            f"{' (' + row[7] + ')' if row[7] else ''}")
+    for row in net_rows:
+        log(f"new net {row[0]} from {row[1]}, {row[2]} loads, half-perimeter {row[3]} um")
     log(f"{used} spares used for {len(movable)} new cells, {len(edits)} edits, {len(touched)} nets to reroute ({time.time() - started:.0f} s)")
 
 

@@ -39,7 +39,23 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# Nets along each failing setup path, for the mend step to buffer
+proc path_nets {path} {
+    set nets {}
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {[llength $net]} { lappend nets [get_full_name $net] }
+    }
+    return [lsort -unique $nets]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -slack_max $slack_limit] {
+    puts [format "timing: %s %s setup path to %s slack %.1f nets %s" $::env(MODE) $::env(CORNER) \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack] [path_nets $path]]
+}
+
 # Slack at the pins that the patch connected
+puts [format "timing: %s %s hold margin at patched pins %.1f ps at %s" $::env(MODE) $::env(CORNER) $pin_hold_limit \
+    $pin_hold_corner]
 set file [open $::env(ECO_PINS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
@@ -52,6 +68,24 @@ foreach name $names {
     if {$::env(CORNER) eq $pin_hold_corner && $hold < $pin_hold_limit} {
         lappend failures [format "hold slack %.1f ps at patched pin %s, under the margin of %.1f ps" $hold $name \
             $pin_hold_limit]
+    }
+
+    if {$::env(CORNER) eq $pin_hold_corner} {
+        # The load that the worst hold path through the pin reaches next, where a delay cell can go
+        set path [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1] 0]
+        set load ""
+        set points [get_property $path points]
+        for {set index 0} {$index < [llength $points]} {incr index} {
+            if {[get_full_name [get_property [lindex $points $index] pin]] ne [get_full_name $pin]} continue
+            if {[get_property $pin direction] eq "input"} {
+                set load [get_full_name $pin]
+            } elseif {$index + 1 < [llength $points]} {
+                set load [get_full_name [get_property [lindex $points [expr {$index + 1}]] pin]]
+            }
+            break
+        }
+        if {$load eq ""} { error "timing: no load found after patched pin $name on its worst hold path" }
+        puts [format "timing: %s %s hold path through %s to %s slack %.1f" $::env(MODE) $::env(CORNER) $name $load $hold]
     }
 }
 
@@ -78,9 +112,26 @@ if {$::env(CORNER) eq $electrical_corner} {
         }
     }
     puts "timing: $::env(MODE) $::env(CORNER) slew and capacitance checked on [llength $names] touched nets"
+
+    # Worst slew on the touched nets, for the record
+    set worst {0 "" ""}
+    foreach name $names {
+        foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+            set slew [get_property $pin slew_max]
+            if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin] $name] }
+        }
+    }
+    puts [format "timing: %s %s worst slew of touched nets %.1f ps at %s on net %s" $::env(MODE) $::env(CORNER) \
+        {*}$worst]
 }
 
 foreach failure $failures { puts "timing: FAILED $::env(MODE) $::env(CORNER) $failure" }
+
+# The mend step reads the failures from the log and repairs what it can, so its sessions end here
+if {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND) ne ""} {
+    puts "timing: $::env(MODE) $::env(CORNER) session done, [llength $failures] failures"
+    return
+}
 if {[llength $failures]} {
     error "timing: $::env(MODE) $::env(CORNER) [llength $failures] failures after the ECO, first: [lindex $failures 0]"
 }
