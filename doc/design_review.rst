@@ -750,9 +750,12 @@ The runs made for this review, all on copies:
        ``inv_b``, where ``ENA`` is the base net on the gate's ``ENA`` pin
        (enable or reset, so the reset still loads it). A changed gate
        enable, macro input or port takes its cone like a register's D.
-       Otherwise the specification says that such changes are refused.
-     - A patch case in ``tests/cases`` that adds one bit to a gated
-       group, through ``make eco`` and sign-off's equivalence check.
+       Made meanwhile: the patch script refuses such a register naming it,
+       its clock gate and the gate's enable net.
+     - ``make eco-gated-bad`` runs the patch step on
+       ``tests/cases/eco_gated_register``, which adds one bit to the frame
+       control's waiting set behind ``u_waiting_gate``, and must fail
+       naming the register.
    * - Hold at FF after a reroute. A used spare flop keeps its ungated
        leaf, up to 40.6 ps ahead of the registers around it, and the
        patch joins each input to the nearest copy of a base net, ahead of
@@ -768,11 +771,12 @@ The runs made for this review, all on copies:
        endpoint, and on a patched pin with less hold at FF than the
        flow's hold margin (10 ps), naming the pin. Each session lists all
        of its failures, and the step fails once every session has run.
-       Proposed: a hold pass that splices the nearest free ``delay``
-       spare, then ``buf``, then the inverter pair, in front of each such
-       pin within reach, and routes again. The ``delay`` spare stops
-       standing in for a buffer, and a load whose old path had hold
-       buffers takes the copy of the net behind them.
+       Made since: the mend step chains free ``delay`` spares (``buf``
+       standing in) within reach in front of the load that the worst hold
+       path through such a pin reaches next, and lays the ECO out again.
+       The mend never uses a ``delay`` spare as a buffer. Still proposed:
+       a load whose old path had hold buffers takes the copy of the net
+       behind them.
      - ``make eco-timing-bad`` times a routed ECO with the margin raised
        to 25 ps and must fail. On the trial patch routed on release 2.1's
        layout (133 clusters, 38 nets routed again) it fails in 9 s,
@@ -781,7 +785,12 @@ The runs made for this review, all on copies:
        patched-pin rule (hold +6.7 ps at FF, setup +16.7 ps at SS on the
        flow's timer). Once the hold pass is made, a patch case whose new
        register feeds a gated register's next state across 40 ps of skew
-       must fail ``make eco`` without the pass and pass with it.
+       must fail ``make eco`` without the pass and pass with it. With the
+       margin at 25 ps the mend put ``spare_080_delay`` in front of the
+       scan input that ``spare_080_flop/QN`` reaches and raised its hold
+       from 18.5 to 38.6 ps; ``make eco-hold-bad`` asks for 100 ps, which
+       needs more than four delay cells at one pin, and must fail naming
+       the pin.
    * - A long new net on a spare of the smallest drive. In the trial the
        flag crosses the die from the packer to the frame control on
        ``eco_3``, 199 um of M6 and M7 driven by ``spare_065_nand2``, and
@@ -793,14 +802,19 @@ The runs made for this review, all on copies:
      - Made: ``eco_timing.tcl`` reads the Liberty slew and capacitance
        limits on every net that the edit list creates or routes again,
        at SS in both modes, and fails naming each violating pin.
-       Proposed: the patch script splits a new net whose pins lie more
-       than 100 um apart with the free ``buf`` spare nearest its middle.
+       Made since: the mend step splices a free ``buf`` spare within
+       20 um of the route into every touched net over a limit, and into
+       every new net of the patch whose pins span more than 100 um, and
+       lays the ECO out again.
      - The timing step of the trial patch on release 2.1's layout now
        fails on this rule alone, with ``spare_031_ao22/A1`` on ``eco_3``
        (driven by ``spare_080_nand2``) at 360.8 ps against 320 ps at SS in
-       both modes, after checking 38 touched nets. Once the split is
-       made, the trial must end with no violator, and sign-off's
-       electrical check must pass on the trial's configuration.
+       both modes, after checking 38 touched nets. With the split,
+       ``spare_041_buf`` takes ``eco_3`` 110.7 um from its driver and the
+       worst slew of the touched nets falls to 216.7 ps; ``make
+       eco-slew-bad`` judges the unsplit layout with no round left and
+       must fail naming ``eco_3``. Sign-off's electrical check has not
+       been run on the mended layout.
    * - The clock layer rule after the ECO's routes. The router moves
        neighbours of the touched nets, clock nets among them: in the
        trial 28 clock nets got new wires, two core trunks and 26 roots of
@@ -877,11 +891,11 @@ The runs made for this review, all on copies:
      - ``make check-floorplan-final`` (16 chains of 621 to 948 flops).
 
 Four findings are real, and all lie in the ECO stage: a new register in a
-gated group, which the specification promises and the script refuses; hold
-after a reroute, which the stage now checks but cannot mend; long new nets
-on the smallest spares, which the trial shows over the slew limit and the
-stage now fails on; and the router's moves of clock nets, which the rules check passes but no
-skew check sees. The spare insertion itself needs no change. The stage
+gated group, which the specification promised and the script refused; hold
+after a reroute; long new nets on the smallest spares, which the trial
+showed over the slew limit; and the router's moves of clock nets, which the
+rules check passes but no skew check sees. The stage now mends the hold
+and the long nets from the spares, and refuses the gated register by name. The spare insertion itself needs no change. The stage
 should also run the own checks on its database. The integration notes
 already give release 2.1's chain lengths.
 

@@ -1021,7 +1021,8 @@ trunk layers and the SoC's clock layer rule stay as built. A new register
 behind a clock gate must take its enable as a hold multiplexer in front of
 the data input, never a new clock connection. Since the spare flop gives
 only ``QN``, that needs the cluster's ``ao22`` and both inverters
-(``D = ENA ? D : !QN``); the ECO stage does not yet build it.
+(``D = ENA ? D : !QN``). The ECO stage does not build it yet and stops at
+such a register, naming it and its clock gate.
 
 The gates are kept from every repair and recovery step (``dont_touch``
 from insertion: no sizing, buffering, removal or flavour swap), and the
@@ -1044,32 +1045,68 @@ gates, and fails beyond 20 um.
 The spares are inserted by the placement step after global placement, so
 the starting utilization counts them from the placed layout.
 
-The ECO stage (``make eco``) starts from a released build folder and a
-patch to the RTL, which it applies to a copy. It synthesizes the copy with
-only the spares' cell kinds and the design's flop, so that every new gate
-has a spare of its kind. It then compares the registers, clock-gate
-enables, macro inputs and output ports of the new netlist with the base's
-final netlist, by random simulation of both, and copies the fan-in cone of
-each register whose next state differs, by register name, down to
-registers, ports and nets that the base already carries. A change that
-reaches a clock gate's enable, a macro input or an output port other than
-through a register, or a new register behind a clock gate, stops the stage
-with its name, since no spare takes it (the design review lists the hold
-multiplexer for the last as a proposed fix). A copied gate whose function a base net already computes
-over the same leaves is replaced by that net, after a comparison that is
-exhaustive up to a set number of leaves and random beyond. Each new gate
-goes onto the nearest free spare of its kind within 20 um of the median of
-what it connects to. Where none is free, the stage takes a stated stand-in
-or a chain of two spares (a NAND2 as an OAI21 with its A inputs joined, or
-as an AO22 and an inverter; a NOR2 as an AOI21, or as an AO22 and an
-inverter; an inverter as a NOR2 or XNOR2 with one input tied low), and it
-fails, naming the gate, when no spare or stand-in lies within reach. The layout step makes the
-connections by editing the database, destroys the wires of the touched
-nets, and routes them again, and the stage then proves that no cell was
-added, removed, resized or moved, fill included. It extracts the result,
-times both modes at SS, TT and FF, and writes the GDS and the views. The
-timing step fails on a negative setup or hold slack in either mode at any
-corner, on a patched pin with less than the flow's 10 ps hold margin at FF,
-and on a slew or capacitance violation of a touched net at SS. It cannot
-mend them yet: splicing a spare delay cell in front of a short path and a
-spare buffer into a long new net are proposed in the design review.
+The ECO stage (``make eco``) starts from a released build folder and the
+RTL to be built on it: ``rtl/`` as it stands, or a copy changed by a patch.
+It synthesizes the RTL with only the spares' cell kinds and the design's
+flop, so that every new gate has a spare of its kind. It then compares the
+registers, clock-gate enables, macro inputs and output ports of the new
+netlist with the base's final netlist, by random simulation of both, and
+copies the fan-in cone of each register whose next state differs, by
+register name, down to registers, ports and nets that the base already
+carries. A change that reaches a clock gate's enable, a macro input or an
+output port other than through a register, or a new register behind a
+clock gate, stops the stage with its name, since no spare takes it. A copied gate whose function a base net already
+computes over the same leaves is replaced by that net, after a comparison
+that is exhaustive up to a set number of leaves and random beyond.
+
+Each new cell is given a place at the median of what it connects to, and
+the cells then take spares one at a time, the one with the fewest choices
+left first. A cell takes, of the spares of its kind within 20 um of its
+place, those that give the least estimated wire: the star length from the
+spares to the drivers of its inputs and to its loads, counted at the spares
+of cells already mapped, at the registers and at the nearest buffered copy
+of each base net. Where no spare of its kind is free, it takes a stated
+stand-in or a chain of two spares (a NAND2 as an OAI21 with its A inputs
+joined, or as an AO22 and an inverter; a NOR2 as an AOI21, or as an AO22
+and an inverter; an inverter as a NOR2 or XNOR2 with one input tied low),
+and the stage fails, naming the gate, when no spare or stand-in lies within
+reach. The patch record gives each new net's estimated wire (half-perimeter
+and star).
+
+The layout step makes the connections by editing the database, destroys
+the wires of the touched nets and routes them again, and proves that no
+cell was added, removed, resized or moved, fill included. The mend step
+then times the result at SS and FF in both modes and mends it from the
+spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Found on the layout
+     - Mend
+   * - A touched net over the slew or capacitance limit at SS, or on a path
+       with negative setup slack
+     - A spare ``buf`` (or an ``ao22`` with its A inputs joined) within
+       20 um of the net's route, which takes the loads nearer to it than to
+       the driver
+   * - A new net of the patch whose pins span more than 100 um
+       (half-perimeter)
+     - The same, before any violation is seen
+   * - A patched pin with less than the flow's 10 ps of hold at FF in
+       either mode
+     - Spare ``delay`` cells (``buf`` stands in) within 20 um, chained in
+       front of the load that the worst hold path through the pin reaches
+       next, one for each 15 ps missing and at most four a pin
+
+A spliced buffer moves only loads that the ECO connected, so a base net
+keeps its own loads on its own driver. The ``delay`` spares are kept for
+hold and never stand in for a buffer. Each round lays the whole edit list
+out again from the base, and the step allows three rounds after the first.
+It fails, naming the net or pin, when something still violates after them,
+when a pin would need more than four delay cells, or when no spare lies
+within reach. The stage then extracts the result, times both modes at SS,
+TT and FF, and writes the GDS and the views. The timing step fails on a
+negative setup or hold slack in either mode at any corner, on a patched pin
+with less than the flow's 10 ps hold margin at FF, and on a slew or
+capacitance violation of a touched net at SS.

@@ -78,7 +78,7 @@ use more spares than the clusters near its logic hold (about ten gates and
 one flop each), and a timing repair is limited to the spare buffers and
 delay cells. The spare flops are ungated leaves of the core tree, so a new
 register behind a clock gate needs its enable built from spare gates, which
-the stage does not yet build.
+the stage does not yet build: it stops at such a register and names it.
 
 The stage's trial (`runs/eco_trial.rst`, not released) fixes a write
 response that no burst is waiting for: a new flag register and 12 gates in
@@ -93,8 +93,13 @@ control, driven by a spare NAND2, reaches 376 ps of slew at SS against
 320 ps. The record check failed too, since the trial is not released and
 its figures are not recorded. Setup and hold in both modes at SS, TT and
 FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
-removed, resized or moved, 106 nets rerouted) and the equivalence passed. The stage's timing step now fails on that
-slew; splicing a spare buffer into such a net is proposed, not built.
+removed, resized or moved, 106 nets rerouted) and the equivalence passed.
+
+The stage now mends such faults itself (`runs/eco_mend.rst`). It chooses
+each gate's spare by the estimated wire of its nets, then times the routed
+result and splices spare buffers into touched nets that are long or over a
+limit, and spare delay cells in front of patched pins short of hold, laying
+the whole edit list out again from the base each round.
 
 ### Release notes for integrators, 2.0 to 2.1
 
