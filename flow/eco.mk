@@ -71,6 +71,36 @@ eco-layout: eco-patch $(FAST_MACRO_LIBS)
 	    -- '$(call layout_corners,flow/eco.tcl,routed)'
 	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
 
+# Cells, connections and wires against the base
+eco-compare: eco-layout
+	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
+	    --output $(ECO_WORK)/compare.txt
+
+# Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
+# sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default
+# the flow's), and on a slew or capacitance violator among the touched nets at SS.
+ECO_HOLD_MARGIN ?=
+eco_session = mkdir -p $(2) && IN_DB=$(1)/final.odb IN_SPEF=$(1)/final.spef MODE=$(3) CORNER=$(4) \
+    MODE_SDC=constraints/$(3).sdc CORNER_LIBS="$(subst _SS_,_$(VIEW_CORNER_$(4))_,$(LIB_FILES))" ECO_PINS=$(5) \
+    ECO_EDITS=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MEND=$(ECO_MEND) $(call layout,flow/eco_timing.tcl,) \
+    >$(2)/$(3)_$(4).log
+eco_timing = failed=0 && $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+    { $(call eco_session,$(1),$(2),$(mode),$(corner),$(3),$(4)) || failed=1; } &&)) test $$failed = 0
+eco_failures = { grep -h "^timing: FAILED" $(1)/*.log || tail -3 $(1)/*.log; exit 1; }
+eco-timing: eco-mend
+	@$(STAMP) $(ECO_OUT)/stamps/timing_base.stamp --log $(ECO_OUT)/logs/timing_base.log \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing_base/func_ss.log \
+	    -- '$(call eco_timing,$(ECO_BASE),$(ECO_WORK)/timing_base,,)'
+	@$(STAMP) $(ECO_OUT)/stamps/timing.stamp --log $(ECO_OUT)/logs/timing.log \
+	    --inputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef $(ECO_WORK)/pins.txt $(ECO_WORK)/edits.txt \
+	    flow/eco_timing.tcl flow/backend_settings.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    --text "$(LIB_FILES) $(ECO_HOLD_MARGIN)" --outputs $(ECO_WORK)/timing/func_ss.log \
+	    -- '$(call eco_timing,$(ECO_OUT),$(ECO_WORK)/timing,$(ECO_WORK)/pins.txt,$(ECO_WORK)/edits.txt)' \
+	    || $(call eco_failures,$(ECO_WORK)/timing)
+	@grep -h "^timing: .* wns" $(ECO_WORK)/timing_base/*.log | sed 's/^timing:/before:/'
+	@grep -h "^timing: " $(ECO_WORK)/timing/*.log | sed 's/^timing:/after:/'
+
 # Spare buffers into every touched net over the slew or capacitance limit at SS, on a failing setup path, or
 # whose pins span more than ECO_WIRE_BOUND, and spare delay cells in front of each patched pin under the hold
 # margin at FF. Each round lays the whole edit list out again from the base and times it at SS and FF in both
@@ -114,36 +144,6 @@ eco-hold-bad:
 	    --hold-margin 100 >$(ECO_WORK)/mend_hold_bad.log 2>&1)
 	@grep -E "^eco mend: FAILED: patched pin \S+: hold .* beyond the [0-9]+ allowed" $(ECO_WORK)/mend_hold_bad.log || \
 	    { tail -3 $(ECO_WORK)/mend_hold_bad.log; echo "$@: the mend failed without naming a patched pin"; exit 1; }
-
-# Cells, connections and wires against the base
-eco-compare: eco-layout
-	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
-	    --output $(ECO_WORK)/compare.txt
-
-# Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
-# sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default
-# the flow's), and on a slew or capacitance violator among the touched nets at SS.
-ECO_HOLD_MARGIN ?=
-eco_session = mkdir -p $(2) && IN_DB=$(1)/final.odb IN_SPEF=$(1)/final.spef MODE=$(3) CORNER=$(4) \
-    MODE_SDC=constraints/$(3).sdc CORNER_LIBS="$(subst _SS_,_$(VIEW_CORNER_$(4))_,$(LIB_FILES))" ECO_PINS=$(5) \
-    ECO_EDITS=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MEND=$(ECO_MEND) $(call layout,flow/eco_timing.tcl,) \
-    >$(2)/$(3)_$(4).log
-eco_timing = failed=0 && $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
-    { $(call eco_session,$(1),$(2),$(mode),$(corner),$(3),$(4)) || failed=1; } &&)) test $$failed = 0
-eco_failures = { grep -h "^timing: FAILED" $(1)/*.log || tail -3 $(1)/*.log; exit 1; }
-eco-timing: eco-mend
-	@$(STAMP) $(ECO_OUT)/stamps/timing_base.stamp --log $(ECO_OUT)/logs/timing_base.log \
-	    --inputs $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
-	    --text "$(LIB_FILES)" --outputs $(ECO_WORK)/timing_base/func_ss.log \
-	    -- '$(call eco_timing,$(ECO_BASE),$(ECO_WORK)/timing_base,,)'
-	@$(STAMP) $(ECO_OUT)/stamps/timing.stamp --log $(ECO_OUT)/logs/timing.log \
-	    --inputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef $(ECO_WORK)/pins.txt $(ECO_WORK)/edits.txt \
-	    flow/eco_timing.tcl flow/backend_settings.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
-	    --text "$(LIB_FILES) $(ECO_HOLD_MARGIN)" --outputs $(ECO_WORK)/timing/func_ss.log \
-	    -- '$(call eco_timing,$(ECO_OUT),$(ECO_WORK)/timing,$(ECO_WORK)/pins.txt,$(ECO_WORK)/edits.txt)' \
-	    || $(call eco_failures,$(ECO_WORK)/timing)
-	@grep -h "^timing: .* wns" $(ECO_WORK)/timing_base/*.log | sed 's/^timing:/before:/'
-	@grep -h "^timing: " $(ECO_WORK)/timing/*.log | sed 's/^timing:/after:/'
 
 # A patched pin under the hold margin at FF must fail the ECO's timing, naming the pin. The trial's least
 # hold there is 18.9 ps, so a margin of 25 ps stands in for a bad input, timed in the func session at FF.

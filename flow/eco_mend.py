@@ -454,9 +454,17 @@ def run(arguments):
     started = time.time()
     mend = Mend(arguments)
 
-    # Judge one round that already ran, with no round left
+    # Judge one round that already ran, with no round left, on the edit list that it laid out
     if arguments.review:
-        mend.review(arguments.review, 0, 0)
+        if not os.path.exists(os.path.join(arguments.review, "edits.txt")):
+            raise MendError(f"{arguments.review} holds no edit list")
+        edits, reroutes = read_edits(os.path.join(arguments.review, "edits.txt"))
+        if edits[:len(mend.patch_edits)] != mend.patch_edits:
+            raise MendError(f"the edit list of {arguments.review} does not start with the patch's")
+        mend.edits = edits[len(mend.patch_edits):]
+        mend.reroutes = reroutes
+        match = re.search(r"round_(\d+)/?$", arguments.review)
+        mend.review(arguments.review, int(match.group(1)) if match else 1, 0)
         log(f"{arguments.review}: nothing to mend")
         return
 
@@ -471,6 +479,7 @@ def run(arguments):
             if result.returncode:
                 raise MendError(f"round {round_number}: '{command}' failed with exit code {result.returncode}")
         shutil.copy(arguments.def_file, os.path.join(folder, "final.def"))
+        shutil.copy(arguments.edits, os.path.join(folder, "edits.txt"))
         try:
             changed = mend.review(folder, round_number, arguments.rounds + 1 - round_number)
         except MendError as error:
