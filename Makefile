@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/unit_benches.mk
 -include flow/spares.mk
 -include flow/eco.mk
+-include flow/base.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-final check-floorplan-bad \
