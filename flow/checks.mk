@@ -6,7 +6,6 @@ CHECKS := $(BUILD)/checks
 STAGES := place cts route final
 NETLIST ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(BUILD)/$(stage).v)))
 LAYOUT_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(BUILD)/$(stage).def)))
-CLOCK_DB ?= $(or $(lastword $(wildcard $(foreach stage,$(filter-out place,$(STAGES)),$(BUILD)/$(stage).odb))),$(BUILD)/place.odb)
 FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
 CELL_LEFS := $(SC_LEFS) $(MACRO_LEFS)
 PADDED := $(BUILD)/soc_rules/padded_masters.tcl
@@ -80,17 +79,33 @@ outline-bad:
 	$(call expect_failure,$(call outline_check,tests/cases/outline_bad/floorplan.def))
 	$(call expect_failure,$(call outline_check,$(FLOORPLAN_DEF),tests/cases/outline_bad/floorplan.def))
 
-# Core clock skew and insertion delay at each corner, one corner a session
+# Core clock skew and insertion delay at each corner, one corner a session, on the final layout's extracted
+# wires (CLOCK_PARASITICS=estimated times the same layout on placement estimates, for comparison)
+CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(basename $(CLOCK_DB)).spef
+CLOCK_PARASITICS ?= extracted
+CLOCK_ARRIVALS ?=
 CORNERS := SS TT FF
 clock_skew = status=0; for corner in $(CORNERS); do \
-    CORNER=$$corner CORNER_LIBS="$(subst _SS_,_$${corner}_,$(LIB_FILES))" CLOCK_DB=$(1) SDC=constraints/func.sdc \
+    CORNER=$$corner CORNER_LIBS="$(subst _SS_,_$${corner}_,$(LIB_FILES))" CLOCK_DB=$(1) CLOCK_SPEF=$(2) \
+    CLOCK_PARASITICS=$(3) CLOCK_ARRIVALS=$(if $(4),$(4)_$${corner}.txt) SDC=constraints/func.sdc \
     LEFS="$(TECH_LEF) $(CELL_LEFS)" \
     $(call layout_check,flow/check_clock_skew.tcl) 2>&1 | grep "^clock skew:\|^\[ERROR\|^Error" ; \
     [ $${PIPESTATUS[0]} -eq 0 ] || status=1; done; exit $$status
 clock-skew:
-	@bash -c '$(call clock_skew,$(CLOCK_DB))'
+	@bash -c '$(call clock_skew,$(CLOCK_DB),$(CLOCK_SPEF),$(CLOCK_PARASITICS),$(CLOCK_ARRIVALS))'
+
+# One branch of a small tree behind a long wire in the SPEF, the same layout with that branch left out of the
+# SPEF, and the layout without its SPEF. Each must fail for its own reason.
+CLOCK_BAD := tests/cases/clock_skew_bad
+CLOCK_BAD_LOG := $(CHECKS)/clock_skew_bad.log
+clock_skew_bad = $(call expect_failure,bash -c '$(call clock_skew,$(CLOCK_BAD)/layout.def,$(1),extracted,)' >$(CLOCK_BAD_LOG)); \
+    cat $(CLOCK_BAD_LOG); grep -q "$(2)" $(CLOCK_BAD_LOG) || { echo "$@: the check failed for another reason"; exit 1; }
 clock-skew-bad:
-	$(call expect_failure,bash -c '$(call clock_skew,tests/cases/clock_skew_bad/layout.def)')
+	@mkdir -p $(CHECKS)
+	$(call clock_skew_bad,$(CLOCK_BAD)/layout.spef,^clock skew: FAIL SS: skew [0-9.]* ps over 80$$)
+	$(call clock_skew_bad,$(CLOCK_BAD)/layout_east_missing.spef,^clock skew: FAIL SS: 1 clock nets have no parasitics)
+	$(call clock_skew_bad,$(CLOCK_BAD)/missing.spef,missing SPEF)
 
 # LEF abstract: pins on their edges in order, supplies, reserved tracks clear
 ABSTRACT_LEF ?= $(BUILD)/views/$(TOP).lef

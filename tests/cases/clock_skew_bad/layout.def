@@ -11,7 +11,9 @@ ROW ROW_3 asap7sc7p5t 0 1890 FS DO 370 BY 1 STEP 54 0 ;
 ROW ROW_4 asap7sc7p5t 0 2160 N DO 370 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 0 2430 FS DO 370 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 0 2700 N DO 370 BY 1 STEP 54 0 ;
-COMPONENTS 70 ;
+COMPONENTS 72 ;
+    - clkbuf_west BUFx4_ASAP7_75t_L + PLACED ( 17280 1080 ) N ;
+    - clkbuf_east BUFx4_ASAP7_75t_L + PLACED ( 17280 1620 ) N ;
     - flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
     - flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 2700 1080 ) N ;
     - flop_2 SDFHx1_ASAP7_75t_L + PLACED ( 4320 1080 ) N ;
@@ -89,7 +91,9 @@ PINS 1 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 1000 42 ) N ;
 END PINS
-NETS 1 ;
-    - core_clk ( PIN core_clk ) ( flop_0 CLK ) ( flop_1 CLK ) ( flop_2 CLK ) ( flop_3 CLK ) ( flop_4 CLK ) ( flop_5 CLK ) ( flop_6 CLK ) ( flop_7 CLK ) ( flop_8 CLK ) ( flop_9 CLK ) ( flop_10 CLK ) ( flop_11 CLK ) ( flop_12 CLK ) ( flop_13 CLK ) ( flop_14 CLK ) ( flop_15 CLK ) ( flop_16 CLK ) ( flop_17 CLK ) ( flop_18 CLK ) ( flop_19 CLK ) ( flop_20 CLK ) ( flop_21 CLK ) ( flop_22 CLK ) ( flop_23 CLK ) ( flop_24 CLK ) ( flop_25 CLK ) ( flop_26 CLK ) ( flop_27 CLK ) ( flop_28 CLK ) ( flop_29 CLK ) ( flop_30 CLK ) ( flop_31 CLK ) ( flop_32 CLK ) ( flop_33 CLK ) ( flop_34 CLK ) ( flop_35 CLK ) ( flop_36 CLK ) ( flop_37 CLK ) ( flop_38 CLK ) ( flop_39 CLK ) ( flop_40 CLK ) ( flop_41 CLK ) ( flop_42 CLK ) ( flop_43 CLK ) ( flop_44 CLK ) ( flop_45 CLK ) ( flop_46 CLK ) ( flop_47 CLK ) ( flop_48 CLK ) ( flop_49 CLK ) ( flop_50 CLK ) ( flop_51 CLK ) ( flop_52 CLK ) ( flop_53 CLK ) ( flop_54 CLK ) ( flop_55 CLK ) ( flop_56 CLK ) ( flop_57 CLK ) ( flop_58 CLK ) ( flop_59 CLK ) ( flop_60 CLK ) ( flop_61 CLK ) ( flop_62 CLK ) ( flop_63 CLK ) ( flop_64 CLK ) ( flop_65 CLK ) ( flop_66 CLK ) ( flop_67 CLK ) ( flop_68 CLK ) ( flop_69 CLK ) + USE CLOCK ;
+NETS 3 ;
+    - core_clk ( PIN core_clk ) ( clkbuf_west A ) ( clkbuf_east A ) + USE CLOCK ;
+    - clk_west ( clkbuf_west Y ) ( flop_0 CLK ) ( flop_1 CLK ) ( flop_2 CLK ) ( flop_3 CLK ) ( flop_4 CLK ) ( flop_10 CLK ) ( flop_11 CLK ) ( flop_12 CLK ) ( flop_13 CLK ) ( flop_14 CLK ) ( flop_20 CLK ) ( flop_21 CLK ) ( flop_22 CLK ) ( flop_23 CLK ) ( flop_24 CLK ) ( flop_30 CLK ) ( flop_31 CLK ) ( flop_32 CLK ) ( flop_33 CLK ) ( flop_34 CLK ) ( flop_40 CLK ) ( flop_41 CLK ) ( flop_42 CLK ) ( flop_43 CLK ) ( flop_44 CLK ) ( flop_50 CLK ) ( flop_51 CLK ) ( flop_52 CLK ) ( flop_53 CLK ) ( flop_54 CLK ) ( flop_60 CLK ) ( flop_61 CLK ) ( flop_62 CLK ) ( flop_63 CLK ) ( flop_64 CLK ) + USE CLOCK ;
+    - clk_east ( clkbuf_east Y ) ( flop_5 CLK ) ( flop_6 CLK ) ( flop_7 CLK ) ( flop_8 CLK ) ( flop_9 CLK ) ( flop_15 CLK ) ( flop_16 CLK ) ( flop_17 CLK ) ( flop_18 CLK ) ( flop_19 CLK ) ( flop_25 CLK ) ( flop_26 CLK ) ( flop_27 CLK ) ( flop_28 CLK ) ( flop_29 CLK ) ( flop_35 CLK ) ( flop_36 CLK ) ( flop_37 CLK ) ( flop_38 CLK ) ( flop_39 CLK ) ( flop_45 CLK ) ( flop_46 CLK ) ( flop_47 CLK ) ( flop_48 CLK ) ( flop_49 CLK ) ( flop_55 CLK ) ( flop_56 CLK ) ( flop_57 CLK ) ( flop_58 CLK ) ( flop_59 CLK ) ( flop_65 CLK ) ( flop_66 CLK ) ( flop_67 CLK ) ( flop_68 CLK ) ( flop_69 CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
