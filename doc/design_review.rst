@@ -817,11 +817,15 @@ The runs made for this review, all on copies:
        layout the trial moved 18 clock nets, the trunk
        ``clknet_2_3__f_core_clk`` among them. ``make clock-skew
        CLOCK_DB=`` the ECO's database read the release's 74.6 ps at SS,
-       but it times the tree on placement estimates, so it cannot see
+       but it timed the tree on placement estimates, so it could not see
        these moves; sign-off's clocks and slack checks on the trial, on
-       its extraction, passed.
+       its extraction, passed. Made since: ``make clock-skew`` times the
+       final database on its extracted SPEF and fails without one. On
+       the trial it reads release 2.1's 70.9 ps of skew at SS, and the
+       3,512 pins below the moved trunk arrive 0.15 to 1.92 ps earlier.
      - ``make eco-compare`` on the trial (28 clock nets, 0 allowed);
-       ``make clock-skew BUILD=`` the ECO's folder.
+       ``make clock-skew CLOCK_DB=`` the ECO's database, and
+       ``make clock-skew-bad`` (``runs/clock_skew_2_1.rst``).
    * - The reserved M6 and M7 tracks after the ECO's routes.
      - high
      - None needed. The tracks are obstructions in the database, which
@@ -880,8 +884,8 @@ Four findings are real, and all lie in the ECO stage: a new register in a
 gated group, which the specification promises and the script refuses; hold
 after a reroute, which the stage now checks but cannot mend; long new nets
 on the smallest spares, which the trial shows over the slew limit and the
-stage now fails on; and the router's moves of clock nets, which the rules check passes but no
-skew check sees. The spare insertion itself needs no change. The stage
+stage now fails on; and the router's moves of clock nets, which the rules check passes and
+the skew check, now on extracted wires, measures but does not judge pair by pair. The spare insertion itself needs no change. The stage
 should also run the own checks on its database. The integration notes
 already give release 2.1's chain lengths.
 

@@ -120,7 +120,9 @@ tree paths over the models' transition range, as ``make views-compare``
 reads them (Timing model changes of release 2.1, ``runs/views_2_1_vs_2_0.rst``),
 so they span more than the 20 ps edge of release 1.1's table below. On the
 registers and macros themselves, with the constraints' port driver,
-``make clock-skew`` reads 220.2 to 294.8 ps at SS on release 2.1's layout.
+``make clock-skew`` reads 208.9 to 279.8 ps at SS on release 2.1's layout,
+on its extracted wires (220.2 to 294.8 ps on the placement estimates that
+the check used before).
 Release 1.2's models gave 162.9 to 292.4 ps for the core clock at SS.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)

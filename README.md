@@ -145,7 +145,7 @@ matrix table on top of their Liberty power).
 | Spare cells | at least 1% of the routed standard-cell area; every register within 20 um of a cluster with a flop and eight gates | 1.75%; worst 14.46 um, mean 8.53 um | met | record (`make spare-reach`) |
 | Outline | release 1.0's die, 2:1, 48% starting utilization | 312.120 x 156.060 um (48,709.4 um2), frozen to release 1.2's; 48.08% starting utilization with the spares | met | record |
 | SLVT share | at most 28% | 3.5% of the routed cells | met | record (own check) |
-| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS | met | record (own check) |
+| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS on placement estimates; 70.9 ps, 208.9 to 279.8 ps on the extracted wires | met | record (own check); `runs/clock_skew_2_1.rst` |
 | Above-leaf clock wire on M6 and M7 | at least 95% | 97.7% of 12,093 um | met | record (own check) |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds, spares included | met | record (own check) |
 | Scan | 16 chains, full scan | 16 chains of at most 948 flops, spare flops included, flushed | met | record (own check) |
@@ -204,9 +204,11 @@ Open, or judged in part:
   hold and slew, but mends none of them: the hold pass with spare delay
   cells and the buffer split of long nets are proposed, as is the hold
   multiplexer for a new register behind a clock gate. The router moves
-  some nets that the edits do not touch, clock nets among them, and the
-  project's clock skew check times the tree on estimates, so it does not
-  see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
+  some nets that the edits do not touch, clock nets among them. The
+  project's clock skew check now times the tree on the extracted wires:
+  on the trial it reads release 2.1's skew and insertion, and finds the
+  3,512 pins below one moved trunk clocked up to 1.9 ps earlier
+  (`runs/clock_skew_2_1.rst`). The project's equivalence proof of an ECO's netlist ends undecided,
   and sign-off's equivalence check stands for it. The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
