@@ -1073,3 +1073,73 @@ corner, on a patched pin with less than the flow's 10 ps hold margin at FF,
 and on a slew or capacitance violation of a touched net at SS. It cannot
 mend them yet: splicing a spare delay cell in front of a short path and a
 spare buffer into a long new net are proposed in the design review.
+
+Spare placement for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's clusters stand on a lattice that covers the rows evenly,
+whether registers stand there or not, and every cluster holds the same
+mix of small gates. Release 2.2 and any later metal-only fix keep them as they
+are, since the base layers are frozen. The next full layout should place
+them by need. ``make spare-density`` measures where the spares stand on a
+final DEF (``SPARE_DEF``). Given the patch step's record of an ECO on the
+same layout (``SPARE_PATCH_RECORD``), it also groups the new cells by
+place and sets the gates that each group needed against the spares within
+20 um of it. On release 2.1's final layout and its trial ECO (Trial
+metal-only ECO on release 2.1) it gives:
+
+=====================================================  =====================================================
+Figure                                                 Release 2.1 and its trial ECO
+=====================================================  =====================================================
+Clusters with no functional register within 20 um      39 of 133 (468 spares, 52.3 um2), 35 of them east of
+                                                       x = 228 um, where placement left the core empty
+Registers within 20 um of a cluster                    none for 39 clusters, 1 to 99 for 16, 100 to 399 for
+                                                       37, 400 or more for 41 (median 175, most 1,141)
+Registers per cluster within their reach, by unit      fill unit 97.5, row setup 95.8, line cache 81.7,
+                                                       frame control 33.6, packer 29.0
+Clusters within reach of a register, on average        2.47 within 20 um of the core edge, 2.27 inside
+Trial, packer group: NAND2 and NOR2 needed             5 and 6, with an inverter and a flop (13 new cells)
+Trial, packer group: NAND2 and NOR2 within 20 um       2 and 3, among 27 spares of clusters 080, 083, 084
+Trial, packer group: spares used                       15, of which 8 stand in for a NAND2 or NOR2 or form
+                                                       a chain of two
+Trial, slew at SS on the long net ``eco_3``            376 ps at ``spare_031_ao22/A1`` in sign-off (361 ps
+                                                       in the flow's timer) against 320 ps, driven by
+                                                       ``spare_080_nand2`` (NAND2x1)
+The same net on a NAND2x1p5 or a NAND2x2 driver        252 and 221 ps in the flow's timer, on the trial's
+                                                       extracted wires with only the driver swapped
+=====================================================  =====================================================
+
+The next layout should change three things.
+
+Clusters are placed by register density. The spares go in after global
+placement, so the registers' places are known when the sites are chosen.
+A lattice site with no register within 20 um is dropped, and the sites are
+spread in proportion to the registers, about one for every 110 of them
+(14,683 registers over 133 clusters). On release 2.1 this moves the 39 clusters
+from the empty east into the fill unit, the row setup and the line cache,
+which have the most registers per cluster. Every register must still lie
+within 20 um of a cluster with a flop and eight gates (``make
+spare-reach``).
+
+The edge units get a richer mix. The packer, the fill unit and the ring
+node sit at the pins, so the core edge cuts the 20 um diamond around their
+logic. Registers at the edge do not have fewer clusters in reach than those
+inside (2.47 against 2.27 on average), but a fix there is dense: the trial's packer group needed five NAND2 and six
+NOR2 gates where two and three stood. The 34 clusters within reach of
+those units' registers that lie within 20 um of the edge should hold three
+NAND2 and three NOR2 each. The trial's group would then have found about
+six and nine within reach, and no stand-in. This costs 11.9 um2.
+
+Long nets get higher-drive spares. A fix that carries a flag across the
+die, as the trial did, must drive about 200 um of wire from one spare. In
+every cluster the buffer becomes a ``BUFx4``, and one NAND2 and one NOR2
+become ``NAND2x2`` and ``NOR2x2``. This costs 19.4 um2. The ECO stage must
+then take the x2 masters as kinds of their own, in its spare-cell synthesis
+and its patch step, and put a long net on the x2 gate or on the cluster's
+``BUFx4`` spliced in near its middle.
+
+Together the last two changes take 31.3 um2. The 39 clusters that now
+stand out of reach of every register hold 52.3 um2, so moving them pays for
+both and leaves about 21 um2 (some 15 clusters) for the densest units. The
+spare area then stays at release 2.1's 182.8 um2, 1.75% of the
+standard-cell area.
