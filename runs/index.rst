@@ -58,6 +58,7 @@ Row queue bound, vertical downscale        RTL bench  --        --        --    
 Release 2.1, whole run with --record       final      +22.6     0         +6.7   0         0    10,469      release_2_1.rst
 Trial ECO on release 2.1 (not released)    eco        +24.1     0         +6.8   --        --   --          eco_trial.rst
 Release 2.1 and trial, skew on extraction  final      --        --        --     --        --   --          clock_skew_2_1.rst
+Release 2.1, spare density and the trial   final      --        --        --     --        --   --          spare_density_2_1.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
