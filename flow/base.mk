@@ -41,3 +41,4 @@ base-check-bad:
 	$(call expect_failure,$(call base_check,$(BASE_BAD)) >$(BASE_BAD)/check.log 2>&1)
 	@grep -q "final DEF digest" $(BASE_BAD)/check.log && grep -q "eis_warp_func_ss.lib differs" $(BASE_BAD)/check.log || \
 	    { cat $(BASE_BAD)/check.log; echo "$@: the check did not name both faults"; exit 1; }
+OWN_CHECKS += base-check-bad
