@@ -43,6 +43,7 @@ include tools/tools.mk
 -include flow/baseline.mk
 -include flow/release_compare.mk
 -include flow/unit_benches.mk
+-include flow/ring_clock.mk
 -include flow/spares.mk
 -include flow/eco.mk
 -include formal/model.mk
