@@ -777,6 +777,76 @@ clock inputs is above the leaves. Each crossing is a four-phase handshake
 with held data or a single-bit synchronizer, and its timing is bounded by a
 maximum delay of one core period.
 
+Ring clock
+~~~~~~~~~~
+
+The ring clock runs at 5 ns, and the ring domain and its ports are timed at
+that period alone. The crossings to the core allow a wider range, which the
+integration may use once the ring domain is timed at the period it wants.
+The limits below are in core periods, so they hold for either grade.
+
+==================================  ============  ==========  ===========
+Limit                               Core periods  At 800 ps   At 943.4 ps
+==================================  ============  ==========  ===========
+Shortest ring period                1             0.8 ns      0.943 ns
+Longest ring period                 15            12.0 ns     14.15 ns
+Steady clock after a core reset     24            19.2 ns     22.6 ns
+==================================  ============  ==========  ===========
+
+From the fall of ``core_rst_n`` until 24 core cycles after its rise, the
+ring clock keeps one period: it neither pauses nor changes its period.
+Outside that window it may stop for any time and change its period within
+the limits. A ring reset counts ring edges, so a pause during it only makes
+it longer.
+
+All three limits come from one property of the table write crossing. The
+core raises the acknowledge on the done pulse of a macro write while the
+request is up, and does not ask whose copy that write carried. A copy can
+wait behind a run of row setup reads for up to 16 cycles, so its write is
+done at most 18 core cycles after the core took it. Every rule below keeps
+the next request from reaching the core inside that time, or keeps the core
+from taking the old request again after the ring has moved on.
+
+*Shortest period.* A ring reset can drop a request that the core has
+already taken. The core takes it at most two core edges after
+``ring_rst_n`` falls, since the port's synchronizer then stops it, so the
+old write is done within 20 core periods of the fall. The next request
+needs the 16 ring cycles of the reset, two more edges of the reset
+synchronizer, the write and the launch, and one core edge of its
+synchronizer: about 20 ring periods and one core period. At one core period
+the request comes a core cycle after the old done pulse. At 0.8 core
+periods it can meet it, and the new table write is acknowledged before its
+own macro write; if row setup reads then hold that write, the ring reads
+the crossing idle while the word is not yet in the table. At one core
+period or more the ring's synchronizers also have at least the resolution
+time of the core's.
+
+*Longest period.* A core reset of the minimum 16 core cycles holds the
+core's reset flag low for 16 core cycles, and the ring must sample it at
+least once, so that ``STATUS`` bit 4 shows the reset and ``COMMIT`` and
+``TABLE_WRITE`` are refused during it. With one core period of spread in
+the crossing's delay, a ring period of 15 core periods always has an edge
+inside the pulse. A steady ring clock slower than that loses no table word,
+but a core reset can pass unseen, and ``COMMIT`` or ``TABLE_WRITE`` then
+returns done while the core is in reset.
+
+*Pauses.* The ring drops its request two ring edges after its first
+synchronizer flop takes the acknowledge. If a core reset clears the
+acknowledge between those two edges, the ring reads the crossing idle at
+once, while the core may leave its reset before it sees the request fall.
+It then takes the old request again. With the ring slow across the reset
+and fast after it, two things can follow. The ring writes the staging word
+for the next table write, and the core copies it into the old word; or the
+next request arrives while the old word's repeated write waits behind
+reads, and that write's done pulse acknowledges the new request early. For
+the core to leave its reset in time, the ring periods around the reset must
+add up to more than the reset (about 17 core periods); for the next request
+to meet the repeated write, the three periods after it must be shorter than
+the 18 cycles of that write. A steady period cannot do both. The window
+ends 24 core cycles after the rise of ``core_rst_n``: three edges of the
+reset synchronizer and the 18 cycles of a repeated write, with three to
+spare.
+
 Clock gating
 ~~~~~~~~~~~~
 
