@@ -222,11 +222,10 @@ Resets
 
 Each domain has its own reset. A reset is taken into its domain through three
 synchronizer stages, at assertion and at release, so it acts three clock
-edges after the port changes. Clocks must run during reset, and the ring
-clock keeps a steady period from the fall of ``core_rst_n`` until 24 core
-cycles after its rise; its shortest and longest periods are given in the
-specification (Ring clock). In scan mode the
-ports drive the resets directly.
+edges after the port changes. Clocks must run during reset. The ring clock's
+shortest and longest periods, and the time around a core reset in which it
+must not pause or change its period, are given in the specification (Ring
+clock). In scan mode the ports drive the resets directly.
 
 =================  ==========================  ==============================================================
 Reset              Minimum length              What it does
