@@ -565,6 +565,14 @@ Known gaps
   with the same word would go unseen.
 - The busy checks on the ring rely on the synchronizers taking longer than
   the four ring cycles to the next packet.
+- The table crossing unit bench waits for an idle crossing on ``STATUS``
+  bit 2, which is commit busy, where table busy is bit 3. Its wait is
+  therefore a fixed 8 ring cycles and its check of a crossing that stays
+  busy cannot fire. At its ring periods of 5 ns and more the 8 cycles cover
+  a table write held by reads, and below about 2.3 ns they do not, which
+  made it report a lost word at 1.3 ns (``runs/ring_clock_range.rst``).
+  The bench is locked, so the ring clock bench and the copy of ``make
+  ring-clock-loss`` carry the check on bit 3.
 - Both resets are swept by ring cycles, so about one core cycle in five of a
   commit is hit, and they are not swept through a table write.
 - The reset sweeps find the crossing's cycles from the port timing and the
@@ -859,4 +867,41 @@ Trial patch         Both frames end in 33,330 cycles with the exact output; ``ST
 The target takes about 2.5 minutes, most of it the two builds. An extra
 response while a burst is outstanding is not tested, since the trial
 counts it in place of that burst's own.
+
+Release 2.2
+-----------
+
+Ring clock
+~~~~~~~~~~
+
+The ring clock bench (``tb/ring_clock_unit_tb.sv``) holds the table write
+crossing to the ring clock's range in the specification (Ring clock). It
+runs ``cfg_regs`` and ``matrix_table`` with their reset synchronizers, like
+the table crossing bench, and sets the core and ring periods, pauses of the
+ring clock away from core resets, ring periods stretched across a core
+reset, a speed-up of the ring some cycles after each core reset, ring
+resets after a share of the table writes, and the gap between runs of row
+setup reads, all from plusargs. Half of the core resets come right after a
+ring edge that takes the acknowledge. It fails on three rules:
+
+- the acknowledge rises only when the macro holds the staged word;
+- when the ring reads the crossing idle, the table write that last returned
+  done is in the macro, unless a ring reset met it in flight, which may
+  complete or drop it;
+- every core reset shows in ``STATUS`` bit 4 before the ring leaves it.
+
+``make ring-clock`` runs 46 seeded runs inside the range, at one and at 15
+core periods, at 1.3 ns and at 5 ns, with pauses of 1 us and with a
+speed-up 24 cycles after each core reset, for both grades, and all pass.
+``make ring-clock-bad`` runs 13 just beyond the bounds, and each fails as
+its case names: early acknowledges at 0.8 core periods with ring resets,
+unseen core resets at 17 core periods, lost words with pauses across a core
+reset or a speed-up 2 or 4 cycles after it, and the table request mutant at
+a steady 1.3 ns. The cases are in ``tests/cases/ring_clock/runs.json`` and
+the results in ``runs/ring_clock_range.rst``.
+
+With the range stated, the table request mutant (``table_seen`` never set)
+is separated by a steady ring clock of 1.0 to 1.3 ns, inside the crossings'
+range but below the 5 ns at which the ring domain is timed. The sign-off
+command counts no unit bench, so it still lists the mutant as a survivor.
 

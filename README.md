@@ -218,18 +218,26 @@ Open, or judged in part:
   extraction, since the kit has no LVS deck. The kit has no antenna rules.
 - Slack at the SRAM pins, the static drop and the power are estimates, as
   marked above.
+- The specification now bounds the ring clock (Ring clock): one to 15 core
+  periods, and one steady period from the fall of `core_rst_n` to 24 core
+  cycles after its rise; outside that window it may pause. The ring domain
+  itself is timed at 5 ns only. The word that the exploratory 1.3 ns runs
+  reported lost was a check made too early: the table crossing bench waits
+  for an idle crossing on the commit busy bit, not the table busy bit, and
+  the word landed 1.52 ns after the check (`make ring-clock-loss`,
+  `runs/ring_clock_range.rst`). `make ring-clock` passes 46 seeded runs
+  inside the range, and `make ring-clock-bad` fails 13 just beyond it as
+  named. Beyond the range a ring reset at 0.8 core periods, or a pause
+  across a core reset, lets the done pulse of an older macro write
+  acknowledge a new table write, or lets the core copy the next write's
+  data into the old word.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
-  is caught by the table crossing unit bench only with a ring period
-  stretched across a core reset (20 to 21.75 core periods, then 5 ns); a
-  ring clock of any steady rate, 6.25 to 40 core periods in the bench,
-  leaves it equivalent (`runs/table_seen_ring_clock.rst`). The
-  specification states the ring clock at 5 ns and says nothing on a ring
-  clock that pauses or changes rate. The crossing proof stays undecided
-  (`runs/table_crossing_proof.rst`).
-- A ring clock far faster than the stated one lost one table word in two of
-  three exploratory runs of 2,000 table writes at 1.3 ns (1.62 core
-  periods), and none from 1.5 ns up. Those runs were not kept, the cause
-  was not found, and the specification gives no shortest ring period.
+  is caught by a steady ring clock of 1.0 to 1.3 ns (`make
+  ring-clock-bad`), inside the crossings' range but below the ring domain's
+  timed 5 ns, and by the table crossing unit bench with a ring period
+  stretched across a core reset (`runs/table_seen_ring_clock.rst`). The
+  sign-off command counts neither bench, and the crossing proof stays
+  undecided (`runs/table_crossing_proof.rst`).
 - The sign-off command's mutant score counts no unit bench, so survivors
   caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
   count as survivors there, and one proved equivalent (`make
@@ -267,6 +275,7 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make views` | the hand-off views from the final database |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.1's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
+| `make ring-clock`, `make ring-clock-bad`, `make ring-clock-loss` | the table write crossing inside the ring clock's range and just beyond it; the exploratory 1.3 ns run replayed with its early check and with the table busy bit |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
 | `make bench-eco-trial` | the trial ECO's bench case on this RTL, where it must fail, and on the copy with the trial's patch, where it must pass |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
