@@ -87,9 +87,9 @@ Clocks and resets
 
 ``core_clk`` runs at 1.25 GHz (1.06 GHz in release 1.2) and ``ring_clk`` at 200 MHz, asynchronous to
 each other. Both must run while their resets are asserted. The ring clock
-may be gated or slowed while the core runs, but not around a core reset,
-and it must not run faster than the core clock; the specification gives the
-limits (Ring clock). The ring domain is timed at 5 ns alone, so a faster
+may be gated, or moved to another period within its limits, while the core
+is out of reset, but not around a core reset, and it must never run faster
+than the core clock. The specification gives the limits (Ring clock). The ring domain is timed at 5 ns alone, so a faster
 ring clock needs it timed again at that period. ``core_rst_n`` is
 also ARESETn of both AXI ports: the fabric bridge must reset its engine-side
 ports with it, because a bridge left running would deliver the remaining
