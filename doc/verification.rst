@@ -893,7 +893,7 @@ ring edge that takes the acknowledge. It fails on three rules:
 ``make ring-clock`` runs 46 seeded runs inside the range, at one and at 15
 core periods, at 1.3 ns and at 5 ns, with pauses of 1 us and with a
 speed-up 24 cycles after each core reset, for both grades, and all pass.
-``make ring-clock-bad`` runs 13 just beyond the bounds, and each fails as
+``make ring-clock-bad`` runs 12 just beyond the bounds, and each fails as
 its case names: early acknowledges at 0.8 core periods with ring resets,
 unseen core resets at 17 core periods, lost words with pauses across a core
 reset or a speed-up 2 or 4 cycles after it, and the table request mutant at

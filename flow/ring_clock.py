@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the ring clock cases on the ring clock unit bench: every case inside the ring clock's range must pass,
-and every case just beyond it, or on a mutant, must fail with the failures that it names."""
+"""Runs the ring clock cases: those inside the range must pass, those beyond it fail as they name."""
 
 import argparse
 import json

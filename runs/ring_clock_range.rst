@@ -136,7 +136,7 @@ Table request mutant, steady     800    1.3 ns          1      15 early acknowle
 ===============================  =====  ==============  =====  ==============================================
 
 ``make ring-clock`` passes 46 of 46 runs and ``make ring-clock-bad`` finds
-13 of 13 failing as named. Sweeps outside the targets put the edges where
+12 of 12 failing as named. Sweeps outside the targets put the edges where
 the derivation puts them: with a ring reset after every write, early
 acknowledges at 0.80 and 0.85 core periods and none at 0.90, 0.95, 1.00 and
 1.05 (eight seeds each, both grades); core resets unseen from 17 core

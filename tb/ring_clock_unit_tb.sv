@@ -1,6 +1,4 @@
-// Table write crossing (cfg_regs and matrix_table) under a ring clock of any period, with pauses, core and ring
-// resets and row setup reads. A table write that returned done must be in the macro when the ring next reads the
-// crossing idle, and its acknowledge must not rise before the macro write.
+// Table write crossing under ring clocks of any period, pause and speed-up, with core and ring resets
 module ring_clock_unit_tb;
   localparam int READ_RUN = 16;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -57,9 +55,9 @@ module ring_clock_unit_tb;
   logic [255:0] tab_rd_data;
 
   // Clocks
-  // The first ring edge lies 269 ps before the second core edge, so with even periods in ps the two clocks never
-  // share an edge. Edges that meet anyway are counted and fail the run. A ring period is stretched by adding to
-  // its low phase: stretch_left periods of stretch_ns each.
+  // The first rising ring edge lies 269 ps before the first rising core edge, so with even periods in ps the ring
+  // rises on odd picoseconds and the core on even ones. Edges that meet anyway are counted and fail the run. A ring
+  // period is stretched by adding to its low phase: stretch_left periods of stretch_ns each.
   int  stretch_left = 0;
   real stretch_ns = 0.0;
   bit  pausing = 1'b0;

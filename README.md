@@ -226,7 +226,7 @@ Open, or judged in part:
   for an idle crossing on the commit busy bit, not the table busy bit, and
   the word landed 1.52 ns after the check (`make ring-clock-loss`,
   `runs/ring_clock_range.rst`). `make ring-clock` passes 46 seeded runs
-  inside the range, and `make ring-clock-bad` fails 13 just beyond it as
+  inside the range, and `make ring-clock-bad` fails 12 just beyond it as
   named. Beyond the range a ring reset at 0.8 core periods, or a pause
   across a core reset, lets the done pulse of an older macro write
   acknowledge a new table write, or lets the core copy the next write's
