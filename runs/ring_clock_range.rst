@@ -144,6 +144,14 @@ periods, none at 16; a speed-up 2 or 8 cycles after a core reset fails, one
 16 or more cycles after passes; one stretched period fails from 18 core
 periods and two from 10 each.
 
+At the stated 5 ns the window rule was not needed in these runs: one or two
+ring periods of 10 to 24 core periods across a core reset, with 5 ns before
+and after, gave no failure on four seeds at either grade. The copy of the
+next write's data needs a ring period under two core periods after the
+pause, and the early acknowledge three periods within the 18 cycles of the
+repeated write, which 5 ns misses at 800 ps (6.25 core periods) and only
+just meets at 943.4 ps (5.3).
+
 The table request mutant (``table_seen`` never set), which no steady ring
 period of 6.25 to 40 core periods separated, gives early acknowledges at
 steady periods of 1.0 to 1.3 ns and none from 1.6 ns up. Those periods lie
