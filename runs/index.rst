@@ -59,6 +59,7 @@ Release 2.1, whole run with --record       final      +22.6     0         +6.7  
 Trial ECO on release 2.1 (not released)    eco        +24.1     0         +6.8   --        --   --          eco_trial.rst
 Release 2.1 and trial, skew on extraction  final      --        --        --     --        --   --          clock_skew_2_1.rst
 Release 2.1, spare density and the trial   final      --        --        --     --        --   --          spare_density_2_1.rst
+Ring clock range, lost word at 1.3 ns      RTL bench  --        --        --     --        --   --          ring_clock_range.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
