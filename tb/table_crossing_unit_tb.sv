@@ -114,7 +114,7 @@ module table_crossing_unit_tb;
   endtask
 
   function automatic bit table_busy();
-    return reg_addr == ADDR_STATUS && reg_rdata[2];
+    return reg_addr == ADDR_STATUS && reg_rdata[3];
   endfunction
 
   // The host retries a write that returns busy, and gives up after a limit
