@@ -565,14 +565,6 @@ Known gaps
   with the same word would go unseen.
 - The busy checks on the ring rely on the synchronizers taking longer than
   the four ring cycles to the next packet.
-- The table crossing unit bench waits for an idle crossing on ``STATUS``
-  bit 2, which is commit busy, where table busy is bit 3. Its wait is
-  therefore a fixed 8 ring cycles and its check of a crossing that stays
-  busy cannot fire. At its ring periods of 5 ns and more the 8 cycles cover
-  a table write held by reads, and below about 2.3 ns they do not, which
-  made it report a lost word at 1.3 ns (``runs/ring_clock_range.rst``).
-  The bench is locked, so the ring clock bench and the copy of ``make
-  ring-clock-loss`` carry the check on bit 3.
 - Both resets are swept by ring cycles, so about one core cycle in five of a
   commit is hit, and they are not swept through a table write.
 - The reset sweeps find the crossing's cycles from the port timing and the

@@ -20,9 +20,9 @@ ring-clock-bad: $(CELL_MODELS)
 OWN_CHECKS += ring-clock ring-clock-bad
 
 # The exploratory run that lost a table word at 1.3 ns, on a copy of the table crossing bench with the patch beside
-# the case: one steady ring period, 2,000 table writes, seed 2. With the bench's own wait for an idle crossing,
-# which reads STATUS bit 2 (commit busy), it must report word 55 and then find it written with STATUS bit 3 set at
-# the check. With the wait on bit 3 (table busy) the same run must pass.
+# the case: one steady ring period, 2,000 table writes, seed 2. With the wait for an idle crossing on STATUS bit 2
+# (commit busy), as the bench had it then, it must report word 55 and then find it written with STATUS bit 3 set
+# at the check. With the wait on bit 3 (table busy), as the bench has it now, the same run must pass.
 LOSS_BENCH := build/ring_clock_loss
 LOSS_PATCH := tests/cases/ring_clock_loss/table_crossing_unit_tb.patch
 LOSS_FILES := rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/models/fakeram7_64x256.sv rtl/sram_64x256.sv \

@@ -37,9 +37,9 @@ below about 2.3 ns (2.9 core periods), so the 5 ns runs of the bench were
 never near it. In scratch runs of the same bench (seeds 1 to 3, 0.9 to
 2.3 ns, not kept) it reported a word at 1.0, 1.1, 1.2 and 1.3 ns in 7 of 39
 runs, and none of the 12 runs at 1.0 to 1.3 ns did with the wait on bit 3.
-The same wrong bit means that the bench's "stays busy" check can never fire
-(Known gaps in the verification plan). The bench is locked, so the copy
-carries the fix.
+The same wrong bit meant that the bench's "stays busy" check could never
+fire. The bench now reads bit 3 in both places, and ``make ring-clock-loss``
+puts bit 2 back in a copy to show the false report.
 
 What limits the ring clock
 --------------------------
