@@ -62,6 +62,14 @@ equivalence = python3 tools/eqcheck_job.py --folder $(1)/run --reference $(1)/re
 # True when the equivalence log $(1) ends in a proven difference, not a time-out or a crash
 equivalence_differs = grep "Verdict: NOT-EQUIVALENT" $(1)
 
+# The cone netlists $(2) (golden) and $(3) proved equal output by output, in the folder $(1)
+equivalence_cones = python3 tools/eqcheck_cone_job.py --folder $(1) --golden $(2) --netlist $(3) --lib $(LIB_FILES) \
+    --threads $(THREADS) && cd "$$(realpath $(1))" && eqcheck --config job.yaml
+# Passes only when the report in the folder $(1) has every point proved and the run's exit status $(2) is 0.
+# Lines start with the label $(3); the reference $(4), if given, names the golden's registers.
+equivalence_points = python3 tools/eqcheck_points.py --report $(1)/report.json --exit-code $(2) --label $(3) \
+    $(if $(4),--reference $(4))
+
 # The tools that the flow needs on PATH
 FLOW_TOOLS := gatesyn laypnr eqcheck openroad klayout
 check-tools:
