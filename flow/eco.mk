@@ -102,10 +102,8 @@ eco-timing-bad: eco-layout
 	@grep -E "^timing: FAILED func ff hold slack .* at patched pin " $(ECO_WORK)/timing_bad/func_ff.log || \
 	    { tail -3 $(ECO_WORK)/timing_bad/func_ff.log; echo "$@: the step failed without naming a patched pin"; exit 1; }
 
-# The ECO's final netlist against the patched RTL, as the main flow proves its own. Not part of make eco:
-# on the trial the proof ends undecided, where the same proof on the base layout passes in under a minute.
-eco-equivalence: eco-layout
-	@$(MAKE) --no-print-directory -o final BUILD=$(ECO_OUT) DESIGN=$(ECO_OUT)/design.json equivalence-final
+# The ECO's final netlist against the patched RTL and its synthesis (make eco-equivalence), and its bad input
+include flow/eco_equiv.mk
 
 # GDS and hand-off views of the ECO's database, by the main flow's own targets on the ECO's folder. The
 # final stage is taken as made (-o), so that nothing before it runs there.
