@@ -64,10 +64,10 @@ def main():
     diagnosis = report.get("diagnosis", {})
     for point in diagnosis.get("open", []):
         print(f"{label}: undecided {named(str(point), words)}")
-    undecided = re.search(r"not decided: (.*)$", report.get("hints", ""))
+    undecided = re.search(r"(\d+) compare points are not decided: (.*)$", report.get("hints", ""))
     if undecided:
-        for point in undecided.group(1).split(","):
-            print(f"{label}: undecided by the synthesis hints: {named(point.strip(), words)}")
+        points = ", ".join(named(point.strip(), words) for point in undecided.group(2).split(","))
+        print(f"{label}: {undecided.group(1)} points undecided by the synthesis hints, among them {points}")
     for suspect in diagnosis.get("suspects", [])[:4]:
         print(f"{label}: suspect {suspect.get('cell')} ({suspect.get('type')}) net {suspect.get('net')}")
     sys.exit(1)
