@@ -67,7 +67,8 @@ def main():
     undecided = re.search(r"(\d+) compare points are not decided: (.*)$", report.get("hints", ""))
     if undecided:
         points = ", ".join(named(point.strip(), words) for point in undecided.group(2).split(","))
-        print(f"{label}: {undecided.group(1)} points undecided by the synthesis hints, among them {points}")
+        count = int(undecided.group(1))
+        print(f"{label}: {count} point{'' if count == 1 else 's'} undecided by the synthesis hints, among them {points}")
     for suspect in diagnosis.get("suspects", [])[:4]:
         print(f"{label}: suspect {suspect.get('cell')} ({suspect.get('type')}) net {suspect.get('net')}")
     sys.exit(1)
