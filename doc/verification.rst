@@ -860,3 +860,27 @@ The target takes about 2.5 minutes, most of it the two builds. An extra
 response while a burst is outstanding is not tested, since the trial
 counts it in place of that burst's own.
 
+Proof of an ECO's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-equivalence ECO_OUT=FOLDER`` proves the ECO's final netlist in
+two parts. First, the next-state cone of each register that the patch
+changed or added is cut out of the final netlist and out of the project's
+synthesis of the patched RTL, down to the registers, ports and macros
+around it, and the two sets of cones are proved equal output by output,
+with the registers around them matched by name. Then the whole netlist is
+proved against the patched RTL, as ``make equivalence-final`` proves a
+release, on a copy whose used spare flops carry the instance names of the
+registers that they hold. Without those names the proof ends undecided.
+The target passes only when every point of both proofs is compared and
+proved equal. A point that differs fails it with the register's name, and
+so does an undecided one. The trial takes about a minute and a half on
+four threads (3 cone outputs and 2,584 points of the whole netlist).
+
+``make eco-equivalence-bad`` swaps two inputs of the first patched spare
+gate whose function that changes (on the trial ``spare_031_ao22``, A1 and
+B1) in a copy of the final netlist, and must fail naming the register
+whose next state differs (``u_frame_ctrl.core_flags[3]``). The whole proof
+on such a copy ends undecided rather than different, which is why the cones
+are proved first.
+

@@ -268,24 +268,30 @@ taken as ``flag_response_error``: all 16,697 points agreed on three draws of
 4,096 random patterns, from the final DEF and from the final netlist alike.
 The equivalence proofs gave:
 
-==========================================================  ==================================
-Proof                                                       Result
-==========================================================  ==================================
-Spare-cell synthesis against the patched RTL (own proof)    equivalent, 36 s
-Release 2.1's final netlist against its RTL (own proof)     equivalent, 41 s
-ECO's final netlist against the patched RTL (own proof)     inconclusive, no register relation
-Sign-off equiv, files.synth the spare-cell synthesis        ERROR, 397 of 14,768 undecided
-Sign-off equiv, files.synth the project's synthesis         pass, 6 of 6 items, 109 s and 461 s
-==========================================================  ==================================
+===============================================================  ===================================
+Proof                                                            Result
+===============================================================  ===================================
+Spare-cell synthesis against the patched RTL (own proof)         equivalent, 36 s
+Release 2.1's final netlist against its RTL (own proof)          equivalent, 41 s
+ECO's final netlist against the patched RTL (own proof)          inconclusive, no register relation
+The same on the final layout's trial (``make eco-equivalence``)  equivalent: cones 1 s, whole 39 s
+Sign-off equiv, files.synth the spare-cell synthesis             ERROR, 397 of 14,768 undecided
+Sign-off equiv, files.synth the project's synthesis              pass, 6 of 6 items, 109 s and 461 s
+===============================================================  ===================================
 
-The project's equivalence proof of the ECO's netlist (``make eco-equivalence``) ended
-undecided after 5 minutes in every form we tried: with the hints of either
-synthesis, and on a copy whose used spare flop carries the register's name.
-It names the fill unit's ``axi_araddr`` registers as suspects, which the
-edits do not reach, and finds no trace. Sign-off's own proof of the same
-netlist against the project's synthesis of the patched RTL passes, so we
-take this as a limit of that proof on this netlist, not a fault of
-the patch. It stays open, and ``make eco`` leaves that proof out.
+The project's equivalence proof of the ECO's netlist ended undecided after
+5 minutes in every form we tried then: with the hints of either synthesis,
+and on a copy whose used spare flop carries the register's name. It named
+the fill unit's ``axi_araddr`` registers as suspects, which the edits do
+not reach, and a copy under the bare register name gives that result again
+on the final layout's trial. The cause was the new register's name: the synthesis's
+register list places every register by its instance name, and finds none
+for a register held by a spare flop. ``make eco-equivalence`` now proves
+the patched registers' cones against the synthesis of the patched RTL and
+then the whole netlist, on a copy whose spare flop carries the register's
+instance name from synthesis. On the final layout's trial every point of
+both is decided and equal (Proof of the trial ECO's netlist). It is not
+yet part of ``make eco``.
 
 Sign-off's own check first ran with ``files.synth`` set to the spare-cell
 synthesis. It left the next states of 397 registers undecided after 3,299 s,
@@ -347,6 +353,5 @@ scratch DEF session, was not tried, so the router still moves some wires
 that the edits do not touch (68 nets on the final layout; 43 with the other
 nets held dont_touch, on the earlier layout). The dont_touch hold came into
 the stage (commit ``3c021d5``) after the run on the final layout and was
-not run on it. The project's equivalence proof of the ECO's netlist stays undecided, and
-sign-off's equivalence check stands for it. The design review of the spares
+not run on it. The design review of the spares
 and the stage lists what the stage does not yet do.

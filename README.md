@@ -93,8 +93,13 @@ control, driven by a spare NAND2, reaches 376 ps of slew at SS against
 320 ps. The record check failed too, since the trial is not released and
 its figures are not recorded. Setup and hold in both modes at SS, TT and
 FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
-removed, resized or moved, 106 nets rerouted) and the equivalence passed. The stage's timing step now fails on that
-slew; splicing a spare buffer into such a net is proposed, not built.
+removed, resized or moved, 106 nets rerouted) and the equivalence passed.
+The project's own proof of the trial's final netlist (`make
+eco-equivalence`) decides every point in about a minute and a half: the
+patched registers' cones against the synthesis of the patched RTL, then the
+whole netlist against the patched RTL (`runs/eco_equivalence.rst`). The
+stage's timing step now fails on that slew; splicing a spare buffer into
+such a net is proposed, not built.
 
 ### Release notes for integrators, 2.0 to 2.1
 
@@ -206,8 +211,7 @@ Open, or judged in part:
   multiplexer for a new register behind a clock gate. The router moves
   some nets that the edits do not touch, clock nets among them, and the
   project's clock skew check times the tree on estimates, so it does not
-  see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
-  and sign-off's equivalence check stands for it. The design review
+  see those moves. The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
 - The sign-off command's RTL proof leaves 710 of 45,873 compare points to
@@ -272,6 +276,7 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
 | `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
 | `make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`, `make eco-bad`, `make eco-timing-bad` | the metal-only ECO stage on a released build folder and a patch to the RTL, and its bad inputs: a patch with too few spares in reach, and a routed ECO timed against a 25 ps hold margin at its patched pins |
+| `make eco-equivalence ECO_OUT=FOLDER`, `make eco-equivalence-bad` | the ECO's final netlist proved against the patched RTL and its synthesis, failing on any point that differs or stays undecided, and its bad input: the same netlist with two inputs of one patched spare gate swapped |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
