@@ -86,8 +86,9 @@ point that the list left open, for instance::
    whole: 1 point undecided by the synthesis hints, among them u_frame_ctrl.core_flags[3]@1 (_7826_[3]@1)
 
 ``make -o eco-layout eco-equivalence ECO_OUT=build/eco_trial_21 THREADS=4``
-took 77 s alone and 87 s beside another proof, most of it the RTL
-reference and the whole proof:
+took 77 s, 87 s and 89 s in three runs (the second beside another proof),
+most of it reading the netlists for the cones (about 30 s) and the whole
+proof:
 
 .. code-block:: text
 
@@ -108,7 +109,8 @@ The bad input
 ``make eco-equivalence-bad`` writes a copy of the final netlist
 (``flow/eco_swap_pins.py``) in which the first patched spare gate of the
 edit list with two inputs whose swap changes its function has them swapped,
-and runs the same proof on it. It took 51 s and failed, as it must:
+and runs the same proof on it. It took 47 to 61 s in three runs and
+failed, as it must:
 
 .. code-block:: text
 
