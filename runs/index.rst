@@ -60,6 +60,7 @@ Trial ECO on release 2.1 (not released)    eco        +24.1     0         +6.8  
 Release 2.1 and trial, skew on extraction  final      --        --        --     --        --   --          clock_skew_2_1.rst
 Release 2.1, spare density and the trial   final      --        --        --     --        --   --          spare_density_2_1.rst
 Ring clock range, lost word at 1.3 ns      RTL bench  --        --        --     --        --   --          ring_clock_range.rst
+Trial ECO, proof of its final netlist      eco proof  --        --        --     --        --   --          eco_equivalence.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
