@@ -40,6 +40,11 @@ BENCH_RUN_ARGS := +verilator+seed+1
 # Lines that a bench binary adds after the run
 BENCH_REPORT_LINES := ^- (S i m u l a t i o n|Verilator:|[^ ]+:[0-9]+: Verilog .finish)
 
+# A layout step on a design read from DEF alone, without libraries, such as the ECO's scratch route. Its global
+# router then says that timing is not available and routes every net alike (GRT-0300), which is the intent.
+layout_untimed = STEP_SCRIPT=$(1) STEP_CHECKS="$(2)" laypnr --no-guess --allow GRT-0300,DRT-9890 \
+    -threads $(THREADS) -exit tools/run_step.tcl
+
 # Timing model written by the script $(1). The model leaves out path exceptions with -through or -to, and
 # laypnr says so (LPN-0006); the constraints that go with the model carry those exceptions.
 timing_model = STEP_SCRIPT=$(1) STEP_CHECKS="" laypnr --no-guess --allow LPN-0006 -threads $(THREADS) -exit tools/run_step.tcl
