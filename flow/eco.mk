@@ -54,21 +54,23 @@ eco-patch: eco-synth
 	    -- '$(call eco_patch,$(ECO_OUT)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
 	@grep -E "^eco patch: (cone|compared|[0-9]+ spares)" $(ECO_OUT)/logs/patch.log
 
-# The edits on the base database, the touched nets routed again, extraction
+# The touched nets routed in a scratch design from the base's DEF, every other wire held there; then the
+# edits on the base database, those routes put in, the router's check of the whole layout, extraction
 eco-layout: eco-patch $(FAST_MACRO_LIBS)
-	@IN_DB=$(ECO_BASE)/final.odb EDITS=$(ECO_WORK)/edits.txt OUT_DIR=$(ECO_WORK) OUT_DB=$(ECO_OUT)/final.odb \
-	OUT_DEF=$(ECO_OUT)/final.def OUT_NETLIST=$(ECO_OUT)/final.v OUT_SPEF=$(ECO_OUT)/final.spef \
+	@IN_DEF=$(ECO_BASE)/final.def EDITS=$(ECO_WORK)/edits.txt OUT_DIR=$(ECO_WORK) OUT_ROUTES=$(ECO_WORK)/routes.def \
+	$(STAMP) $(ECO_OUT)/stamps/routes.stamp --log $(ECO_OUT)/logs/routes.log \
+	    --inputs $(ECO_BASE)/final.def $(ECO_WORK)/edits.txt flow/eco_route.tcl flow/settings.tcl $(LAYOUT_FILES) \
+	    --text "$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" --outputs $(ECO_WORK)/routes.def \
+	    -- '$(call layout_untimed,flow/eco_route.tcl,)'
+	@grep -E "^eco: " $(ECO_OUT)/logs/routes.log
+	@IN_DB=$(ECO_BASE)/final.odb EDITS=$(ECO_WORK)/edits.txt ROUTES=$(ECO_WORK)/routes.def OUT_DIR=$(ECO_WORK) \
+	OUT_DB=$(ECO_OUT)/final.odb OUT_DEF=$(ECO_OUT)/final.def OUT_NETLIST=$(ECO_OUT)/final.v OUT_SPEF=$(ECO_OUT)/final.spef \
 	$(STAMP) $(ECO_OUT)/stamps/layout.stamp --log $(ECO_OUT)/logs/layout.log \
-	    --inputs $(ECO_BASE)/final.odb $(ECO_WORK)/edits.txt flow/eco.tcl flow/clock_nets.tcl $(LATE_SETTINGS) \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_WORK)/edits.txt $(ECO_WORK)/routes.def flow/eco.tcl $(LATE_SETTINGS) \
 	    constraints/func.sdc $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
 	    --outputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef \
 	    -- '$(call layout_corners,flow/eco.tcl,routed)'
 	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
-
-# Cells, connections and wires against the base
-eco-compare: eco-layout
-	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
-	    --output $(ECO_WORK)/compare.txt
 
 # Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
 # sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default

@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set started [clock seconds]
 
 # Every cell and its place, to prove at the end that the change is one of metal alone
@@ -24,17 +25,9 @@ proc cell_places {block} {
 }
 set places_before [cell_places $block]
 
-# Layers and capacity as in the routing stage, with the clock nets above the leaves on the trunk layers
-set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
-foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
-source flow/clock_nets.tcl
-route_nets_on_layers [clock_trunk_nets] [join $clock_trunk_layers -]
-
-global_route -start_incremental
-
 # Edits: new nets on the spare outputs, spare inputs moved off their tie nets, changed registers' D pins
 set edits [open $::env(EDITS)]
-set reroute {}
+set touched [dict create]
 set held {}
 set connections 0
 foreach line [split [read $edits] "\n"] {
@@ -61,44 +54,79 @@ foreach line [split [read $edits] "\n"] {
         $iterm connect $net
         incr connections
     } elseif {[regexp {^reroute (\S+)$} $line -> net_name]} {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} { error "eco: no net $net_name to reroute" }
-        lappend reroute $net
+        if {[$block findNet $net_name] eq "NULL"} { error "eco: no net $net_name to reroute" }
+        dict set touched $net_name 1
     } elseif {[string trim $line] ne ""} {
         error "eco: unknown edit: $line"
     }
 }
 close $edits
 foreach object [lsort -unique $held] { $object setDoNotTouch 1 }
-puts "eco: $connections pins connected, [llength $reroute] nets to reroute"
+puts "eco: $connections pins connected, [dict size $touched] nets to reroute"
 
-# The touched nets lose their wires and are routed again; the router keeps every other wire it can
-set destroyed 0
-foreach net $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+# Routes of the touched nets from the scratch session of flow/eco_route.tcl, read from its DEF. A net
+# with a branch there keeps its old wire, which reaches a held layer, and the branch's wire is added to it.
+set routes [dict create]
+set reading 0
+set current ""
+set handle [open $::env(ROUTES)]
+while {[gets $handle line] >= 0} {
+    if {!$reading} {
+        set reading [string match "NETS *" $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+        set current [expr {[dict exists $touched $name] || [string match *_eco_branch $name] ? $name : ""}]
+        if {$current ne ""} { dict set routes $current {} }
+    }
+    if {$current ne "" && [regexp {^\s*(?:\+ ROUTED|NEW) (.*?)\s*;?\s*$} $line -> path]} {
+        dict lappend routes $current $path
     }
 }
-puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
-# Every other net is dont_touch through the detailed route, which makes the router move fewer of them
-# to make way (on the trial 43 nets against 94), though not none: 33 of the 43 were clock nets.
-set rerouted [dict create]
-foreach net $reroute { dict set rerouted [$net getName] 1 }
-set kept {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $rerouted [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend kept $net
+close $handle
+
+set encoder [odb::dbWireEncoder]
+set branches 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {[dict exists $routes ${name}_eco_branch]} {
+        set paths [dict get $routes ${name}_eco_branch]
+        $encoder append $wire
+        incr branches
+    } else {
+        if {![dict exists $routes $name]} { error "eco: no route of $name in $::env(ROUTES)" }
+        set paths [dict get $routes $name]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {[llength $paths] == 0} continue
+        $encoder begin [odb::dbWire_create $net]
+    }
+    foreach path $paths {
+        if {![regexp {^(\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) (.*)$} $path -> layer_name x y rest]} {
+            error "eco: route of $name not read: $path"
+        }
+        $encoder newPath [$tech findLayer $layer_name] ROUTED
+        $encoder addPoint $x $y
+        if {[regexp {^\( (\*|-?\d+) (\*|-?\d+) \)$} $rest -> next_x next_y]} {
+            $encoder addPoint [expr {$next_x eq "*" ? $x : $next_x}] [expr {$next_y eq "*" ? $y : $next_y}]
+        } elseif {[regexp {^RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $rest -> x_min y_min x_max y_max]} {
+            $encoder addRect $x_min $y_min $x_max $y_max
+        } elseif {[regexp {^\S+$} $rest] && [$tech findVia $rest] ne "NULL"} {
+            $encoder addTechVia [$tech findVia $rest]
+        } else {
+            error "eco: route of $name not read: $path"
+        }
+    }
+    $encoder end
 }
-puts "eco: [llength $kept] other nets dont_touch during the detailed route"
-detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
-foreach net $kept { $net setDoNotTouch 0 }
+puts "eco: routes of [dict size $touched] touched nets taken, $branches of them as a branch on their old wire"
+
+# The router's own check of the whole layout, the held wires included
+detailed_route -check_only -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 0
 set violations [detailed_route_num_drvs]
-puts "eco: $violations violations left by the router"
-if {$violations > 0} { error "eco: the router left $violations violations, listed in $::env(OUT_DIR)/route_drc.rpt" }
+puts "eco: $violations violations on the final layout"
+if {$violations > 0} { error "eco: $violations violations on the final layout, listed in $::env(OUT_DIR)/route_drc.rpt" }
 
 # No cell added, removed, resized, moved or turned, fill included
 set places_after [cell_places $block]

@@ -82,3 +82,7 @@ set spare_kinds {
 }
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_tie_pin L
+
+# Metal-only ECO: touched nets route below the held layers, which keep every wire and via
+set eco_route_layers M2-M5
+set eco_held_layers {M6 M7}
