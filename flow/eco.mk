@@ -16,7 +16,7 @@ ECO_WORK := $(ECO_OUT)/eco
 ECO_MODES := func shift
 ECO_CORNERS := ss tt ff
 
-.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-timing-bad eco-views eco-bad
+.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-compare-bad eco-timing eco-timing-bad eco-views eco-bad
 
 eco:
 	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
@@ -71,6 +71,33 @@ eco-layout: eco-patch $(FAST_MACRO_LIBS)
 	    --outputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef \
 	    -- '$(call layout_corners,flow/eco.tcl,routed)'
 	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
+
+# Cells, connections and wires against the base: fails on a cell changed, a net changed that the edits
+# do not touch, and a shape added or removed on a held layer
+eco_compare = python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(1) --edits $(ECO_WORK)/edits.txt \
+    --tech-lef $(TECH_LEF) --settings flow/settings.tcl --output $(2)
+eco-compare: eco-layout
+	@$(call eco_compare,$(ECO_OUT)/final.def,$(ECO_WORK)/compare.txt)
+
+# The comparison must fail on the ECO's DEF with one untouched net's M2 wires moved a track and another's
+# M6 wires moved a track, naming both and the held layer, and on a routing line that it cannot read
+ECO_COMPARE_BAD := $(ECO_WORK)/compare_bad
+eco-compare-bad: eco-layout
+	@mkdir -p $(ECO_COMPARE_BAD)
+	python3 tests/cases/eco_compare_bad/bad_defs.py --def $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
+	    --folder $(ECO_COMPARE_BAD)
+	$(call expect_failure,$(call eco_compare,$(ECO_COMPARE_BAD)/moved.def,$(ECO_COMPARE_BAD)/moved.txt) \
+	    >$(ECO_COMPARE_BAD)/moved.log 2>&1)
+	@while read layer net; do \
+	    grep -F "FAILED: net $$net " $(ECO_COMPARE_BAD)/moved.log | grep -q "not touched" || \
+	        { echo "$@: $$net not named as an untouched net that changed"; exit 1; }; \
+	done <$(ECO_COMPARE_BAD)/moved_nets.txt
+	@grep "changed on the held layers M6" $(ECO_COMPARE_BAD)/moved.log || \
+	    { echo "$@: no change named on a held layer"; exit 1; }
+	$(call expect_failure,$(call eco_compare,$(ECO_COMPARE_BAD)/unread.def,$(ECO_COMPARE_BAD)/unread.txt) \
+	    >$(ECO_COMPARE_BAD)/unread.log 2>&1)
+	@grep -E "FAILED: not read: .* line [0-9]+: unknown" $(ECO_COMPARE_BAD)/unread.log || \
+	    { tail -3 $(ECO_COMPARE_BAD)/unread.log; echo "$@: the unread line was not named"; exit 1; }
 
 # Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
 # sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default
