@@ -1063,10 +1063,19 @@ what it connects to. Where none is free, the stage takes a stated stand-in
 or a chain of two spares (a NAND2 as an OAI21 with its A inputs joined, or
 as an AO22 and an inverter; a NOR2 as an AOI21, or as an AO22 and an
 inverter; an inverter as a NOR2 or XNOR2 with one input tied low), and it
-fails, naming the gate, when no spare or stand-in lies within reach. The layout step makes the
-connections by editing the database, destroys the wires of the touched
-nets, and routes them again, and the stage then proves that no cell was
-added, removed, resized or moved, fill included. It extracts the result,
+fails, naming the gate, when no spare or stand-in lies within reach. The layout step routes the touched nets
+in a scratch design read from the base's DEF, in which every other net's
+wire is held as special wire that the router cannot move. The touched nets
+route on M2 to M5 (M1 only inside the vias onto pins), so M6 and M7, which
+carry the clock trunks and lie under the SoC's own routing, keep every wire
+and via. A touched net that already has wire on M6 or M7 keeps all of its
+old wire, and its new pins are reached by a branch from its nearest old
+pin. The step then makes the connections in the base database, puts in
+those routes, has the router check the whole layout for violations, and
+proves that no cell was added, removed, resized or moved, fill included.
+The DEF comparison fails on any net that changed without being touched and
+on any shape added or removed on M6 or M7. A pin taken off a net that has
+wire on M6 or M7 stops the stage, since its old wire cannot stay. It extracts the result,
 times both modes at SS, TT and FF, and writes the GDS and the views. The
 timing step fails on a negative setup or hold slack in either mode at any
 corner, on a patched pin with less than the flow's 10 ps hold margin at FF,

@@ -107,6 +107,13 @@ foreach line $lines {
 dict for {name old_pins} $upper {
     set net [$block findNet $name]
     set branch [$block findNet ${name}_eco_branch]
+    if {$branch eq "NULL"} {
+        hold_wire $net ""
+        $net setSpecial
+        odb::dbNet_create $block ${name}_eco_branch
+        puts "eco: $name held on all layers, no new pin"
+        continue
+    }
     set new_pins [$branch getITerms]
     set target [[lindex $new_pins 0] getBBox]
     set nearest ""
