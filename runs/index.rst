@@ -57,6 +57,7 @@ Table request survivor, ring clock         RTL bench  --        --        --    
 Row queue bound, vertical downscale        RTL bench  --        --        --     --        --   --          row_queue_downscale_bound.rst
 Release 2.1, whole run with --record       final      +22.6     0         +6.7   0         0    10,469      release_2_1.rst
 Trial ECO on release 2.1 (not released)    eco        +24.1     0         +6.8   --        --   --          eco_trial.rst
+Trial ECO with other wires held            eco        +15.2     0         +6.7   --        --   --          eco_held_routes.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
