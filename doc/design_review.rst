@@ -809,19 +809,19 @@ The runs made for this review, all on copies:
        the leaves on M6 and M7), but no clock latency or skew was measured
        again, and ``eco_compare.py`` counts them among other nets.
      - medium
-     - Proposed. ``eco_compare.py`` fails on any clock net whose wires
-       changed, and the stage holds every clock net while it routes, by
-       making them special nets in a scratch session from the DEF and
-       splicing the new routes into the patched DEF. ``make clock-skew``
-       runs on the ECO's database. Still proposed: on release 2.1's final
-       layout the trial moved 18 clock nets, the trunk
-       ``clknet_2_3__f_core_clk`` among them. ``make clock-skew
-       CLOCK_DB=`` the ECO's database read the release's 74.6 ps at SS,
-       but it times the tree on placement estimates, so it cannot see
-       these moves; sign-off's clocks and slack checks on the trial, on
-       its extraction, passed.
-     - ``make eco-compare`` on the trial (28 clock nets, 0 allowed);
-       ``make clock-skew BUILD=`` the ECO's folder.
+     - Made: the layout step routes the touched nets in a scratch design
+       from the base's DEF in which every other net's wire is special wire,
+       on M2 to M5, and puts those routes into the base database.
+       ``eco_compare.py`` fails naming every untouched net whose wires
+       changed, clock nets included, and every change on M6 or M7. Still
+       proposed: ``make clock-skew`` on the ECO's database, which times the
+       tree on placement estimates and so could not have seen the trial's
+       moves (18 clock nets on release 2.1's final layout, the trunk
+       ``clknet_2_3__f_core_clk`` among them).
+     - ``make eco-compare`` on the trial's edits: 38 nets changed, all
+       touched, none on M6 or M7; on the trial's old DEF it fails on 68
+       untouched nets (``runs/eco_held_routes.rst``). ``make
+       eco-compare-bad``.
    * - The reserved M6 and M7 tracks after the ECO's routes.
      - high
      - None needed. The tracks are obstructions in the database, which

@@ -57,8 +57,9 @@ trial, which do not touch the released layout.
 Release 2.1's base layers hold 133 clusters of spare cells, spread over
 every row of the core, the channels between the cache stacks included. A
 fix of the engine's function after the masks are made can use them and
-change only the wires and vias from V1 to M7: the cells, M1 inside them,
-the fill and the supply grid stay as they are. `make eco` takes a released
+change only the wires and vias up to M5: the cells, M1 inside them,
+the fill, the supply grid and every wire and via on M6 and M7 stay as they
+are. `make eco` takes a released
 final database and a patch to the RTL, maps the new logic onto the spares
 and routes the touched nets (Spare cells and ECOs in the specification).
 
@@ -95,6 +96,12 @@ its figures are not recorded. Setup and hold in both modes at SS, TT and
 FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
 removed, resized or moved, 106 nets rerouted) and the equivalence passed. The stage's timing step now fails on that
 slew; splicing a spare buffer into such a net is proposed, not built.
+The layout step now holds every net that the edits do not touch and routes
+the touched ones on M2 to M5 (`runs/eco_held_routes.rst`). The trial's
+edits then change 38 nets, all of them touched, on nine masks (M1 to M5 and
+V1 to V4), and sign-off's frozen check with M6 and M7 held passes. The
+long net runs on M4 and M5 there and reaches 435.8 ps of slew in the
+stage's timing.
 
 ### Release notes for integrators, 2.0 to 2.1
 
@@ -203,10 +210,9 @@ Open, or judged in part:
   (Metal-only fixes on release 2.1). The stage fails on slack, patched-pin
   hold and slew, but mends none of them: the hold pass with spare delay
   cells and the buffer split of long nets are proposed, as is the hold
-  multiplexer for a new register behind a clock gate. The router moves
-  some nets that the edits do not touch, clock nets among them, and the
-  project's clock skew check times the tree on estimates, so it does not
-  see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
+  multiplexer for a new register behind a clock gate. The layout step keeps
+  every wire that the edits do not touch and routes below M6, so long new
+  nets run on M4 and M5 and need that buffer split all the more. The project's equivalence proof of an ECO's netlist ends undecided,
   and sign-off's equivalence check stands for it. The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
