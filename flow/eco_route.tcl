@@ -3,8 +3,8 @@
 source flow/settings.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-# The router takes special wires as fixed, so every wire that must stay is turned into one. The database
-# itself cannot be used for this: the conversion crashes on a design read from the .odb.
+# The router takes special wires as fixed, so every wire that must stay is turned into one. The design is
+# read from the DEF because the same conversion on a design read from the .odb crashes.
 read_def $::env(IN_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -18,7 +18,7 @@ foreach line $lines {
     if {[regexp {^reroute (\S+)$} $line -> name]} { dict set touched $name 1 }
 }
 
-# Nets whose wires reach a held layer
+# Shapes on a held layer, vias included
 proc held_layer_shape {shape} {
     if {[$shape isVia]} {
         set via [$shape getTechVia]
@@ -133,7 +133,7 @@ dict for {name old_pins} $upper {
     puts "eco: $name held on all layers, branch to [llength $new_pins] new pins from [[$nearest getInst] getName]/[[$nearest getMTerm] getName]"
 }
 
-
+# Routes of the touched nets, below the held layers
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
