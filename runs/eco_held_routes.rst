@@ -167,6 +167,15 @@ The least hold at a patched pin is +19.0 ps at FF (``spare_080_flop/QN``).
 Keeping long new nets below M6 makes the spare buffer in such a net, which
 the design review proposes, a need rather than a margin.
 
+Views
+-----
+
+``make eco-views`` wrote the GDS and every hand-off view from this
+database. The SoC rules report on its final DEF passes: 94,370 shapes of
+62,698 routed nets clear of the reserved tracks, and 97.7% of 12,093 um of
+clock wire above the leaves on M6 and M7. The GDS (138,310,490 bytes) is
+within 40 kB of the trial's, so the signal vias were streamed.
+
 Bad inputs
 ----------
 
@@ -193,12 +202,19 @@ and the comparison stops on it:
 The line number is that of the net's statement. The trial's own final DEF
 is a third bad input and fails as given above.
 
+The router's check of the final layout was run once by hand on a copy of
+this database in which one M2 wire of ``eco_3`` was laid over a wire of
+``_000001_``. It found four violations (a short on M2, an end-of-line
+keep-out, a dead end), where it finds none on the layout as routed.
+
 Not run
 -------
 
 The whole stage (``make eco``) was not run, since the patch no longer
-applies to main's RTL, and neither were the views or any sign-off check but
-frozen. The router's check of the final layout was not shown to fail on a bad
-layout. The stop on a pin taken off a net with wire on M6 or M7 was not
+applies to main's RTL, and no sign-off check but frozen was run. The
+stop on a pin taken off a net with wire on M6 or M7 was not
 met by the trial and was not exercised, and the branch from the nearest old
-pin was seen on three nets of one trial only.
+pin was seen on three nets of one trial only. The conversion to special
+wires was not tried on a design read from the .odb, which is said to crash,
+and the equivalence, slack and electrical checks of sign-off were not run
+again on this layout, whose netlist is the trial's.
