@@ -809,23 +809,21 @@ The runs made for this review, all on copies:
        the leaves on M6 and M7), but no clock latency or skew was measured
        again, and ``eco_compare.py`` counts them among other nets.
      - medium
-     - Proposed. ``eco_compare.py`` fails on any clock net whose wires
-       changed, and the stage holds every clock net while it routes, by
-       making them special nets in a scratch session from the DEF and
-       splicing the new routes into the patched DEF. ``make clock-skew``
-       runs on the ECO's database. Still proposed: on release 2.1's final
-       layout the trial moved 18 clock nets, the trunk
-       ``clknet_2_3__f_core_clk`` among them. ``make clock-skew
-       CLOCK_DB=`` the ECO's database read the release's 74.6 ps at SS,
-       but it timed the tree on placement estimates, so it could not see
-       these moves; sign-off's clocks and slack checks on the trial, on
-       its extraction, passed. Made since: ``make clock-skew`` times the
-       final database on its extracted SPEF and fails without one. On
-       the trial it reads release 2.1's 70.9 ps of skew at SS, and the
-       3,512 pins below the moved trunk arrive 0.15 to 1.92 ps earlier.
-     - ``make eco-compare`` on the trial (28 clock nets, 0 allowed);
-       ``make clock-skew CLOCK_DB=`` the ECO's database, and
-       ``make clock-skew-bad`` (``runs/clock_skew_2_1.rst``).
+     - Made: the layout step routes the touched nets in a scratch design
+       from the base's DEF in which every other net's wire is special wire,
+       on M2 to M5, and puts those routes into the base database.
+       ``eco_compare.py`` fails naming every untouched net whose wires
+       changed, clock nets included, and every change on M6 or M7. ``make
+       clock-skew`` times the final database on its extracted SPEF and
+       fails without one. On the trial, before the held routes, it read
+       release 2.1's 70.9 ps of skew at SS, and the 3,512 pins below the
+       moved trunk ``clknet_2_3__f_core_clk`` arrived 0.15 to 1.92 ps
+       earlier.
+     - ``make eco-compare`` on the trial's edits: 38 nets changed, all
+       touched, none on M6 or M7; on the trial's old DEF it fails on 68
+       untouched nets (``runs/eco_held_routes.rst``). ``make
+       eco-compare-bad``, ``make clock-skew-bad``
+       (``runs/clock_skew_2_1.rst``).
    * - The reserved M6 and M7 tracks after the ECO's routes.
      - high
      - None needed. The tracks are obstructions in the database, which

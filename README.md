@@ -57,8 +57,9 @@ trial, which do not touch the released layout.
 Release 2.1's base layers hold 133 clusters of spare cells, spread over
 every row of the core, the channels between the cache stacks included. A
 fix of the engine's function after the masks are made can use them and
-change only the wires and vias from V1 to M7: the cells, M1 inside them,
-the fill and the supply grid stay as they are. `make eco` takes a released
+change only the wires and vias up to M5: the cells, M1 inside them,
+the fill, the supply grid and every wire and via on M6 and M7 stay as they
+are. `make eco` takes a released
 final database and a patch to the RTL, maps the new logic onto the spares
 and routes the touched nets (Spare cells and ECOs in the specification).
 
