@@ -86,7 +86,11 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs at 1.25 GHz (1.06 GHz in release 1.2) and ``ring_clk`` at 200 MHz, asynchronous to
-each other. Both must run while their resets are asserted. ``core_rst_n`` is
+each other. Both must run while their resets are asserted. The ring clock
+may be gated, or moved to another period within its limits, while the core
+is out of reset, but not around a core reset, and it must never run faster
+than the core clock. The specification gives the limits (Ring clock). The ring domain is timed at 5 ns alone, so a faster
+ring clock needs it timed again at that period. ``core_rst_n`` is
 also ARESETn of both AXI ports: the fabric bridge must reset its engine-side
 ports with it, because a bridge left running would deliver the remaining
 beats of a burst that the reset abandoned. Reset lengths and what each reset
@@ -120,7 +124,9 @@ tree paths over the models' transition range, as ``make views-compare``
 reads them (Timing model changes of release 2.1, ``runs/views_2_1_vs_2_0.rst``),
 so they span more than the 20 ps edge of release 1.1's table below. On the
 registers and macros themselves, with the constraints' port driver,
-``make clock-skew`` reads 220.2 to 294.8 ps at SS on release 2.1's layout.
+``make clock-skew`` reads 208.9 to 279.8 ps at SS on release 2.1's layout,
+on its extracted wires (220.2 to 294.8 ps on the placement estimates that
+the check used before).
 Release 1.2's models gave 162.9 to 292.4 ps for the core clock at SS.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)

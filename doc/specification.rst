@@ -777,6 +777,76 @@ clock inputs is above the leaves. Each crossing is a four-phase handshake
 with held data or a single-bit synchronizer, and its timing is bounded by a
 maximum delay of one core period.
 
+Ring clock
+~~~~~~~~~~
+
+The ring clock runs at 5 ns, and the ring domain and its ports are timed at
+that period alone. The crossings to the core allow a wider range, which the
+integration may use once the ring domain is timed at the period it wants.
+The limits below are in core periods, so they hold for either grade.
+
+==================================  ============  ==========  ===========
+Limit                               Core periods  At 800 ps   At 943.4 ps
+==================================  ============  ==========  ===========
+Shortest ring period                1             0.8 ns      0.943 ns
+Longest ring period                 15            12.0 ns     14.15 ns
+Steady clock after a core reset     24            19.2 ns     22.6 ns
+==================================  ============  ==========  ===========
+
+From the fall of ``core_rst_n`` until 24 core cycles after its rise, the
+ring clock keeps one period: it neither pauses nor changes its period.
+Outside that window it may stop for any time and change its period within
+the limits. A ring reset counts ring edges, so a pause during it only makes
+it longer.
+
+All three limits come from one property of the table write crossing. The
+core raises the acknowledge on the done pulse of a macro write while the
+request is up, and does not ask whose copy that write carried. A copy can
+wait behind a run of row setup reads for up to 16 cycles, so its write is
+done at most 18 core cycles after the core took it. Every rule below keeps
+the next request from reaching the core inside that time, or keeps the core
+from taking the old request again after the ring has moved on.
+
+*Shortest period.* A ring reset can drop a request that the core has
+already taken. The core takes it at most two core edges after
+``ring_rst_n`` falls, since the port's synchronizer then stops it, so the
+old write is done within 20 core periods of the fall. The next request
+needs the 16 ring cycles of the reset, two more edges of the reset
+synchronizer, the write and the launch, and one core edge of its
+synchronizer: about 20 ring periods and one core period. At one core period
+the request comes a core cycle after the old done pulse. At 0.8 core
+periods it can meet it, and the new table write is acknowledged before its
+own macro write; if row setup reads then hold that write, the ring reads
+the crossing idle while the word is not yet in the table. At one core
+period or more the ring's synchronizers also have at least the resolution
+time of the core's.
+
+*Longest period.* A core reset of the minimum 16 core cycles holds the
+core's reset flag low for 16 core cycles, and the ring must sample it at
+least once, so that ``STATUS`` bit 4 shows the reset and ``COMMIT`` and
+``TABLE_WRITE`` are refused during it. With one core period of spread in
+the crossing's delay, a ring period of 15 core periods always has an edge
+inside the pulse. A steady ring clock slower than that loses no table word,
+but a core reset can pass unseen, and ``COMMIT`` or ``TABLE_WRITE`` then
+returns done while the core is in reset.
+
+*Pauses.* The ring drops its request two ring edges after its first
+synchronizer flop takes the acknowledge. If a core reset clears the
+acknowledge between those two edges, the ring reads the crossing idle at
+once, while the core may leave its reset before it sees the request fall.
+It then takes the old request again. With the ring slow across the reset
+and fast after it, two things can follow. The ring writes the staging word
+for the next table write, and the core copies it into the old word; or the
+next request arrives while the old word's repeated write waits behind
+reads, and that write's done pulse acknowledges the new request early. For
+the core to leave its reset in time, the ring periods around the reset must
+add up to more than the reset (about 17 core periods); for the next request
+to meet the repeated write, the three periods after it must be shorter than
+the 18 cycles of that write. A steady period cannot do both. The window
+ends 24 core cycles after the rise of ``core_rst_n``: three edges of the
+reset synchronizer and the 18 cycles of a repeated write, with three to
+spare.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -1055,9 +1125,11 @@ copies the fan-in cone of each register whose next state differs, by
 register name, down to registers, ports and nets that the base already
 carries. A change that reaches a clock gate's enable, a macro input or an
 output port other than through a register, or a new register behind a
-clock gate, stops the stage with its name, since no spare takes it. A copied gate whose function a base net already
-computes over the same leaves is replaced by that net, after a comparison
-that is exhaustive up to a set number of leaves and random beyond.
+clock gate, stops the stage with its name, since no spare takes it (the
+design review lists the hold multiplexer for the last as a proposed fix). A
+copied gate whose function a base net already computes over the same
+leaves is replaced by that net, after a comparison that is exhaustive up to
+a set number of leaves and random beyond.
 
 Each new cell is given a place at the median of what it connects to, and
 the cells then take spares one at a time, the one with the fewest choices
@@ -1073,11 +1145,21 @@ and the stage fails, naming the gate, when no spare or stand-in lies within
 reach. The patch record gives each new net's estimated wire (half-perimeter
 and star).
 
-The layout step makes the connections by editing the database, destroys
-the wires of the touched nets and routes them again, and proves that no
-cell was added, removed, resized or moved, fill included. The mend step
-then times the result at SS and FF in both modes and mends it from the
-spares:
+The layout step routes the touched nets in a scratch design read from the base's DEF, in which every other net's
+wire is held as special wire that the router cannot move. The touched nets
+route on M2 to M5 (M1 only inside the vias onto pins), so M6 and M7, which
+carry the clock trunks and lie under the SoC's own routing, keep every wire
+and via. A touched net that already has wire on M6 or M7 keeps all of its
+old wire, and its new pins are reached by a branch from its nearest old
+pin. The step then makes the connections in the base database, puts in
+those routes, has the router check the whole layout for violations, and
+proves that no cell was added, removed, resized or moved, fill included.
+The DEF comparison fails on any net that changed without being touched and
+on any shape added or removed on M6 or M7. A pin taken off a net that has
+wire on M6 or M7 stops the stage, since its old wire cannot stay.
+
+The mend step then times the result at SS and FF in both modes and mends
+it from the spares:
 
 .. list-table::
    :header-rows: 1
@@ -1110,3 +1192,73 @@ TT and FF, and writes the GDS and the views. The timing step fails on a
 negative setup or hold slack in either mode at any corner, on a patched pin
 with less than the flow's 10 ps hold margin at FF, and on a slew or
 capacitance violation of a touched net at SS.
+
+Spare placement for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's clusters stand on a lattice that covers the rows evenly,
+whether registers stand there or not, and every cluster holds the same
+mix of small gates. Release 2.2 and any later metal-only fix keep them as they
+are, since the base layers are frozen. The next full layout should place
+them by need. ``make spare-density`` measures where the spares stand on a
+final DEF (``SPARE_DEF``). Given the patch step's record of an ECO on the
+same layout (``SPARE_PATCH_RECORD``), it also groups the new cells by
+place and sets the gates that each group needed against the spares within
+20 um of it. On release 2.1's final layout and its trial ECO (Trial
+metal-only ECO on release 2.1) it gives:
+
+=====================================================  =====================================================
+Figure                                                 Release 2.1 and its trial ECO
+=====================================================  =====================================================
+Clusters with no functional register within 20 um      39 of 133 (468 spares, 52.3 um2), 35 of them east of
+                                                       x = 228 um, where placement left the core empty
+Registers within 20 um of a cluster                    none for 39 clusters, 1 to 99 for 16, 100 to 399 for
+                                                       37, 400 or more for 41 (median 175, most 1,141)
+Registers per cluster within their reach, by unit      fill unit 97.5, row setup 95.8, line cache 81.7,
+                                                       frame control 33.6, packer 29.0
+Clusters within reach of a register, on average        2.47 within 20 um of the core edge, 2.27 inside
+Trial, packer group: NAND2 and NOR2 needed             5 and 6, with an inverter and a flop (13 new cells)
+Trial, packer group: NAND2 and NOR2 within 20 um       2 and 3, among 27 spares of clusters 080, 083, 084
+Trial, packer group: spares used                       15, of which 8 stand in for a NAND2 or NOR2 or form
+                                                       a chain of two
+Trial, slew at SS on the long net ``eco_3``            376 ps at ``spare_031_ao22/A1`` in sign-off (361 ps
+                                                       in the flow's timer) against 320 ps, driven by
+                                                       ``spare_080_nand2`` (NAND2x1)
+The same net on a NAND2x1p5 or a NAND2x2 driver        252 and 221 ps in the flow's timer, on the trial's
+                                                       extracted wires with only the driver swapped
+=====================================================  =====================================================
+
+The next layout should change three things.
+
+Clusters are placed by register density. The spares go in after global
+placement, so the registers' places are known when the sites are chosen.
+A lattice site with no register within 20 um is dropped, and the sites are
+spread in proportion to the registers, about one for every 110 of them
+(14,683 registers over 133 clusters). On release 2.1 this moves the 39 clusters
+from the empty east into the fill unit, the row setup and the line cache,
+which have the most registers per cluster. Every register must still lie
+within 20 um of a cluster with a flop and eight gates (``make
+spare-reach``).
+
+The edge units get a richer mix. The packer, the fill unit and the ring
+node sit at the pins, so the core edge cuts the 20 um diamond around their
+logic. Registers at the edge do not have fewer clusters in reach than those
+inside (2.47 against 2.27 on average), but a fix there is dense: the trial's packer group needed five NAND2 and six
+NOR2 gates where two and three stood. The 34 clusters within reach of
+those units' registers that lie within 20 um of the edge should hold three
+NAND2 and three NOR2 each. The trial's group would then have found about
+six and nine within reach, and no stand-in. This costs 11.9 um2.
+
+Long nets get higher-drive spares. A fix that carries a flag across the
+die, as the trial did, must drive about 200 um of wire from one spare. In
+every cluster the buffer becomes a ``BUFx4``, and one NAND2 and one NOR2
+become ``NAND2x2`` and ``NOR2x2``. This costs 19.4 um2. The ECO stage must
+then take the x2 masters as kinds of their own, in its spare-cell synthesis
+and its patch step, and put a long net on the x2 gate or on the cluster's
+``BUFx4`` spliced in near its middle.
+
+Together the last two changes take 31.3 um2. The 39 clusters that now
+stand out of reach of every register hold 52.3 um2, so moving them pays for
+both and leaves about 21 um2 (some 15 clusters) for the densest units. The
+spare area then stays at release 2.1's 182.8 um2, 1.75% of the
+standard-cell area.

@@ -57,6 +57,11 @@ Table request survivor, ring clock         RTL bench  --        --        --    
 Row queue bound, vertical downscale        RTL bench  --        --        --     --        --   --          row_queue_downscale_bound.rst
 Release 2.1, whole run with --record       final      +22.6     0         +6.7   0         0    10,469      release_2_1.rst
 Trial ECO on release 2.1 (not released)    eco        +24.1     0         +6.8   --        --   --          eco_trial.rst
+Release 2.1 and trial, skew on extraction  final      --        --        --     --        --   --          clock_skew_2_1.rst
+Release 2.1, spare density and the trial   final      --        --        --     --        --   --          spare_density_2_1.rst
+Ring clock range, lost word at 1.3 ns      RTL bench  --        --        --     --        --   --          ring_clock_range.rst
+Trial ECO, proof of its final netlist      eco proof  --        --        --     --        --   --          eco_equivalence.rst
+Trial ECO with other wires held            eco        +15.2     0         +6.7   --        --   --          eco_held_routes.rst
 ECO with its own mend, main's RTL on 2.1   eco        +16.2     0         +5.3   --        --   --          eco_mend.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 

@@ -57,8 +57,9 @@ trial, which do not touch the released layout.
 Release 2.1's base layers hold 133 clusters of spare cells, spread over
 every row of the core, the channels between the cache stacks included. A
 fix of the engine's function after the masks are made can use them and
-change only the wires and vias from V1 to M7: the cells, M1 inside them,
-the fill and the supply grid stay as they are. `make eco` takes a released
+change only the wires and vias up to M5: the cells, M1 inside them,
+the fill, the supply grid and every wire and via on M6 and M7 stay as they
+are. `make eco` takes a released
 final database and a patch to the RTL, maps the new logic onto the spares
 and routes the touched nets (Spare cells and ECOs in the specification).
 
@@ -94,6 +95,10 @@ control, driven by a spare NAND2, reaches 376 ps of slew at SS against
 its figures are not recorded. Setup and hold in both modes at SS, TT and
 FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
 removed, resized or moved, 106 nets rerouted) and the equivalence passed.
+The project's own proof of the trial's final netlist (`make
+eco-equivalence`) decides every point in about a minute and a half: the
+patched registers' cones against the synthesis of the patched RTL, then the
+whole netlist against the patched RTL (`runs/eco_equivalence.rst`).
 
 The stage now mends such faults itself (`runs/eco_mend.rst`). It chooses
 each gate's spare by the estimated wire of its nets, then times the routed
@@ -150,7 +155,7 @@ matrix table on top of their Liberty power).
 | Spare cells | at least 1% of the routed standard-cell area; every register within 20 um of a cluster with a flop and eight gates | 1.75%; worst 14.46 um, mean 8.53 um | met | record (`make spare-reach`) |
 | Outline | release 1.0's die, 2:1, 48% starting utilization | 312.120 x 156.060 um (48,709.4 um2), frozen to release 1.2's; 48.08% starting utilization with the spares | met | record |
 | SLVT share | at most 28% | 3.5% of the routed cells | met | record (own check) |
-| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS | met | record (own check) |
+| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS on placement estimates; 70.9 ps, 208.9 to 279.8 ps on the extracted wires | met | record (own check); `runs/clock_skew_2_1.rst` |
 | Above-leaf clock wire on M6 and M7 | at least 95% | 97.7% of 12,093 um | met | record (own check) |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds, spares included | met | record (own check) |
 | Scan | 16 chains, full scan | 16 chains of at most 948 flops, spare flops included, flushed | met | record (own check) |
@@ -209,10 +214,11 @@ Open, or judged in part:
   hold and slew, but mends none of them: the hold pass with spare delay
   cells and the buffer split of long nets are proposed, as is the hold
   multiplexer for a new register behind a clock gate. The router moves
-  some nets that the edits do not touch, clock nets among them, and the
-  project's clock skew check times the tree on estimates, so it does not
-  see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
-  and sign-off's equivalence check stands for it. The design review
+  some nets that the edits do not touch, clock nets among them. The
+  project's clock skew check now times the tree on the extracted wires:
+  on the trial it reads release 2.1's skew and insertion, and finds the
+  3,512 pins below one moved trunk clocked up to 1.9 ps earlier
+  (`runs/clock_skew_2_1.rst`). The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
 - The sign-off command's RTL proof leaves 710 of 45,873 compare points to
@@ -223,18 +229,26 @@ Open, or judged in part:
   extraction, since the kit has no LVS deck. The kit has no antenna rules.
 - Slack at the SRAM pins, the static drop and the power are estimates, as
   marked above.
+- The specification now bounds the ring clock (Ring clock): one to 15 core
+  periods, and one steady period from the fall of `core_rst_n` to 24 core
+  cycles after its rise; outside that window it may pause. The ring domain
+  itself is timed at 5 ns only. The word that the exploratory 1.3 ns runs
+  reported lost was a check made too early: the table crossing bench waits
+  for an idle crossing on the commit busy bit, not the table busy bit, and
+  the word landed 1.52 ns after the check (`make ring-clock-loss`,
+  `runs/ring_clock_range.rst`). `make ring-clock` passes 46 seeded runs
+  inside the range, and `make ring-clock-bad` fails 12 just beyond it as
+  named. Beyond the range a ring reset at 0.8 core periods, or a pause
+  across a core reset, lets the done pulse of an older macro write
+  acknowledge a new table write, or lets the core copy the next write's
+  data into the old word.
 - The table request synchronizer's mutant survivor (`table_seen` never set)
-  is caught by the table crossing unit bench only with a ring period
-  stretched across a core reset (20 to 21.75 core periods, then 5 ns); a
-  ring clock of any steady rate, 6.25 to 40 core periods in the bench,
-  leaves it equivalent (`runs/table_seen_ring_clock.rst`). The
-  specification states the ring clock at 5 ns and says nothing on a ring
-  clock that pauses or changes rate. The crossing proof stays undecided
-  (`runs/table_crossing_proof.rst`).
-- A ring clock far faster than the stated one lost one table word in two of
-  three exploratory runs of 2,000 table writes at 1.3 ns (1.62 core
-  periods), and none from 1.5 ns up. Those runs were not kept, the cause
-  was not found, and the specification gives no shortest ring period.
+  is caught by a steady ring clock of 1.0 to 1.3 ns (`make
+  ring-clock-bad`), inside the crossings' range but below the ring domain's
+  timed 5 ns, and by the table crossing unit bench with a ring period
+  stretched across a core reset (`runs/table_seen_ring_clock.rst`). The
+  sign-off command counts neither bench, and the crossing proof stays
+  undecided (`runs/table_crossing_proof.rst`).
 - The sign-off command's mutant score counts no unit bench, so survivors
   caught only by the unit benches (`make unit-benches-bad`, 9 of 9) still
   count as survivors there, and one proved equivalent (`make
@@ -272,16 +286,19 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make views` | the hand-off views from the final database |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.1's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
+| `make ring-clock`, `make ring-clock-bad`, `make ring-clock-loss` | the table write crossing inside the ring clock's range and just beyond it; the exploratory 1.3 ns run replayed with its early check and with the table busy bit |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
 | `make bench-eco-trial` | the trial ECO's bench case on this RTL, where it must fail, and on the copy with the trial's patch, where it must pass |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
 | `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
+| `make spare-density`, `make spare-density-bad` | the registers within 20 um of each spare cluster, by unit and at the core edge, and with `SPARE_PATCH_RECORD` an ECO's needed gates against the spares near them; its bad inputs |
 | `make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`, `make eco-bad`, `make eco-timing-bad` | the metal-only ECO stage on a released build folder and a patch to the RTL, and its bad inputs: a patch with too few spares in reach, and a routed ECO timed against a 25 ps hold margin at its patched pins |
+| `make eco-equivalence ECO_OUT=FOLDER`, `make eco-equivalence-bad` | the ECO's final netlist proved against the patched RTL and its synthesis, failing on any point that differs or stays undecided, and its bad input: the same netlist with two inputs of one patched spare gate swapped |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
 | `make baseline` | power, clock gating, hold buffers and area of a signed-off build (`runs/power_area_baseline.rst`) |
 | `make check-floorplan-final` | the floorplan check, scan chain rules included, on the final layout |
-| `make checks` | the own checks: scan shift, four-state reset, SoC rules, SLVT share, outline, clock skew |
+| `make checks` | the own checks: scan shift, four-state reset, SoC rules, SLVT share, outline, clock skew and insertion on the final SPEF (`CLOCK_PARASITICS=estimated` for placement estimates) |
 | `make abstract-check`, `make views-read`, `make equivalence-final` | the LEF abstract's pins and reserved tracks, the views read back, the final netlist proved against the RTL |
 | `make worst-paths` | the worst setup and hold paths of the final layout by mode and corner (`runs/worst_paths.rst`) |
 | `make picture`, `make picture-final`, `make picture-units` | the placed, the routed and the by-unit pictures, of this build or of another build folder's final DEF (`FINAL_BUILD`, `UNITS_BUILD`) |
