@@ -41,7 +41,9 @@ the register, its gate and the gate's enable net.
 The run
 -------
 
-From an empty output folder, on commit ``27e13da``::
+From an empty output folder, on commit ``ad23f9d`` (the mend step merged
+with the layout step that holds every other wire and routes the touched
+nets below M6)::
 
     make eco ECO_BASE=/var/cache/eis_warp/base_2_1_ref ECO_OUT=build/eco_22 THREADS=4
 
@@ -69,25 +71,26 @@ drives ``response_valid`` from cluster 080 to cluster 083, which lies
 nearer that register (``eco_5`` 68.1 um, against 87.9 um in the trial).
 ``eco_3`` keeps its 195.6 um, since both its ends are fixed by the cones.
 
-The mend took two rounds and 157 s:
+The mend took two rounds and 149 s. Routed on M4 and M5 below the held
+layers, ``eco_3`` is slower than the trial's, which went up to M6 and M7:
 
 .. code-block:: text
 
-   eco mend: round 1 func_ss: worst slew of touched nets 360.9 ps at spare_031_ao22/A1 on net eco_3
+   eco mend: round 1 func_ss: worst slew of touched nets 436.8 ps at spare_031_ao22/A1 on net eco_3
    eco mend: round 1: spare_041_buf splits net eco_3 at 110.7 um from its driver (6.2 um off its route),
-             1 loads on eco_mend_1; slew 360.9 against 320.0 at spare_031_ao22/A1 (func_ss, shift_ss);
+             1 loads on eco_mend_1; slew 436.8 against 320.0 at spare_031_ao22/A1 (func_ss, shift_ss);
              half-perimeter 195.6 um over the bound of 100 um
-   eco mend: round 2 func_ss: worst slew of touched nets 216.7 ps at spare_041_buf/A on net eco_3
+   eco mend: round 2 func_ss: worst slew of touched nets 276.0 ps at spare_041_buf/A on net eco_3
    eco mend: Clean after round 2: 1 buffers and 0 delay cells spliced, 4 edits added to the patch's 73.
 
 ``spare_041_buf`` splits ``eco_3`` into 110.7 and 84.9 um of
 half-perimeter, and the worst slew of the touched nets at SS fell from
-360.9 to 216.7 ps. No patched pin was under the 10 ps hold margin at FF
-(the least, 18.6 ps, at ``spare_080_flop/QN``), so no delay cell was used.
-The layout step found no cell added, removed, resized or moved, and the
-DEF comparison counts 104 nets with new wires: the 40 touched and 64
-others, 27 of them clock nets, which the router moved while routing the
-touched ones.
+436.8 to 276.0 ps, now at the buffer's input. No patched pin was under the
+10 ps hold margin at FF (the least, 19.0 ps, at ``spare_080_flop/QN``), so
+no delay cell was used. The layout step found no cell added, removed,
+resized or moved and no router violation, and the DEF comparison found 40
+nets changed, all of them touched, with nothing added or removed on M6 or
+M7 (9 masks, M1 to M5 and V1 to V4).
 
 Worst slack in ps from the stage's own timing, before (the base) and
 after the ECO:
@@ -95,31 +98,49 @@ after the ECO:
 =====  ======  =================  ===============
 Mode   Corner  Setup              Hold
 =====  ======  =================  ===============
-func   SS      15.2 / 16.2        18.4 / 18.3
-func   TT      152.5 / 152.3      11.8 / 11.9
-func   FF      208.7 / 207.6      6.0 / 5.3
-shift  SS      3572.7 / 3538.1    18.4 / 18.3
-shift  TT      3752.3 / 3730.8    11.8 / 11.9
-shift  FF      3855.5 / 3839.4    6.0 / 5.3
+func   SS      15.2 / 15.2        18.4 / 18.4
+func   TT      152.5 / 153.8      11.8 / 12.7
+func   FF      208.7 / 208.2      6.0 / 5.5
+shift  SS      3572.7 / 3542.6    18.4 / 18.4
+shift  TT      3752.3 / 3732.9    11.8 / 12.7
+shift  FF      3855.5 / 3840.0    6.0 / 5.5
 =====  ======  =================  ===============
 
-The hold at FF went from 6.0 to 5.3 ps on ``axi_rdata[9]`` into
+The hold at FF went from 6.0 to 5.5 ps on ``axi_rdata[9]`` into
 ``u_fill_unit.u_repack.capture_data[9]``, a path that the edits do not
-reach. The capture clock moved with the clock nets that the router
-rerouted. The timing step passed every rule. The whole stage took 934 s on
-four threads (753 s for the trial on eight), 157 s of it in the mend.
+reach and whose wires did not move. Its clock arrivals changed by a
+fraction of a picosecond in the new extraction. The timing step passed
+every rule. The whole stage took 821 s on four threads (753 s for the
+trial on eight), 149 s of it in the mend.
 
-Hold with a raised margin
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off on the mended layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To see the delay cells at work, we ran the mend once with
-``ECO_HOLD_MARGIN=25`` on the same folder. In round 1 it put
+SIGNOFF_HELD
+
+Before the held routes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage first ran with the earlier layout step, which routed the touched
+nets on all layers and let the router move 64 other nets (27 of them clock
+nets). There ``eco_3`` went up to M6 and M7, the mend took the same
+``spare_041_buf`` and the worst slew of the touched nets fell from 360.9 to
+216.7 ps. The stage took 934 s. Sign-off's electrical and slack checks on
+that layout (``signoff run signoff/eis_warp_2_1_trial.toml --only
+electrical,slack -D build=build/eco_22 -j 4``, 12 minutes) passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 694 s
+   PASS  slack        36 of 36 items passed, 695 s
+   figures: period_ns=0.8 setup_slack_ns=0.02352 hold_slack_ns=0.006531
+
+With ``ECO_HOLD_MARGIN=25`` on that layout the mend put
 ``spare_080_delay`` 3.3 um from ``u_out_pack.length_write[1]$_DFFE_PP_/SI``,
 the scan input that the worst hold path from ``spare_080_flop/QN``
 reaches, and the hold at that pin rose from 18.5 to 38.6 ps at FF in both
 modes. The mend was clean after round 2 with one buffer and one delay
-cell. The run that the table above comes from is the one with the flow's
-margin.
+cell.
 
 Bad inputs
 ----------
@@ -130,19 +151,25 @@ Target                     Bad input                                    Result
 ``make eco-bad``           ``tests/cases/eco_no_spare``, a 12-bit       fails: no free spare within 20.0 um of gate
                            compare in the packer                        ``_096954_`` (AO22x1, cone of
                                                                         ``u_out_pack.address_repeat``)
-``make eco-slew-bad``      round 1 of the run, judged again with no     fails: still violating, net ``eco_3`` (slew 360.9
+``make eco-slew-bad``      round 1 of the run, judged again with no     fails: still violating, net ``eco_3`` (slew 436.8
                            round left                                   against 320.0 at ``spare_031_ao22/A1``)
 ``make eco-hold-bad``      the last round, judged again with a hold     fails: patched pin ``spare_080_ao22/Y``, hold
-                           margin of 100 ps                             25.5 ps needs 5 more delay cells, beyond the 4
+                           margin of 100 ps                             31.5 ps needs 5 more delay cells, beyond the 4
                                                                         allowed
 ``make eco-gated-bad``     ``tests/cases/eco_gated_register``, a new    fails: new register
                            bit behind the waiting set's clock gate      ``u_frame_ctrl.waiting_replaced$_DFF_P_`` sits
                                                                         behind clock gate
                                                                         ``u_frame_ctrl.u_waiting_gate.u_cell``
-``make eco-timing-bad``    the run, timed with a 25 ps margin           fails: hold 18.6 ps at patched pin
+``make eco-timing-bad``    the run, timed with a 25 ps margin           fails: hold 19.0 ps at patched pin
                                                                         ``spare_080_flop/QN``
+``make eco-compare-bad``   moved and unreadable copies of the run's     fails, as it must
+                           DEF
 =========================  ===========================================  ====================================================
 
+``make eco-bad`` and ``make eco-gated-bad`` ran on the earlier commit
+``27e13da``, whose patch step is the same. ``make eco-slew-bad`` and ``make
+eco-hold-bad`` each take about 15 s, since they judge the run's own round
+folders again.
 ``tests/cases/eco_no_spare/compare.patch`` was written against release
 2.1's RTL and no longer applied to main's; it now carries the same change
 against main's ``out_pack.sv``.
@@ -150,9 +177,11 @@ against main's ``out_pack.sv``.
 Not run
 -------
 
-Sign-off's whole run was not made on the mended layout. The hold
-multiplexer for a new register behind a clock gate is not built. The
-router still moves nets that the edits do not touch, which the layout
-step's owners are changing. The mend has not yet met a setup failure,
-a capacitance violation or a base net over a limit, so those paths of
-the script ran only on their inputs' parsing.
+Sign-off's whole run was not made on the mended layout, only the checks
+named above. The hold multiplexer for a new register behind a clock gate
+is not built. The mend has not yet met a setup failure, a capacitance
+violation or a base net over a limit, so those paths of the script ran
+only on their inputs' parsing. A delay cell in front of a load whose net
+has wire on M6 or M7 would take the load off that net, which the layout
+step refuses, so the mend would stop there with the layout step's error
+rather than its own.
