@@ -144,7 +144,7 @@ eco_mend = python3 flow/eco_mend.py --patch-edits $(ECO_WORK)/patch_edits.txt --
 eco-mend: eco-layout
 	@$(STAMP) $(ECO_OUT)/stamps/mend.stamp --log $(ECO_OUT)/logs/mend.log \
 	    --inputs $(ECO_WORK)/patch_edits.txt $(ECO_WORK)/patch_pins.txt $(ECO_BASE)/final.odb $(ECO_BASE)/final.def \
-	    flow/eco_mend.py flow/eco_patch.py flow/eco.tcl flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
+	    flow/eco_mend.py flow/eco_patch.py flow/eco_route.tcl flow/eco.tcl flow/eco_timing.tcl $(CONSTRAINTS) $(LAYOUT_FILES) \
 	    --text "$(LIB_FILES) $(ECO_REACH) $(ECO_WIRE_BOUND) $(ECO_DELAY_CHAIN) $(ECO_MEND_ROUNDS) $(ECO_HOLD_MARGIN)" \
 	    --outputs $(ECO_WORK)/mend.rst $(ECO_WORK)/edits.txt $(ECO_OUT)/final.odb \
 	    -- '$(eco_mend) --rounds $(ECO_MEND_ROUNDS) --record $(ECO_WORK)/mend.rst \
