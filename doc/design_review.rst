@@ -812,9 +812,10 @@ The runs made for this review, all on copies:
        both modes, after checking 38 touched nets. Routed below M6 by
        the held-wire layout step, ``eco_3`` reaches 436.8 ps. With the
        split, ``spare_041_buf`` takes ``eco_3`` 110.7 um from its driver
-       and the worst slew of the touched nets falls to 276.0 ps; ``make
-       eco-slew-bad`` judges the unsplit layout with no round left and
-       must fail naming ``eco_3``.
+       and the worst slew of the touched nets falls to 276.0 ps (260.4 ps
+       in sign-off, whose electrical check passes); ``make eco-slew-bad``
+       judges the unsplit layout with no round left and must fail naming
+       ``eco_3``.
    * - The clock layer rule after the ECO's routes. The router moves
        neighbours of the touched nets, clock nets among them: in the
        trial 28 clock nets got new wires, two core trunks and 26 roots of

@@ -116,7 +116,43 @@ trial on eight), 149 s of it in the mend.
 Sign-off on the mended layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SIGNOFF_HELD
+We ran sign-off's frozen, electrical and slack checks on the stage's
+output with the trial's configuration, whose frozen start was the base's
+final DEF::
+
+    signoff run signoff/eis_warp_2_1_trial.toml --only electrical,slack,frozen -D build=build/eco_22 \
+        --out build/signoff/eco_22_held -j 4
+
+It took 12 minutes, and every check that ran passed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 280 s
+   PASS  electrical   13 of 13 items passed, 691 s
+   PASS  slack        36 of 36 items passed, 694 s
+   figures: period_ns=0.8 setup_slack_ns=0.022618 hold_slack_ns=0.006709
+   SIGNOFF PARTIAL eis_warp_2_1_trial (not signed off): 3 passed; not run: lock, design, bench, ...
+
+The frozen check found no cell added, removed, resized or moved and 40
+nets rerouted, the touched ones. The largest slew in the design at SS is
+now the spliced buffer's input, ``spare_041_buf/A`` at 260.4 ps against
+320 ps, where the trial failed on 376.3 ps at ``spare_031_ao22/A1``.
+Worst slack in ps in sign-off, release 2.1 (its record run) against this
+run:
+
+=====  ======  =================  ===============
+Mode   Corner  Setup              Hold
+=====  ======  =================  ===============
+func   SS      22.6 / 22.6        16.5 / 17.7
+func   TT      152.7 / 153.1      12.2 / 12.5
+func   FF      209.4 / 209.5      6.7 / 6.7
+shift  SS      3583.0 / 3554.0    16.5 / 17.7
+shift  TT      3760.7 / 3741.7    12.2 / 12.5
+shift  FF      3862.0 / 3848.2    6.7 / 6.7
+=====  ======  =================  ===============
+
+The frozen check does not hold M6 and M7 in this configuration. The DEF
+comparison above found nothing changed there.
 
 Before the held routes
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Release 2.1, spare density and the trial   final      --        --        --    
 Ring clock range, lost word at 1.3 ns      RTL bench  --        --        --     --        --   --          ring_clock_range.rst
 Trial ECO, proof of its final netlist      eco proof  --        --        --     --        --   --          eco_equivalence.rst
 Trial ECO with other wires held            eco        +15.2     0         +6.7   --        --   --          eco_held_routes.rst
-ECO with its own mend, main's RTL on 2.1   eco        +15.2     0         +5.5   --        --   --          eco_mend.rst
+ECO with its own mend, main's RTL on 2.1   eco        +22.6     0         +6.7   --        --   --          eco_mend.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the
