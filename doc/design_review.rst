@@ -788,7 +788,7 @@ The runs made for this review, all on copies:
        must fail ``make eco`` without the pass and pass with it. With the
        margin at 25 ps the mend put ``spare_080_delay`` in front of the
        scan input that ``spare_080_flop/QN`` reaches and raised its hold
-       from 18.5 to 38.6 ps; ``make eco-hold-bad`` asks for 100 ps, which
+       from 19.0 to 38.8 ps; ``make eco-hold-bad`` asks for 100 ps, which
        needs more than four delay cells at one pin, and must fail naming
        the pin.
    * - A long new net on a spare of the smallest drive. In the trial the

@@ -113,6 +113,20 @@ fraction of a picosecond in the new extraction. The timing step passed
 every rule. The whole stage took 821 s on four threads (753 s for the
 trial on eight), 149 s of it in the mend.
 
+Hold with a raised margin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No patched pin needed a delay cell at the flow's margin, so we ran the
+mend once more on the same folder with ``ECO_HOLD_MARGIN=25`` (``make
+eco-mend ... ECO_HOLD_MARGIN=25``, 188 s), and then again with the flow's
+margin to restore the run above. In round 1 it spliced the same buffer
+and put ``spare_080_delay`` 3.3 um from
+``u_out_pack.length_write[1]$_DFFE_PP_/SI``, the scan input that the worst
+hold path from ``spare_080_flop/QN`` reaches. The hold at that pin rose
+from 19.0 to 38.8 ps at FF in both modes, the whole design's hold stayed
+at 5.5 ps, and the mend was clean after round 2 with one buffer and one
+delay cell.
+
 Sign-off on the mended layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,12 +185,9 @@ electrical,slack -D build=build/eco_22 -j 4``, 12 minutes) passed:
    PASS  slack        36 of 36 items passed, 695 s
    figures: period_ns=0.8 setup_slack_ns=0.02352 hold_slack_ns=0.006531
 
-With ``ECO_HOLD_MARGIN=25`` on that layout the mend put
-``spare_080_delay`` 3.3 um from ``u_out_pack.length_write[1]$_DFFE_PP_/SI``,
-the scan input that the worst hold path from ``spare_080_flop/QN``
-reaches, and the hold at that pin rose from 18.5 to 38.6 ps at FF in both
-modes. The mend was clean after round 2 with one buffer and one delay
-cell.
+With ``ECO_HOLD_MARGIN=25`` on that layout the mend put the same delay
+cell as below, and the hold at ``spare_080_flop/QN`` rose from 18.5 to
+38.6 ps.
 
 Bad inputs
 ----------
