@@ -168,6 +168,11 @@ shift  FF      3862.0 / 3848.2    6.7 / 6.7
 The frozen check does not hold M6 and M7 in this configuration. The DEF
 comparison above found nothing changed there.
 
+The project's own proof of the mended netlist (``make eco-equivalence``,
+84 s) passed: the three patched cones, with ``spare_041_buf`` in the one
+of ``core_flags[3]``, 3 of 3 points against the synthesis of the RTL, and
+the whole netlist 2,584 of 2,584 points against the RTL, none undecided.
+
 Before the held routes
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -224,8 +229,9 @@ against main's ``out_pack.sv``.
 Not run
 -------
 
-Sign-off's whole run was not made on the mended layout, only the checks
-named above. The hold multiplexer for a new register behind a clock gate
+Sign-off's whole run was not made on the mended layout, only the frozen,
+electrical and slack checks, and its equivalence check was left to the
+project's own proof. The hold multiplexer for a new register behind a clock gate
 is not built. The mend has not yet met a setup failure, a capacitance
 violation or a base net over a limit, so those paths of the script ran
 only on their inputs' parsing. A delay cell in front of a load whose net
