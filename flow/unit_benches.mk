@@ -139,10 +139,11 @@ bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
 
 OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
 
-# Bench case of the trial ECO (a write response with no burst due, eco/trial/README.rst): the test eco_response
-# from the patch in tests/cases/eco_trial_response_test, on this RTL and on a copy with the trial's patch. The
-# frame must hang on this RTL, which the bench reports at its frame time-out, and pass on the patched copy with
-# the exact output, write_error alone, and a clean frame after it.
+# Bench case of the write-response guard (a write response with no burst due, eco/trial/README.rst): the test
+# eco_response from the patch in tests/cases/eco_trial_response_test, on this RTL and on release 2.1's RTL, which
+# is this RTL with the trial's patch taken back out. The run must pass on this RTL with the exact output,
+# write_error alone, and a clean frame after it. The bad input is release 2.1's RTL, where the frame hangs and
+# the bench reports it at its frame time-out.
 ECO_TRIAL_BENCH := build/bench_eco_trial
 ECO_TRIAL_PATCH ?= eco/trial/response_count.patch
 ECO_TRIAL_TEST := tests/cases/eco_trial_response_test/eis_warp_tb.patch
@@ -154,19 +155,26 @@ eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=eco_re
     >$(ECO_TRIAL_BENCH)/$(1)/run.log 2>&1; grep -E "^(extra write|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/run.log; \
     tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
 
-.PHONY: bench-eco-trial
+# Release 2.1's RTL: this RTL with the trial's patch reversed, which must apply cleanly
+RELEASE_2_1_RTL := $(ECO_TRIAL_BENCH)/release_2_1
+release_2_1_rtl = rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL) && cp -r rtl $(RELEASE_2_1_RTL)/ && \
+    patch -R -s -d $(RELEASE_2_1_RTL) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
 
-bench-eco-trial: bench-copy $(CELL_MODELS)
+.PHONY: eco-trial-copy bench-eco-trial
+
+eco-trial-copy: bench-copy
 	test -f $(ECO_TRIAL_PATCH)
-	rm -rf $(ECO_TRIAL_BENCH)/tb $(ECO_TRIAL_BENCH)/trial_copy && mkdir -p $(ECO_TRIAL_BENCH)/trial_copy
-	cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
+	rm -rf $(ECO_TRIAL_BENCH)/tb && mkdir -p $(ECO_TRIAL_BENCH) && cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
 	patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_TEST)
-	cp -r rtl $(ECO_TRIAL_BENCH)/trial_copy/
-	patch -s -d $(ECO_TRIAL_BENCH)/trial_copy -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
-	@$(call eco_trial_bench,release,$(RTL_FILES))
-	@$(call eco_trial_bench,trial,$(addprefix $(ECO_TRIAL_BENCH)/trial_copy/,$(RTL_FILES)))
-	@echo "$@: release RTL"
-	$(call expect_failure,{ $(call eco_trial_run,release); })
-	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release/run.log
-	@echo "$@: trial RTL"
-	$(call eco_trial_run,trial)
+
+bench-eco-trial: eco-trial-copy $(CELL_MODELS)
+	$(release_2_1_rtl)
+	@$(call eco_trial_bench,main,$(RTL_FILES))
+	@$(call eco_trial_bench,release_2_1,$(addprefix $(RELEASE_2_1_RTL)/,$(RTL_FILES)))
+	@echo "$@: this RTL"
+	$(call eco_trial_run,main)
+	@echo "$@: release 2.1's RTL"
+	$(call expect_failure,{ $(call eco_trial_run,release_2_1); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/run.log
+
+OWN_CHECKS += bench-eco-trial
