@@ -139,42 +139,58 @@ bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
 
 OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
 
-# Bench case of the write-response guard (a write response with no burst due, eco/trial/README.rst): the test
-# eco_response from the patch in tests/cases/eco_trial_response_test, on this RTL and on release 2.1's RTL, which
-# is this RTL with the trial's patch taken back out. The run must pass on this RTL with the exact output,
-# write_error alone, and a clean frame after it. The bad input is release 2.1's RTL, where the frame hangs and
-# the bench reports it at its frame time-out.
+# Bench cases of the write-response guard (a write response with no burst due, eco/trial/README.rst), from the
+# patches in tests/cases/eco_trial_response_test and tests/cases/response_guard_test, built on this RTL and on
+# release 2.1's RTL, which is this RTL with the trial's patch taken back out. eco_response must pass on this RTL
+# with the exact output, write_error alone, and a clean frame after it; response_guard must pass with a stray
+# response at each meeting point of the design review. The bad input of both is release 2.1's RTL, where the
+# first frame with a stray hangs and the bench reports it at its frame time-out.
 ECO_TRIAL_BENCH := build/bench_eco_trial
 ECO_TRIAL_PATCH ?= eco/trial/response_count.patch
-ECO_TRIAL_TEST := tests/cases/eco_trial_response_test/eis_warp_tb.patch
+ECO_TRIAL_TESTS := tests/cases/eco_trial_response_test/eis_warp_tb.patch tests/cases/response_guard_test/eis_warp_tb.patch
 ECO_TRIAL_FILES = $(MACRO_MODELS) $(subst $(BENCH_COPY)/,$(ECO_TRIAL_BENCH)/,$(call json_files,$(DESIGN),['bench']['files']))
 eco_trial_bench = $(STAMP) $(ECO_TRIAL_BENCH)/$(1)/bench.stamp --log $(ECO_TRIAL_BENCH)/$(1)/build.log \
     --inputs $(2) $(ECO_TRIAL_FILES) $(CELL_MODELS) --outputs $(ECO_TRIAL_BENCH)/$(1)/obj/bench \
     -- '$(call bench_build,$(ECO_TRIAL_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(ECO_TRIAL_FILES),$(CELL_MODELS),)'
-eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=eco_response +seed=14 +period_ns=$(BENCH_PERIOD) \
-    >$(ECO_TRIAL_BENCH)/$(1)/run.log 2>&1; grep -E "^(extra write|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/run.log; \
-    tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/run.log | grep -qx "BENCH PASS"
+eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=$(2) +seed=14 +period_ns=$(BENCH_PERIOD) \
+    >$(ECO_TRIAL_BENCH)/$(1)/$(2).log 2>&1; grep -E "^(extra write|stray|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/$(2).log; \
+    tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/$(2).log | grep -qx "BENCH PASS"
 
 # Release 2.1's RTL: this RTL with the trial's patch reversed, which must apply cleanly
 RELEASE_2_1_RTL := $(ECO_TRIAL_BENCH)/release_2_1
 release_2_1_rtl = rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL) && cp -r rtl $(RELEASE_2_1_RTL)/ && \
     patch -R -s -d $(RELEASE_2_1_RTL) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
 
-.PHONY: eco-trial-copy bench-eco-trial
+.PHONY: eco-trial-copy eco-trial-builds bench-eco-trial bench-response-guard bench-response-early
 
 eco-trial-copy: bench-copy
 	test -f $(ECO_TRIAL_PATCH)
 	rm -rf $(ECO_TRIAL_BENCH)/tb && mkdir -p $(ECO_TRIAL_BENCH) && cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
-	patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_TEST)
+	for test in $(ECO_TRIAL_TESTS); do patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$$test || exit 1; done
 
-bench-eco-trial: eco-trial-copy $(CELL_MODELS)
+eco-trial-builds: eco-trial-copy $(CELL_MODELS)
 	$(release_2_1_rtl)
 	@$(call eco_trial_bench,main,$(RTL_FILES))
 	@$(call eco_trial_bench,release_2_1,$(addprefix $(RELEASE_2_1_RTL)/,$(RTL_FILES)))
-	@echo "$@: this RTL"
-	$(call eco_trial_run,main)
-	@echo "$@: release 2.1's RTL"
-	$(call expect_failure,{ $(call eco_trial_run,release_2_1); })
-	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/run.log
 
-OWN_CHECKS += bench-eco-trial
+bench-eco-trial: eco-trial-builds
+	@echo "$@: this RTL"
+	$(call eco_trial_run,main,eco_response)
+	@echo "$@: release 2.1's RTL"
+	$(call expect_failure,{ $(call eco_trial_run,release_2_1,eco_response); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/eco_response.log
+
+bench-response-guard: eco-trial-builds
+	@echo "$@: this RTL"
+	$(call eco_trial_run,main,response_guard)
+	@echo "$@: release 2.1's RTL"
+	$(call expect_failure,{ $(call eco_trial_run,release_2_1,response_guard); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/response_guard.log
+
+OWN_CHECKS += bench-eco-trial bench-response-guard
+
+# A stray response while every addressed burst still has data to send is counted as a burst's response, so
+# frame_done comes before the last burst's own response (design review, write-response guard). The case fails
+# on this RTL and is not among the own checks.
+bench-response-early: eco-trial-builds
+	$(call eco_trial_run,main,response_early)

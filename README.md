@@ -268,7 +268,8 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.1's configuration, the project's own checks and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
-| `make bench-eco-trial` | the write-response guard's bench case on this RTL, where it must pass, and on release 2.1's RTL (the trial's patch reversed), where the frame must hang |
+| `make bench-eco-trial`, `make bench-response-guard` | the write-response guard's bench cases (one stray response after the start; a stray at each meeting point of the design review) on this RTL, where they must pass, and on release 2.1's RTL (the trial's patch reversed), where they must fail |
+| `make bench-response-early` | a stray response while every addressed burst still has data to send, which fails on this RTL (open, design review) |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
 | `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
 | `make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`, `make eco-bad`, `make eco-timing-bad` | the metal-only ECO stage on a released build folder and a patch to the RTL, and its bad inputs: a patch with too few spares in reach, and a routed ECO timed against a 25 ps hold margin at its patched pins |
