@@ -893,3 +893,178 @@ ECO for this review: the trial is the ECO stage's own run, on an earlier
 layout with 100 clusters, and sign-off was not run on it. The hold miss
 above comes from a scratch edit timed with the joined net on estimated
 wire, and the skew figures are the flow's timer at FF.
+
+Review of the write-response guard
+----------------------------------
+
+Main's RTL (commit ``6ee1a68``) guards the packer's count of write bursts
+that wait for a response. The count rises at each address handshake and
+falls one cycle after each response. A response is now counted only while
+the count, less the response of the cycle before, is above zero, and a
+response that finds it at zero raises ``flag_response_error`` instead,
+which reaches ``write_error`` (``STATUS`` bit 11) through the frame
+control's sticky flags. We read ``rtl/out_pack.sv``, ``rtl/frame_ctrl.sv``
+and ``rtl/eis_warp.sv`` against the interface (AXI write port, Frame start
+and done, Resets) and the specification's flags, and worked each case
+through the count, the flag and the frame end. Every case that has a test
+is a frame of the workload case in ``make bench-response-guard`` (test
+``response_guard``, from the patch in ``tests/cases/response_guard_test``),
+in which the bench drives ``axi_bvalid`` for the stray response on exactly
+one core edge. The bench counts only the memory's own responses, so it
+still fails a ``frame_done`` that comes before the last burst's own
+response.
+
+The runs made for this review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make bench-response-guard`` on this RTL
+     - 12 frames, every one with the exact 4,097 output words and the
+       expected flags. ``frame_done`` comes 33,330 cycles after the start
+       in every frame, as without strays.
+   * - The same test on release 2.1's RTL (the trial's patch reversed)
+     - The stray on the first address handshake is counted for that burst,
+       so ``frame_done`` comes with one burst unanswered and without
+       ``write_error``. The next stray wraps the count and the frame is not
+       done after 1,410,720 cycles. The target requires this failure.
+   * - ``make bench-response-early`` on this RTL
+     - Both frames end with the exact output, but ``frame_done`` comes with
+       one burst unanswered (33,322 cycles instead of 33,330). BENCH FAIL.
+   * - The same two tests and ``eco_response`` on a private copy of the RTL
+       whose compare also subtracts the bursts still sending data
+     - All pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A stray response on the same edge as a burst's address handshake,
+       with no other burst waiting. The count takes the address at that
+       edge, so the stray could be taken for it.
+     - none
+     - None needed. The compare reads the count before the edge, which is
+       zero, so the stray is flagged and the burst keeps its own response.
+       AXI4 never answers a burst in the cycle of its address.
+     - ``response_guard``: stray on the first address handshake; flag set,
+       ``frame_done`` after the last burst's own response.
+   * - A stray response in the same cycle as a burst's due response.
+     - none
+     - None needed. The write response channel carries one response a
+       cycle, so the two cannot meet at the port. They meet inside the
+       packer on the next edge, where the due response has not yet been
+       subtracted from the count. The compare subtracts it
+       (``response_valid``), so a stray on that edge is flagged. Without
+       it, the stray would be counted and the count would wrap to 63.
+     - ``response_guard``: strays one and two edges after the frame's last
+       response.
+   * - The frame's last burst. A stray between its response and
+       ``frame_done``, on the edge of ``frame_done`` or after it.
+     - none
+     - None needed. The flag is set in each case and ``frame_done`` stays
+       on the third edge after the last response. A stray after
+       ``frame_done`` is reported with the finished frame until the next
+       start clears the flags.
+     - ``response_guard``: strays one to four edges after the last
+       response, the last one edge after ``frame_done``.
+   * - The frame's last burst, with a stray after its last beat and ahead
+       of its own response. At the ports the two responses cannot be told
+       apart. The first is counted, the second is flagged, and
+       ``frame_done`` comes after the first, so it can come before the
+       burst's own response.
+     - low
+     - No change to the design, since no design can tell them apart. The
+       interface now says that ``frame_done`` can then precede the last
+       response.
+     - Not tested. The outcome follows from the count alone.
+   * - A stray while every addressed burst still has data to send, such as
+       a stalled data channel on the first burst. AXI4 answers a burst only
+       after its last beat, so no burst can be waiting for this response.
+       The count takes each burst at its address handshake and counts the
+       stray for one of them. The packer addresses up to four bursts ahead
+       of their data, so nearly every cycle of a frame is such a cycle.
+       ``frame_done`` then comes one response early, and ``write_error`` is
+       set only when the last burst's own response finds the count at
+       zero. In the bench that is a few cycles after ``frame_done``, since
+       its memory answers eight cycles after the last beat, and on a slow
+       fabric it can come after the next start, in the next frame's flags. The interface
+       promises that such a frame ends as usual with ``write_error``.
+     - medium
+     - Open, to be mended by a metal-only change. Proposed: the compare
+       also subtracts the bursts still sending data, the length queue's
+       count (``length_count``) and a last beat waiting in the port
+       register (``axi_wvalid && axi_wlast``). A smaller change counts a
+       burst at its last beat's handshake instead of its address, but then
+       the planner's limit of 32 no longer covers the up to four bursts
+       addressed ahead, and the interface's limit of outstanding responses
+       has to be stated again.
+     - ``make bench-response-early`` (stray on a stalled first burst, and
+       during the last burst's data), which fails on this RTL and passes on
+       a private copy with the proposed compare.
+   * - Back to back strays, and an error response as a stray.
+     - none
+     - None needed. Each stray is flagged on its own edge and none is
+       counted.
+     - ``response_guard``: two strays before the first address, the second
+       SLVERR, and three on the edges right after the last response.
+   * - A stray on the edge that samples an accepted ``frame_start``, or one
+       edge before it. The flag and the start's clearing of the flags meet
+       in one register, and the interface gave no order.
+     - low
+     - The frame control clears the flags and takes the flag pulses of the
+       same cycle, so a stray sampled with the start belongs to the new
+       frame, and one sampled an edge earlier to the frame before, which
+       the start clears. The interface now states it.
+     - ``response_guard``: both edges; ``write_error`` after the first
+       frame only.
+   * - A stray under a core reset. A response taken while the count is
+       being reset, or in the first cycle after it, could be counted
+       against a burst that the reset abandoned.
+     - none
+     - None needed. ``axi_bready`` is low from the reset's action to one
+       cycle after its release, and the count and the flags are reset
+       together, so a stray in the first cycle with ``axi_bready`` high
+       finds the count at zero and is flagged.
+     - ``response_guard``: a stray held from the fourth edge of a 16-cycle
+       reset is taken once, on the first edge with ``axi_bready`` high;
+       ``STATUS`` shows ``write_error`` alone, and the next committed frame
+       is exact with no flag. ``core_reset`` covers resets with bursts
+       unanswered.
+   * - A stray with the address channel stalled, the first burst offered
+       and none addressed.
+     - none
+     - None needed. An offered address is not counted until its
+       handshake.
+     - ``response_guard``: eight edges into the stall; frame exact, flag
+       set.
+   * - A stray during scan shift.
+     - none
+     - None needed. In shift every register, the count, the flag and
+       ``axi_bready`` among them, is a chain stage and the guard has no
+       function. The SoC holds the fabric quiet in scan mode, and the
+       first functional frame follows a core reset, which clears the count
+       and the flags. In a metal-only change the flag takes a spare flop
+       that already sits on a chain, and no edit names its scan pins.
+     - ``make scan-shift`` on the layout that carries the change, once the
+       ECO stage runs it (proposed above).
+
+One finding is real and open: the guard counts a stray response while the
+addressed bursts still have data to send, which in a running frame is
+nearly always, so there the frame still ends one response early and the
+flag comes late. The guard does what its description says where no burst
+is addressed, at a frame start, after a core reset and after the frame's
+last response. The interface now states the outcome at a frame start and
+the limit for a burst that is waiting for its own response.
+
+What was not read or run. The ECO of this change on release 2.1's layout
+was not looked at, and no four-state or gate-level run of the new tests
+was made. The proposed compare was tried on a private copy of the RTL with
+these three tests only, not with the twelve runs, and its cost in spare
+cells is not known.

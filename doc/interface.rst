@@ -78,7 +78,13 @@ OKAY sets the ``write_error`` flag. So does a response that arrives while no
 burst is waiting for one (a fault of the fabric). The engine takes such a
 response and leaves it out of its count of outstanding responses, so the
 frame goes on and ends as usual, and software finds ``write_error`` set in
-``STATUS`` after ``frame_done``. A luma beat carries eight samples (byte
+``STATUS`` after ``frame_done``. Such a response sampled in the same cycle as
+an accepted ``frame_start`` is reported with the new frame, and one sampled a
+cycle earlier with the frame before, whose flags the start clears. A response
+that arrives after a burst's last beat and ahead of the burst's own response
+cannot be told apart from it. The engine counts the first of the two and
+flags the second, so ``frame_done`` can then come before the last burst's own
+response. A luma beat carries eight samples (byte
 ``2i`` and ``2i+1`` hold sample ``i``) with all strobes set. A chroma beat
 carries four samples of its component, at bytes ``4i + 2k`` and
 ``4i + 2k + 1`` for component ``k`` (0 for Cb, 1 for Cr), with only those
