@@ -189,6 +189,28 @@ bench-response-guard: eco-trial-builds
 
 OWN_CHECKS += bench-eco-trial bench-response-guard
 
+# The guard's own mutants (tests/cases/response_guard_mutants), each on a copy of rtl/: response_guard must fail
+# with every one. No run of the sign-off bench drives a stray response, so the sign-off draws would leave these
+# as survivors. Five builds and runs take about ten minutes, so CI leaves them to make signoff.
+GUARD_MUTANTS := $(sort $(wildcard tests/cases/response_guard_mutants/*.json))
+
+.PHONY: bench-response-guard-mutants
+
+bench-response-guard-mutants: eco-trial-copy $(CELL_MODELS)
+	@missed=0; for case in $(GUARD_MUTANTS); do \
+	    export name=$$(basename $$case .json); \
+	    python3 flow/mutant_copy.py $$case $(ECO_TRIAL_BENCH)/mutants/$$name || exit 1; \
+	    $(call eco_trial_bench,mutants/$$name,$(addprefix $(ECO_TRIAL_BENCH)/mutants/$$name/,$(RTL_FILES))) || exit 1; \
+	    if { $(call eco_trial_run,mutants/$$name,response_guard); } >/dev/null; then \
+	        echo "$@: $$name: response_guard passes"; missed=$$((missed + 1)); \
+	    else \
+	        echo "$@: $$name: response_guard fails: $$(grep -m1 '^ERROR' $(ECO_TRIAL_BENCH)/mutants/$$name/response_guard.log)"; \
+	    fi; \
+	done; \
+	echo "$@: $$(( $(words $(GUARD_MUTANTS)) - missed )) of $(words $(GUARD_MUTANTS)) mutants caught"; [ $$missed -eq 0 ]
+
+OWN_CHECKS += bench-response-guard-mutants
+
 # A stray response while every addressed burst still has data to send is counted as a burst's response, so
 # frame_done comes before the last burst's own response (design review, write-response guard). The case fails
 # on this RTL and is not among the own checks.
