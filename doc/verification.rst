@@ -860,3 +860,141 @@ The target takes about 2.5 minutes, most of it the two builds. An extra
 response while a burst is outstanding is not tested, since the trial
 counts it in place of that burst's own.
 
+
+Release 2.2
+-----------
+
+Write-response guard
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 carries the trial's change in its RTL (commit ``6ee1a68``): a
+write response that finds no burst waiting is left out of the packer's
+count and sets ``write_error``. ``make bench-eco-trial`` now builds the
+bench with the test patches on this RTL and on release 2.1's RTL, which it
+makes from a copy of ``rtl/`` with ``eco/trial/response_count.patch``
+reversed (the copy equals ``rtl/`` of commit ``ae5fc48``). CI runs it.
+
+==================  ===========================================================================
+RTL                 ``eco_response`` (``make bench-eco-trial``)
+==================  ===========================================================================
+This RTL            Both frames end in 33,330 cycles with the exact output; ``STATUS`` shows
+                    ``write_error`` alone after the first and no flag after the second:
+                    BENCH PASS, which the target requires
+Release 2.1         The count wraps to 63, no burst is addressed, and the frame is not done
+                    after 1,410,720 cycles: BENCH FAIL, which the target requires
+==================  ===========================================================================
+
+The test ``response_guard`` (``make bench-response-guard``, from the patch
+in ``tests/cases/response_guard_test``, also in CI) places a stray response
+at each meeting point that the design review names (Design review, Review
+of the write-response guard). Each stray is driven on exactly one core
+edge, and every frame is the workload case, checked word for word and
+flag for flag. The bench's count of answered bursts takes only the
+memory's responses, so each ``frame_done`` is still held to the last
+burst's own response.
+
+======================================================  ==============================================
+Frame                                                   Result on this RTL
+======================================================  ==============================================
+Stray on the first address handshake                    ``write_error``; ``frame_done`` after the last
+                                                        response
+Stray 1, 2, 3 and 4 edges after the last response       ``write_error`` in each; ``frame_done`` on the
+                                                        third edge after the last response in each
+Two strays before any address (OKAY, SLVERR) and        ``write_error``
+three on the edges after the last response
+Stray on the edge of an accepted ``frame_start``        ``write_error`` in the new frame
+Stray one edge before an accepted ``frame_start``       No flag in the new frame
+Stray held through a 16-cycle core reset                Taken once, on the first edge with
+                                                        ``axi_bready`` high; ``STATUS`` shows
+                                                        ``write_error`` alone; the next committed
+                                                        frame has no flag
+Stray with the address channel stalled, first burst     ``write_error``
+offered
+Workload without strays                                 No flag
+======================================================  ==============================================
+
+All twelve frames end in 33,330 cycles with the exact output (BENCH PASS,
+20 s of simulation). On release 2.1's RTL, the target's bad input, the first
+stray is counted for the burst addressed on the same edge, ``frame_done``
+comes with one burst unanswered and no flag, and the next stray wraps the
+count, so the run fails. ``make bench-response-guard-mutants`` applies the
+five mutants of the guard in ``tests/cases/response_guard_mutants`` to
+copies of ``rtl/``, and ``response_guard`` fails with each (5 of 5):
+
+==========================================  ==================================================
+Mutant                                      First failure
+==========================================  ==================================================
+Compare without the pending response        No flag for the stray one edge after the last
+(``pending_response``)                      response, then the count wraps and the frame hangs
+Compare at least instead of above           ``frame_done`` with one burst unanswered
+(``compare_or_equal``)
+Every response counted                      ``frame_done`` with one burst unanswered, then a
+(``count_every_response``)                  hang
+Flag never set (``flag_never_set``)         No ``write_error`` after the first stray
+Flag left out of ``write_error``            No ``write_error`` after the first stray
+(``flag_not_joined``)
+==========================================  ==================================================
+
+No run of the sign-off bench drives a stray response, and its twelve-run
+limit is reached, so a sign-off draw that hit one of these lines would leave
+a survivor that only these targets answer. The coverage check does not see
+the guard either, since its lines are executed in every cycle and it has no
+branch.
+
+The test ``response_early`` (``make bench-response-early``) is the failing
+case of the review's open finding: a stray while every addressed burst
+still has data to send, once with the data channel stalled on the first
+burst (four bursts addressed) and once during the last burst's data. On
+this RTL each frame keeps the exact output and ends with ``write_error``,
+but ``frame_done`` comes with one burst unanswered, 33,322 cycles after the
+start instead of 33,330, and the run fails. The target is not among the
+own checks or in CI until the RTL is mended.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Both draws ran on this RTL with the bench of ``design.json``, with
+``-j 4``, 10 minutes each:
+
+.. code-block:: text
+
+   signoff run signoff/eis_warp_2_1.toml --only bench,coverage,mutants -j 4 --out build/signoff/mut_main
+   signoff run signoff/eis_warp_2_1.toml --only bench,coverage,mutants --seed 1 -j 4 --out build/signoff/mut_main_seed1
+
+=================  =================  ============================  ===========================
+Run                Coverage           All modules (26 needed)       Control logic (14 needed)
+=================  =================  ============================  ===========================
+Main draw          99.7% of lines,    27 of 30                      20 of 20
+                   99.4% of branches
+``--seed 1``       the same           29 of 30, 2 more proved       18 of 20
+                                      equivalent
+=================  =================  ============================  ===========================
+
+The twelve runs pass in 44 to 51 s of run time, and the workload gives
+0.9831 samples per cycle. Neither draw took a mutant from the guard, and
+the survivors are those of release 2.1's draws. Each already has its
+answer, and each answer was run again on this RTL (``make unit-benches``
+5 of 5, ``make unit-benches-bad`` 9 of 9 mutants caught, ``make
+mutant-proofs`` 678 of 678 functions proved and its bad input 40
+unproven):
+
+==========================================================  =========================================================
+Survivor                                                    Answer
+==========================================================  =========================================================
+``table_request_sync.q`` stuck at 0 for ``table_seen``      Unit mutant ``table_seen_never_set``: the table crossing
+(``cfg_regs``, main draw, 2)                                bench sees an acknowledge while word 41 does not yet
+                                                            hold the staged data
+Bit 7 of ``next_row`` forced in ``next_row >= 0``           Proved equivalent (``row_address_compare``)
+(``fill_schedule``, main draw, 8)
+Write address bit 0 of ``second_sequence`` inverted         Unit mutant ``fill_queues_second_pop_index``: the
+(``fill_queues``, main draw, 26)                            sequence assertion of queue 0 fails
+Constant bit 0 inverted in ``first_sequence[q] <=           Unit mutant ``fill_queues_first_sequence_push``: the
+push_sequence`` (``fill_queues``, second draw, 29)          sequence assertion of queue 0 fails
+``smp_valid`` stuck at 1 in ``!smp_valid``                  Unit mutant ``coord_gen_advance``: no sample offered in
+(``coord_gen``, second draw, control, 98)                   64 cycles while ready was low
+``advance`` stuck at 1 for ``s3_strip_last``                Unit mutant ``resampler_strip_last``: output sample 29
+(``resampler``, second draw, control, 99)                   carries a strip end
+==========================================================  =========================================================
+
+Not run: gate-level and four-state runs of the new tests, and the new tests
+on the ECO's netlist.
