@@ -970,8 +970,9 @@ Main draw          99.7% of lines,    27 of 30                      20 of 20
                                       equivalent
 =================  =================  ============================  ===========================
 
-The twelve runs pass in 44 to 51 s of run time, and the workload gives
-0.9831 samples per cycle. Neither draw took a mutant from the guard, and
+The twelve runs pass, taking 51 s and 44 s in all in the two runs (the
+command notes that more than 40 s slows its gate and mutant runs), and the
+workload gives 0.9831 samples per cycle. Neither draw took a mutant from the guard, and
 the survivors are those of release 2.1's draws. Each already has its
 answer, and each answer was run again on this RTL (``make unit-benches``
 5 of 5, ``make unit-benches-bad`` 9 of 9 mutants caught, ``make
