@@ -932,11 +932,17 @@ The runs made for this review:
        ``write_error``. The next stray wraps the count and the frame is not
        done after 1,410,720 cycles. The target requires this failure.
    * - ``make bench-response-early`` on this RTL
-     - Both frames end with the exact output, but ``frame_done`` comes with
-       one burst unanswered (33,322 cycles instead of 33,330). BENCH FAIL.
+     - Every frame ends with the exact output, but ``frame_done`` comes with
+       one burst unanswered (33,322 cycles instead of 33,330). With
+       responses 40 cycles after the last beat and the next frame started
+       at once, the late response is counted for one of the next frame's
+       first four bursts, addressed six to twelve cycles after its start,
+       so that frame too ends one response early and reports
+       ``write_error`` without a stray of its own. BENCH FAIL.
    * - The same two tests and ``eco_response`` on a private copy of the RTL
-       whose compare also subtracts the bursts still sending data
-     - All pass.
+       whose compare also subtracts the bursts still sending data, and the
+       twelve runs of the sign-off bench on that copy
+     - All pass, and the workload keeps 0.9831 samples per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -993,9 +999,14 @@ The runs made for this review:
        ``frame_done`` then comes one response early, and ``write_error`` is
        set only when the last burst's own response finds the count at
        zero. In the bench that is a few cycles after ``frame_done``, since
-       its memory answers eight cycles after the last beat, and on a slow
-       fabric it can come after the next start, in the next frame's flags. The interface
-       promises that such a frame ends as usual with ``write_error``.
+       its memory answers eight cycles after the last beat. When the next
+       frame starts before that response, the response is counted for one
+       of the next frame's bursts, which the packer addresses within a few
+       cycles of the start, and the fault moves on: every frame started at
+       once after ``frame_done`` ends one response early with
+       ``write_error``, until a gap between frames is longer than the
+       fabric's response time. The interface promises that such a frame
+       ends as usual with ``write_error``.
      - medium
      - Open, to be mended by a metal-only change. Proposed: the compare
        also subtracts the bursts still sending data, the length queue's
@@ -1005,9 +1016,10 @@ The runs made for this review:
        the planner's limit of 32 no longer covers the up to four bursts
        addressed ahead, and the interface's limit of outstanding responses
        has to be stated again.
-     - ``make bench-response-early`` (stray on a stalled first burst, and
-       during the last burst's data), which fails on this RTL and passes on
-       a private copy with the proposed compare.
+     - ``make bench-response-early`` (stray on a stalled first burst,
+       during the last burst's data, and the same with slow responses and
+       the next frame started at once), which fails on this RTL and passes
+       on a private copy with the proposed compare.
    * - Back to back strays, and an error response as a stray.
      - none
      - None needed. Each stray is flagged on its own edge and none is
@@ -1058,7 +1070,7 @@ The runs made for this review:
 One finding is real and open: the guard counts a stray response while the
 addressed bursts still have data to send, which in a running frame is
 nearly always, so there the frame still ends one response early and the
-flag comes late. The guard does what its description says where no burst
+flag comes late, in the next frame when that one starts at once. The guard does what its description says where no burst
 is addressed, at a frame start, after a core reset and after the frame's
 last response. The interface now states the outcome at a frame start and
 the limit for a burst that is waiting for its own response.
@@ -1066,5 +1078,5 @@ the limit for a burst that is waiting for its own response.
 What was not read or run. The ECO of this change on release 2.1's layout
 was not looked at, and no four-state or gate-level run of the new tests
 was made. The proposed compare was tried on a private copy of the RTL with
-these three tests only, not with the twelve runs, and its cost in spare
-cells is not known.
+these three tests and the twelve runs of the bench, not with sign-off's
+checks, and its cost in spare cells is not known.

@@ -947,7 +947,16 @@ still has data to send, once with the data channel stalled on the first
 burst (four bursts addressed) and once during the last burst's data. On
 this RTL each frame keeps the exact output and ends with ``write_error``,
 but ``frame_done`` comes with one burst unanswered, 33,322 cycles after the
-start instead of 33,330, and the run fails. The target is not among the
+start instead of 33,330, and the run fails. A third frame repeats the
+last case with responses 40 cycles after the last beat, and a fourth
+starts at once after its ``frame_done``. The late response then lands 33
+cycles into the fourth frame, after the packer has addressed its first
+four bursts, and is counted for one of them, so the fourth frame also ends
+one response early and shows ``write_error`` with no stray of its own. On a
+private copy of the RTL whose compare also subtracts the bursts still
+sending data (the review's proposal) all four frames pass, and so do
+``response_guard``, ``eco_response`` and the twelve runs of the sign-off
+bench. The target is not among the
 own checks or in CI until the RTL is mended.
 
 Coverage and mutants
