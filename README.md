@@ -209,6 +209,12 @@ Open, or judged in part:
   see those moves. The project's equivalence proof of an ECO's netlist ends undecided,
   and sign-off's equivalence check stands for it. The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
+- The write-response guard counts a stray response while the addressed
+  bursts still have data to send, which in a running frame is nearly
+  always, so the frame then ends one response early and `write_error`
+  comes late, in the next frame when that one starts at once (`make
+  bench-response-early` fails). A metal-only compare that also subtracts
+  the bursts still sending data is proposed in the design review.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
 - The sign-off command's RTL proof leaves 710 of 45,873 compare points to
   20,000 random cycles, most of them in the coordinate generator's
