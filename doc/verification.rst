@@ -860,9 +860,66 @@ The target takes about 2.5 minutes, most of it the two builds. An extra
 response while a burst is outstanding is not tested, since the trial
 counts it in place of that burst's own.
 
-
 Release 2.2
 -----------
+
+Ring clock
+~~~~~~~~~~
+
+The ring clock bench (``tb/ring_clock_unit_tb.sv``) holds the table write
+crossing to the ring clock's range in the specification (Ring clock). It
+runs ``cfg_regs`` and ``matrix_table`` with their reset synchronizers, like
+the table crossing bench, and sets the core and ring periods, pauses of the
+ring clock away from core resets, ring periods stretched across a core
+reset, a speed-up of the ring some cycles after each core reset, ring
+resets after a share of the table writes, and the gap between runs of row
+setup reads, all from plusargs. Half of the core resets come right after a
+ring edge that takes the acknowledge. It fails on three rules:
+
+- the acknowledge rises only when the macro holds the staged word;
+- when the ring reads the crossing idle, the table write that last returned
+  done is in the macro, unless a ring reset met it in flight, which may
+  complete or drop it;
+- every core reset shows in ``STATUS`` bit 4 before the ring leaves it.
+
+``make ring-clock`` runs 46 seeded runs inside the range, at one and at 15
+core periods, at 1.3 ns and at 5 ns, with pauses of 1 us and with a
+speed-up 24 cycles after each core reset, for both grades, and all pass.
+``make ring-clock-bad`` runs 12 just beyond the bounds, and each fails as
+its case names: early acknowledges at 0.8 core periods with ring resets,
+unseen core resets at 17 core periods, lost words with pauses across a core
+reset or a speed-up 2 or 4 cycles after it, and the table request mutant at
+a steady 1.3 ns. The cases are in ``tests/cases/ring_clock/runs.json`` and
+the results in ``runs/ring_clock_range.rst``.
+
+With the range stated, the table request mutant (``table_seen`` never set)
+is separated by a steady ring clock of 1.0 to 1.3 ns, inside the crossings'
+range but below the 5 ns at which the ring domain is timed. The sign-off
+command counts no unit bench, so it still lists the mutant as a survivor.
+
+Proof of an ECO's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-equivalence ECO_OUT=FOLDER`` proves the ECO's final netlist in
+two parts. First, the next-state cone of each register that the patch
+changed or added is cut out of the final netlist and out of the project's
+synthesis of the patched RTL, down to the registers, ports and macros
+around it, and the two sets of cones are proved equal output by output,
+with the registers around them matched by name. Then the whole netlist is
+proved against the patched RTL, as ``make equivalence-final`` proves a
+release, on a copy whose used spare flops carry the instance names of the
+registers that they hold. Without those names the proof ends undecided.
+The target passes only when every point of both proofs is compared and
+proved equal. A point that differs fails it with the register's name, and
+so does an undecided one. The trial takes about a minute and a half on
+four threads (3 cone outputs and 2,584 points of the whole netlist).
+
+``make eco-equivalence-bad`` swaps two inputs of the first patched spare
+gate whose function that changes (on the trial ``spare_031_ao22``, A1 and
+B1) in a copy of the final netlist, and must fail naming the register
+whose next state differs (``u_frame_ctrl.core_flags[3]``). The whole proof
+on such a copy ends undecided rather than different, which is why the cones
+are proved first.
 
 Write-response guard
 ~~~~~~~~~~~~~~~~~~~~

@@ -16,7 +16,7 @@ ECO_WORK := $(ECO_OUT)/eco
 ECO_MODES := func shift
 ECO_CORNERS := ss tt ff
 
-.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-timing eco-timing-bad eco-views eco-bad
+.PHONY: eco eco-rtl eco-synth eco-reference eco-spare-synth eco-equivalence eco-patch eco-layout eco-compare eco-compare-bad eco-timing eco-timing-bad eco-views eco-bad
 
 eco:
 	@mkdir -p $(ECO_WORK) && date +%s >$(ECO_WORK)/started
@@ -54,21 +54,50 @@ eco-patch: eco-synth
 	    -- '$(call eco_patch,$(ECO_OUT)/spare_synth/synth.v,$(ECO_BASE),$(ECO_REACH),$(ECO_WORK))'
 	@grep -E "^eco patch: (cone|compared|[0-9]+ spares)" $(ECO_OUT)/logs/patch.log
 
-# The edits on the base database, the touched nets routed again, extraction
+# The touched nets routed in a scratch design from the base's DEF, every other wire held there; then the
+# edits on the base database, those routes put in, the router's check of the whole layout, extraction
 eco-layout: eco-patch $(FAST_MACRO_LIBS)
-	@IN_DB=$(ECO_BASE)/final.odb EDITS=$(ECO_WORK)/edits.txt OUT_DIR=$(ECO_WORK) OUT_DB=$(ECO_OUT)/final.odb \
-	OUT_DEF=$(ECO_OUT)/final.def OUT_NETLIST=$(ECO_OUT)/final.v OUT_SPEF=$(ECO_OUT)/final.spef \
+	@IN_DEF=$(ECO_BASE)/final.def EDITS=$(ECO_WORK)/edits.txt OUT_DIR=$(ECO_WORK) OUT_ROUTES=$(ECO_WORK)/routes.def \
+	$(STAMP) $(ECO_OUT)/stamps/routes.stamp --log $(ECO_OUT)/logs/routes.log \
+	    --inputs $(ECO_BASE)/final.def $(ECO_WORK)/edits.txt flow/eco_route.tcl flow/settings.tcl $(LAYOUT_FILES) \
+	    --text "$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" --outputs $(ECO_WORK)/routes.def \
+	    -- '$(call layout_untimed,flow/eco_route.tcl,)'
+	@grep -E "^eco: " $(ECO_OUT)/logs/routes.log
+	@IN_DB=$(ECO_BASE)/final.odb EDITS=$(ECO_WORK)/edits.txt ROUTES=$(ECO_WORK)/routes.def OUT_DIR=$(ECO_WORK) \
+	OUT_DB=$(ECO_OUT)/final.odb OUT_DEF=$(ECO_OUT)/final.def OUT_NETLIST=$(ECO_OUT)/final.v OUT_SPEF=$(ECO_OUT)/final.spef \
 	$(STAMP) $(ECO_OUT)/stamps/layout.stamp --log $(ECO_OUT)/logs/layout.log \
-	    --inputs $(ECO_BASE)/final.odb $(ECO_WORK)/edits.txt flow/eco.tcl flow/clock_nets.tcl $(LATE_SETTINGS) \
+	    --inputs $(ECO_BASE)/final.odb $(ECO_WORK)/edits.txt $(ECO_WORK)/routes.def flow/eco.tcl $(LATE_SETTINGS) \
 	    constraints/func.sdc $(FAST_MACRO_LIBS) $(LAYOUT_FILES) --text "$(LIB_FILES) $(FAST_LIB_FILES)" \
 	    --outputs $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef \
 	    -- '$(call layout_corners,flow/eco.tcl,routed)'
 	@grep -E "^eco: " $(ECO_OUT)/logs/layout.log
 
-# Cells, connections and wires against the base
+# Cells, connections and wires against the base: fails on a cell changed, a net changed that the edits
+# do not touch, and a shape added or removed on a held layer
+eco_compare = python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(1) --edits $(ECO_WORK)/edits.txt \
+    --tech-lef $(TECH_LEF) --settings flow/settings.tcl --output $(2)
 eco-compare: eco-layout
-	python3 flow/eco_compare.py --base $(ECO_BASE)/final.def --eco $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
-	    --output $(ECO_WORK)/compare.txt
+	@$(call eco_compare,$(ECO_OUT)/final.def,$(ECO_WORK)/compare.txt)
+
+# The comparison must fail on the ECO's DEF with one untouched net's M2 wires moved a track and another's
+# M6 wires moved a track, naming both and the held layer, and on a routing line that it cannot read
+ECO_COMPARE_BAD := $(ECO_WORK)/compare_bad
+eco-compare-bad: eco-layout
+	@mkdir -p $(ECO_COMPARE_BAD)
+	python3 tests/cases/eco_compare_bad/bad_defs.py --def $(ECO_OUT)/final.def --edits $(ECO_WORK)/edits.txt \
+	    --folder $(ECO_COMPARE_BAD)
+	$(call expect_failure,$(call eco_compare,$(ECO_COMPARE_BAD)/moved.def,$(ECO_COMPARE_BAD)/moved.txt) \
+	    >$(ECO_COMPARE_BAD)/moved.log 2>&1)
+	@while read layer net; do \
+	    grep -F "FAILED: net $$net " $(ECO_COMPARE_BAD)/moved.log | grep -q "not touched" || \
+	        { echo "$@: $$net not named as an untouched net that changed"; exit 1; }; \
+	done <$(ECO_COMPARE_BAD)/moved_nets.txt
+	@grep "changed on the held layers M6" $(ECO_COMPARE_BAD)/moved.log || \
+	    { echo "$@: no change named on a held layer"; exit 1; }
+	$(call expect_failure,$(call eco_compare,$(ECO_COMPARE_BAD)/unread.def,$(ECO_COMPARE_BAD)/unread.txt) \
+	    >$(ECO_COMPARE_BAD)/unread.log 2>&1)
+	@grep -E "FAILED: not read: .* line [0-9]+: unknown" $(ECO_COMPARE_BAD)/unread.log || \
+	    { tail -3 $(ECO_COMPARE_BAD)/unread.log; echo "$@: the unread line was not named"; exit 1; }
 
 # Setup and hold in both modes at SS, TT and FF, one corner a session, before and after the ECO. The ECO's
 # sessions fail on negative slack, on a patched pin under the hold margin at FF (ECO_HOLD_MARGIN, by default
@@ -102,10 +131,8 @@ eco-timing-bad: eco-layout
 	@grep -E "^timing: FAILED func ff hold slack .* at patched pin " $(ECO_WORK)/timing_bad/func_ff.log || \
 	    { tail -3 $(ECO_WORK)/timing_bad/func_ff.log; echo "$@: the step failed without naming a patched pin"; exit 1; }
 
-# The ECO's final netlist against the patched RTL, as the main flow proves its own. Not part of make eco:
-# on the trial the proof ends undecided, where the same proof on the base layout passes in under a minute.
-eco-equivalence: eco-layout
-	@$(MAKE) --no-print-directory -o final BUILD=$(ECO_OUT) DESIGN=$(ECO_OUT)/design.json equivalence-final
+# The ECO's final netlist against the patched RTL and its synthesis (make eco-equivalence), and its bad input
+include flow/eco_equiv.mk
 
 # GDS and hand-off views of the ECO's database, by the main flow's own targets on the ECO's folder. The
 # final stage is taken as made (-o), so that nothing before it runs there.
