@@ -899,7 +899,7 @@ wire, and the skew figures are the flow's timer at FF.
 Review of the write-response guard
 ----------------------------------
 
-Main's RTL (commit ``6ee1a68``) guards the packer's count of write bursts
+Release 2.2's RTL (commit ``6ee1a68``) guards the packer's count of write bursts
 that wait for a response. The count rises at each address handshake and
 falls one cycle after each response. A response is now counted only while
 the count, less the response of the cycle before, is above zero, and a
@@ -957,14 +957,14 @@ The runs made for this review:
    * - A stray response on the same edge as a burst's address handshake,
        with no other burst waiting. The count takes the address at that
        edge, so the stray could be taken for it.
-     - none
+     - high
      - None needed. The compare reads the count before the edge, which is
        zero, so the stray is flagged and the burst keeps its own response.
        AXI4 never answers a burst in the cycle of its address.
      - ``response_guard``: stray on the first address handshake; flag set,
        ``frame_done`` after the last burst's own response.
    * - A stray response in the same cycle as a burst's due response.
-     - none
+     - high
      - None needed. The write response channel carries one response a
        cycle, so the two cannot meet at the port. They meet inside the
        packer on the next edge, where the due response has not yet been
@@ -975,7 +975,7 @@ The runs made for this review:
        response.
    * - The frame's last burst. A stray between its response and
        ``frame_done``, on the edge of ``frame_done`` or after it.
-     - none
+     - medium
      - None needed. The flag is set in each case and ``frame_done`` stays
        on the third edge after the last response. A stray after
        ``frame_done`` is reported with the finished frame until the next
@@ -1023,7 +1023,7 @@ The runs made for this review:
        the next frame started at once), which fails on this RTL and passes
        on a private copy with the proposed compare.
    * - Back to back strays, and an error response as a stray.
-     - none
+     - high
      - None needed. Each stray is flagged on its own edge and none is
        counted.
      - ``response_guard``: two strays before the first address, the second
@@ -1041,7 +1041,7 @@ The runs made for this review:
    * - A stray under a core reset. A response taken while the count is
        being reset, or in the first cycle after it, could be counted
        against a burst that the reset abandoned.
-     - none
+     - high
      - None needed. ``axi_bready`` is low from the reset's action to one
        cycle after its release, and the count and the flags are reset
        together, so a stray in the first cycle with ``axi_bready`` high
@@ -1053,13 +1053,13 @@ The runs made for this review:
        unanswered.
    * - A stray with the address channel stalled, the first burst offered
        and none addressed.
-     - none
+     - medium
      - None needed. An offered address is not counted until its
        handshake.
      - ``response_guard``: eight edges into the stall; frame exact, flag
        set.
    * - A stray during scan shift.
-     - none
+     - low
      - None needed. In shift every register, the count, the flag and
        ``axi_bready`` among them, is a chain stage and the guard has no
        function. The SoC holds the fabric quiet in scan mode, and the
