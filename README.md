@@ -79,7 +79,7 @@ use more spares than the clusters near its logic hold (about ten gates and
 one flop each), and a timing repair is limited to the spare buffers and
 delay cells. The spare flops are ungated leaves of the core tree, so a new
 register behind a clock gate needs its enable built from spare gates, which
-the stage does not yet build.
+the stage does not yet build: it stops at such a register and names it.
 
 The stage's trial (`runs/eco_trial.rst`, not released) fixes a write
 response that no burst is waiting for: a new flag register and 12 gates in
@@ -98,9 +98,18 @@ removed, resized or moved, 106 nets rerouted) and the equivalence passed.
 The project's own proof of the trial's final netlist (`make
 eco-equivalence`) decides every point in about a minute and a half: the
 patched registers' cones against the synthesis of the patched RTL, then the
-whole netlist against the patched RTL (`runs/eco_equivalence.rst`). The
-stage's timing step now fails on that slew; splicing a spare buffer into
-such a net is proposed, not built.
+whole netlist against the patched RTL (`runs/eco_equivalence.rst`).
+
+The stage now mends such faults itself (`runs/eco_mend.rst`). It chooses
+each gate's spare by the estimated wire of its nets, then times the routed
+result and splices spare buffers into touched nets that are long or over a
+limit, and spare delay cells in front of patched pins short of hold, laying
+the whole edit list out again from the base each round. With main's RTL,
+which carries the trial's change, on release 2.1's final database, it
+spliced one spare buffer into the long net, whose worst slew at SS fell to
+260 ps in sign-off. Sign-off's frozen, electrical and slack checks passed
+on that layout (setup +22.6 ps, hold +6.7 ps, 40 nets rerouted, all of
+them touched); its whole run was not made.
 
 ### Release notes for integrators, 2.0 to 2.1
 
