@@ -225,6 +225,12 @@ Open, or judged in part:
   3,512 pins below one moved trunk clocked up to 1.9 ps earlier
   (`runs/clock_skew_2_1.rst`). The design review
   (`doc/design_review.rst`) lists each case with its fix and state.
+- The write-response guard counts a stray response while the addressed
+  bursts still have data to send, which in a running frame is nearly
+  always, so the frame then ends one response early and `write_error`
+  comes late, in the next frame when that one starts at once (`make
+  bench-response-early` fails). A metal-only compare that also subtracts
+  the bursts still sending data is proposed in the design review.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
 - The sign-off command's RTL proof leaves 710 of 45,873 compare points to
   20,000 random cycles, most of them in the coordinate generator's
@@ -293,7 +299,8 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
 | `make ring-clock`, `make ring-clock-bad`, `make ring-clock-loss` | the table write crossing inside the ring clock's range and just beyond it; the exploratory 1.3 ns run replayed with its early check and with the table busy bit |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
-| `make bench-eco-trial` | the trial ECO's bench case on this RTL, where it must fail, and on the copy with the trial's patch, where it must pass |
+| `make bench-eco-trial`, `make bench-response-guard` | the write-response guard's bench cases (one stray response after the start; a stray at each meeting point of the design review) on this RTL, where they must pass, and on release 2.1's RTL (the trial's patch reversed), where they must fail |
+| `make bench-response-early` | a stray response while every addressed burst still has data to send, which fails on this RTL (open, design review) |
 | `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
 | `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
 | `make spare-density`, `make spare-density-bad` | the registers within 20 um of each spare cluster, by unit and at the core edge, and with `SPARE_PATCH_RECORD` an ECO's needed gates against the spares near them; its bad inputs |
