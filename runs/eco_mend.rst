@@ -165,8 +165,19 @@ shift  TT      3760.7 / 3741.7    12.2 / 12.5
 shift  FF      3862.0 / 3848.2    6.7 / 6.7
 =====  ======  =================  ===============
 
-The frozen check does not hold M6 and M7 in this configuration. The DEF
-comparison above found nothing changed there.
+The frozen check does not hold M6 and M7 in this configuration. We then
+ran the same three checks with release 2.2's configuration, which also
+holds M6 to M9, taking the base from its copy::
+
+    signoff run signoff/eis_warp_2_2.toml --only frozen,electrical,slack -D build=build/eco_22 \
+        -D base=/var/cache/eis_warp/base_2_1_ref --out build/signoff/eco_22_r22 -j 4
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 282 s
+   PASS  electrical   13 of 13 items passed, 698 s
+   PASS  slack        36 of 36 items passed, 701 s
+   figures: period_ns=0.8 setup_slack_ns=0.022618 hold_slack_ns=0.006709
 
 The project's own proof of the mended netlist (``make eco-equivalence``,
 84 s) passed: the three patched cones, with ``spare_041_buf`` in the one

@@ -108,8 +108,9 @@ the whole edit list out again from the base each round. With main's RTL,
 which carries the trial's change, on release 2.1's final database, it
 spliced one spare buffer into the long net, whose worst slew at SS fell to
 260 ps in sign-off. Sign-off's frozen, electrical and slack checks passed
-on that layout (setup +22.6 ps, hold +6.7 ps, 40 nets rerouted, all of
-them touched); its whole run was not made.
+on that layout with release 2.2's configuration, M6 to M9 held (setup
++22.6 ps, hold +6.7 ps, 40 nets rerouted, all of them touched); its whole
+run was not made.
 
 ### Release notes for integrators, 2.0 to 2.1
 
