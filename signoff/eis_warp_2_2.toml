@@ -43,6 +43,12 @@ max = 21.4
 figure = "ir_drop_pct"
 max = 2.0
 
+# The change touches 40 nets, which make eco-compare lists by name with their layers; a further rerouted net
+# would be an untouched wire that the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 # Throughput of the workload with the queue: about one sample a cycle beyond the strip's start and end.
 [[goal]]
 figure = "bench_samples_per_cycle"
