@@ -1262,3 +1262,14 @@ stand out of reach of every register hold 52.3 um2, so moving them pays for
 both and leaves about 21 um2 (some 15 clusters) for the densest units. The
 spare area then stays at release 2.1's 182.8 um2, 1.75% of the
 standard-cell area.
+
+Release 2.2, the same change made on release 2.1's base layers, bears this
+out. Chosen by the estimated wire of their nets, its 17 spares again came
+from clusters 031, 080, 083 and 084, and 8 of them stand in for a NAND2 or
+NOR2 or form a chain of two, as in the trial. With the untouched wires
+held, the flag's net to the frame control runs on M4 and M5 and reached
+436.8 ps of slew at SS from the spare NAND2x1, against 360.9 ps on the
+trial's M6 route. The ECO stage spliced the cluster 041 buffer into it
+(276.0 ps), where a NAND2x2 or a BUFx4 near the net's middle would have
+left margin to spare. Of the 1,608 spares, 1,590 are still free for later
+fixes.
