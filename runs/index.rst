@@ -63,6 +63,7 @@ Ring clock range, lost word at 1.3 ns      RTL bench  --        --        --    
 Trial ECO, proof of its final netlist      eco proof  --        --        --     --        --   --          eco_equivalence.rst
 Trial ECO with other wires held            eco        +15.2     0         +6.7   --        --   --          eco_held_routes.rst
 ECO with its own mend, main's RTL on 2.1   eco        +22.6     0         +6.7   --        --   --          eco_mend.rst
+Release 2.2, whole run with --record       eco        +22.6     0         +6.7   0         0    10,469      release_2_2.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the

@@ -71,3 +71,18 @@ eis_warp_2_1,setup_slack_ns,0.022629
 eis_warp_2_1,synth_cells,51312
 eis_warp_2_1,timed_endpoints,62884
 eis_warp_2_1,wire_length_um,445656
+eis_warp_2_2,bench_samples_per_cycle,0.9831
+eis_warp_2_2,cell_area_um2,10468.7
+eis_warp_2_2,cell_power_mw,20.4195
+eis_warp_2_2,core_area_um2,46705.6
+eis_warp_2_2,die_area_um2,48709.4
+eis_warp_2_2,excepted_endpoints,2125
+eis_warp_2_2,exceptions,13
+eis_warp_2_2,hold_slack_ns,0.006709
+eis_warp_2_2,max_delays_ns,14.35
+eis_warp_2_2,period_ns,0.8
+eis_warp_2_2,power_mw,112.34
+eis_warp_2_2,setup_slack_ns,0.022618
+eis_warp_2_2,synth_cells,51744
+eis_warp_2_2,timed_endpoints,62886
+eis_warp_2_2,wire_length_um,446542

@@ -6,20 +6,23 @@ projective matrix blended per output row, for stabilization and
 rolling-shutter correction, with a separable 4x4 bicubic filter, one 10-bit
 sample per cycle. The block is hardened once in ASAP7 and placed twice in
 the SoC, one engine per camera stream. It comes in two speed grades with
-the same function, outline, pins and scan: release 2.1 at 1.25 GHz, the
-grade's tape-out base with spare cells in its base layers, and release 1.2
-at 1.06 GHz. Release 2.1 has 51,312 synthesized standard cells, 1,608
-spare cells and 17 SRAM macros: a 16-macro line cache and a matrix table.
+the same outline, pins and scan: release 2.2 at 1.25 GHz, the grade's
+tape-out set (release 2.1's base layers with release 2.2's metal), and
+release 1.2 at 1.06 GHz. Release 2.2 has 51,616 synthesized standard
+cells, 1,608 spare cells of which 18 now carry logic, and 17 SRAM macros:
+a 16-macro line cache and a matrix table.
 
-![Routed layout](doc/images/final_2_1.png)
+![Routed layout](doc/images/final_2_2.png)
 
-The picture is release 2.1's routed layout, drawn from the final DEF of its
-record run's build (`make picture-final`), with the wires up to M7: the
-cache stacks in the north, the matrix table in the north-west, the AXI pins
-on the south edge. Releases 1.2, 2.0 and 2.1 share this floorplan, and the
-routed pictures of the earlier two are `doc/images/final_1_2.png` and
-`doc/images/final_2_0.png`. The placement by unit, with the spare clusters
-as a unit of their own, is below (`make picture-units`).
+The picture is release 2.2's routed layout, drawn from the final DEF of its
+record run's build (`make picture-final FINAL_BUILD=build/eis_warp_2_2`),
+with the wires up to M7: the cache stacks in the north, the matrix table in
+the north-west, the AXI pins on the south edge. Releases 1.2, 2.0, 2.1 and
+2.2 share this floorplan, and release 2.2 differs from release 2.1 only in
+40 nets on M1 to M5, too few to see at this scale. The routed pictures of
+the earlier releases are `doc/images/final_1_2.png`, `final_2_0.png` and
+`final_2_1.png`. The placement by unit, with the spare clusters as a unit
+of their own, is below (`make picture-units`, release 2.1's base layers).
 
 ![Final layout by unit](doc/images/units_2_1.png)
 
@@ -27,41 +30,53 @@ as a unit of their own, is below (`make picture-units`).
 
 | Release | Core clock at SS | Commit | Sign-off configuration | Record | Builds with |
 |---|---|---|---|---|---|
-| 2.1 | 800.0 ps (1.25 GHz), spare cells | `ae5fc48` | `signoff/eis_warp_2_1.toml` | `runs/release_2_1.rst` | `make signoff` on this tree |
+| 2.2 | 800.0 ps (1.25 GHz), metal-only change on 2.1 | the commit after `cf74bec` with its record | `signoff/eis_warp_2_2.toml` | `runs/release_2_2.rst` | `make signoff` on this tree |
+| 2.1 | 800.0 ps (1.25 GHz), spare cells | `ae5fc48` | `signoff/eis_warp_2_1.toml` in that commit | `runs/release_2_1.rst` | `git checkout ae5fc48 && make signoff`, or `make base` here |
 | 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `git checkout 9e52e93 && make signoff` |
 | 1.2 | 943.4 ps (1.06 GHz) | `b0d5632` | `signoff/eis_warp_1_2.toml` in that commit | `runs/release_1_2.rst` | `git checkout b0d5632 && make signoff` |
 | 1.1 | 943.4 ps | `8dcbd48` | in that commit | `runs/release_1_1.rst` | `git checkout 8dcbd48 && make signoff` |
 | 1.0 | 943.4 ps | `b1a3fb5` | in that commit | `runs/release.rst` | `git checkout b1a3fb5 && make signoff-run` |
 
-Each release builds and signs off from its own commit, since each commit
-holds its own RTL, constraints, flow and sign-off configuration. Release
-2.0 is the 1.25 GHz grade without spares; its commit stays as it is, and
-release 2.1 replaces it for tape-out. Release 1.2's commit builds its
-layout again unchanged: its final database from an empty build folder has
-the same 55,112 cells and 9,876.8 um2 of cell area.
+Each release up to 2.1 builds and signs off from its own commit, since each
+commit holds its own RTL, constraints, flow and sign-off configuration.
+Release 2.0 is the 1.25 GHz grade without spares, and release 2.1 the same
+grade with spares. Release 1.2's commit builds its layout again unchanged:
+its final database from an empty build folder has the same 55,112 cells
+and 9,876.8 um2 of cell area.
 
-Release 2.1 is commit `ae5fc48`. The whole run with `--record` on commit
-`77e0170`, the same design, flow and layout, ended in **SIGNOFF PASS** with
-30 checks passed and three with nothing to judge (antenna, levels, faults),
-and every own check passed and failed its bad input. It wrote release 2.1's
-rows of `runs/signoff.csv`. The release run on commit `ae5fc48`, from a
-clean clone, an empty build folder and an empty environment (`make signoff
-SIGNOFF_ARGS="--release -j 8" THREADS=8`), took 94 minutes and ended in
-**SIGNOFF PASS** with 30 checks passed, the record check among them, and
-every own check passed and failed its bad input (`runs/release_2_1.rst`).
-Later commits change documents and records, and the ECO stage and its
-trial, which do not touch the released layout.
+Release 2.2 is the write-response guard made in metal on release 2.1's
+base layers, the way a fix is made after the masks. `make signoff` builds
+it in three steps. `make base` takes release 2.1's commit (`git archive
+ae5fc48`, so a full clone is needed) into `build/base_2_1/src`, runs that
+commit's own flow there, and holds the result to release 2.1: its final
+DEF to the digest in `eco/release_2_2/base_final_def.sha256`, and its LEF
+abstract and timing models to `views/2.1`, byte for byte. `make eco` then
+maps this tree's RTL onto the base's spare cells and routes the touched
+nets into `build/eis_warp_2_2` (Metal-only fixes, below). Sign-off runs on
+that folder, followed by the own checks. The next full layout takes the
+guard from the RTL like any other logic: the ordinary flow (`make views`
+into `build/eis_warp`) synthesizes this RTL, and its sign-off
+configuration starts from release 2.1's, without `[frozen]` base layers.
+That flow has not been run on this RTL for release 2.2.
 
-### Metal-only fixes on release 2.1
+The whole run with `--record` on commit `cf74bec` ended in **SIGNOFF
+PASS** with 30 checks passed and four with nothing to judge (antenna,
+levels, faults, record), and every own check passed and failed its bad
+input. It wrote release 2.2's rows of `runs/signoff.csv`. The release run from a clean clone follows on the
+commit that holds those rows (`runs/release_2_2.rst`).
+
+### Metal-only fixes
 
 Release 2.1's base layers hold 133 clusters of spare cells, spread over
 every row of the core, the channels between the cache stacks included. A
-fix of the engine's function after the masks are made can use them and
-change only the wires and vias up to M5: the cells, M1 inside them,
-the fill, the supply grid and every wire and via on M6 and M7 stay as they
-are. `make eco` takes a released
-final database and a patch to the RTL, maps the new logic onto the spares
-and routes the touched nets (Spare cells and ECOs in the specification).
+fix of the engine's function after the masks are made uses them and
+changes only wires and vias from M1 to M5: the cells, the fill, the supply
+grid and every wire and via of an untouched net stay as they are, and M6
+to M9 (the clock trunks and the layers that the SoC routes over the block)
+do not change at all. `make eco` takes a released final database and the
+new RTL (or a patch to it), maps the changed registers' cones onto the
+spares and routes the touched nets (Spare cells and ECOs in the
+specification).
 
 | Spares in each cluster | Cell | Use |
 |---|---|---|
@@ -70,47 +85,51 @@ and routes the touched nets (Spare cells and ECOs in the specification).
 | 2 inverters, NAND2, NOR2, AOI21, OAI21, AO22, XNOR2 | `INVx1`, `NAND2x1`, `NOR2x1`, `AOI21x1`, `OAI21x1`, `AO22x1`, `XNOR2x2` | conditions, enables, a multiplexer leg, a compare bit |
 | 1 buffer, 1 hold delay cell | `BUFx2`, `HB2xp67` | a long new net, a hold repair |
 
-Every register lies within 14.5 um of a cluster (8.5 um on average), and a
-fix takes its spares from within 20 um of where its gates connect. A fix
-can add register bits, change the next state of existing registers, and
-reconnect a register or port to new logic. It cannot change a macro, a
-port, a pin or the clock tree, move or resize a cell, add a clock gate, or
-use more spares than the clusters near its logic hold (about ten gates and
-one flop each), and a timing repair is limited to the spare buffers and
-delay cells. The spare flops are ungated leaves of the core tree, so a new
-register behind a clock gate needs its enable built from spare gates, which
-the stage does not yet build: it stops at such a register and names it.
+The stage finds the changed registers by random simulation of the new
+synthesis against the base's final netlist and copies their cones by
+register name. It chooses each gate's spare within 20 um by the estimated
+wire of its nets. It routes the touched nets in a scratch design read from
+the base's DEF, in which every other net's wires are special wires, on M2
+to M5, and puts those routes into the base database. It then times the
+result in both modes at SS, TT and FF and mends it: a spare buffer into a
+touched net that is long or over the slew or capacitance limit, spare
+delay cells in front of a patched pin under the 10 ps hold margin at FF,
+each round laid out again from the base. It fails, naming the object, on a
+gate with no spare in reach, a new register behind a clock gate (the spare
+flops are ungated leaves, and the stage does not build the hold
+multiplexer), a violation left after three rounds, an untouched net or a
+held layer that changed, and any cell that changed. `make
+eco-equivalence` proves the ECO's netlist against the new RTL.
 
-The stage's trial (`runs/eco_trial.rst`, not released) fixes a write
-response that no burst is waiting for: a new flag register and 12 gates in
-the output packer and a changed status flag in the frame control, about
-150 um away, read over the ring as `write_error`. On release 2.1's final
-database it used 17 spares at 5.5 to 20.0 um, added, removed, resized and
-moved no cell, and routed 38 touched nets, while the router also moved 68
-others, 18 of them clock nets. Its whole sign-off run
-(`signoff/eis_warp_2_1_trial.toml`) ended in **SIGNOFF FAIL** with 28
-checks passed. The electrical check failed: the 150 um net to the frame
-control, driven by a spare NAND2, reaches 376 ps of slew at SS against
-320 ps. The record check failed too, since the trial is not released and
-its figures are not recorded. Setup and hold in both modes at SS, TT and
-FF (+24.1 ps and +6.8 ps at worst), the frozen base layers (no cell added,
-removed, resized or moved, 106 nets rerouted) and the equivalence passed.
-The project's own proof of the trial's final netlist (`make
-eco-equivalence`) decides every point in about a minute and a half: the
-patched registers' cones against the synthesis of the patched RTL, then the
-whole netlist against the patched RTL (`runs/eco_equivalence.rst`).
+Release 2.2 is this stage's first released fix: the write-response guard
+on release 2.1's final database (`runs/release_2_2.rst`). It used 17
+spares at 5.5 to 20.0 um for 15 new cells, the new flag register on
+`spare_080_flop`, and one spare buffer (`spare_041_buf`) that the mend
+spliced into the flag's 196 um net to the frame control, whose slew at SS
+fell from 436.8 to 260.4 ps in sign-off. It needed no delay cell. It added,
+removed, resized and moved no cell and rerouted 40 nets, all of them
+touched and none a clock net, on nine masks (M1 to M5 and V1 to V4). The
+stage took 961 s on eight threads.
 
-The stage now mends such faults itself (`runs/eco_mend.rst`). It chooses
-each gate's spare by the estimated wire of its nets, then times the routed
-result and splices spare buffers into touched nets that are long or over a
-limit, and spare delay cells in front of patched pins short of hold, laying
-the whole edit list out again from the base each round. With main's RTL,
-which carries the trial's change, on release 2.1's final database, it
-spliced one spare buffer into the long net, whose worst slew at SS fell to
-260 ps in sign-off. Sign-off's frozen, electrical and slack checks passed
-on that layout with release 2.2's configuration, M6 to M9 held (setup
-+22.6 ps, hold +6.7 ps, 40 nets rerouted, all of them touched); its whole
-run was not made.
+The trial of the stage on release 2.1 (`runs/eco_trial.rst`, not
+released) made the same change before the stage mended or held anything.
+Its sign-off run failed on 376 ps of slew on that net, and its router
+moved 68 untouched nets, 18 of them clock nets.
+
+### Release notes for integrators, 2.1 to 2.2
+
+| Item | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Function | a write response with no burst waiting for it wraps the packer's count of outstanding responses and the frame never ends | such a response is not counted and sets `write_error`, `STATUS` bit 11 (read over the ring at 0x01), sticky until the next accepted `frame_start`; the frame ends as usual |
+| Registers | | one new core register (`u_out_pack.flag_response_error`, on a spare flop), no new software register or bit |
+| Ports, outline, pins | 312.120 x 156.060 um, 460 pins | equal: `make abstract-compare` finds 0 of 460 pins differing |
+| Base layers (cells, places, fill, supply grid) | | equal: sign-off's frozen base layers, 0 cells added, removed, resized or moved |
+| Masks that change | | nine: M1 to M5 and V1 to V4; M6 to M9 and their vias unchanged |
+| Scan | 16 chains, 621 ring flops and 947 or 948 core flops | the same chains in the same order: the used spare flop stays on its chain, so release 2.1's scan definition holds; its captured value now carries the new flag |
+| Port arcs | | `axi_bvalid` and `axi_bresp` take up to 121 ps more setup at SS and `axi_bready` is up to 93 ps later out, from the new logic on them, and `core_rst_n` takes 32.7 ps more setup at SS in shift mode; every other arc moves by at most 3 ps, and every port meets its budget (`runs/views_2_2_vs_2_1.rst`) |
+| Setup at SS, hold at FF (sign-off) | +22.6 ps, +6.7 ps | +22.6 ps, +6.7 ps |
+| Power at TT on the workload (estimate) | 112.3 mW, standard cells 20.4 mW | 112.3 mW, standard cells 20.4 mW |
+| Views | `views/2.1/` | `views/2.2/` |
 
 ### Release notes for integrators, 2.0 to 2.1
 
@@ -145,8 +164,8 @@ run was not made.
 
 ## Targets and results
 
-Every figure below is release 2.1's, from the whole run with `--record`
-of commit `77e0170` (`runs/release_2_1.rst`) unless its row names another
+Every figure below is release 2.2's, from the whole run with `--record`
+of commit `cf74bec` (`runs/release_2_2.rst`) unless its row names another
 run. Figures marked *estimate* rest on the SRAM macros' typical-only
 Liberty view (slack at their pins and through their clock-to-output) or on
 their estimated power (2.0 mW for each cache macro and 0.5 mW for the
@@ -154,50 +173,55 @@ matrix table on top of their Liberty power).
 
 | Target | Specification | Measured | Status | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 800.0 ps | +22.6 ps slack, extracted (release 2.0: +25.5) | met | record |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +16.5 / +12.2 / +6.7 ps, the worst from `scan_in[3]` into the coordinate generator | met | record |
+| Core clock, setup at SS 0.63 V 100 C | 800.0 ps | +22.6 ps slack, extracted (release 2.1: +22.6) | met | record |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +17.7 / +12.5 / +6.7 ps (release 2.1: +16.5 / +12.2 / +6.7) | met | record |
 | Sustained workload, 128 x 256 strip at 5 degrees | 0.98 samples per cycle | 0.9831 on the RTL | met | record |
-| Standard cells | about 50,000, `WEIGHT_BITS` 8 to 12 | 51,312 synthesized at 8; 60,258 routed, with the tree, scan, repairs and 1,608 spares | met | record |
-| Spare cells | at least 1% of the routed standard-cell area; every register within 20 um of a cluster with a flop and eight gates | 1.75%; worst 14.46 um, mean 8.53 um | met | record (`make spare-reach`) |
+| Standard cells | about 50,000, `WEIGHT_BITS` 8 to 12 | 51,616 synthesized from this RTL at 8; 60,258 routed (release 2.1's cells), with the tree, scan, repairs and 1,608 spares | met | record |
+| Metal-only change | release 2.1's cells, places, fill and supply grid; ports, pins and outline; M6 to M9 unchanged | 0 cells added, removed, resized or moved; 40 nets rerouted, all touched, none a clock net; M6 to M9 0 changes; 9 masks | met | record (`frozen`, goal on `nets_rerouted`), `make eco-compare` |
+| Spare cells | at least 1% of the routed standard-cell area; every register within 20 um of a cluster with a flop and eight gates | 1.75%, 18 of 1,608 used; worst 14.46 um, mean 8.53 um | met | record (`make spare-reach`) |
 | Outline | release 1.0's die, 2:1, 48% starting utilization | 312.120 x 156.060 um (48,709.4 um2), frozen to release 1.2's; 48.08% starting utilization with the spares | met | record |
-| SLVT share | at most 28% | 3.5% of the routed cells | met | record (own check) |
-| Core skew, insertion | 80 ps, 350 ps | 74.6 ps, insertion 220.2 to 294.8 ps at SS on placement estimates; 70.9 ps, 208.9 to 279.8 ps on the extracted wires | met | record (own check); `runs/clock_skew_2_1.rst` |
+| SLVT share | at most 28% | 3.5% of the routed cells (2,084) | met | record (own check) |
+| Core skew, insertion | 80 ps, 350 ps | 70.9 ps, insertion 208.9 to 279.8 ps at SS on the extracted wires (release 2.1 alike; 74.6 ps and 220.2 to 294.8 ps on placement estimates) | met | record (own check), `runs/clock_skew_2_1.rst` |
 | Above-leaf clock wire on M6 and M7 | at least 95% | 97.7% of 12,093 um | met | record (own check) |
 | Reserved M6 and M7 tracks, padding | no wire, no violation | none on the tracks; padding holds, spares included | met | record (own check) |
-| Scan | 16 chains, full scan | 16 chains of at most 948 flops, spare flops included, flushed | met | record (own check) |
-| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows in each of two draws (seeds 0 and 1) | met, sampled | record, `runs/release_2_1.rst` |
+| Scan | 16 chains, full scan | 16 chains of at most 948 flops, the used spare flop included, flushed | met | record (own check) |
+| Routing and DRC | no marker | no router marker; DRC clean on 103 of 512 windows in each of two draws (seeds 0 and 1) | met, sampled | record, `--only drc --seed 1` |
 | Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.51% on VDD, 1.56% on VSS (*estimate*) | met | record |
 | Standard-cell power at TT on the workload | at most 21.4 mW | 20.42 mW, spares counted | met | record |
 | Power at TT on the workload | none | 112.3 mW (*estimate*) | -- | record |
-| Mutants, main draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 (27 of 30 in runs where survivor 28 is set aside in time) | met | record |
-| Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `runs/release_2_1.rst` |
+| Mutants, main draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 | met | record |
+| Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `--only bench,coverage,mutants --seed 1` on this RTL (`doc/verification.rst`, Release 2.2) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | met | record |
 
 The main draw reads 26 or 27 of 30 from run to run. Its mutant 28 (the
 window address origin's next word, bit 2 stuck at 1) is set aside as
 equivalent only when sign-off's proof of it ends within 20 s, which it did
-in release 2.0's record run and not in its release run nor in release 2.1's
-record run. The window address unit bench catches it (`make
-unit-benches-bad`). Either figure meets the specification's 26.
+in release 2.0's record run and not in its release run nor in the record
+runs of releases 2.1 and 2.2. The window address unit bench catches it
+(`make unit-benches-bad`). Either figure meets the specification's 26. No
+run of the sign-off bench drives a stray write response, so a draw that
+fell on the guard would leave a survivor; `make
+bench-response-guard-mutants` plants five mutants of the guard and its
+bench case catches all five.
 
 `signoff/pending` lists no open item.
 
 ## Hand-off views
 
-`make views` builds the layout to GDS and writes each view from its final
-database into `build/eis_warp/views/`. `make signoff` builds them before the
+`make eco` writes release 2.2's GDS and views from the ECO's final database
+into `build/eis_warp_2_2/views/`, with the main flow's own view targets. `make signoff` builds them before the
 sign-off command, whose `rebuilt` check holds the committed LEF abstract and
-timing models under `views/2.1/` to the ones just built. The integration
+timing models under `views/2.2/` to the ones just built. The integration
 notes (`doc/integration.rst`) describe each view, the pin table, the power
 feed, clock insertion and the reserved tracks.
 
-| View | File in `build/eis_warp/views/` | Committed | Check |
+| View | File in `build/eis_warp_2_2/views/` | Committed | Check |
 |---|---|---|---|
 | GDS | `eis_warp.gds` | no | sign-off's `drc` and `lvs` on the same layout |
-| LEF abstract | `eis_warp.lef` | `views/2.1/eis_warp.lef` | `make abstract-check`, `make abstract-compare` (pins equal to release 2.0's), `make views-read`, sign-off's `rebuilt` |
-| Liberty, functional mode at SS, TT, FF | `eis_warp_func_{ss,tt,ff}.lib` | `views/2.1/` | `make views-read`, sign-off's `rebuilt`; `make views-compare` against release 2.0's |
-| Liberty, shift mode at SS, FF | `eis_warp_shift_{ss,ff}.lib` | `views/2.1/` | the same |
-| Netlist, without and with supply pins | `eis_warp.v`, `eis_warp_supplies.v` | no | `make equivalence-final` proves the final netlist equal to the RTL |
+| LEF abstract | `eis_warp.lef` | `views/2.2/eis_warp.lef` | `make abstract-check`, `make abstract-compare` (pins equal to release 2.1's), `make views-read`, sign-off's `rebuilt` |
+| Liberty, functional mode at SS, TT, FF | `eis_warp_func_{ss,tt,ff}.lib` | `views/2.2/` | `make views-read`, sign-off's `rebuilt`; `make views-compare` against release 2.1's |
+| Liberty, shift mode at SS, FF | `eis_warp_shift_{ss,ff}.lib` | `views/2.2/` | the same |
+| Netlist, without and with supply pins | `eis_warp.v`, `eis_warp_supplies.v` | no | `make eco-equivalence` proves the ECO's final netlist equal to the RTL |
 | SPEF at the slow and the fast RC corner | `eis_warp_slow.spef`, `eis_warp_fast.spef` | no | equal to the flow's extraction |
 | SDC, functional and shift mode | `eis_warp_func.sdc`, `eis_warp_shift.sdc` | no | read by OpenSTA alone |
 | SoC rules report | `eis_warp_soc_rules.rpt` | no | the rules script on the final layout |
@@ -206,41 +230,52 @@ feed, clock insertion and the reserved tracks.
 
 Closed: the specification and interface, the reference model and its
 cases, the Murphi models of the window, the grant and the row information
-queue, the RTL with its clock gates and the retimed stages of release 2.0,
-the testbench (twelve runs, all passing), coverage and two mutant draws,
-the constraints of both modes, the flow to a routed GDS with scan, the SoC
-rules and the power grid, the leakage recovery, the spare cells and their
-reach, signed off in both modes at SS, TT and FF at 800 ps, and the
-hand-off views.
+queue, the RTL with its clock gates, the retimed stages of release 2.0 and
+the write-response guard, the testbench (twelve runs, all passing) with
+the guard's cases, coverage and two mutant draws, the constraints of both
+modes, the flow to a routed GDS with scan, the SoC rules and the power
+grid, the leakage recovery, the spare cells and their reach, the
+metal-only ECO stage with its mend, held wires and own proof, release 2.2
+signed off in both modes at SS, TT and FF at 800 ps, and the hand-off
+views.
 
 Open, or judged in part:
 
-- The metal-only ECO stage's trial fails sign-off on one slew violation
-  (Metal-only fixes on release 2.1). The stage fails on slack, patched-pin
-  hold and slew, but mends none of them: the hold pass with spare delay
-  cells and the buffer split of long nets are proposed, as is the hold
-  multiplexer for a new register behind a clock gate. The router moves
-  some nets that the edits do not touch, clock nets among them. The
-  project's clock skew check now times the tree on the extracted wires:
-  on the trial it reads release 2.1's skew and insertion, and finds the
-  3,512 pins below one moved trunk clocked up to 1.9 ps earlier
-  (`runs/clock_skew_2_1.rst`). The design review
-  (`doc/design_review.rst`) lists each case with its fix and state.
 - The write-response guard counts a stray response while the addressed
   bursts still have data to send, which in a running frame is nearly
   always, so the frame then ends one response early and `write_error`
   comes late, in the next frame when that one starts at once (`make
-  bench-response-early` fails). A metal-only compare that also subtracts
-  the bursts still sending data is proposed in the design review.
+  bench-response-early` fails on this RTL, and is a listed miss). A compare
+  that also subtracts the bursts still sending data is proposed in the
+  design review. It is left for the next full layout: its cone is a 6-bit
+  compare against a sum, more than the clusters by the packer hold, whose
+  trial and release already needed stand-ins for NAND2 and NOR2.
+- The ECO stage does not build the hold multiplexer for a new register
+  behind a clock gate; it stops and names the register (`make
+  eco-gated-bad`). Its buffer split has met only a long net, not a setup
+  or capacitance failure, and a delay cell in front of a load whose net
+  has M6 or M7 wire would be refused by the layout step with its own
+  error. `make eco` rewrites its run time on every call, so the stage's
+  961 s is the figure of the release layout's first run.
+- Sign-off's frozen check holds whole layers and counts rerouted nets but
+  judges no single net's wires. The goal on `nets_rerouted` (at most the
+  40 touched) and `make eco-compare`, which compares both DEFs net by net,
+  stand in for a check of each untouched net.
 - DRC is sampled: the deck runs on 103 of the die's 512 windows a draw.
-- The sign-off command's RTL proof leaves 710 of 45,873 compare points to
+- The sign-off command's RTL proof leaves 713 of 45,875 compare points to
   20,000 random cycles, most of them in the coordinate generator's
-  products. The project's own proof of the final netlist against the RTL
-  (`make equivalence-final`) leaves none.
+  products. The project's own proof of the ECO's netlist against the RTL
+  (`make eco-equivalence`) decides every point, on a copy in which the
+  used spare flop carries the new register's name.
 - LVS traces the GDS's wires to the cells' pins without device
   extraction, since the kit has no LVS deck. The kit has no antenna rules.
 - Slack at the SRAM pins, the static drop and the power are estimates, as
   marked above.
+- The spares stand on a uniform lattice: 39 of 133 clusters have no
+  register within 20 um, while the packer's clusters are short of NAND2
+  and NOR2. The specification (Spare placement for the next layout) says
+  what the next full layout does instead; the base layers stay as they
+  are.
 - The specification now bounds the ring clock (Ring clock): one to 15 core
   periods, and one steady period from the fall of `core_rst_n` to 24 core
   cycles after its rise; outside that window it may pause. The ring domain
@@ -276,9 +311,8 @@ Open, or judged in part:
   release-compare`.
 - Three flops of the coordinate generator carry no information
   (`s5_product_low[41]`, `s7_x_high[44]`, `s7_y_high[44]`), found by the
-  design review of release 2.0. They stay in release 2.1, whose RTL is
-  release 2.0's unchanged, so that the tape-out base differs from the
-  signed-off 2.0 only by its spares; they cost three flops.
+  design review of release 2.0. They stay in releases 2.1 and 2.2, whose
+  base layers are release 2.0's logic with spares; they cost three flops.
 - The timing models carry no path exceptions, so the ring reset port's
   bound into the core comes from the standalone SDC
   (`doc/integration.rst`).
@@ -292,20 +326,23 @@ KLayout, Python 3 with numpy and pytest, and the tools named in
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI: model tests, sign-off's lock, design, bench, coverage and mutants, the flow through placement, equivalence, early sign-off, the floorplan checks and the queue and gate probes |
+| `bash .ci/run` | the CI, in four lanes side by side: model tests, sign-off's lock, design, bench, coverage and mutants, the flow through placement, equivalence, early sign-off, the floorplan checks, the probes and unit benches, the ring clock runs, the guard's cases, and the base, density and skew checks' bad inputs |
 | `make bench-copy` | the bench under `build/bench_copy/`, with the two bench patches in `eco/` applied |
-| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS under `build/` |
+| `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill and GDS of this RTL under `build/eis_warp`, the next full layout's flow |
 | `make views` | the hand-off views from the final database |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on release 2.1's configuration, the project's own checks and their bad inputs |
+| `make base`, `make base-check-bad` | release 2.1's final database and views built again from its commit in `build/base_2_1`, held to the committed DEF digest and to `views/2.1`; the check's bad input |
+| `make release-layout` | release 2.2: the base, then the ECO stage with this RTL into `build/eis_warp_2_2` |
+| `make signoff` | release 2.2 from a clean clone: the release layout, GDS and views, the sign-off command on `signoff/eis_warp_2_2.toml`, the project's own checks on the release's folder and their bad inputs |
 | `make release-compare`, `make bench-gates`, `make bench-queue` | all bench runs on release 1.2's and this RTL with the same transfers on every port stream, and the moves of their stamps; the clock gate probe; the row queue probe, each with its bad input |
 | `make ring-clock`, `make ring-clock-bad`, `make ring-clock-loss` | the table write crossing inside the ring clock's range and just beyond it; the exploratory 1.3 ns run replayed with its early check and with the table busy bit |
 | `make unit-benches`, `make mutant-proofs`, `make retime-lockstep`, `make bench-queue-downscale`, `make bench-queue-downscale-narrow` | the unit benches and the proof that answer the mutant survivors; the retimed units beside release 1.2's, output for output; the row queue under a vertical downscale on a 24-sample and an 8-sample strip, each with its bad input |
 | `make bench-eco-trial`, `make bench-response-guard` | the write-response guard's bench cases (one stray response after the start; a stray at each meeting point of the design review) on this RTL, where they must pass, and on release 2.1's RTL (the trial's patch reversed), where they must fail |
 | `make bench-response-early` | a stray response while every addressed burst still has data to send, which fails on this RTL (open, design review) |
-| `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.0's; the timing models' changes against release 2.0's |
+| `make abstract-compare`, `make views-compare` | the abstract's pins against release 2.1's; the timing models' changes against release 2.1's |
 | `make spare-reach` | the spare cells of the final layout by kind, their share of the area, and each register's distance to the nearest cluster, by unit, with its bad input |
 | `make spare-density`, `make spare-density-bad` | the registers within 20 um of each spare cluster, by unit and at the core edge, and with `SPARE_PATCH_RECORD` an ECO's needed gates against the spares near them; its bad inputs |
-| `make eco ECO_BASE=FOLDER ECO_PATCH=FILE ECO_OUT=FOLDER`, `make eco-bad`, `make eco-timing-bad` | the metal-only ECO stage on a released build folder and a patch to the RTL, and its bad inputs: a patch with too few spares in reach, and a routed ECO timed against a 25 ps hold margin at its patched pins |
+| `make eco ECO_BASE=FOLDER ECO_OUT=FOLDER [ECO_PATCH=FILE]` | the metal-only ECO stage on a released build folder with this RTL or a patch to it: patch, layout with held wires, mend, comparison, timing and views |
+| `make eco-bad`, `make eco-gated-bad`, `make eco-slew-bad`, `make eco-hold-bad`, `make eco-timing-bad`, `make eco-compare-bad` | the stage's bad inputs: a patch with too few spares in reach, a new register behind a clock gate, a net still over the slew limit with no round left, a pin needing more delay cells than a chain holds, a patched pin under a 25 ps hold margin, and DEFs with moved untouched wires or an unread line |
 | `make eco-equivalence ECO_OUT=FOLDER`, `make eco-equivalence-bad` | the ECO's final netlist proved against the patched RTL and its synthesis, failing on any point that differs or stays undecided, and its bad input: the same netlist with two inputs of one patched spare gate swapped |
 | `make timing-baseline`, `make leakage`, `make slack-compare` | a layout's slacks by unit and register group; standard-cell leakage and SLVT share; the flow's slacks against sign-off's |
 | `make output-hold` | hold at every output port with its hold buffers and without them, beside another layout's (`runs/output_hold_buffers.rst`) |
