@@ -3,11 +3,12 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
-They describe release 2.1, the 1.25 GHz grade's tape-out base: release
-2.0's function, outline, pins, constraints and 800 ps core clock, with
-spare cells in its base layers for fixes in the metal and via layers alone.
-Release 2.0 keeps building from its own commit, and release 1.2 stays the
-1.06 GHz grade. The last sections list what changed for an integrator.
+They describe release 2.2, the 1.25 GHz grade's tape-out set: release
+2.1's base layers (release 2.0's function, outline, pins, constraints and
+800 ps core clock, with spare cells), and release 2.2's metal, which adds
+the write-response guard. Releases 2.0 and 2.1 keep building from their
+own commits, and release 1.2 stays the 1.06 GHz grade. The last sections
+list what changed for an integrator.
 
 Placement and pins
 ------------------
@@ -103,10 +104,11 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. Release 2.1's tree is built
+paths, over the input transition at the port. Release 2.1's tree was built
 again with the spare flops among its leaves, so its insertion differs from
-release 2.0's, and an SoC run must read release 2.1's models. Its
-functional-mode models give:
+release 2.0's. Release 2.2 keeps release 2.1's tree wire for wire, and its
+models give release 2.1's insertion to 0.01 ps. Its functional-mode models
+give:
 
 ========  ======  ========  ========  ==============  ==============
 Clock     Corner  Min (ps)  Max (ps)  Min, 2.0 (ps)   Max, 2.0 (ps)
@@ -206,11 +208,11 @@ synchronizers, so the tester controls reset during capture.
 Views
 -----
 
-``make views`` builds release 2.1's layout to GDS and writes every view from
-its final database into ``build/eis_warp/views/``. Release 2.1's LEF
-abstract and Liberty models are committed under ``views/2.1/``, and sign-off
-compares them with the views that it rebuilds. Release 2.0's are under
-``views/2.0/``, release 1.2's under
+``make signoff`` builds release 2.2's layout to GDS and writes every view
+from its final database into ``build/eis_warp_2_2/views/``. Release 2.2's
+LEF abstract and Liberty models are committed under ``views/2.2/``, and
+sign-off compares them with the views that it rebuilds. Release 2.1's are
+under ``views/2.1/``, release 2.0's under ``views/2.0/``, release 1.2's under
 ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
 ``views/``. Each timing model is written in a session of its own, with only
 its corner's libraries loaded, and without the port driver on the clock
@@ -286,17 +288,20 @@ the design lies within 14.5 um of a cluster (Manhattan, centre to centre;
 8.5 um on average), and the spares take 182.8 um2 and 0.21 mW on the
 workload. They are LVT, as most of the logic is.
 
-A fix after tape-out can then be made in the wires and vias from V1 to M7.
-The cells, M1 inside them, the fill and the supply straps stay as they are,
-and so do the ports, pins, outline and the clock tree. The project's ECO
-stage (``make eco``) synthesizes the changed RTL onto the spares' cell
-kinds, copies the cones of the registers that changed, maps each new gate
-onto the nearest free spare within 20 um of where it connects, and routes
-the touched nets again. Its trial is recorded in the project's run records
-(Trial metal-only ECO on release 2.1). The spare flops are ungated leaves
-of the core tree and stay on them, so a fix adds no clock wire. A new
-register that the RTL puts behind a clock gate needs its enable made from
-spare gates in front of its data input.
+A fix after tape-out is made in the wires and vias from M1 to M5. The
+cells, the fill and the supply straps stay as they are, and so do the
+ports, pins, outline, the clock tree and every wire of a net that the fix
+does not touch, and nothing on M6 to M9 changes. The project's ECO stage
+(``make eco``) synthesizes the changed RTL onto the spares' cell kinds,
+copies the cones of the registers that changed, maps each new gate onto a
+free spare within 20 um by the wire of its nets, routes the touched nets
+with every other wire held, and splices spare buffers and delay cells
+where the result misses a slew, setup or hold limit. Release 2.2 is such a
+fix: 18 spares, 40 nets, nine masks (M1 to M5 and V1 to V4). The spare
+flops are ungated leaves of the core tree and stay on them, so a fix adds
+no clock wire. A new register that the RTL puts behind a clock gate would
+need a hold multiplexer made from spare gates, which the stage does not
+build; it stops and names the register.
 
 A fix cannot change a macro, a port or a pin, add or resize a cell, add a
 clock gate, or take more spares than the clusters near its logic hold
@@ -308,8 +313,23 @@ buffers and delay cells. The stage writes every view again into
 parasitics, and the LEF abstract keeps its pins, with only its obstructions
 following the new wires. Each fix is signed off with a configuration of its
 own whose frozen start is the release's final DEF
-(``signoff/eis_warp_2_1_trial.toml`` is the trial's). The ``eco-`` targets
+(``signoff/eis_warp_2_2.toml`` is release 2.2's). The ``eco-`` targets
 of release 2.1 have nothing to do with release 1.1's.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 adds the write-response guard: a write response that no burst
+is waiting for is not counted and sets ``write_error`` (``STATUS`` bit 11),
+so the frame ends as usual where release 2.1 hung. The pins, outline,
+scan chains and their order, clock tree and insertion are release 2.1's.
+The write response inputs ``axi_bvalid`` and ``axi_bresp`` take up to
+121 ps more setup at SS and ``axi_bready`` comes up to 93 ps later, from
+the new logic on them, and ``core_rst_n`` takes 32.7 ps more setup at SS
+in shift mode. Every other arc moves by at most 3 ps, and every port meets
+its budget (``runs/views_2_2_vs_2_1.rst``). The SoC must read release
+2.2's models, netlist and parasitics; the LEF abstract differs from
+release 2.1's only in its obstructions.
 
 Release 2.1 against release 2.0
 -------------------------------

@@ -57,7 +57,7 @@ that folder, followed by the own checks. The next full layout takes the
 guard from the RTL like any other logic: the ordinary flow (`make views`
 into `build/eis_warp`) synthesizes this RTL, and its sign-off
 configuration starts from release 2.1's, without `[frozen]` base layers.
-That flow has not been run on this RTL for release 2.2.
+CI runs that flow on this RTL through placement; it has not been run to routing for release 2.2.
 
 The whole run with `--record` on commit `cf74bec` ended in **SIGNOFF
 PASS** with 30 checks passed and four with nothing to judge (antenna,
