@@ -39,7 +39,42 @@ failed its bad input, the ECO's among them (``make eco-compare``,
 comparison and proof), and the base check passed. The run took 108
 minutes, of which the sign-off command took 52.
 
-The release run follows on the commit that holds those rows.
+The release run followed on commit ``93e0733``, which holds the record's
+rows and the same design, flow and layout. A clean clone of commit
+``4703f6e`` (the record's design and flow, with documents that came
+later), with an empty build folder and an environment with only ``PATH``
+set (an empty ``HOME``), built the base and the ECO stage with ``make
+release-layout THREADS=8`` in 25 minutes, run at a lower priority beside
+the record run: the base passed its digest and view check, and the stage
+(848 s) wrote a final DEF and views equal, byte for byte, to the record
+run's. The clone was then brought to ``93e0733``, which changes only the
+README, the run records, the routed picture and ``runs/signoff.csv``, and
+``make signoff SIGNOFF_ARGS="--release -j 8" THREADS=8`` found every
+stage up to date and ended in **SIGNOFF PASS** with 30 checks passed, the
+record check among them (17 of 17 items against ``runs/signoff.csv``),
+and four with nothing to judge (lock, which finds no lock folder in a
+clone, antenna, levels, faults). Every own check passed and failed its bad input
+again (45 bad inputs), and the whole command took 100 minutes. The LEF abstract and the
+five timing models that it built equal ``views/2.2`` byte for byte. Its
+main mutant draw read 27 of 30, since the proof of survivor 28 ended in
+time there.
+
+Excerpt of the release run's sign-off summary (commit ``93e0733``):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  coverage     3 of 3 items passed, 393 s
+   PASS  frozen       9 of 9 items passed, 516 s
+   PASS  lvs          7 of 7 items passed, 811 s
+   PASS  slack        36 of 36 items passed, 1221 s
+   PASS  power        4 of 4 items passed, 1226 s
+   PASS  ir           2 of 2 items passed, 2186 s
+   PASS  drc          3 of 3 items passed, 2920 s
+   PASS  mutants      2 of 2 items passed, 2952 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eis_warp_2_2: 30 passed; not applicable: lock, antenna, levels, faults
 
 Excerpt of the record run's sign-off summary (commit ``cf74bec``):
 
@@ -222,9 +257,10 @@ Other runs
 =======================================================  ===========================================
 Run                                                      Result
 =======================================================  ===========================================
-Mutants, main draw (whole run with ``--record``)         26 of 30 (86.7%), control 20 of 20
-Mutants, second draw (``--only bench,coverage,mutants    29 of 30 (2 more proved equivalent), control
---seed 1 -j 4`` on this RTL)                             18 of 20
+Mutants, main draw (whole run with ``--record``)         26 of 30 (86.7%), control 20 of 20; the
+                                                         release run 27 of 30 (90.0%)
+Mutants, second draw (``--seed 1``, with bench and       29 of 30 (2 more proved equivalent), control
+coverage, ``-j 4``, on this RTL)                         18 of 20
 Coverage (whole run with ``--record``)                   99.74% of lines, 99.39% of branches
 DRC (whole run with ``--record``, seed 0)                0 markers judged, 103 of 512 windows
                                                          (47,736 markers of the 14 rules that stock

@@ -30,7 +30,7 @@ of their own, is below (`make picture-units`, release 2.1's base layers).
 
 | Release | Core clock at SS | Commit | Sign-off configuration | Record | Builds with |
 |---|---|---|---|---|---|
-| 2.2 | 800.0 ps (1.25 GHz), metal-only change on 2.1 | the commit after `cf74bec` with its record | `signoff/eis_warp_2_2.toml` | `runs/release_2_2.rst` | `make signoff` on this tree |
+| 2.2 | 800.0 ps (1.25 GHz), metal-only change on 2.1 | `93e0733` | `signoff/eis_warp_2_2.toml` | `runs/release_2_2.rst` | `make signoff` on this tree |
 | 2.1 | 800.0 ps (1.25 GHz), spare cells | `ae5fc48` | `signoff/eis_warp_2_1.toml` in that commit | `runs/release_2_1.rst` | `git checkout ae5fc48 && make signoff`, or `make base` here |
 | 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `git checkout 9e52e93 && make signoff` |
 | 1.2 | 943.4 ps (1.06 GHz) | `b0d5632` | `signoff/eis_warp_1_2.toml` in that commit | `runs/release_1_2.rst` | `git checkout b0d5632 && make signoff` |
@@ -62,8 +62,15 @@ CI runs that flow on this RTL through placement; it has not been run to routing 
 The whole run with `--record` on commit `cf74bec` ended in **SIGNOFF
 PASS** with 30 checks passed and four with nothing to judge (antenna,
 levels, faults, record), and every own check passed and failed its bad
-input. It wrote release 2.2's rows of `runs/signoff.csv`. The release run from a clean clone follows on the
-commit that holds those rows (`runs/release_2_2.rst`).
+input. It wrote release 2.2's rows of `runs/signoff.csv`. Release 2.2 is commit
+`93e0733`, which holds those rows. The release run there, from a clean
+clone with an empty build folder and an empty environment, ended in
+**SIGNOFF PASS** with 30 checks passed, the record check among them (17 of
+17), and every own check passed and failed its bad input; its base and ECO
+stage, built in that clone, gave the record's final DEF and views byte for
+byte (`runs/release_2_2.rst` says how the clone was brought from the
+record's design to the release commit). Later commits change documents and
+records only.
 
 ### Metal-only fixes
 
@@ -189,7 +196,7 @@ matrix table on top of their Liberty power).
 | Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.51% on VDD, 1.56% on VSS (*estimate*) | met | record |
 | Standard-cell power at TT on the workload | at most 21.4 mW | 20.42 mW, spares counted | met | record |
 | Power at TT on the workload | none | 112.3 mW (*estimate*) | -- | record |
-| Mutants, main draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 | met | record |
+| Mutants, main draw | 26 of 30, and 14 of 20 in control | 26 of 30 and 20 of 20 (27 of 30 in the release run) | met | record |
 | Mutants, second draw (`--seed 1`) | the same | 29 of 30 (2 more proved equivalent) and 18 of 20 | met | `--only bench,coverage,mutants --seed 1` on this RTL (`doc/verification.rst`, Release 2.2) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | met | record |
 
