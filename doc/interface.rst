@@ -70,7 +70,8 @@ AXI write port
 The packer writes each output row segment of a strip as one burst, split
 where it would cross a 4 KB boundary. The write address of a burst is always
 handshaken before its first data beat is offered, at most four bursts are
-addressed ahead of their data, and at most 32 responses are outstanding.
+addressed whose last beat has not yet been offered, and at most 32 bursts are
+addressed and not yet answered.
 Bursts are written in output order. The address and data channels each carry
 at most one transfer every other cycle, well above the sample rate's need of
 one beat in eight cycles. ``axi_bready`` is always 1 outside reset. A response other than
@@ -98,9 +99,10 @@ while no frame runs is accepted: the committed register set, if one is
 waiting, becomes the active set together with its table buffer number, the
 flags are cleared, and the frame starts. Without a waiting set the frame
 repeats the active set. A request while a frame runs is ignored and sets the
-``start_ignored`` flag. ``frame_done`` is a one-cycle pulse after the write
+``start_ignored`` flag. A request in the cycle before the ``frame_done``
+pulse, or later, is accepted. ``frame_done`` is a one-cycle pulse after the write
 response of the frame's last burst. A frame with no pass enabled completes
-at once. A commit that lands in the same cycle as an accepted start applies
+at once. An enabled pass with no output row or column writes nothing. A commit that lands in the same cycle as an accepted start applies
 to the next frame.
 
 The active set stays fixed from the accepted ``frame_start`` to
@@ -146,7 +148,7 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits. Fields that are not listed read as 0 and are ignored
-on writes.
+on writes. ``COMMIT`` and ``TABLE_WRITE`` read as 0.
 
 =======  ================  ======  ========================================================
 Address  Name              Access  Fields
@@ -200,6 +202,8 @@ Staging word, table write busy           Not written, busy
 ``TABLE_WRITE``, otherwise               Table word index held, table write starts, done
 =======================================  ======================================================
 
+Where two rows apply, the first gives the outcome.
+
 A commit copies all frame registers into the core's waiting set, which then
 takes effect at the next accepted ``frame_start``. A later commit before that
 start replaces the waiting set. A table write writes the staging word into
@@ -228,7 +232,9 @@ Resets
 
 Each domain has its own reset. A reset is taken into its domain through three
 synchronizer stages, at assertion and at release, so it acts three clock
-edges after the port changes. Clocks must run during reset. The ring clock's
+edges after the port changes. Inputs sampled at the first three edges after
+the port changes are handled as before the change, and from the fourth edge
+as after it. Clocks must run during reset. The ring clock's
 shortest and longest periods, and the time around a core reset in which it
 must not pause or change its period, are given in the specification (Ring
 clock). In scan mode the ports drive the resets directly.
@@ -266,7 +272,8 @@ release, and the core takes the commit again. A request that the core has
 not taken when its reset acts is taken after the release. A table write that
 the core has written into the macro stays, since the reset keeps the table
 contents. After a core reset, software reads ``STATUS`` and commits again
-when no set is waiting.
+when no set is waiting. After a ring reset, software commits again and
+repeats its last table write.
 
 No port accepts a transfer while the logic behind it is in reset: in reset
 ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``,
