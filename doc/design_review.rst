@@ -1027,18 +1027,18 @@ The runs made for this review:
        fabric's response time. The interface promises that such a frame
        ends as usual with ``write_error``.
      - medium
-     - Open, to be mended by a metal-only change. Proposed: the compare
-       also subtracts the bursts still sending data, the length queue's
-       count (``length_count``) and a last beat waiting in the port
-       register (``axi_wvalid && axi_wlast``). A smaller change counts a
-       burst at its last beat's handshake instead of its address, but then
-       the planner's limit of 32 no longer covers the up to four bursts
-       addressed ahead, and the interface's limit of outstanding responses
-       has to be stated again.
+     - Mended in release 2.3: the compare also subtracts the bursts still
+       sending data, the length queue's count (``length_count``) and a
+       last beat waiting in the port register (``axi_wvalid &&
+       axi_wlast``). A smaller change counts a burst at its last beat's
+       handshake instead of its address, but then the planner's limit of
+       32 no longer covers the up to four bursts addressed ahead, and the
+       interface's limit of outstanding responses has to be stated again.
      - ``make bench-response-early`` (stray on a stalled first burst,
        during the last burst's data, and the same with slow responses and
-       the next frame started at once), which fails on this RTL and passes
-       on a private copy with the proposed compare.
+       the next frame started at once), an own check that passes on
+       release 2.3's RTL and fails on release 2.2's compare (``make
+       bench-response-early-bad``).
    * - Back to back strays, and an error response as a stray.
      - high
      - None needed. Each stray is flagged on its own edge and none is
@@ -1086,12 +1086,13 @@ The runs made for this review:
      - ``make scan-shift`` on the layout that carries the change, once the
        ECO stage runs it (proposed above).
 
-One finding is real and open: the guard counts a stray response while the
-addressed bursts still have data to send, which in a running frame is
-nearly always, so there the frame still ends one response early and the
-flag comes late, in the next frame when that one starts at once. The guard does what its description says where no burst
-is addressed, at a frame start, after a core reset and after the frame's
-last response. The interface now states the outcome at a frame start and
+One finding was real: on release 2.2's RTL the guard counts a stray
+response while the addressed bursts still have data to send, which in a
+running frame is nearly always, so there the frame ends one response early
+and the flag comes late, in the next frame when that one starts at once.
+Release 2.3's RTL carries the proposed compare. The guard does what its
+description says where no burst is addressed, at a frame start, after a
+core reset and after the frame's last response. The interface now states the outcome at a frame start and
 the limit for a burst that is waiting for its own response.
 
 What was not read or run. The ECO of this change on release 2.1's layout

@@ -75,8 +75,9 @@ addressed and not yet answered.
 Bursts are written in output order. The address and data channels each carry
 at most one transfer every other cycle, well above the sample rate's need of
 one beat in eight cycles. ``axi_bready`` is always 1 outside reset. A response other than
-OKAY sets the ``write_error`` flag. So does a response that arrives while no
-burst is waiting for one (a fault of the fabric). The engine takes such a
+OKAY sets the ``write_error`` flag. A burst waits for its response from the
+transfer of its last beat. A response that arrives while no burst is waiting
+for one (a fault of the fabric) sets ``write_error`` too. The engine takes such a
 response and leaves it out of its count of outstanding responses, so the
 frame goes on and ends as usual, and software finds ``write_error`` set in
 ``STATUS`` after ``frame_done``. Such a response sampled in the same cycle as

@@ -366,12 +366,18 @@ module out_pack (
     end
   end
 
-  // Write responses. A response that no burst is waiting for is left out of
-  // the count, which would otherwise wrap to 63 and stop the planner for good,
-  // and is reported as a write error instead.
-  logic response_expected;
+  // Write responses. A burst waits for its response once its last beat has
+  // been transferred: the bursts in the length queue and a last beat held in
+  // the port register still have data to send. A response that no burst is
+  // waiting for is left out of the count, which would otherwise end the frame
+  // early or wrap to 63 and stop the planner for good, and is reported as a
+  // write error instead. The response accepted in the previous cycle is still
+  // in responses_due.
+  logic       response_expected;
+  logic [5:0] responses_not_due;
 
-  assign response_expected = responses_due > {5'd0, response_valid};
+  assign responses_not_due = {3'd0, length_count} + {5'd0, axi_wvalid && axi_wlast} + {5'd0, response_valid};
+  assign response_expected = responses_due > responses_not_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
