@@ -54,6 +54,12 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # Core reset, 55% of the core period
 set_input_delay {*}$core -max 440 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+# The port also gates the AXI valids, which AXI4 wants low from the fall of ARESETn. That fall is asynchronous
+# and the fabric is then in reset itself, and at the rise the core's reset still holds the valid registers at 0
+# (an assertion in eis_warp checks it in simulation), so no edge of the clock times the path. The bound lets the
+# block's own delay from the port to the three outputs take one core period on top of the two budgets.
+set reset_gated_valids [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+set_max_delay [expr {800 + 440 + 377}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_gated_valids
 
 # Scan chains: chain 0 holds the ring domain, chains 1 to 15 the core
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]

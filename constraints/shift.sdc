@@ -41,6 +41,11 @@ set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+# core_rst_n also gates the AXI valids. While it shifts, the tester holds it like every other functional input, so
+# the path carries no change that a strobe sees. The bound gives the block's own delay one core period (800 ps),
+# as in functional mode, on top of the two budgets.
+set reset_gated_valids [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+set_max_delay [expr {2 * $budget + 800}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_gated_valids
 
 # Ring domain ports, with scan chain 0
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[0]}]

@@ -97,6 +97,17 @@ ports with it, because a bridge left running would deliver the remaining
 beats of a burst that the reset abandoned. Reset lengths and what each reset
 does are in the interface specification.
 
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` fall with ``core_rst_n``
+itself, through an AND gate and a port buffer, and not three edges later as
+the core does. The timing models therefore carry a combinational arc from
+``core_rst_n`` to each of the three (95 to 190 ps at SS at the tables' smallest
+input transition and load). The block
+times these paths with a maximum delay of one core period on top of the two
+port budgets (``set_max_delay -ignore_clock_latency`` in the standalone
+SDC), because the fall is asynchronous and the rise never reaches the
+outputs. The SoC needs the same exception, or its timer holds the arc to a
+single cycle from the reset's driver to the fabric.
+
 The ring reset port also reaches the core through a two-flop synchronizer,
 and while it is low the core takes no commit and no table write. A ring
 reset therefore never needs the core reset with it.

@@ -235,7 +235,10 @@ Each domain has its own reset. A reset is taken into its domain through three
 synchronizer stages, at assertion and at release, so it acts three clock
 edges after the port changes. Inputs sampled at the first three edges after
 the port changes are handled as before the change, and from the fourth edge
-as after it. Clocks must run during reset. The ring clock's
+as after it. The exception is ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid``, which ``core_rst_n`` also gates directly, so that they are 0
+from its fall, as AXI4 requires of a master while ARESETn is low. Clocks must
+run during reset. The ring clock's
 shortest and longest periods, and the time around a core reset in which it
 must not pause or change its period, are given in the specification (Ring
 clock). In scan mode the ports drive the resets directly.

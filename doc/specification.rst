@@ -775,7 +775,12 @@ below. A leaf net reaches the clock pin of a register or a macro; the clock
 gates belong to the tree, so a net whose loads are buffers and clock-gate
 clock inputs is above the leaves. Each crossing is a four-phase handshake
 with held data or a single-bit synchronizer, and its timing is bounded by a
-maximum delay of one core period.
+maximum delay of one core period. The core reset port also gates the AXI
+valids ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` through an AND
+gate and a port buffer, since AXI4 wants them low from the fall of ARESETn.
+At the port's rise the core's own reset still holds their registers at 0,
+so only the fall passes, and the path is bounded by one core period on top
+of the two port budgets.
 
 Ring clock
 ~~~~~~~~~~
@@ -1199,8 +1204,10 @@ Spare placement for the next layout
 Release 2.1's clusters stand on a lattice that covers the rows evenly,
 whether registers stand there or not, and every cluster holds the same
 mix of small gates. Release 2.2 and any later metal-only fix keep them as they
-are, since the base layers are frozen. The next full layout should place
-them by need. ``make spare-density`` measures where the spares stand on a
+are, since the base layers are frozen. Release 2.3, laid out again for the
+mend of the write-response count and of the AXI valids in reset alone, keeps
+the same lattice and mix. The next full layout that may change the spares
+should place them by need. ``make spare-density`` measures where the spares stand on a
 final DEF (``SPARE_DEF``). Given the patch step's record of an ECO on the
 same layout (``SPARE_PATCH_RECORD``), it also groups the new cells by
 place and sets the gates that each group needed against the spares within

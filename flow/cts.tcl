@@ -19,6 +19,19 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports -inputs -buffer_cell $port_buffer
 insert_buffer -buffer_cell $port_buffer -net $test_mode_port -buffer_name port_buffer -net_name port_net
 
+# Outputs come from registers, buffers or inverters, except those that logic drives (the AXI valids that
+# the reset port gates): each of those gets a buffer in front of its port
+foreach port [get_ports -filter "direction == output"] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set master [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+    if {[get_property $master is_sequential] || [get_property $master is_buffer] || [get_property $master is_inverter]} {
+        continue
+    }
+    set name [get_full_name $port]
+    insert_buffer -buffer_cell $port_buffer -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name ${name}_buffer -net_name ${name}_net
+}
+
 # Trunks on M6 and M7, leaves below
 set_routing_layers -signal $signal_layers -clock [join $clock_trunk_layers -]
 

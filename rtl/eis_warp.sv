@@ -64,6 +64,27 @@ module eis_warp #(
     .rst_n_out (core_reset_n)
   );
 
+  // AXI4 wants ARVALID, AWVALID and WVALID low while ARESETn is low, from its
+  // fall, and core_rst_n is ARESETn of both ports. The core's reset acts three
+  // edges after the port, so the three valids are also gated by the port
+  // itself. At the port's rise the core has been in reset for at least 13
+  // edges, so the valid registers are 0 and the gate passes no change on.
+  logic arvalid_register;
+  logic awvalid_register;
+  logic wvalid_register;
+
+  assign axi_arvalid = arvalid_register && core_rst_n;
+  assign axi_awvalid = awvalid_register && core_rst_n;
+  assign axi_wvalid = wvalid_register && core_rst_n;
+
+  // The functional constraints take this for granted on the port-to-valid paths: check it at every rise
+  assert property (@(posedge core_clk) $rose(core_rst_n) |-> !(arvalid_register || awvalid_register || wvalid_register))
+    else $error("a valid register is not 0 at the rise of core_rst_n");
+
+  // In shift the port is held, which the shift mode's bound on the same paths takes for granted
+  assert property (@(posedge core_clk) scan_en && $past(scan_en) |-> $stable(core_rst_n))
+    else $error("core_rst_n changed during scan shift");
+
   reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
@@ -412,7 +433,7 @@ module eis_warp #(
     .fill_force      (fill_force),
     .fill_accept     (fill_accept),
     .rd_cbank_used   (rd_cbank_used),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (arvalid_register),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
     .axi_arlen       (axi_arlen),
@@ -468,11 +489,11 @@ module eis_warp #(
     .pix_data           (pix_data),
     .pix_row_last       (pix_row_last),
     .pix_strip_last     (pix_strip_last),
-    .axi_awvalid        (axi_awvalid),
+    .axi_awvalid        (awvalid_register),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
     .axi_awlen          (axi_awlen),
-    .axi_wvalid         (axi_wvalid),
+    .axi_wvalid         (wvalid_register),
     .axi_wready         (axi_wready),
     .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
