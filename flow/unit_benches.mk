@@ -139,53 +139,51 @@ bench-queue-downscale-narrow-bad: narrow-copy $(CELL_MODELS)
 
 OWN_CHECKS += bench-queue-downscale-narrow bench-queue-downscale-narrow-bad
 
-# Bench cases of the write-response guard (a write response with no burst due, eco/trial/README.rst), from the
-# patches in tests/cases/eco_trial_response_test and tests/cases/response_guard_test, built on this RTL and on
-# release 2.1's RTL, which is this RTL with the trial's patch taken back out. eco_response must pass on this RTL
-# with the exact output, write_error alone, and a clean frame after it; response_guard must pass with a stray
-# response at each meeting point of the design review. The bad input of both is release 2.1's RTL, where the
-# first frame with a stray hangs and the bench reports it at its frame time-out.
+# Bench cases of the write-response guard (Interface, AXI write port) and of the AXI valids in a core reset
+# (Interface, Resets). The patches in tests/cases/eco_trial_response_test, response_guard_test and valids_reset_test
+# add their tests to one copy of the bench, which is built on this RTL and on mutant copies of it made by
+# flow/mutant_copy.py. Each run takes a fixed seed and ends in BENCH PASS or fails.
 ECO_TRIAL_BENCH := build/bench_eco_trial
-ECO_TRIAL_PATCH ?= eco/trial/response_count.patch
-ECO_TRIAL_TESTS := tests/cases/eco_trial_response_test/eis_warp_tb.patch tests/cases/response_guard_test/eis_warp_tb.patch
+ECO_TRIAL_TESTS := tests/cases/eco_trial_response_test/eis_warp_tb.patch tests/cases/response_guard_test/eis_warp_tb.patch \
+    tests/cases/valids_reset_test/eis_warp_tb.patch
 ECO_TRIAL_FILES = $(MACRO_MODELS) $(subst $(BENCH_COPY)/,$(ECO_TRIAL_BENCH)/,$(call json_files,$(DESIGN),['bench']['files']))
-eco_trial_bench = $(STAMP) $(ECO_TRIAL_BENCH)/$(1)/bench.stamp --log $(ECO_TRIAL_BENCH)/$(1)/build.log \
-    --inputs $(2) $(ECO_TRIAL_FILES) $(CELL_MODELS) --outputs $(ECO_TRIAL_BENCH)/$(1)/obj/bench \
-    -- '$(call bench_build,$(ECO_TRIAL_BENCH)/$(1)/obj,eis_warp_tb,$(2) $(ECO_TRIAL_FILES),$(CELL_MODELS),)'
-eco_trial_run = $(ECO_TRIAL_BENCH)/$(1)/obj/bench +verilator+seed+1 +test=$(2) +seed=14 +period_ns=$(BENCH_PERIOD) \
-    >$(ECO_TRIAL_BENCH)/$(1)/$(2).log 2>&1; grep -E "^(extra write|stray|frame [0-9]+ done|ERROR)" $(ECO_TRIAL_BENCH)/$(1)/$(2).log; \
-    tail -n 6 $(ECO_TRIAL_BENCH)/$(1)/$(2).log | grep -qx "BENCH PASS"
+response_bench = $(STAMP) $(1)/bench.stamp --log $(1)/build.log --inputs $(2) $(ECO_TRIAL_FILES) $(CELL_MODELS) \
+    --outputs $(1)/obj/bench -- '$(call bench_build,$(1)/obj,eis_warp_tb,$(2) $(ECO_TRIAL_FILES),$(CELL_MODELS),)'
+response_run = $(1)/obj/bench +verilator+seed+1 +test=$(2) +seed=14 +period_ns=$(BENCH_PERIOD) >$(1)/$(2).log 2>&1; \
+    grep -E "^(extra write|stray|frame [0-9]+ done|valids|ERROR)" $(1)/$(2).log; tail -n 6 $(1)/$(2).log | grep -qx "BENCH PASS"
+mutant_bench = python3 flow/mutant_copy.py $(2) $(1) && $(call response_bench,$(1),$(addprefix $(1)/,$(RTL_FILES)))
 
-# Release 2.1's RTL: this RTL with the trial's patch reversed, which must apply cleanly
-RELEASE_2_1_RTL := $(ECO_TRIAL_BENCH)/release_2_1
-release_2_1_rtl = rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL) && cp -r rtl $(RELEASE_2_1_RTL)/ && \
-    patch -R -s -d $(RELEASE_2_1_RTL) -p1 --no-backup-if-mismatch <$(ECO_TRIAL_PATCH)
-
-.PHONY: eco-trial-copy eco-trial-builds bench-eco-trial bench-response-guard bench-response-early
+.PHONY: eco-trial-copy eco-trial-main eco-trial-builds bench-eco-trial bench-response-guard
 
 eco-trial-copy: bench-copy
-	test -f $(ECO_TRIAL_PATCH)
 	rm -rf $(ECO_TRIAL_BENCH)/tb && mkdir -p $(ECO_TRIAL_BENCH) && cp -r $(BENCH_COPY)/tb $(ECO_TRIAL_BENCH)/
 	for test in $(ECO_TRIAL_TESTS); do patch -s -d $(ECO_TRIAL_BENCH) -p1 --no-backup-if-mismatch <$$test || exit 1; done
 
-eco-trial-builds: eco-trial-copy $(CELL_MODELS)
-	$(release_2_1_rtl)
-	@$(call eco_trial_bench,main,$(RTL_FILES))
-	@$(call eco_trial_bench,release_2_1,$(addprefix $(RELEASE_2_1_RTL)/,$(RTL_FILES)))
+eco-trial-main: eco-trial-copy $(CELL_MODELS)
+	@$(call response_bench,$(ECO_TRIAL_BENCH)/main,$(RTL_FILES))
+
+# eco_response must pass on this RTL with the exact output, write_error alone and a clean frame after it, and
+# response_guard with a stray at each meeting point of the packer's count. Their bad input is this RTL without the
+# guard (tests/cases/response_unguarded), which counts every response: a stray with no burst addressed wraps the
+# count, that frame hangs, and the bench reports it at its frame time-out.
+UNGUARDED_CASE := tests/cases/response_unguarded/every_response_counted.json
+
+eco-trial-builds: eco-trial-main
+	@$(call mutant_bench,$(ECO_TRIAL_BENCH)/unguarded,$(UNGUARDED_CASE))
 
 bench-eco-trial: eco-trial-builds
 	@echo "$@: this RTL"
-	$(call eco_trial_run,main,eco_response)
-	@echo "$@: release 2.1's RTL"
-	$(call expect_failure,{ $(call eco_trial_run,release_2_1,eco_response); })
-	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/eco_response.log
+	$(call response_run,$(ECO_TRIAL_BENCH)/main,eco_response)
+	@echo "$@: the RTL without the guard"
+	$(call expect_failure,{ $(call response_run,$(ECO_TRIAL_BENCH)/unguarded,eco_response); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/unguarded/eco_response.log
 
 bench-response-guard: eco-trial-builds
 	@echo "$@: this RTL"
-	$(call eco_trial_run,main,response_guard)
-	@echo "$@: release 2.1's RTL"
-	$(call expect_failure,{ $(call eco_trial_run,release_2_1,response_guard); })
-	@grep -q "not done after" $(ECO_TRIAL_BENCH)/release_2_1/response_guard.log
+	$(call response_run,$(ECO_TRIAL_BENCH)/main,response_guard)
+	@echo "$@: the RTL without the guard"
+	$(call expect_failure,{ $(call response_run,$(ECO_TRIAL_BENCH)/unguarded,response_guard); })
+	@grep -q "not done after" $(ECO_TRIAL_BENCH)/unguarded/response_guard.log
 
 OWN_CHECKS += bench-eco-trial bench-response-guard
 
@@ -199,9 +197,8 @@ GUARD_MUTANTS := $(sort $(wildcard tests/cases/response_guard_mutants/*.json))
 bench-response-guard-mutants: eco-trial-copy $(CELL_MODELS)
 	@missed=0; for case in $(GUARD_MUTANTS); do \
 	    export name=$$(basename $$case .json); \
-	    python3 flow/mutant_copy.py $$case $(ECO_TRIAL_BENCH)/mutants/$$name || exit 1; \
-	    $(call eco_trial_bench,mutants/$$name,$(addprefix $(ECO_TRIAL_BENCH)/mutants/$$name/,$(RTL_FILES))) || exit 1; \
-	    if { $(call eco_trial_run,mutants/$$name,response_guard); } >/dev/null; then \
+	    $(call mutant_bench,$(ECO_TRIAL_BENCH)/mutants/$$name,$$case) || exit 1; \
+	    if { $(call response_run,$(ECO_TRIAL_BENCH)/mutants/$$name,response_guard); } >/dev/null; then \
 	        echo "$@: $$name: response_guard passes"; missed=$$((missed + 1)); \
 	    else \
 	        echo "$@: $$name: response_guard fails: $$(grep -m1 '^ERROR' $(ECO_TRIAL_BENCH)/mutants/$$name/response_guard.log)"; \
@@ -211,8 +208,57 @@ bench-response-guard-mutants: eco-trial-copy $(CELL_MODELS)
 
 OWN_CHECKS += bench-response-guard-mutants
 
-# A stray response while every addressed burst still has data to send is counted as a burst's response, so
-# frame_done comes before the last burst's own response (design review, write-response guard). The case fails
-# on this RTL and is not among the own checks.
-bench-response-early: eco-trial-builds
-	$(call eco_trial_run,main,response_early)
+# A stray response while every addressed burst still has data to send, on frames of tests/cases/narrow_4k: 14 edges
+# after the start with four bursts addressed and no beat sent, and mid-frame with a burst's last beat held by the
+# data channel. No burst is waiting then, so frame_done must still come after the frame's 326 responses, with
+# write_error. The bad inputs are the compare that takes every addressed burst as waiting and the one that leaves
+# out a last beat held in the port register (tests/cases/response_early_bad). Each must end a frame early, which
+# only the frames with slow responses after the stray can show.
+EARLY_BENCH := build/bench_response_early
+EARLY_MUTANTS := $(sort $(wildcard tests/cases/response_early_bad/*.json))
+
+.PHONY: bench-response-early bench-response-early-bad
+
+bench-response-early: eco-trial-main
+	$(call response_run,$(ECO_TRIAL_BENCH)/main,response_early)
+
+bench-response-early-bad: eco-trial-copy $(CELL_MODELS)
+	@for case in $(EARLY_MUTANTS); do \
+	    export name=$$(basename $$case .json); \
+	    $(call mutant_bench,$(EARLY_BENCH)/$$name,$$case) || exit 1; \
+	    if { $(call response_run,$(EARLY_BENCH)/$$name,response_early); } >/dev/null; then \
+	        echo "$@: $$name: response_early passes"; exit 1; \
+	    fi; \
+	    grep -m1 "frame_done after [0-9]* of 326 write responses" $(EARLY_BENCH)/$$name/response_early.log || \
+	        { echo "$@: $$name: response_early fails without ending a frame early"; exit 1; }; \
+	done
+	@echo "$@: response_early failed every bad input, as it must"
+
+OWN_CHECKS += bench-response-early bench-response-early-bad
+
+# ARVALID, AWVALID and WVALID at a core reset that falls between two edges, each held at 1 by its ready
+# beforehand: all three must be 0 from the fall and at every edge while core_rst_n is low, and a committed frame
+# must then run clean. Each bad input takes one valid's gate out (tests/cases/valids_reset_bad), and the run must
+# name that valid.
+VALIDS_BENCH := build/bench_valids_reset
+VALIDS_MUTANTS := $(sort $(wildcard tests/cases/valids_reset_bad/*.json))
+
+.PHONY: bench-valids-reset bench-valids-reset-bad
+
+bench-valids-reset: eco-trial-main
+	$(call response_run,$(ECO_TRIAL_BENCH)/main,valids_reset)
+
+bench-valids-reset-bad: eco-trial-copy $(CELL_MODELS)
+	@for case in $(VALIDS_MUTANTS); do \
+	    export name=$$(basename $$case .json); \
+	    valid=axi_$${name%_ungated}; \
+	    $(call mutant_bench,$(VALIDS_BENCH)/$$name,$$case) || exit 1; \
+	    if { $(call response_run,$(VALIDS_BENCH)/$$name,valids_reset); } >/dev/null; then \
+	        echo "$@: $$name: valids_reset passes"; exit 1; \
+	    fi; \
+	    grep -m1 "$$valid is 1 with core_rst_n low" $(VALIDS_BENCH)/$$name/valids_reset.log || \
+	        { echo "$@: $$name: valids_reset fails without naming $$valid"; exit 1; }; \
+	done
+	@echo "$@: valids_reset failed every bad input, as it must"
+
+OWN_CHECKS += bench-valids-reset bench-valids-reset-bad
