@@ -45,12 +45,10 @@ include tools/tools.mk
 -include flow/unit_benches.mk
 -include flow/ring_clock.mk
 -include flow/spares.mk
--include flow/eco.mk
--include flow/base.mk
 -include formal/model.mk
 
 .PHONY: all synth soc-rules floorplan place picture picture-final picture-units worst-paths check-floorplan check-floorplan-final check-floorplan-bad \
-    equivalence equivalence-final equivalence-final-bad leakage slack-compare early ci-flow check-tools cases cts route final gds views signoff signoff-run release-layout \
+    equivalence equivalence-final equivalence-final-bad leakage slack-compare early ci-flow check-tools cases cts route final gds views signoff signoff-run \
     trace-workload bench-queue bench-queue-bad clean
 
 all: place
@@ -353,34 +351,18 @@ bench-copy:
 # Release 1.2's outline and pins, which release 2.0 keeps (views/1.2/eis_warp_outline.def, cut from its final DEF)
 FROZEN_OUTLINE ?= views/1.2/$(TOP)_outline.def
 
-# Release 2.2: release 2.1's final database built again from its commit (flow/base.mk), and the write-response
-# guard of this RTL made on it in metal by the ECO stage. The base's floorplan and placement stand for the
-# release's own, since no cell moves.
-RELEASE_BUILD := build/$(TOP)_2_2
-BASE_STAGES := floorplan.def floorplan.odb place.def place.odb place.v
-release-layout: base
-	@$(MAKE) --no-print-directory eco ECO_BASE=$(BASE_LAYOUT) ECO_PATCH= ECO_OUT=$(RELEASE_BUILD)
-	@for file in $(BASE_STAGES); do ln -sfr $(BASE_LAYOUT)/$$file $(RELEASE_BUILD)/$$file || exit 1; done
-
-# Sign-off from a clean checkout: the release's layout, GDS and views, the sign-off run, then the project's
-# own checks on the release's build folder, whose layout stages are taken as made. Include files add their
-# targets to OWN_CHECKS.
+# Sign-off from a clean checkout: every stage to GDS, the sign-off run, then the project's own checks.
+# Include files add their targets to OWN_CHECKS.
 OWN_CHECKS += check-floorplan check-floorplan-final check-floorplan-bad equivalence-final equivalence-final-bad
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG ?= signoff/$(TOP)_2_2.toml
-MADE_STAGES := -o floorplan -o place -o cts -o route -o final
-# On the ECO's netlist the ECO's own proof stands for the main flow's, which ends undecided there
-ECO_CHECKS := eco-compare eco-compare-bad eco-slew-bad eco-hold-bad eco-timing-bad eco-equivalence eco-equivalence-bad \
-    eco-bad eco-gated-bad
-RELEASE_CHECKS = $(filter-out equivalence-final equivalence-final-bad,$(OWN_CHECKS)) $(ECO_CHECKS)
+SIGNOFF_CONFIG ?= signoff/$(TOP)_2_3.toml
 signoff: signoff-run
 
-signoff-run: release-layout bench-copy
-	@rm -f $(RELEASE_BUILD)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(RELEASE_BUILD)/signoff.failed
-	$(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) ECO_OUT=$(RELEASE_BUILD) ECO_BASE=$(BASE_LAYOUT) ECO_PATCH= \
-	    $(MADE_STAGES) $(RELEASE_CHECKS)
-	@if [ -e $(RELEASE_BUILD)/signoff.failed ]; then echo "signoff: the sign-off run failed"; exit 1; fi
+signoff-run: gds views bench-copy
+	@rm -f $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	@if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: the sign-off run failed"; exit 1; fi
 
 # The workload run with a waveform dump, and the phases of its cycles beyond one a sample
 TRACE := $(BUILD)/trace_workload

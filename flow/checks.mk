@@ -124,8 +124,8 @@ views-read:
 views-read-bad:
 	$(call expect_failure,$(call read_views,tests/cases/abstract_bad/eis_warp.lef,tests/cases/views_read_bad/eis_warp.lib))
 
-# Pin geometry of the abstract held to the committed one of release 2.1, whose pins are release 1.2's
-BASE_LEF ?= views/2.1/$(TOP).lef
+# Pin geometry of the abstract held to the committed one of release 2.2, whose pins are release 1.2's
+BASE_LEF ?= views/2.2/$(TOP).lef
 abstract_compare = $(CHECK_PYTHON) flow/compare_abstracts.py --base $(1) --lef $(2)
 MOVED_PIN_LEF := $(CHECKS)/abstract_moved_pin/$(TOP).lef
 abstract-compare:
@@ -136,8 +136,8 @@ abstract-compare-bad:
 	@patch -s --no-backup-if-mismatch $(MOVED_PIN_LEF) <tests/cases/abstract_moved_pin/eis_warp_lef.patch
 	$(call expect_failure,$(call abstract_compare,$(BASE_LEF),$(MOVED_PIN_LEF)))
 
-# Timing models against release 2.1's, a report that fails only when it can't run
-BASE_VIEWS ?= views/2.1
+# Timing models against release 2.2's, a report that fails only when it can't run
+BASE_VIEWS ?= views/2.2
 NEW_VIEWS ?= $(BUILD)/views
 views-compare:
 	@mkdir -p $(BUILD)
