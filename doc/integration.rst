@@ -3,10 +3,10 @@ Integration notes
 
 These notes are for the SoC team that places the two engines. The ports,
 registers and protocols themselves are in the interface specification.
-They describe release 2.2, the 1.25 GHz grade's tape-out set: release
-2.1's base layers (release 2.0's function, outline, pins, constraints and
-800 ps core clock, with spare cells), and release 2.2's metal, which adds
-the write-response guard. Releases 2.0 and 2.1 keep building from their
+They describe release 2.3, the 1.25 GHz grade's tape-out set: release
+2.2's function with the write-response count and the AXI valids in reset
+mended, laid out again on release 1.2's outline and pins with spare cells,
+at an 800 ps core clock. Releases 2.0, 2.1 and 2.2 keep building from their
 own commits, and release 1.2 stays the 1.06 GHz grade. The last sections
 list what changed for an integrator.
 
@@ -115,31 +115,29 @@ reset therefore never needs the core reset with it.
 The SoC balances its clock tree to the block's insertion delay, the time from
 a clock port to the block's register and macro clock pins. The Liberty models
 give it for each clock and corner as their minimum and maximum clock tree
-paths, over the input transition at the port. Release 2.1's tree was built
-again with the spare flops among its leaves, so its insertion differs from
-release 2.0's. Release 2.2 keeps release 2.1's tree wire for wire, and its
-models give release 2.1's insertion to 0.01 ps. Its functional-mode models
+paths, over the input transition at the port. Release 2.3's tree is built
+again with the new layout, so its insertion differs from release 2.2's,
+which kept release 2.1's tree wire for wire. Its functional-mode models
 give:
 
 ========  ======  ========  ========  ==============  ==============
-Clock     Corner  Min (ps)  Max (ps)  Min, 2.0 (ps)   Max, 2.0 (ps)
+Clock     Corner  Min (ps)  Max (ps)  Min, 2.2 (ps)   Max, 2.2 (ps)
 ========  ======  ========  ========  ==============  ==============
-core_clk  SS      171.7     303.7     191.8           327.7
-core_clk  TT      131.1     235.6     146.6           251.1
-core_clk  FF      107.7     193.7     120.8           205.6
-ring_clk  SS      97.2      168.9     100.6           166.7
-ring_clk  TT      72.5      135.2     75.9            133.4
-ring_clk  FF      58.2      114.0     61.9            112.0
+core_clk  SS      168.5     303.1     171.7           303.7
+core_clk  TT      130.5     238.0     131.1           235.6
+core_clk  FF      108.6     198.2     107.8           193.7
+ring_clk  SS      105.9     172.4     97.2            168.9
+ring_clk  TT      79.9      136.0     72.5            135.3
+ring_clk  FF      65.0      113.3     58.2            114.0
 ========  ======  ========  ========  ==============  ==============
 
 These are the smallest and largest entries of the minimum and maximum clock
 tree paths over the models' transition range, as ``make views-compare``
-reads them (Timing model changes of release 2.1, ``runs/views_2_1_vs_2_0.rst``),
-so they span more than the 20 ps edge of release 1.1's table below. On the
-registers and macros themselves, with the constraints' port driver,
-``make clock-skew`` reads 208.9 to 279.8 ps at SS on release 2.1's layout,
-on its extracted wires (220.2 to 294.8 ps on the placement estimates that
-the check used before).
+reads them (``runs/views_2_3_vs_2_2.rst``), so they span more than the
+20 ps edge of release 1.1's table below. On the registers and macros
+themselves, with the constraints' port driver, ``make clock-skew`` reads
+206.1 to 274.6 ps at SS on release 2.3's layout, on its extracted wires
+(208.9 to 279.8 ps on release 2.1's and 2.2's).
 Release 1.2's models gave 162.9 to 292.4 ps for the core clock at SS.
 
 The functional-mode models of release 1.1 (committed under ``views/1.1/``)
@@ -219,11 +217,11 @@ synchronizers, so the tester controls reset during capture.
 Views
 -----
 
-``make signoff`` builds release 2.2's layout to GDS and writes every view
-from its final database into ``build/eis_warp_2_2/views/``. Release 2.2's
-LEF abstract and Liberty models are committed under ``views/2.2/``, and
-sign-off compares them with the views that it rebuilds. Release 2.1's are
-under ``views/2.1/``, release 2.0's under ``views/2.0/``, release 1.2's under
+``make signoff`` builds release 2.3's layout to GDS and writes every view
+from its final database into ``build/eis_warp/views/``. Release 2.3's
+LEF abstract and Liberty models are committed under ``views/2.3/``, and
+sign-off compares them with the views that it rebuilds. Release 2.2's are
+under ``views/2.2/``, release 2.1's under ``views/2.1/``, release 2.0's under ``views/2.0/``, release 1.2's under
 ``views/1.2/``, release 1.1's under ``views/1.1/`` and release 1.0's under
 ``views/``. Each timing model is written in a session of its own, with only
 its corner's libraries loaded, and without the port driver on the clock
@@ -265,8 +263,8 @@ Two targets read the views back as an integrator would. ``make
 abstract-check`` holds the LEF abstract to the pin order, the supply pins
 and the reserved tracks, and ``make views-read`` reads the abstract into the
 placer and every Liberty model into the timing tool, and fails when a model's
-pins differ from the abstract's. Two more compare them with release 2.0's.
-``make abstract-compare`` fails when a pin differs from release 2.0's
+pins differ from the abstract's. Two more compare them with release 2.2's.
+``make abstract-compare`` fails when a pin differs from release 2.2's
 abstract, whose pins are release 1.2's, and ``make views-compare`` reports
 how the timing models moved.
 
@@ -289,21 +287,23 @@ estimates:
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 2.1's base layers carry 1,608 spare cells in 133 clusters, placed
+Release 2.3's layout carries 1,630 spare cells in 133 clusters, placed
 over every row of the core, the channels between the cache stacks
 included. Each cluster holds a scan flop on the core clock, two inverters,
 a NAND2, NOR2, AOI21, OAI21, AO22 and XNOR2, a buffer, a hold delay cell
-and the tie cell that holds all their inputs low. Twelve clusters over the
-ring's registers also hold a scan flop on the ring clock. Every register of
-the design lies within 14.5 um of a cluster (Manhattan, centre to centre;
-8.5 um on average), and the spares take 182.8 um2 and 0.21 mW on the
-workload. They are LVT, as most of the logic is.
+and the tie cell that holds all their inputs low. The 34 clusters over the
+ring's registers also hold a scan flop on the ring clock (12 in releases
+2.1 and 2.2, whose placement put fewer clusters there). Every register of
+the design lies within 15.1 um of a cluster (Manhattan, centre to centre;
+8.6 um on average), and the spares take 190.8 um2. They are LVT, as most
+of the logic is.
 
 A fix after tape-out is made in the wires and vias from M1 to M5. The
 cells, the fill and the supply straps stay as they are, and so do the
 ports, pins, outline, the clock tree and every wire of a net that the fix
 does not touch, and nothing on M6 to M9 changes. The project's ECO stage
-(``make eco``) synthesizes the changed RTL onto the spares' cell kinds,
+(``make eco`` at commit ``93e0733``, where it made release 2.2 on release
+2.1's base layers) synthesizes the changed RTL onto the spares' cell kinds,
 copies the cones of the registers that changed, maps each new gate onto a
 free spare within 20 um by the wire of its nets, routes the touched nets
 with every other wire held, and splices spare buffers and delay cells
@@ -324,8 +324,38 @@ buffers and delay cells. The stage writes every view again into
 parasitics, and the LEF abstract keeps its pins, with only its obstructions
 following the new wires. Each fix is signed off with a configuration of its
 own whose frozen start is the release's final DEF
-(``signoff/eis_warp_2_2.toml`` is release 2.2's). The ``eco-`` targets
-of release 2.1 have nothing to do with release 1.1's.
+(``signoff/eis_warp_2_2.toml`` is release 2.2's). The stage's scripts stay
+in this tree (``flow/eco.mk``, ``flow/base.mk`` and the ``flow/eco_*``
+scripts), but release 2.3's build and CI do not include them, so a fix on
+release 2.3 starts by taking them into the build again. The ``eco-``
+targets of release 2.1 have nothing to do with release 1.1's.
+
+Release 2.3 against release 2.2
+-------------------------------
+
+Release 2.3 mends two faults at the AXI ports and is laid out again inside
+the same outline and pins:
+
+- A stray write response while every addressed burst still has data to
+  send is now flagged in ``write_error`` and left out of the count, so the
+  frame ends after all its responses. Release 2.2 counted it and could end
+  the frame one response early.
+- ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are 0 from the fall
+  of ``core_rst_n``, where release 2.2 held them for up to three core
+  edges. The models carry the new arcs from ``core_rst_n`` to them, and the
+  SoC needs the block's exception on those paths (Clocks and resets).
+- No register, bit, port or pin is added, and the outline and all 460 pins
+  are equal to release 2.2's (``make abstract-compare``).
+- The layout, the clock tree and the scan chains are new. Every port arc
+  moves, by -119 to +138 ps at SS, and every port meets its budget
+  (``runs/views_2_3_vs_2_2.rst``). The core clock's insertion in the models
+  is 168.5 to 303.1 ps at SS (171.7 to 303.7 ps). The SoC must read
+  release 2.3's models, netlist and parasitics, and take its patterns from
+  release 2.3's scan definition (16 chains of at most 948 flops).
+- Setup at SS is +26.4 ps (+22.6 ps) and hold at FF +4.3 ps (+6.7 ps) in
+  sign-off. Power on the workload is 112.3 mW, of which the standard cells
+  take 20.4 mW, an estimate, as in release 2.2. The block's static drop on
+  VDD is 1.45% (1.51%).
 
 Release 2.2 against release 2.1
 -------------------------------

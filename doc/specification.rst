@@ -1120,8 +1120,10 @@ gates, and fails beyond 20 um.
 The spares are inserted by the placement step after global placement, so
 the starting utilization counts them from the placed layout.
 
-The ECO stage (``make eco``) starts from a released build folder and the
-RTL to be built on it: ``rtl/`` as it stands, or a copy changed by a patch.
+The ECO stage (``make eco``, part of the build at commit ``93e0733``,
+where it made release 2.2; its scripts stay in the tree, outside release
+2.3's build) starts from a released build folder and the RTL to be built
+on it: ``rtl/`` as it stands, or a copy changed by a patch.
 It synthesizes the RTL with only the spares' cell kinds and the design's
 flop, so that every new gate has a spare of its kind. It then compares the
 registers, clock-gate enables, macro inputs and output ports of the new

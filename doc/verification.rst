@@ -926,10 +926,10 @@ Write-response guard
 
 Release 2.2 carries the trial's change in its RTL (commit ``6ee1a68``): a
 write response that finds no burst waiting is left out of the packer's
-count and sets ``write_error``. ``make bench-eco-trial`` now builds the
-bench with the test patches on this RTL and on release 2.1's RTL, which it
-makes from a copy of ``rtl/`` with ``eco/trial/response_count.patch``
-reversed (the copy equals ``rtl/`` of commit ``ae5fc48``). CI runs it.
+count and sets ``write_error``. ``make bench-eco-trial`` builds the
+bench with the test patches on this RTL and on a copy without the guard
+(``tests/cases/response_unguarded``), which counts every response as
+release 2.1 did. CI runs it.
 
 ==================  ===========================================================================
 RTL                 ``eco_response`` (``make bench-eco-trial``)
@@ -937,7 +937,7 @@ RTL                 ``eco_response`` (``make bench-eco-trial``)
 This RTL            Both frames end in 33,330 cycles with the exact output; ``STATUS`` shows
                     ``write_error`` alone after the first and no flag after the second:
                     BENCH PASS, which the target requires
-Release 2.1         The count wraps to 63, no burst is addressed, and the frame is not done
+Without the guard   The count wraps to 63, no burst is addressed, and the frame is not done
                     after 1,410,720 cycles: BENCH FAIL, which the target requires
 ==================  ===========================================================================
 
@@ -971,10 +971,10 @@ Workload without strays                                 No flag
 ======================================================  ==============================================
 
 All twelve frames end in 33,330 cycles with the exact output (BENCH PASS,
-20 s of simulation). On release 2.1's RTL, the target's bad input, the first
-stray is counted for the burst addressed on the same edge, ``frame_done``
-comes with one burst unanswered and no flag, and the next stray wraps the
-count, so the run fails. ``make bench-response-guard-mutants`` applies the
+20 s of simulation). On the copy without the guard, the target's bad
+input, the first stray is counted for the burst addressed on the same edge,
+``frame_done`` comes with one burst unanswered and no flag, and a later
+stray wraps the count, so the run fails. ``make bench-response-guard-mutants`` applies the
 five mutants of the guard in ``tests/cases/response_guard_mutants`` to
 copies of ``rtl/``, and ``response_guard`` fails with each (5 of 5):
 
@@ -1065,3 +1065,89 @@ push_sequence`` (``fill_queues``, second draw, 29)          sequence assertion o
 
 Not run: gate-level and four-state runs of the new tests, and the new tests
 on the ECO's netlist.
+
+Release 2.3
+-----------
+
+Write-response count
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 takes a burst as waiting for its response only once its last
+beat has been transferred. ``make bench-response-early`` runs the test
+``response_early`` (from the patch in ``tests/cases/response_guard_test``)
+on this RTL. It is an own check of ``make signoff`` and runs in CI. Its
+first frames are the workload case: a stray on a stalled first burst, one
+during the last burst's data, and the same with responses 40 cycles after
+the last beat and the next frame started at once. The later frames run
+``tests/cases/narrow_4k`` (64 x 160 output samples with the Y, Cb and Cr
+passes and an output stride of 144 bytes, so six rows are split at 4 KB
+and the frame has 326 bursts; written by ``model/gen_response_cases.py``)
+with the data channel always ready and each response 60 cycles after its
+burst's last beat. Every frame is checked word for word, its
+``frame_done`` against the bench's own count of the memory's responses,
+and its flags.
+
+==================================================  ===================================  ==================================
+Frame                                               This RTL                             Bad input
+==================================================  ===================================  ==================================
+Stray on a stalled first burst (workload)           ``frame_done`` after all responses,  ``frame_done`` with one burst
+                                                    ``write_error``                      unanswered
+Stray during the last burst's data                  the same                             the same
+The same with slow responses, next frame at once    the same, next frame without flag    the same, and ``write_error`` in
+                                                                                         the next frame too
+``narrow_4k``, stray 14 edges after the start,      ``frame_done`` after 326 responses,  the same as this RTL
+four bursts addressed and no beat sent              ``write_error``
+The same stray, later responses 4,000 cycles late   the same                             ``frame_done`` after 325 of 326
+Stray while a Cr burst's last beat is held by       the same                             ``frame_done`` after 325 of 326
+``axi_wready`` (five bursts addressed, not sent)
+==================================================  ===================================  ==================================
+
+``make bench-response-early-bad`` builds two copies: the compare of
+release 2.2, which takes every addressed burst as waiting, and one that
+leaves out the held last beat (``tests/cases/response_early_bad``). The
+test must fail on each with a frame that ends early, and does. The run
+takes 10 s on this RTL and each build about a minute.
+
+The fault's own frame (the stray 14 edges after the start, responses 60
+cycles after the last beat) does not separate the two compares in this
+bench. On release 2.2's compare the stray is counted, but at the change
+from the Cb to the Cr pass the count reaches zero one response early, so
+the last Cb response finds no burst counted and is flagged and dropped,
+and the count is right again. ``frame_done`` of that case also waits for
+the fill's last reads, about 1,800 cycles after the last response. The
+frame therefore ends after all 326 responses with ``write_error`` on both
+compares, and only the frames with slow responses after the stray fail on
+the old one. The case was written from the interface, but this reason was
+found with a debug build that printed the packer's count, and the mended
+RTL lines had been read before the case was written.
+
+AXI valids in reset
+~~~~~~~~~~~~~~~~~~~
+
+``make bench-valids-reset`` runs the test ``valids_reset`` (from the patch
+in ``tests/cases/valids_reset_test``, applied after the others) in three
+rounds, one for each of ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``.
+In each, its ready is held low during a frame until the valid has been 1
+for eight edges. ``core_rst_n`` then falls 0.4 of a period after an edge
+and stays low for 20 edges, and all three valids must be 0 at 0.2 of a
+period after the fall and at every edge while the port is low. After the
+release the bench commits again and the next frame must be exact with no
+flag. All three rounds pass in 1.7 s. ``make bench-valids-reset-bad``
+builds three copies, each with one valid's gate taken out
+(``tests/cases/valids_reset_bad``), and the test must fail on each naming
+that valid, which it does. On those copies each valid is 1 before the
+first edge after the fall and clears only after the fourth edge. Both
+targets are own checks and run in CI.
+
+The RTL also asserts that the three valid registers are 0 at every rise of
+``core_rst_n``, which the functional constraints take for granted on the
+port-to-valid paths, and that ``core_rst_n`` does not change during scan
+shift, which the shift constraints take for granted. Every run of the
+sign-off bench and of the project's benches checks both.
+
+What is not covered. The simulations have no delays, so a glitch on the
+gated valids is not seen. ``axi_rready``, ``axi_bready`` and
+``frame_done`` still fall three edges after the port, which the port
+monitor checks from the fourth edge and AXI4 allows. The case
+``narrow_4k`` is written by its own generator, which the model's test of
+current cases does not run, as for the row queue cases.

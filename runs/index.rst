@@ -64,6 +64,8 @@ Trial ECO, proof of its final netlist      eco proof  --        --        --    
 Trial ECO with other wires held            eco        +15.2     0         +6.7   --        --   --          eco_held_routes.rst
 ECO with its own mend, main's RTL on 2.1   eco        +22.6     0         +6.7   --        --   --          eco_mend.rst
 Release 2.2, whole run with --record       eco        +22.6     0         +6.7   0         0    10,469      release_2_2.rst
+Release 2.3, first layout                  final      +26.2     0         +3.4   0         --   10,448      release_2_3.rst
+Release 2.3, whole run with --record       final      +26.4     0         +4.3   0         0    10,457      release_2_3.rst
 =========================================  =========  ========  ========  =====  ========  ===  ==========  ===================
 
 The area of a placed run is the placed cell area with the macros, as the

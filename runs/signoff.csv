@@ -86,3 +86,18 @@ eis_warp_2_2,setup_slack_ns,0.022618
 eis_warp_2_2,synth_cells,51744
 eis_warp_2_2,timed_endpoints,62886
 eis_warp_2_2,wire_length_um,446542
+eis_warp_2_3,bench_samples_per_cycle,0.9831
+eis_warp_2_3,cell_area_um2,10457.4
+eis_warp_2_3,cell_power_mw,20.4041
+eis_warp_2_3,core_area_um2,46705.6
+eis_warp_2_3,die_area_um2,48709.4
+eis_warp_2_3,excepted_endpoints,2131
+eis_warp_2_3,exceptions,15
+eis_warp_2_3,hold_slack_ns,0.004321
+eis_warp_2_3,max_delays_ns,27.767
+eis_warp_2_3,period_ns,0.8
+eis_warp_2_3,power_mw,112.325
+eis_warp_2_3,setup_slack_ns,0.026357
+eis_warp_2_3,synth_cells,51195
+eis_warp_2_3,timed_endpoints,62932
+eis_warp_2_3,wire_length_um,443345
