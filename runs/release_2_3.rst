@@ -72,6 +72,40 @@ byte.
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS eis_warp_2_3: 30 passed; not applicable: antenna, levels, faults, record
 
+The release run followed on commit ``98a552a``, which holds the record's
+rows and the same design, flow and layout. From a clean clone, an empty
+build folder and an environment with only ``PATH`` set (an empty
+``HOME``), ``make signoff SIGNOFF_ARGS="--release -j 8" THREADS=8`` took
+68 minutes and ended in **SIGNOFF PASS** with 30 checks passed, the record
+check among them (17 of 17 items against ``runs/signoff.csv``), and four
+with nothing to judge (lock, which finds no lock folder in a clone,
+antenna, levels, faults). Every own check passed and failed its bad input
+again. Its final DEF equals the record run's byte for byte, and the LEF
+abstract and the five timing models that it built equal ``views/2.3``. Its
+main mutant draw read 26 of 30 with 20 of 20: survivor 28 (the window
+address origin's next word, bit 2 stuck at 1, which the window address
+unit bench catches) was caught in the record run and survived here. CI
+(``.ci/run``) passed 36 of 36 steps on a clean clone of the same commit,
+run at a lower priority beside it.
+
+Excerpt of the release run's sign-off summary (commit ``98a552a``):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 187 s
+   PASS  coverage     3 of 3 items passed, 201 s
+   PASS  lvs          7 of 7 items passed, 420 s
+   PASS  slack        36 of 36 items passed, 597 s
+   PASS  power        4 of 4 items passed, 751 s
+   PASS  ir           2 of 2 items passed, 1223 s
+   PASS  gatesim      24 of 24 items passed, 1652 s
+   PASS  drc          3 of 3 items passed, 1746 s
+   PASS  mutants      2 of 2 items passed, 1830 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS eis_warp_2_3: 30 passed; not applicable: lock, antenna, levels, faults
+
 Setup and hold by corner, sign-off, release 2.2 then release 2.3:
 
 =====  ======  =======================  ====================

@@ -28,7 +28,7 @@ picture-units`).
 
 | Release | Core clock at SS | Commit | Sign-off configuration | Record | Builds with |
 |---|---|---|---|---|---|
-| 2.3 | 800.0 ps (1.25 GHz), spare cells | the commit that holds its rows of `runs/signoff.csv` | `signoff/eis_warp_2_3.toml` | `runs/release_2_3.rst` | `make signoff` on this tree |
+| 2.3 | 800.0 ps (1.25 GHz), spare cells | `98a552a` | `signoff/eis_warp_2_3.toml` | `runs/release_2_3.rst` | `make signoff` on this tree |
 | 2.2 | 800.0 ps (1.25 GHz), metal-only change on 2.1 | `93e0733` | `signoff/eis_warp_2_2.toml` | `runs/release_2_2.rst` | `git checkout 93e0733 && make signoff` |
 | 2.1 | 800.0 ps (1.25 GHz), spare cells | `ae5fc48` | `signoff/eis_warp_2_1.toml` | `runs/release_2_1.rst` | `git checkout ae5fc48 && make signoff` |
 | 2.0 | 800.0 ps (1.25 GHz) | `9e52e93` | `signoff/eis_warp_2_0.toml` | `runs/release_2_0.rst` | `git checkout 9e52e93 && make signoff` |
@@ -62,7 +62,13 @@ The whole run with `--record` on the design of commit `84d68a8` ended in
 **SIGNOFF PASS** with 30 checks passed and four with nothing to judge
 (antenna, levels, faults, record), and every own check passed and failed
 its bad input. It wrote release 2.3's rows of `runs/signoff.csv`. Release
-2.3 is the commit that holds those rows (`runs/release_2_3.rst`).
+2.3 is commit `98a552a`, which holds those rows. The release run there,
+from a clean clone with an empty build folder and an empty environment,
+ended in **SIGNOFF PASS** with 30 checks passed, the record check among
+them (17 of 17), and every own check passed and failed its bad input; its
+final DEF and views equal the record run's byte for byte
+(`runs/release_2_3.rst`). Later commits change documents and records
+only.
 
 ### Metal-only fixes
 
@@ -183,13 +189,16 @@ and 0.5 mW for the matrix table on top of their Liberty power).
 | Static IR drop | 2.0% on VDD for this grade, 2.5% per rail | 1.45% on VDD, 1.40% on VSS (*estimate*) | met | record |
 | Standard-cell power at TT on the workload | at most 21.4 mW | 20.40 mW, spares counted | met | record |
 | Power at TT on the workload | none | 112.3 mW (*estimate*) | -- | record |
-| Mutants, main draw | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 | met | record |
+| Mutants, main draw | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 (26 of 30 in the release run) | met | record |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | met | record |
 
 The main draw's survivors are mutants 2 (the table request synchronizer,
 caught by `make ring-clock-bad` and the table crossing unit bench), 8
 (proved equivalent by `make mutant-proofs`) and 26 (caught by the unit
-benches, `make unit-benches-bad`). No second draw (`--seed 1`) and no
+benches, `make unit-benches-bad`). In the release run mutant 28 (the
+window address origin's next word, bit 2 stuck at 1) survived as well, as
+in earlier releases' runs; the window address unit bench catches it.
+Either figure meets the specification's 26. No second draw (`--seed 1`) and no
 second DRC draw was run on release 2.3. No run of the sign-off bench drives
 a stray write response or a reset with a valid held, so a draw that fell on
 the guard or on the valids' gates would leave a survivor; `make
